@@ -38,6 +38,8 @@ module rfha_commit_crossing (
   logic        releasing;
   logic        acknowledge;
   logic        acknowledge_sync;
+  logic        core_busy;
+  logic        core_busy_sync;
   logic        request_sync;
   core_state_t core_state;
   logic        is_global;
@@ -74,6 +76,14 @@ module rfha_commit_crossing (
 
   rfha_sync #(
     .WIDTH (1)
+  ) u_core_busy_sync (
+    .clk      (ring_clk),
+    .async_in (core_busy),
+    .sync_out (core_busy_sync)
+  );
+
+  rfha_sync #(
+    .WIDTH (1)
   ) u_core_reset_sync (
     .clk      (ring_clk),
     .async_in (core_rst),
@@ -102,9 +112,12 @@ module rfha_commit_crossing (
     end
   end
 
-  // After a ring reset the core may still acknowledge an abandoned commit,
-  // so the ring stays busy until that acknowledge has fallen.
-  assign commit_busy = request | releasing | acknowledge_sync;
+  // After a ring reset the core may still finish an abandoned pattern
+  // write or close, or acknowledge an abandoned commit, so the ring stays
+  // busy until the core is idle and that acknowledge has fallen. Otherwise
+  // a new commit would overwrite the held group and be acknowledged by the
+  // old one's end.
+  assign commit_busy = request | releasing | acknowledge_sync | core_busy_sync;
 
   // Run the core side of the handshake
   rfha_sync #(
@@ -142,6 +155,7 @@ module rfha_commit_crossing (
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       core_state <= CORE_IDLE;
+      core_busy <= 1'b0;
       acknowledge <= 1'b0;
       pattern_write_valid <= 1'b0;
       close_request <= 1'b0;
@@ -150,6 +164,7 @@ module rfha_commit_crossing (
       case (core_state)
         CORE_IDLE: begin
           if (request_sync) begin
+            core_busy <= 1'b1;
             if (is_global || is_selector || is_stream) begin
               core_state <= CORE_SETTINGS;
             end
@@ -170,6 +185,7 @@ module rfha_commit_crossing (
         CORE_SETTINGS: begin
           if (!request_sync) begin
             core_state <= CORE_IDLE;
+            core_busy <= 1'b0;
           end
           else if (packet_boundary) begin
             core_state <= CORE_ACKNOWLEDGE;
@@ -180,6 +196,7 @@ module rfha_commit_crossing (
           if (pattern_write_ready) begin
             pattern_write_valid <= 1'b0;
             core_state <= request_sync ? CORE_ACKNOWLEDGE : CORE_IDLE;
+            core_busy <= request_sync;
             acknowledge <= request_sync;
           end
         end
@@ -187,17 +204,20 @@ module rfha_commit_crossing (
           if (close_done) begin
             close_request <= 1'b0;
             core_state <= request_sync ? CORE_ACKNOWLEDGE : CORE_IDLE;
+            core_busy <= request_sync;
             acknowledge <= request_sync;
           end
         end
         CORE_ACKNOWLEDGE: begin
           if (!request_sync) begin
             core_state <= CORE_IDLE;
+            core_busy <= 1'b0;
             acknowledge <= 1'b0;
           end
         end
         default: begin
           core_state <= CORE_IDLE;
+          core_busy <= 1'b0;
           acknowledge <= 1'b0;
         end
       endcase
