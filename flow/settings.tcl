@@ -47,6 +47,7 @@ set abc_period_ps 813.8
 set abc_driver BUFx2_ASAP7_75t_L
 set abc_load_ff 3.898
 set keep_hierarchy_min_cost 1000
+set flatten_modules {rfha_compressor*}
 set tie_high {TIEHIx1_ASAP7_75t_L H}
 set tie_low {TIELOx1_ASAP7_75t_L L}
 

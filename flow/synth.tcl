@@ -23,6 +23,11 @@ hierarchy -check -top $design_name
 # Keep the large units as modules
 synth -top $design_name -run :fine
 keep_hierarchy -min_cost $keep_hierarchy_min_cost
+# Flatten the compressor rows into their lanes: their unused row bits are
+# tied to zero at the lane, and only a flat lane lets the constants
+# remove the adders they feed (R03 placed 1,740 compressor inputs per lane
+# on one tie cell, with slews of up to 30 ns).
+setattr -mod -unset keep_hierarchy {*}$flatten_modules
 set synth_args [list -top $design_name -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
 synth -flatten -run coarse:fine {*}$synth_args
 synth -run fine: {*}$synth_args
