@@ -717,7 +717,7 @@ The pass-through has no reset, so it delivers every word two cycles late in ever
 Ring reset
 ~~~~~~~~~~
 
-While ``ring_rst_n`` is low, and for 3 ``ring_clk`` cycles after it rises, the ring node is in reset. Staging registers return to their reset values, ``ring_out_valid`` is low, and frames that start in this time are discarded whole. The first frame that is served starts on the fourth cycle after ``ring_rst_n`` rises, or later. The core keeps running on the settings that it last took. A commit that had not completed is abandoned: the core applies a commit only while the request is still present, and the data that it copies is held apart from the staging registers, so a ring reset never changes a setting in the core. A pattern write or close that the core has started is finished, and ``status`` bit 0 stays high until it is, so a commit written after the ring reset waits for it and is then applied in full.
+While ``ring_rst_n`` is low, and for 3 ``ring_clk`` cycles after it rises, the ring node is in reset. Staging registers return to their reset values, ``ring_out_valid`` is low, and frames that start in this time are discarded whole. The first frame that is served starts on the fourth cycle after ``ring_rst_n`` rises, or later. The core keeps running on the settings that it last took. A commit that had not completed is abandoned: the core applies a commit only while the request is still present, and the data that it copies is held apart from the staging registers, so a ring reset never changes a setting in the core. A pattern write or close that the core has started is finished, and ``status`` bit 0 stays high until it is. Until then a commit returns status 2 and starts nothing. Software polls bit 0, which falls only once the packet that holds the close goes on, and then commits.
 
 Pass-through
 ------------

@@ -188,20 +188,20 @@ Runs
      - DR-5
      - 33,000
    * - ``resets``
-     - A core reset with the ingest paused in mid-packet and a commit waiting (the commit completes after the reset, the rest of the packet is dropped by the resync and counted), a ring frame and an ingest beat in the first cycle after the reset, settings recommitted from the kept staging registers, then a ring reset of 16 ring cycles while a commit waits behind a paused 273-PRB packet, a frame in the first ring cycle after it (discarded) and traffic that shows the core kept its settings. A core reset is then held in mid-packet with a commit waiting: ``status`` reads 3, a snapshot commit is refused as busy, and the rest of the packet is offered and held off until the reset ends. A second core reset is held with the ring idle: ``status`` bit 1 is set, staging writes go on, setting and close commits return status 1 and an unknown code returns status 3.
+     - A core reset with the ingest paused in mid-packet and a commit waiting (the commit completes after the reset, the rest of the packet is dropped by the resync and counted), a ring frame and an ingest beat in the first cycle after the reset, settings recommitted from the kept staging registers, then a ring reset of 16 ring cycles while a commit waits behind a paused 273-PRB packet, a frame in the first ring cycle after it (discarded) and traffic that shows the core kept its settings. A core reset is then held in mid-packet with a commit waiting: ``status`` reads 3, a snapshot commit is refused as busy, and the rest of the packet is offered and held off until the reset ends. A second core reset is held with the ring idle: ``status`` bit 1 is set, staging writes go on, setting and close commits return status 1 and an unknown code returns status 3. Last, a close is written while stream 0 pauses inside a section, the ring is reset for 16 cycles (``status`` bit 0 stays high), a new selector is staged, the packet goes on while the ring polls bit 0, and the selector commit that follows is applied: the next slot's packets under the new eAxC ID are measured and one under the old ID is unselected.
      - DR-4, R2-5
-     - 23,100
+     - 25,100
    * - ``drops``
      - Every header drop reason (EtherType with and without VLAN, two VLAN tags, eCPRI revision, concatenation and message type, payload size, eAxC ID unmatched or disabled, payloadVersion, subframeId, slotId, symbolId, a packet that ends inside its header), six malformed sections among good ones, unsupported formats in the last section, a section header and a section running past the payload end, a packet ending inside its payload, padding, the MAC error flag and a packet without sections.
      - parser rules
      - 9,300
 
-The lengths are the generator's estimates in core cycles and include the 2,100-cycle clear after every core reset. All runs together come to about 284,000 cycles. The bench's own count, in its summary line, is within 15% of these, except for ``backpressure``, where the slow record port adds about 10,000 cycles.
+The lengths are the generator's estimates in core cycles and include the 2,100-cycle clear after every core reset. All runs together come to about 286,000 cycles. The bench's own count, in its summary line, is within 15% of these, except for ``backpressure``, where the slow record port adds about 10,000 cycles.
 
 Unit tests
 ----------
 
-``tests/test_model.py`` checks the rounding helper on ties of both signs, saturation, every compression format against the packet builder, the choice of block floating-point exponent, the coefficient against 1/H for several gains, the coefficient fields (invalid on a zero estimate, saturated quotient, small exponents), the slicer, the measurement sums with and without shifts, the tracker rows and window edges with wrap, the slot check, that duplicates are not summed, coefficient staleness, header drops, truncation, the ring node (hop counts, response bit, unknown and read-only addresses), commits across a paused packet with each reset, and a held core reset (status bits, status 1 and 2 on commits, the waiting commit applied at the release). It runs under pytest or as a plain script, and prints one line for each test.
+``tests/test_model.py`` checks the rounding helper on ties of both signs, saturation, every compression format against the packet builder, the choice of block floating-point exponent, the coefficient against 1/H for several gains, the coefficient fields (invalid on a zero estimate, saturated quotient, small exponents), the slicer, the measurement sums with and without shifts, the tracker rows and window edges with wrap, the slot check, that duplicates are not summed, coefficient staleness, header drops, truncation, the ring node (hop counts, response bit, unknown and read-only addresses), commits across a paused packet with each reset, a held core reset (status bits, status 1 and 2 on commits, the waiting commit applied at the release), a close that waits for a paused section, and a close that outlives a ring reset. It runs under pytest or as a plain script, and prints one line for each test.
 
 Readings of the specification
 -----------------------------
@@ -217,3 +217,4 @@ The model takes these readings where the specification leaves room:
 - ``status`` bit 2 is cleared when a commit starts and by a ring reset. The cases read it only after WAIT_COMMIT.
 - The slope term needs the previous reference PRB of the stream to be PRB *p* - 1 of the same symbol key. A closed symbol ends the chain.
 - The pattern RAM is not cleared by a core reset, but the cases load it again before they use it.
+- A close written while the ingest pauses inside a section that has let in a PRB starts after that section's last PRB, before the next section.

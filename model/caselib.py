@@ -194,10 +194,11 @@ class Case:
         before = self._record_counts()
         ingest_index = len(self.ingest)
         self.model.delivered_ends = list(ends)
+        self.model.close_started_at = None
         self.model.ingest_remainder(data, 8 * cut, tuser)
         beats = (len(data) + 7) // 8
         self._beats(data, self.model.delivered_ends, cut, beats, tuser, comment)
-        self._estimate(before, ingest_index, beats - cut)
+        self._estimate(before, ingest_index, beats - cut, self.model.close_started_at)
 
     def _beats(self, data, ends, first, last, tuser, comment):
         if comment:
@@ -428,10 +429,16 @@ class Case:
         self.port_free = now
         self.fifo = []
 
-    def _estimate(self, before, ingest_index, beats):
+    def _estimate(self, before, ingest_index, beats, close_at=None):
         """Place the new pipeline events on the earliest timeline and insert a sync where a
         symbol record could find its FIFO full."""
-        events = self.model.close_events[self.event_index:]
+        events = self.model.close_events[self.event_index:close_at]
+
+        # Skip the records of a close that waited behind this packet, because the close command paces
+        # its own closes. Traffic behind it in the same packet would not be estimated.
+        if close_at is not None:
+            if any(event[0] == "prb" for event in self.model.close_events[close_at:]):
+                raise CaseError(f"{self.name}: PRBs follow a close inside one packet")
         self.event_index = len(self.model.close_events)
         prbs = sum(1 for event in events if event[0] == "prb")
         start = self.time

@@ -931,6 +931,30 @@ def case_resets(case, rng):
     for number in (2, 3, 4):
         for k in range(2):
             send(k, key(base + 2, number), note="64QAM after the held reset")
+
+    case.comment("ring reset while a close waits behind a paused section")
+    case.sync()
+    send(0, key(base + 2, 5), cut=16, note="paused after 16 beats, inside its section")
+    case.commit(COMMIT_CLOSE, "waits for the end of the section", wait=False)
+    case.read(ADDRESS["status"], comment="close busy")
+    case.ring_reset(16)
+    case.expect_quiet(8)
+    case.read(ADDRESS["status"], comment="the core still runs the close, so the ring stays busy")
+    case.write(eaxc_id(1), 0x8811)
+    case.write(select_enable(1), 1)
+    case.overlap_begin("offer the rest of the packet while the ring waits for the close")
+    case.packet_rest("rest of the paused packet, then the close")
+    case.wait_commit()
+    case.commit(0x11, "new eAxC ID for stream 1, applied in full after the close")
+    case.overlap_end()
+    case.sync()
+    case.read(ADDRESS["status"], comment="the selector commit completed")
+    sources[1].pc_id = 0x8811
+    for number in (2, 3):
+        for k in range(2):
+            send(k, key(base + 3, number), note="stream 1 under its new eAxC ID")
+    sources[1].pc_id = 0x8801
+    send(1, key(base + 3, 4), note="old eAxC ID, no longer selected")
     case.close()
     case.snapshot()
 

@@ -293,6 +293,8 @@ class Model:
         self._paused = None
         self.delivered_ends = []
         self.core_held = False
+        self.close_waiting = False
+        self.close_started_at = None
         self.reset_core()
 
     # Reset behaviour
@@ -313,6 +315,7 @@ class Model:
             self._apply_commit()
 
     def _clear_core(self):
+        self.close_waiting = False
         self.settings = setting_reset_values()
         self.counters = [0] * len(COUNTERS)
         self.coefficients = {}
@@ -327,6 +330,8 @@ class Model:
         self.pattern = [None] * 256
 
     def reset_ring(self):
+        """Abandon a commit that the core has not taken. A close that the core has started still
+        runs to its end, unacknowledged, and keeps the ring busy until then."""
         for address in self.staging:
             self.staging[address] = REGISTERS[address].reset
         self.pending = None
@@ -367,16 +372,19 @@ class Model:
         if register.name == "id":
             return register.reset
         if register.name == "status":
-            return (self.pending is not None) | self.core_held << 1 | self.commit_done << 2
+            return self.busy() | self.core_held << 1 | self.commit_done << 2
         if register.name == "commit":
             return 0
         counter = (address - 0x0400) // 2
         return (self.snapshot[counter] >> (16 * (address & 1))) & 0xFFFF
 
+    def busy(self):
+        return self.pending is not None or self.close_waiting
+
     def commit(self, code):
         if code not in COMMIT_CODES:
             return STATUS_NO_REGISTER
-        if self.pending is not None:
+        if self.busy():
             return STATUS_BUSY
         if self.core_held:
             return STATUS_CORE_RESET
@@ -390,9 +398,27 @@ class Model:
         self.commit_done = False
         if not self.packet_open:
             self._apply_commit()
+        elif code == COMMIT_CLOSE:
+            if not self._paused_in_section():
+                raise ModelError("a close beside a paused packet needs the pause inside an admitted section")
+            self.close_waiting = True
         elif code not in SETTING_GROUPS:
-            raise ModelError("only setting groups may wait for the end of a packet")
+            raise ModelError("only setting groups and a close may wait for a paused packet")
         return STATUS_DONE
+
+    def _paused_in_section(self):
+        state = self._paused
+        return isinstance(state, dict) and state["section"] is not None and state["section"]["admitted"] is not None
+
+    def _section_finished(self):
+        """Start a close that waited for the paused section, acknowledged only while its request stands."""
+        if not self.close_waiting:
+            return
+        self.close_waiting = False
+        if self.pending is not None:
+            self._apply_commit()
+        else:
+            self.close_all()
 
     def _apply_commit(self):
         code, values = self.pending
@@ -540,6 +566,7 @@ class Model:
             if self._deliver(data, state, section):
                 state["section"] = section
                 return True
+            self._section_finished()
 
         while state["position"] < end:
             position = state["position"]
@@ -697,6 +724,7 @@ class Model:
         self.count("slot_records")
 
     def close_all(self):
+        self.close_started_at = len(self.close_events)
         expected = self.last_expected
         for stream in range(8):
             while self.open_symbols[stream]:

@@ -7,8 +7,9 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(
 
 import packets as pk
 from rfha_model import (COUNTER_INDEX, INVALID_COEFFICIENT, METHOD_BFP, METHOD_MOD, METHOD_NONE, Coefficient,
-                        Model, STATUS_BUSY, STATUS_CORE_RESET, STATUS_DONE, STATUS_NO_REGISTER, decompress_prb, equalize,
-                        form_coefficient, measure_prb, round_div, round_shift, saturate, slice_level)
+                        Model, ModelError, STATUS_BUSY, STATUS_CORE_RESET, STATUS_DONE, STATUS_NO_REGISTER,
+                        decompress_prb, equalize, form_coefficient, measure_prb, round_div, round_shift, saturate,
+                        slice_level)
 
 
 # Arithmetic
@@ -263,6 +264,44 @@ def test_core_reset_applies_waiting_commit():
     assert model.settings[0x0202] == 3 and model.settings[0x0102] == 0
     model.ingest_remainder(data, 40)
     assert counter(model, "resync_beats") == (len(data) - 40 + 7) // 8
+
+
+def test_close_waits_for_paused_section():
+    model = configured()
+    key = pk.symbol_key(1, 0, 0, 0)
+    prbs = [pk.encode_prb([100] * 24, METHOD_BFP, 9) for _ in range(8)]
+    data = pk.u_plane(0x100, key, [pk.section(0, prbs[:4]), pk.section(4, prbs[4:])])
+    model.ingest_packet(data, cut=100)
+    assert model.commit(0x41) == STATUS_DONE
+    assert not model.symbol_records and model.read_value(0x0001) == 1
+    model.ingest_remainder(data, 100)
+    assert [fields(record)["received"] for record in model.symbol_records] == [4]
+    assert len(model.slot_records) == 1 and model.read_value(0x0001) == 0b100
+    assert model.open_symbols[0][0].received == 4
+
+    model = configured()
+    model.ingest_packet(data, cut=40)
+    try:
+        model.commit(0x41)
+    except ModelError:
+        pass
+    else:
+        raise AssertionError("a close beside a pause outside a section was placed")
+
+
+def test_ring_reset_leaves_started_close_running():
+    model = configured()
+    data = data_packet(0x100, pk.symbol_key(1, 0, 0, 0), 0, 8)
+    model.ingest_packet(data, cut=100)
+    assert model.commit(0x41) == STATUS_DONE
+    model.reset_ring()
+    assert model.read_value(0x0001) == 1
+    model.access(True, 0x0102, 1)
+    assert model.commit(0x10) == STATUS_BUSY
+    model.ingest_remainder(data, 100)
+    assert fields(model.symbol_records[0])["received"] == 8 and len(model.slot_records) == 1
+    assert model.read_value(0x0001) == 0
+    assert model.commit(0x10) == STATUS_DONE and model.read_value(0x0001) == 0b100
 
 
 def test_held_core_reset():
