@@ -22,6 +22,7 @@ STAMPS = $(BUILD_DIR)/stamps
 LOGS = $(BUILD_DIR)/logs
 REPORTS = $(BUILD_DIR)/reports
 OPENROAD = openroad -no_init -no_splash -exit -threads $(NUM_CORES)
+FLOW_COMMON = flow/settings.tcl flow/physical.tcl flow/setup.tcl constraints/func.sdc constraints/flow_scan.sdc
 
 # Run one stage with its log, and note its run time
 define run_stage
@@ -36,7 +37,7 @@ define run_stage
 	echo "== $(1) done in $$seconds s"
 endef
 
-.PHONY: ci synth floorplan place cts route finish ci-place check-global check-floorplan early picture clean-flow FORCE
+.PHONY: ci synth floorplan place cts global_route route finish gds ci-place check-global check-floorplan early picture clean-flow FORCE
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -52,11 +53,26 @@ $(STAMPS)/floorplan.sha: FORCE $(BUILD_DIR)/1_synth.v
 
 $(STAMPS)/global_place.sha: FORCE $(BUILD_DIR)/2_floorplan.odb
 	@flow/stamp.sh $@ $(BUILD_DIR)/2_floorplan.odb flow/settings.tcl flow/physical.tcl flow/setup.tcl \
-	    flow/global_place.tcl flow/scan.tcl constraints/func.sdc
+	    flow/global_place.tcl flow/scan.tcl constraints/func.sdc constraints/flow_scan.sdc
 
 $(STAMPS)/place.sha: FORCE $(BUILD_DIR)/3_1_global.odb
 	@flow/stamp.sh $@ $(BUILD_DIR)/3_1_global.odb flow/settings.tcl flow/physical.tcl flow/setup.tcl \
-	    flow/place.tcl flow/scan.tcl constraints/func.sdc
+	    flow/place.tcl flow/scan.tcl constraints/func.sdc constraints/flow_scan.sdc
+
+$(STAMPS)/cts.sha: FORCE $(BUILD_DIR)/3_place.odb
+	@flow/stamp.sh $@ $(BUILD_DIR)/3_place.odb $(FLOW_COMMON) flow/cts.tcl
+
+$(STAMPS)/global_route.sha: FORCE $(BUILD_DIR)/4_cts.odb
+	@flow/stamp.sh $@ $(BUILD_DIR)/4_cts.odb $(FLOW_COMMON) flow/global_route.tcl
+
+$(STAMPS)/detail_route.sha: FORCE $(BUILD_DIR)/5_1_grt.odb
+	@flow/stamp.sh $@ $(BUILD_DIR)/5_1_grt.odb $(FLOW_COMMON) flow/detail_route.tcl
+
+$(STAMPS)/finish.sha: FORCE $(BUILD_DIR)/5_route.odb
+	@flow/stamp.sh $@ $(BUILD_DIR)/5_route.odb $(FLOW_COMMON) flow/finish.tcl
+
+$(STAMPS)/gds.sha: FORCE $(BUILD_DIR)/6_final.odb
+	@flow/stamp.sh $@ $(BUILD_DIR)/6_final.def flow/gds.sh
 
 # Stages
 $(BUILD_DIR)/1_synth.v: $(STAMPS)/synth.sha
@@ -71,8 +87,26 @@ $(BUILD_DIR)/3_1_global.odb: $(STAMPS)/global_place.sha
 $(BUILD_DIR)/3_place.odb: $(STAMPS)/place.sha
 	$(call run_stage,3_place,$(OPENROAD) flow/place.tcl)
 
-cts route finish:
-	@echo "$@: not yet part of the flow"; exit 1
+$(BUILD_DIR)/4_cts.odb: $(STAMPS)/cts.sha
+	$(call run_stage,4_cts,$(OPENROAD) flow/cts.tcl)
+
+$(BUILD_DIR)/5_1_grt.odb: $(STAMPS)/global_route.sha
+	$(call run_stage,5_1_grt,$(OPENROAD) flow/global_route.tcl)
+
+$(BUILD_DIR)/5_route.odb: $(STAMPS)/detail_route.sha
+	$(call run_stage,5_route,$(OPENROAD) flow/detail_route.tcl)
+
+$(BUILD_DIR)/6_final.odb: $(STAMPS)/finish.sha
+	$(call run_stage,6_final,$(OPENROAD) flow/finish.tcl)
+
+$(BUILD_DIR)/6_final.gds: $(STAMPS)/gds.sha
+	$(call run_stage,6_gds,flow/gds.sh)
+
+cts: $(BUILD_DIR)/4_cts.odb
+global_route: $(BUILD_DIR)/5_1_grt.odb
+route: $(BUILD_DIR)/5_route.odb
+finish: $(BUILD_DIR)/6_final.odb
+gds: $(BUILD_DIR)/6_final.gds
 
 # Checks
 define check_stages

@@ -40,3 +40,17 @@ set routing_adjustment 0.25
 # Repair
 set flow_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
 set slvt_share_limit 0.28
+
+# Clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_cluster_size 20
+set clock_cluster_diameter 30
+set macro_clock_pins {clk wclk rclk}
+set hold_margin 10
+
+# Routing and finishing
+set congestion_iterations 50
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set gds_allow_empty {fake.*}

@@ -6,6 +6,7 @@ set out_dir $::env(BUILD_DIR)
 set report_dir $out_dir/reports
 set project_dir [file dirname $::env(FLOW_DIR)]
 set sdc_file $project_dir/constraints/func.sdc
+set flow_sdc_file $project_dir/constraints/flow_scan.sdc
 
 # Load the libraries for both timing corners
 proc read_libraries {} {
@@ -27,11 +28,14 @@ proc set_parasitics {} {
     set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 }
 
-proc load_stage {odb} {
-    global sdc_file flow_dont_use
+proc load_stage {odb {tree_built 0}} {
+    global sdc_file flow_sdc_file flow_dont_use
     read_libraries
     read_db $odb
+    # Port budgets follow the tree once it is built
+    set ::clock_tree_built $tree_built
     read_sdc $sdc_file
+    read_sdc $flow_sdc_file
     set_parasitics
     set_dont_use $flow_dont_use
 }
@@ -79,10 +83,10 @@ proc dbu {value} {
 }
 
 # Report timing of the functional mode
-proc report_stage {name} {
+proc report_stage {name {parasitics placement}} {
     global report_dir
     set file $report_dir/$name.timing.rpt
-    estimate_parasitics -placement
+    if {$parasitics ne "spef"} { estimate_parasitics -$parasitics }
     report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $file
     report_checks -path_delay min -group_path_count 5 -digits 1 >> $file
     set summary [open $report_dir/$name.summary.txt w]

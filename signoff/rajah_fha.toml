@@ -50,6 +50,40 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and stitched by location after global placement"
 
+# clock domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.u_sync.stage1"]
+reason = "the core reset pin is asynchronous and enters through its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.u_sync.stage1"]
+reason = "the ring reset pin is asynchronous and enters through its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_control.core_rst_crossing"]
+reason = "the core's reset state reaches the ring only through a two-stage synchronizer, for status bit 1"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_commit_crossing.request", "u_control.u_commit_crossing.acknowledge", "u_control.u_commit_crossing.core_busy"]
+reason = "commit handshake: request to the core, acknowledge and busy back to the ring, each through two stages"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_commit_crossing.held_data", "u_control.u_commit_crossing.held_code"]
+reason = "the held group loads only while no commit is busy, and the core reads it only while the synchronized request is present"
+
+[[crossing]]
+scheme = "other"
+from = ["u_control.u_counters.snapshot"]
+to = ["u_control.u_ring_node.ring_out_data"]
+reason = "the snapshot loads only under a snapshot commit, and software reads it over the ring only after status bit 0 shows that commit complete (interface specification, Commits)"
+
 # power
 [power]
 workload = "test=workload"

@@ -1,0 +1,118 @@
+# Rajah-FHA clock tree
+
+source $::env(FLOW_DIR)/setup.tcl
+load_stage $out_dir/3_place.odb
+set block [ord::get_db_block]
+
+# Estimate clock wires on M5
+# The platform's estimate is for a thin layer and would double the insertion delay.
+set_wire_rc -clock -layer $clock_wire_layer
+
+# Take the memories off the clock nets
+# The builder would give them a tree of their own, clocked well ahead of
+# the registers, so they join the register tree once it is built.
+set macro_clocks {}
+foreach inst [block_insts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] ni $macro_clock_pins} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        lappend macro_clocks [list $iterm [$net getName]]
+        $iterm disconnect
+    }
+}
+puts "cts: [llength $macro_clocks] memory clock pins taken off their nets"
+
+# Build the trees
+repair_clock_inverters
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_cluster_diameter -apply_ndr none
+set_propagated_clock [all_clocks]
+
+# Find the leaf buffers below a net
+proc output_net {inst} {
+    foreach term [$inst getITerms] {
+        if {[$term isOutputSignal]} { return [$term getNet] }
+    }
+    return NULL
+}
+
+proc is_tree_buffer {iterm} {
+    return [expr {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]}]
+}
+
+proc leaf_buffers {net} {
+    set leaves {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set next {}
+        foreach current $nets {
+            foreach iterm [$current getITerms] {
+                if {![is_tree_buffer $iterm]} continue
+                set inst [$iterm getInst]
+                set below [output_net $inst]
+                # Skip the dummy loads that balance the tree
+                if {$below eq "NULL"} continue
+                set deeper 0
+                foreach load [$below getITerms] {
+                    if {[is_tree_buffer $load]} { set deeper 1 }
+                }
+                if {$deeper} {
+                    lappend next $below
+                } else {
+                    lappend leaves $inst
+                }
+            }
+        }
+        set nets $next
+    }
+    return $leaves
+}
+
+# Hang each memory on the nearest leaf of its clock's tree
+foreach pair $macro_clocks {
+    lassign $pair iterm net_name
+    set net [$block findNet $net_name]
+    set leaves [leaf_buffers $net]
+    set target $net
+    set best -1
+    lassign [$iterm getAvgXY] found x y
+    foreach leaf $leaves {
+        lassign [$leaf getLocation] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best < 0 || $distance < $best} {
+            set best $distance
+            set target [output_net $leaf]
+        }
+    }
+    $iterm connect $target
+    puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$target getName], [format %.1f [microns [expr {max($best, 0)}]]] um from its buffer"
+}
+
+# Read the constraints again, so that port budgets follow the tree
+set ::clock_tree_built 1
+read_sdc $sdc_file
+read_sdc $flow_sdc_file
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew -digits 1
+report_stage 4_1_tree
+
+# Legalize the tree's buffers
+detailed_placement
+estimate_parasitics -placement
+
+# Repair setup, then hold at both corners
+repair_timing -setup -setup_margin 0 -max_passes 10 -max_iterations 600
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30 -allow_setup_violations
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# Report and save
+report_clock_skew -digits 1
+report_stage 4_cts
+report_design_area
+save_stage 4_cts

@@ -1,0 +1,19 @@
+# Rajah-FHA global routing
+
+source $::env(FLOW_DIR)/setup.tcl
+load_stage $out_dir/4_cts.odb 1
+
+# Route globally, with the pass-through channel counted against M6
+set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
+set_global_routing_layer_adjustment M6 [expr {$routing_adjustment + $pass_channel_adjustment}]
+global_route -congestion_iterations $congestion_iterations \
+    -congestion_report_file $report_dir/5_1_congestion.rpt -verbose
+
+# Repair antennas
+repair_antennas
+check_antennas -report_file $report_dir/5_1_antennas.rpt
+
+# Report and save
+report_stage 5_1_grt global_routing
+report_clock_skew -digits 1
+save_stage 5_1_grt
