@@ -62,7 +62,7 @@ Port budgets count from the mean clock arrival at the copy's registers. Every in
 Power
 -----
 
-Signals route on M1 to M7. M8 and M9 carry the supply from the chip's bumps, and the block's supply pins are on M9. The IR-drop analysis assumes a bump array of 16 um pads, each supply rail on a 50 um pitch. The four copies sit at different offsets to that array, so each copy's offset is checked and the worst one signs off. The static drop limit is 2% of the supply per rail at full load. It is shared with the chip's own grid, since the drops add.
+Signals route on M1 to M7. M8 and M9 carry the supply from the chip's bumps, and the block's supply pins are on M9. The IR-drop analysis assumes a bump array of 16 um square pads, each supply rail on a 50 um pitch in x and y, with VDD pads centred at (12.5 + 50 i, 12.5 + 50 j) um and VSS pads at (37.5 + 50 i, 37.5 + 50 j) um in chip coordinates, and the first copy's die origin at the chip origin. Each copy therefore sees the array shifted by its x position modulo 50 um. A pad feeds the block only where an M9 strap of its own net lies across its whole width under the pad. The four copies are checked separately, and the worst one signs off. The static drop limit is 2% of the supply per rail at full load. It is shared with the chip's own grid, since the drops add.
 
 Scan
 ----

@@ -1,7 +1,7 @@
 Run table
 =========
 
-One row for each run that decided something. Timing is at the slow corner (SS, 0.63 V, 100 C) in mode ``func`` with 5% OCV, 25 ps setup uncertainty, scan flops and clock gates, ideal clocks and placement parasitics. Area is standard-cell area without the macros. Routing, DRC and overflow columns stay empty until the flow routes.
+One row for each run that decided something. Timing is at the slow corner (SS, 0.63 V, 100 C) in mode ``func`` with 5% OCV, 25 ps setup uncertainty, scan flops and clock gates. Up to placement the clocks are ideal and the wires estimated from placement; from the clock tree on the clocks are propagated, and the wires come from global routing or extraction as the stage says. Hold is the worst over both corners. Area is standard-cell area without the macros.
 
 .. list-table::
    :header-rows: 1
@@ -67,3 +67,13 @@ One row for each run that decided something. Timing is at the slow corner (SS, 0
      - 
      - 23,841
      - 
+   * - R04
+     - cc34c09
+     - detailed placement after repair_timing
+     - -4.1
+     - -0.06
+     - -9.6
+     - 
+     - 
+     - 22,579
+     - 150,395
