@@ -37,7 +37,7 @@ define run_stage
 	echo "== $(1) done in $$seconds s"
 endef
 
-.PHONY: ci synth floorplan place cts global_route route finish gds ci-place check-global check-floorplan early picture clean-flow FORCE
+.PHONY: ci synth floorplan place cts global_route route finish gds own-checks signoff ci-place check-global check-floorplan early picture clean-flow FORCE
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -128,6 +128,35 @@ check-floorplan: $(BUILD_DIR)/3_place.odb
 
 early: $(BUILD_DIR)/3_1_global.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_1_global.odb
+
+# Own checks of the finished level, each with its log under reports/own
+OWN_DB ?= $(BUILD_DIR)/6_final.odb
+OWN_SPEF ?= $(BUILD_DIR)/6_final.spef
+OWN = $(REPORTS)/own
+define own_check
+	@echo "== $(1)"; \
+	if $(2) > $(OWN)/$(1).log 2>&1; then echo "PASS $(1)" >> $(OWN)/summary.txt; else echo "FAIL $(1)" >> $(OWN)/summary.txt; fi; \
+	{ grep -E '^(FIGURE|PASS|FAIL)' $(OWN)/$(1).log || true; } | tail -n 12
+endef
+
+own-checks:
+	@mkdir -p $(OWN); rm -f $(OWN)/summary.txt
+	$(call own_check,floorplan,CHECK_STAGE=placed CHECK_DB=$(OWN_DB) $(OPENROAD) scripts/check_floorplan.tcl)
+	$(call own_check,cells,CHECK_DB=$(OWN_DB) $(OPENROAD) scripts/check_cells.tcl)
+	$(call own_check,fanout,CHECK_DB=$(OWN_DB) $(OPENROAD) scripts/check_fanout.tcl)
+	$(call own_check,clones,CHECK_DB=$(OWN_DB) $(OPENROAD) scripts/check_clones.tcl)
+	$(call own_check,stage_balance,CHECK_DB=$(OWN_DB) CHECK_SPEF=$(OWN_SPEF) $(OPENROAD) scripts/check_stage_balance.tcl)
+	$(call own_check,clock_tree,CHECK_DB=$(OWN_DB) CHECK_SPEF=$(OWN_SPEF) $(OPENROAD) scripts/check_clock_tree.tcl)
+	$(call own_check,latency,CHECK_NETLIST=$(BUILD_DIR)/1_synth.v $(OPENROAD) scripts/check_latency.tcl)
+	$(call own_check,scan_flush,scripts/scan_flush.sh $(OWN_DB) $(BUILD_DIR)/scan_flush)
+	$(call own_check,xcheck,sh scripts/xcheck.sh)
+	@cat $(OWN)/summary.txt
+	@! grep -q '^FAIL' $(OWN)/summary.txt
+
+# Sign-off of the level from its sources: the flow to GDS, the command and the own checks
+signoff: $(BUILD_DIR)/6_final.gds
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES)
+	$(MAKE) own-checks
 
 picture: $(BUILD_DIR)/3_place.odb
 	@mkdir -p build/flow
