@@ -70,6 +70,7 @@ proc place_memory {inst x y orient} {
 proc build_core {width height} {
     global core_margin site_name platform_dir coef_banks pattern_ram accumulators bitmap
     global macro_halo macro_pin_channel pass_column_width tap_master tap_distance site_width row_height core
+    global memory_grid
     set llx $core_margin
     set lly $core_margin
     set urx [expr {$llx + $width}]
@@ -83,7 +84,7 @@ proc build_core {width height} {
     # Put the coefficient banks flush with the west and east edges, pins inward
     set coef_width [microns [[[lindex $coef_banks 0] getMaster] getWidth]]
     set coef_height [microns [[[lindex $coef_banks 0] getMaster] getHeight]]
-    set coef_y [expr {$lly + [snap [expr {($height - $coef_height) / 2}] $row_height]}]
+    set coef_y [expr {$lly + [snap [expr {($height - $coef_height) / 2}] $memory_grid]}]
     place_memory [lindex $coef_banks 0] $llx $coef_y MY
     place_memory [lindex $coef_banks 1] [expr {$urx - $coef_width}] $coef_y R0
 
@@ -93,14 +94,14 @@ proc build_core {width height} {
     set channel_x [expr {$llx + $coef_width + 2 * $keepout + $pass_column_width}]
     place_memory $bitmap [snap $channel_x $site_width] $lly MY
     set pattern_height [microns [[$pattern_ram getMaster] getHeight]]
-    set pattern_y [snap [expr {$lly + ($height - $pattern_height) / 2}] $row_height]
+    set pattern_y [expr {$lly + [snap [expr {($height - $pattern_height) / 2}] $memory_grid]}]
     place_memory $pattern_ram [snap $channel_x $site_width] $pattern_y MY
 
     # Put the accumulator banks back to back at the north edge, pins outward
     set word_width [microns [[[lindex $accumulators 0] getMaster] getWidth]]
     set word_height [microns [[[lindex $accumulators 0] getMaster] getHeight]]
     set middle [expr {($llx + $urx) / 2}]
-    set top [expr {$ury - $word_height}]
+    set top [expr {$lly + floor(($height - $word_height) / $memory_grid) * $memory_grid}]
     place_memory [lindex $accumulators 0] [snap [expr {$middle - $macro_halo - $word_width}] $site_width] $top R0
     place_memory [lindex $accumulators 1] [snap [expr {$middle + $macro_halo}] $site_width] $top MY
 

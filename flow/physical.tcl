@@ -15,6 +15,10 @@ set utilization_tolerance 0.01
 set core_margin 2.16
 set macro_halo 2.16
 set macro_pin_channel 4.32
+# Memories stand on a 2.16 um grid from the core's corner, a multiple of the
+# row height and of the M4 track pitch, so that their M4 pins lie on tracks.
+# Off-track pins stopped detailed routing (DRT-0255 at a coefficient bank).
+set memory_grid 2.16
 set pass_column_width 5.40
 
 # Pins
