@@ -13,6 +13,16 @@ set_global_routing_layer_adjustment M6 [expr {$routing_adjustment + $pass_channe
 global_route -congestion_iterations $congestion_iterations \
     -congestion_report_file $report_dir/5_1_congestion.rpt -verbose
 
+# Repair setup and hold on the global routes
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0 -max_passes 5 -max_iterations 400
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30 -allow_setup_violations
+
+# Legalize the repairs and route the nets they moved
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_repair.rpt
+
 # Repair antennas
 repair_antennas
 check_antennas -report_file $report_dir/5_1_antennas.rpt
