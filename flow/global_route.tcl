@@ -3,10 +3,6 @@
 source $::env(FLOW_DIR)/setup.tcl
 load_stage $out_dir/4_cts.odb 1
 
-# Find pin access points first, so that the guides end where the
-# detailed router can reach each pin (the memories' M4 pins in particular)
-pin_access
-
 # Route globally, with the pass-through channel counted against M6
 set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
 set_global_routing_layer_adjustment M6 [expr {$routing_adjustment + $pass_channel_adjustment}]
