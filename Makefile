@@ -37,7 +37,7 @@ define run_stage
 	echo "== $(1) done in $$seconds s"
 endef
 
-.PHONY: ci synth floorplan place cts global_route route finish gds own-checks signoff ci-place check-global check-floorplan early picture clean-flow FORCE
+.PHONY: ci synth floorplan place cts global_route route finish gds own-checks signoff bumps ci-place check-global check-floorplan early picture clean-flow FORCE
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -153,8 +153,14 @@ own-checks:
 	@cat $(OWN)/summary.txt
 	@! grep -q '^FAIL' $(OWN)/summary.txt
 
+# Bump-pad feed points of the four copies, from the final grid
+$(BUILD_DIR)/bumps/copy0.toml: $(BUILD_DIR)/6_final.odb scripts/bump_sources.py
+	openroad -python -no_init -no_splash -exit scripts/bump_sources.py $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/bumps
+
+bumps: $(BUILD_DIR)/bumps/copy0.toml
+
 # Sign-off of the level from its sources: the flow to GDS, the command and the own checks
-signoff: $(BUILD_DIR)/6_final.gds
+signoff: $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/bumps/copy0.toml
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES)
 	$(MAKE) own-checks
 

@@ -1,7 +1,16 @@
 # Rajah-FHA sign-off configuration
 
-include = "signoff/rajah_fha.limits.toml"
+include = ["signoff/rajah_fha.limits.toml", "signoff/bumps/copy$copy.toml"]
 design = "design.json"
+
+# The level has about 175,000 cells after the clock tree, so every tool
+# gets four times its usual time.
+patience = 4
+
+# The copy whose bump offset the IR-drop check uses (0 to 3, west to east);
+# run the others with -D copy=N.
+[vars]
+copy = "2"
 
 [files]
 synth = "build/rajah_fha/1_synth.v"
@@ -83,6 +92,11 @@ scheme = "other"
 from = ["u_control.u_counters.snapshot"]
 to = ["u_control.u_ring_node.ring_out_data"]
 reason = "the snapshot loads only under a snapshot commit, and software reads it over the ring only after status bit 0 shows that commit complete (interface specification, Commits)"
+
+# The committed feed points must equal those written from the final grid
+[[rebuilt]]
+committed = "signoff/bumps/copy*.toml"
+built = "build/rajah_fha/bumps/copy*.toml"
 
 # power
 [power]
