@@ -74,7 +74,7 @@ The d0 register carries at most one of two things in each cycle: a PRB beat (``d
 
 The symbol key, slot key and pattern set of a beat are computed in the issue unit. ``buffer`` names the open-symbol slot of the stream (0 or 1) that the PRB was placed in, and the close marker names the same slot.
 
-The issue unit asks the datapath before it starts a PRB: ``hold_query_stream`` and ``hold_query_prb`` name the candidate, and ``hold_query_hit`` is high when a reference PRB of that stream and PRB number still forms its coefficient. The datapath enters a reference PRB in its scoreboard when beat 0 leaves d0 and removes it when the coefficient is written. ``scoreboard_full`` holds every reference PRB.
+The issue unit asks the datapath before it starts a PRB: ``hold_query_stream`` and ``hold_query_prb`` name the candidate, and ``hold_query_hit`` is high when a reference PRB of that stream and PRB number still forms its coefficient. The datapath enters a reference PRB in its scoreboard when beat 0 leaves d0 and removes it when the coefficient is written. ``scoreboard_full`` holds every reference PRB. The answer is registered: ``hold_query_hit`` in cycle *t* answers the query of cycle *t* - 1 against the scoreboard of that cycle, so the issue unit names the entry that will head its queue in the next cycle. ``scoreboard_full`` is exact for its own cycle. A held PRB therefore starts two cycles after its reference coefficient is written. The fields of the d0 tag other than ``valid`` are undefined in a cycle without a valid beat.
 
 A slot sweep starts when the issue unit raises ``sweep_request`` with ``sweep_slot_key`` and no beat in d0. The datapath waits until its own pipeline is empty, sends the slot record and clears the banks, then pulses ``sweep_done``. ``sweep_request`` falls in the cycle after ``sweep_done``.
 

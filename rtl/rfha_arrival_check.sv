@@ -479,30 +479,28 @@ module rfha_arrival_check #(
   assign push_out_of_order = tally_out_of_orders;
 
   assign count_duplicate_prbs = tally_duplicate;
+
   // Count the items in the check stages and the issue queue
   // A duplicate in the tally stage pushes nothing, so it takes no queue credit
-  // and duplicates drop at one a cycle. The count is a register, to keep the
-  // adder out of the path from the credit to the item registers.
-  localparam int OCCUPANCY_BITS = $clog2(QUEUE_DEPTH + 1);
+  // and duplicates drop at one a cycle. The count is a thermometer code
+  // (bit k set for more than k items), so that every outcome is a shift of
+  // the registers and the late pop and item only choose among them.
+  logic [QUEUE_DEPTH-1:0] occupancy;
+  logic [QUEUE_DEPTH-1:0] occupancy_kept;
+  logic [QUEUE_DEPTH-1:0] occupancy_up;
+  logic [QUEUE_DEPTH-1:0] occupancy_down;
+  logic [QUEUE_DEPTH-1:0] occupancy_without_item;
+  logic [QUEUE_DEPTH-1:0] occupancy_with_item;
+  logic [QUEUE_DEPTH-1:0] occupancy_next;
 
-  logic [OCCUPANCY_BITS-1:0] occupancy;
-  logic [OCCUPANCY_BITS-1:0] occupancy_kept;
-  logic [OCCUPANCY_BITS-1:0] occupancy_up;
-  logic [OCCUPANCY_BITS-1:0] occupancy_down;
-  logic [OCCUPANCY_BITS-1:0] occupancy_next;
+  assign occupancy_kept = tally_duplicate ? occupancy >> 1 : occupancy;
+  assign occupancy_up = {occupancy_kept[QUEUE_DEPTH-2:0], 1'b1};
+  assign occupancy_down = occupancy_kept >> 1;
 
-  // Prepare each outcome from registers and let the late item and pop choose
-  assign occupancy_kept = occupancy - OCCUPANCY_BITS'(tally_duplicate);
-  assign occupancy_up = occupancy_kept + OCCUPANCY_BITS'(1);
-  assign occupancy_down = occupancy_kept - OCCUPANCY_BITS'(1);
-
-  always_comb begin
-    case ({item_valid, queue_pop})
-      2'b10: occupancy_next = occupancy_up;
-      2'b01: occupancy_next = occupancy_down;
-      default: occupancy_next = occupancy_kept;
-    endcase
-  end
+  // Select with the item last, since it arrives last from the tracker
+  assign occupancy_without_item = queue_pop ? occupancy_down : occupancy_kept;
+  assign occupancy_with_item = queue_pop ? occupancy_kept : occupancy_up;
+  assign occupancy_next = item_valid ? occupancy_with_item : occupancy_without_item;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -513,7 +511,7 @@ module rfha_arrival_check #(
     end
   end
 
-  assign credit_available = (occupancy != OCCUPANCY_BITS'(QUEUE_DEPTH)) | tally_duplicate;
+  assign credit_available = ~occupancy[QUEUE_DEPTH-1] | tally_duplicate;
   assign busy = lookup_valid | probe_valid | tally_valid;
 
 endmodule

@@ -1,8 +1,7 @@
 // PRB store, issue queue and d0 register
 module rfha_beat_sequencer #(
   parameter int LANES = 3,
-  parameter int DEPTH = 3,
-  localparam int COUNT_BITS = $clog2(DEPTH + 1)
+  parameter int DEPTH = 3
 ) (
   input  logic                   clk,
   input  logic                   rst,
@@ -133,6 +132,8 @@ module rfha_beat_sequencer #(
   end
 
   // issue queue, entry 0 is the head
+  // occupied is a thermometer code: entry i holds an item when bit i is set.
+  logic [DEPTH-1:0]            occupied;
   logic [DEPTH-1:0]            entry_close;
   logic [DEPTH-1:0]            entry_command;
   logic [DEPTH-1:0][2:0]       entry_stream;
@@ -145,7 +146,6 @@ module rfha_beat_sequencer #(
   logic [DEPTH-1:0][8:0]       entry_expected;
   logic [DEPTH-1:0][8:0]       entry_duplicates;
   logic [DEPTH-1:0][8:0]       entry_out_of_order;
-  logic [COUNT_BITS-1:0]       queue_count;
 
   logic             head_valid;
   logic             continuing;
@@ -155,28 +155,52 @@ module rfha_beat_sequencer #(
   logic             send_marker;
   logic             pop;
   logic             issue_beat;
-  logic [COUNT_BITS-1:0] write_position;
+  logic [DEPTH-1:0] append_kept;
+  logic [DEPTH-1:0] append_shifted;
   logic [SLOTS-1:0] push_slot_select;
   logic [SLOTS-1:0] issue_slot;
   logic [1:0]       beat;
   logic [1:0]       next_beat;
   logic             finish_prb;
+  logic             advance;
 
-  assign head_valid = queue_count != '0;
-  assign continuing = d0_tag.valid & ~d0_tag.last_beat;
+  assign head_valid = occupied[0];
   assign hold = hold_query_hit | (entry_reference[0] & scoreboard_full) | sweep_request;
   assign start_prb = ~continuing & head_valid & ~entry_close[0] & ~hold;
   assign send_marker = ~continuing & head_valid & entry_close[0] & (~entry_command[0] | paced);
   assign pop = start_prb | send_marker;
   assign queue_pop = pop;
   assign issue_beat = start_prb | continuing;
-  assign write_position = pop ? queue_count - COUNT_BITS'(1) : queue_count;
   assign next_beat = beat + 2'd1;
   assign finish_prb = continuing & (next_beat == LAST_BEAT);
-
-  assign hold_query_stream = entry_stream[0];
-  assign hold_query_prb = entry_prb[0];
+  assign advance = issue_beat & ~finish_prb;
   assign idle = ~head_valid & ~d0_tag.valid & ~d0_marker.valid;
+
+  // Ask about the entry that heads the queue in the next cycle
+  // The datapath answers a query in the next cycle, from its scoreboard of the
+  // query cycle. The query therefore names the head that follows if nothing
+  // starts now: the head itself, the entry behind a close marker, or the
+  // pushed item when there is none. A PRB that starts now keeps d0 busy for at
+  // least two more cycles, and its successor is asked about in the first. The
+  // answer can miss a reference PRB entered in the query cycle, but beat 1 of
+  // that PRB is then in d0, so no PRB starts on that answer.
+  always_comb begin
+    if (occupied[0] && !entry_close[0]) begin
+      hold_query_stream = entry_stream[0];
+      hold_query_prb = entry_prb[0];
+    end
+    else if (occupied[1]) begin
+      hold_query_stream = entry_stream[1];
+      hold_query_prb = entry_prb[1];
+    end
+    else begin
+      hold_query_stream = push_stream;
+      hold_query_prb = push_prb;
+    end
+  end
+
+  // Check that nothing starts on an answer that missed an entry
+  assert property (@(posedge clk) disable iff (rst) start_prb |-> !(d0_tag.valid && d0_tag.beat == 2'd1));
 
   always_comb begin
     for (int k = 0; k < SLOTS; k++) begin
@@ -184,10 +208,32 @@ module rfha_beat_sequencer #(
     end
   end
 
+  // Find the place of a pushed item, with and without a pop
+  // Both come from registers, so the late pop only chooses between them.
+  logic [DEPTH-1:0] occupied_below;
+  logic [DEPTH-1:0] occupied_above;
+
+  assign occupied_below = {occupied[DEPTH-2:0], 1'b1};
+  assign occupied_above = {1'b0, occupied[DEPTH-1:1]};
+  assign append_kept = {DEPTH{push_valid}} & ~occupied & occupied_below;
+  assign append_shifted = {DEPTH{push_valid}} & occupied & ~occupied_above;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      occupied <= '0;
+    end
+    else if (pop) begin
+      occupied <= occupied_above | append_shifted;
+    end
+    else begin
+      occupied <= occupied | append_kept;
+    end
+  end
+
   // Shift the queue on a pop and append behind the last entry
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
-      if (push_valid && write_position == COUNT_BITS'(i)) begin
+      if (pop ? append_shifted[i] : append_kept[i]) begin
         entry_close[i] <= push_close;
         entry_command[i] <= push_command;
         entry_stream[i] <= push_stream;
@@ -218,12 +264,15 @@ module rfha_beat_sequencer #(
     end
   end
 
+  // Keep a local copy of the d0 state
+  // d0 holds a beat before the last one in the next cycle exactly when the
+  // beat advances now. The copy spares the heavily loaded d0 tag.
   always_ff @(posedge clk) begin
     if (rst) begin
-      queue_count <= '0;
+      continuing <= 1'b0;
     end
     else begin
-      queue_count <= queue_count + COUNT_BITS'(push_valid) - COUNT_BITS'(pop);
+      continuing <= advance;
     end
   end
 
@@ -252,7 +301,7 @@ module rfha_beat_sequencer #(
   end
 
   always_ff @(posedge clk) begin
-    if (start_prb) begin
+    if (!continuing) begin
       issue_slot <= entry_slot[0];
     end
   end
@@ -284,21 +333,17 @@ module rfha_beat_sequencer #(
   // Prepare the sample select for the next cycle
   // The select names the slot and beat that d0 takes if it loads. It moves on
   // by one beat while a PRB is issued and otherwise follows the queue head.
+  // The head that follows a start is only needed once d0 is free again, so
+  // only a marker counts as a pop here, which keeps the start decision out.
   logic [SLOTS-1:0]   head_slot_next;
   logic [CHOICES-1:0] head_choice_next;
-  logic               advance;
-
-  assign advance = issue_beat & ~finish_prb;
 
   always_comb begin
-    if (push_valid && write_position == '0) begin
-      head_slot_next = push_slot_select;
-    end
-    else if (pop) begin
-      head_slot_next = entry_slot[1];
+    if (send_marker) begin
+      head_slot_next = append_shifted[0] ? push_slot_select : entry_slot[1];
     end
     else begin
-      head_slot_next = entry_slot[0];
+      head_slot_next = append_kept[0] ? push_slot_select : entry_slot[0];
     end
     head_choice_next = '0;
     for (int k = 0; k < SLOTS; k++) begin
@@ -361,8 +406,16 @@ module rfha_beat_sequencer #(
     end
   end
 
+  // Load the head's fields whenever d0 is free for a new PRB
+  // A PRB can only start in such a cycle, and the fields of a cycle without
+  // a valid beat are never used, so the late start decision does not reach
+  // these wide enables.
   always_ff @(posedge clk) begin
-    if (start_prb) begin
+    if (continuing) begin
+      d0_tag.beat <= next_beat;
+      d0_tag.last_beat <= next_beat == LAST_BEAT;
+    end
+    else begin
       d0_tag.beat <= 2'd0;
       d0_tag.last_beat <= 1'b0;
       d0_tag.stream <= entry_stream[0];
@@ -370,20 +423,16 @@ module rfha_beat_sequencer #(
       d0_tag.reference <= entry_reference[0];
       d0_tag.buffer <= entry_buffer[0];
     end
-    else if (continuing) begin
-      d0_tag.beat <= next_beat;
-      d0_tag.last_beat <= next_beat == LAST_BEAT;
-    end
   end
 
   // Count beats in a copy of the d0 beat, which the datapath loads heavily
   (* keep *)
   always_ff @(posedge clk) begin
-    if (start_prb) begin
-      beat <= 2'd0;
-    end
-    else if (continuing) begin
+    if (continuing) begin
       beat <= next_beat;
+    end
+    else begin
+      beat <= 2'd0;
     end
   end
 
@@ -430,7 +479,7 @@ module rfha_beat_sequencer #(
   end
 
   always_ff @(posedge clk) begin
-    if (start_prb) begin
+    if (!continuing) begin
       d0_tag.symbol_key <= head_symbol_key;
       d0_tag.slot_key <= head_slot_key;
       d0_tag.modulation <= head_modulation;

@@ -50,9 +50,11 @@ module rfha_scoreboard #(
   logic allocate;
   logic [INDEX_WIDTH-1:0] allocate_pointer;
   logic [INDEX_WIDTH:0]   live_count;
+  logic [INDEX_WIDTH:0]   live_count_next;
 
   assign allocate = d0_tag.valid && d0_tag.reference && d0_tag.beat == 2'd0;
   assign allocate_index = allocate_pointer;
+  assign live_count_next = live_count + (INDEX_WIDTH+1)'(allocate) - (INDEX_WIDTH+1)'(release_entry);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -62,7 +64,7 @@ module rfha_scoreboard #(
       if (allocate) begin
         allocate_pointer <= allocate_pointer == INDEX_WIDTH'(ENTRIES - 1) ? '0 : allocate_pointer + 1'b1;
       end
-      live_count <= live_count + (INDEX_WIDTH+1)'(allocate) - (INDEX_WIDTH+1)'(release_entry);
+      live_count <= live_count_next;
     end
   end
 
@@ -79,6 +81,7 @@ module rfha_scoreboard #(
 
   // Store the fields of each entry
   logic [ENTRIES-1:0] pending;
+  logic [ENTRIES-1:0] written;
   prb_fields_t        fields [ENTRIES];
   logic [30:0]        old_coefs [ENTRIES];
   logic signed [20:0] sums_re [ENTRIES];
@@ -131,28 +134,48 @@ module rfha_scoreboard #(
     assign sums_im[entry] = sum_im_q;
 
     // Mark the entry pending until its write
+    // The write arrives late from the coefficient store, so it is registered
+    // and clears the flag a cycle later. The hit masks the flag with the
+    // registered write, so the entry stops counting in the cycle after its
+    // write as before. An allocation in the cycle of the write would be lost,
+    // but allocation follows the release by two cycles and the release never
+    // comes before the write.
     always_ff @(posedge clk) begin
       if (rst) begin
+        written[entry] <= 1'b0;
         pending[entry] <= 1'b0;
-      end else if (take_fields) begin
-        pending[entry] <= 1'b1;
-      end else if (coef_written && entry_index == INDEX_WIDTH'(entry)) begin
-        pending[entry] <= 1'b0;
+      end else begin
+        written[entry] <= coef_written && entry_index == INDEX_WIDTH'(entry);
+        pending[entry] <= take_fields || (pending[entry] && !written[entry]);
       end
     end
+
+    // Check that no entry is allocated in the cycle of its write
+    assert property (@(posedge clk) disable iff (rst) !(take_fields && coef_written && entry_index == INDEX_WIDTH'(entry)));
   end
 
-  // Hold a PRB behind a pending reference PRB of the same stream and PRB number
+  // Answer the hold query in the next cycle
+  // The answer reflects the entries of the query cycle. It misses an entry
+  // written in that cycle, which only holds a PRB for one more cycle, and one
+  // entered from d0 in that cycle, whose PRB then still has beats to send, so
+  // the issue unit cannot start a PRB on that answer. The full flag is exact.
   logic [ENTRIES-1:0] entry_hit;
 
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      entry_hit[entry] = pending[entry] && fields[entry].stream == hold_query_stream && fields[entry].prb == hold_query_prb;
+      entry_hit[entry] = pending[entry] && !written[entry] && fields[entry].stream == hold_query_stream && fields[entry].prb == hold_query_prb;
     end
   end
 
-  assign hold_query_hit = |entry_hit;
-  assign scoreboard_full = live_count >= (INDEX_WIDTH+1)'(ENTRIES);
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hold_query_hit <= 1'b0;
+      scoreboard_full <= 1'b0;
+    end else begin
+      hold_query_hit <= |entry_hit;
+      scoreboard_full <= live_count_next >= (INDEX_WIDTH+1)'(ENTRIES);
+    end
+  end
 
   // Read the entries
   assign gain_exp = fields[gain_exp_index].gain_exp;

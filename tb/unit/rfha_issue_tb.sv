@@ -342,6 +342,8 @@ module rfha_issue_tb #(
     return value;
   endfunction
 
+  int force_reference = -1;
+
   function automatic section_tag_t make_tag(input int stream, input int key, input int start, input int count);
     section_tag_t tag;
     int frame_key;
@@ -355,7 +357,7 @@ module rfha_issue_tb #(
     tag.start_prb = 9'(start);
     tag.num_prbs = 9'(count);
     tag.modulation = 2'($urandom);
-    tag.reference = 1'($urandom);
+    tag.reference = (force_reference < 0) ? 1'($urandom) : 1'(force_reference);
     tag.gain_mant = 16'($urandom);
     tag.gain_exp = 4'($urandom);
     tag.err_shift = 5'($urandom);
@@ -449,13 +451,57 @@ module rfha_issue_tb #(
     end
   end
 
-  // Hold the candidate now and then
-  int hit_percent = 0;
-  int full_percent = 0;
+  // Model the coefficient scoreboard of the datapath
+  // A reference PRB is entered when its beat 0 leaves d0 and stays for a
+  // random time. As in the datapath, the hit answers the query of the
+  // previous cycle from the entries of that cycle, while the full flag counts
+  // the entries of its own cycle. Random holds and full flags come on top.
+  // Every PRB that starts is checked against the entries of the cycle in
+  // which it started, which the hit can lag by one cycle.
+  typedef struct {
+    logic [2:0] stream;
+    logic [8:0] prb;
+    longint     leave;
+  } pending_t;
 
-  always @(negedge clk) begin
-    hold_query_hit <= $urandom_range(0, 99) < hit_percent;
-    scoreboard_full <= $urandom_range(0, 99) < full_percent;
+  int       hit_percent = 0;
+  int       full_percent = 0;
+  int       pending_life_max = 0;
+  int       pending_limit = (LANES == 3) ? 9 : 11;
+  pending_t pending[$];
+  pending_t pending_at_start[$];
+  longint   model_hits = 0;
+  longint   starts_checked = 0;
+
+  function automatic bit pending_match(input pending_t entries[$], input logic [2:0] stream, input logic [8:0] prb);
+    foreach (entries[i]) begin
+      if (entries[i].stream == stream && entries[i].prb == prb) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  always @(posedge clk) begin
+    bit hit;
+    if (!rst && d0_tag.valid && d0_tag.beat == 2'd0) begin
+      if (pending_match(pending_at_start, d0_tag.stream, d0_tag.prb)) begin
+        fail($sformatf("PRB stream %0d prb %0d started behind a pending reference PRB", d0_tag.stream, d0_tag.prb));
+      end
+      starts_checked++;
+    end
+    pending_at_start = pending;
+    hit = pending_match(pending, hold_query_stream, hold_query_prb);
+    if (rst) begin
+      pending.delete();
+    end
+    else begin
+      pending = pending.find(entry) with (entry.leave > cycle);
+      if (d0_tag.valid && d0_tag.reference && d0_tag.beat == 2'd0 && pending_life_max > 0) begin
+        pending.push_back('{stream: d0_tag.stream, prb: d0_tag.prb, leave: cycle + longint'($urandom_range(1, pending_life_max))});
+      end
+    end
+    if (hit) model_hits++;
+    hold_query_hit <= hit || $urandom_range(0, 99) < hit_percent;
+    scoreboard_full <= pending.size() >= pending_limit || $urandom_range(0, 99) < full_percent;
   end
 
   // Model the symbol record FIFO behind the datapath
@@ -673,6 +719,7 @@ module rfha_issue_tb #(
     int indexes[$];
     longint start_cycle;
     longint marker_count;
+    longint hits_before;
     real rate;
     close_request = 1'b0;
     $display("rfha_issue_tb: LANES = %0d", LANES);
@@ -810,6 +857,34 @@ module rfha_issue_tb #(
     hit_percent = 0;
     full_percent = 0;
 
+    $display("test holds behind reference PRBs");
+    close_command();
+    drain("reference holds close");
+    pending_life_max = 40;
+    hits_before = model_hits;
+    base = symbol_key_of(75, 0, 0, 0);
+    for (int k = 0; k < 60; k++) begin
+      send_range(k % 2, base + k / 2, 7, 2);              // a marker before each PRB 7 but the first
+    end
+    drain("reference holds in a full queue");
+    // Let the data PRB reach an empty queue behind an unrelated PRB
+    for (int k = 0; k < 120; k++) begin
+      force_reference = 1;
+      send_range(k % 4, base + 40 + 2 * (k / 4), k % 50, 1);
+      force_reference = 0;
+      send_range(4 + k % 4, base + 40 + k, 27, 1);
+      wait (to_send.size() == 0 && !prb_valid);
+      repeat ($urandom_range(0, 12)) @(negedge clk);
+      send_range(k % 4, base + 41 + 2 * (k / 4), k % 50, 1);
+      wait (to_send.size() == 0 && !prb_valid);
+      repeat ($urandom_range(0, 12)) @(negedge clk);
+    end
+    force_reference = -1;
+    drain("reference holds at an empty queue");
+    $display("  %0d cycles held by the scoreboard model, %0d starts checked", model_hits - hits_before, starts_checked);
+    if (model_hits == hits_before) fail("no PRB waited behind a reference PRB");
+    pending_life_max = 0;
+
     $display("test throughput");
     close_command();
     drain("throughput close");
@@ -863,6 +938,7 @@ module rfha_issue_tb #(
     gap_percent = 20;
     hit_percent = 10;
     full_percent = 5;
+    pending_life_max = 40;
     base = symbol_key_of(200, 3, 0, 0);
     for (int k = 0; k < 400; k++) begin
       int stream;
@@ -886,6 +962,7 @@ module rfha_issue_tb #(
     gap_percent = 0;
     hit_percent = 0;
     full_percent = 0;
+    pending_life_max = 0;
 
     $display("test reset in traffic");
     base = symbol_key_of(30, 0, 0, 0);

@@ -396,6 +396,7 @@ module rfha_reference_tb;
     bit    approved = 1'b0;
     int    gap_left = 0;
     bit    gap_loaded = 1'b0;
+    bit    query_settled = 1'b0;
     forever begin
       step();
       if (stop_driving) begin
@@ -438,8 +439,16 @@ module rfha_reference_tb;
           gap_left = items[0].gap;
           gap_loaded = 1'b1;
         end
-        hold_query_stream <= 3'(items[0].stream);
-        hold_query_prb <= 9'(items[0].prb);
+      end
+      // Ask about the next PRB past any markers, since the hit answers the
+      // query of the previous cycle
+      foreach (items[i]) begin
+        if (!items[i].is_marker) begin
+          query_settled = hold_query_stream == 3'(items[i].stream) && hold_query_prb == 9'(items[i].prb);
+          hold_query_stream <= 3'(items[i].stream);
+          hold_query_prb <= 9'(items[i].prb);
+          break;
+        end
       end
       driver_busy = in_prb || approved || items.size() > 0;
       @(negedge clk);
@@ -448,6 +457,8 @@ module rfha_reference_tb;
           gap_left--;
         end else if (items[0].is_marker) begin
           approved = 1'b1;
+        end else if (!query_settled) begin
+          approved = 1'b0;
         end else if (hold_query_hit || (items[0].reference && scoreboard_full)) begin
           hold_cycles++;
           if (scoreboard_full) full_cycles++;
@@ -789,9 +800,11 @@ module rfha_reference_tb;
   endtask
 
   // Fill the small scoreboard, then free it one entry at a time
+  // The hit answers from the entries of the previous cycle
   task automatic check_small(input bit full, input bit hit, input string when);
     @(negedge clk);
     if (small_full !== full) fail($sformatf("small scoreboard full is %b %s", small_full, when));
+    @(negedge clk);
     if (small_hit !== hit) fail($sformatf("small scoreboard hit is %b %s", small_hit, when));
   endtask
 
