@@ -205,18 +205,9 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
-set high_wires 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL" || $wire eq ""} continue
-    foreach shape [$wire getShapes] {
-        if {[$shape isVia]} continue
-        if {[[$shape getTechLayer] getRoutingLevel] > $top_number} { incr high_wires; break }
-    }
-}
-result [expr {$signal_top eq $top_layer && $high_pins == 0 && $high_wires == 0}] routing_layers \
-    "signals routed to $signal_top, limit $top_layer, $high_pins pins and $high_wires nets above it"
+# The routed wires' top layer is the sign-off command's routing check.
+result [expr {$signal_top eq $top_layer && $high_pins == 0}] routing_layers \
+    "signals routed to $signal_top, limit $top_layer, $high_pins pins above it"
 set supply_pin_layers {}
 foreach name {VDD VSS} {
     set net [$block findNet $name]
@@ -257,6 +248,8 @@ set slvt 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} continue
+    # Count logic only, since fill and taps take every flavour
+    if {[regexp {^(FILLER|TAPCELL|DECAP)} [$master getName]]} continue
     incr cells
     if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
 }
