@@ -77,3 +77,73 @@ One row for each run that decided something. Timing is at the slow corner (SS, 0
      - 
      - 22,579
      - 150,395
+   * - R05
+     - cc34c09
+     - clock tree after repair
+     - -44.6
+     - -1.67
+     - -71.5
+     - 
+     - 
+     - 24,344
+     - 
+   * - R05
+     - cc34c09
+     - global routes; detailed routing stopped (DRT-0255)
+     - -64.2
+     - -5.57
+     - -74.8
+     - 0
+     - 
+     - 24,344
+     - 
+   * - R06
+     - 97f0266
+     - detailed placement after repair_timing
+     - -17.2
+     - -0.10
+     - -8.8
+     - 
+     - 
+     - 22,623
+     - 150,546
+   * - R06
+     - 97f0266
+     - clock tree after repair
+     - -36.9
+     - -1.44
+     - -79.2
+     - 
+     - 
+     - 24,388
+     - 
+   * - R06
+     - 40a9a07
+     - global routes after setup repair
+     - -209.0
+     - -17.1
+     - -84.5
+     - 0
+     - 
+     - 24,391
+     - 
+   * - R06
+     - 40a9a07
+     - routed, filled, GDS; sign-off timing
+     - -152.6
+     - -7.64
+     - -66.6
+     - 0
+     - 0 (router)
+     - 24,391
+     - 168,588
+
+Records
+-------
+
+- `R01 <r01_first_synthesis.rst>`_: first synthesis and the lane count
+- `R02 <r02_first_placement.rst>`_: first placement
+- `R03 <r03_placement_with_repair.rst>`_: placement with timing repair
+- `R04 <r04_placement.rst>`_: placement with constant compressor inputs removed
+- `R05 <r05_first_routing.rst>`_: clock tree, global routing and a failed detailed route
+- `R06 <r06_memories_on_tracks.rst>`_: memories on tracks, through routing
