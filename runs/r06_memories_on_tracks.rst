@@ -103,7 +103,15 @@ Sign-off
          hold/func/SS: -0.066553 ns, slot_fifo_last[3] to slot_write_pointer[1]/SI; 1106 of 54817 endpoints miss
          hold/func/FF: -0.057706 ns, symbol_fifo[404] to u_sums/read_q[64]/SI; 2311 of 54817 endpoints miss
 
-The checks marked "pass" reported FAIL only because a pending row still named them (``nothing fails under the pending row: remove the row``); those rows are removed. DRC ran on 112 of the die's 560 windows and found no marker outside the 17 rules that stock blocks break too. LVS traced the GDS's metal and vias to every pin, with the memories as black boxes. Setup in mode shift has +38.0 ps. Not reported by the end of the session: routing, ir, clocks, sdc, constrained, exceptions, rtl, levels, goals, faults and record. The ``rtl`` check on the global-routed netlist had failed on the accumulator's skid buffer (130 of 28,299 next states differ).
+The checks marked "pass" reported FAIL only because a pending row still named them (``nothing fails under the pending row: remove the row``); those rows are removed. DRC ran on 112 of the die's 560 windows and found no marker outside the 17 rules that stock blocks break too. LVS traced the GDS's metal and vias to every pin, with the memories as black boxes. Setup in mode shift has +38.0 ps. The ``rtl`` check then failed on the final netlist as it had on the global-routed one:
+
+.. code-block:: text
+
+   OPEN  rtl          5 of 6 items passed, 2133 s
+         fail registers: 130 of 28299 registers' next states differ from the RTL: u_datapath.u_accumulator.skid[1][0], ...
+         note: 154 registers of the final netlist have no partner: u_datapath.u_accumulator.skid[0][100], ...
+
+Not reported by the end of the session: routing, ir, clocks, sdc, constrained, exceptions, levels, goals, faults and record. The constraint audits of both modes had run for over 17 minutes. On the global-placed database of the same commit, ``signoff run --early`` passed sdc (21 items), constrained (19) and exceptions (3).
 
 The project's own checks on the final database (``make own-checks``): the scan flush passes on all 16 chains (301 s), latency and the four-state reset check pass, the floorplan check passes (with the routed-database fix of 6f5b2de), and cells (168,588, 3.24 times the plan), clones (770 flops), clock tree (port registers 50.3 ps from the mean, slew 108.7 ps) and stage balance (no parasitics for 1,192 drivers in the own SPEF) fail.
 

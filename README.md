@@ -32,7 +32,7 @@ The layout figures come from run R06, built by the flow of commit 40a9a07 from t
 | Scan | 16 chains, one domain each, within 10% | 15 core chains of 1,746 to 1,747 flops, ring chain 994; the shift flush passes on every chain of the routed netlist | R06, `scripts/check_floorplan.tcl`, `scripts/scan_flush.sh` | open (ring chain) |
 | Routing | no violation | router: 0 violations after 7 passes (1,116,201 um, 1,837,517 vias); DRC passes on 112 of 560 windows; LVS passes; sign-off routing check not reported within the session | R06 | met except the routing check, not yet read |
 | IR drop | 2% per rail at the worst copy | not reported within the session (copy 2 started in the whole run; copies 0, 1, 3 not run) |  | open |
-| DRC, LVS, power, whole sign-off | pass | DRC, LVS, power, placement, grid, macros, antenna, corners, parasitics, gate-level bench, equivalence, crossings, structure pass; slack and electrical fail; rtl fails on the skid buffer; routing, IR, clocks, constraints checks and the record were still running when the session ended | | open |
+| DRC, LVS, power, whole sign-off | pass | DRC, LVS, power, placement, grid, macros, antenna, corners, parasitics, gate-level bench, equivalence, crossings, structure pass; slack and electrical fail; rtl fails on the skid buffer; routing, IR, clocks, the constraint audits and the record were still running when the session ended (the early run's sdc, constrained and exceptions pass on the placed database) | | open |
 
 ## What is open
 
