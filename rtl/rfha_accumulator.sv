@@ -123,6 +123,7 @@ module rfha_accumulator (
   logic [7:0]  flight_second_bank;
   logic        flight_second_last;
   logic [2:0]  skid_count;
+  logic [64:0] slot_word_part;
   logic [2:0]  occupancy;
 
   assign occupancy = skid_count + 3'(flight_first) + 3'(flight_second);
@@ -181,13 +182,17 @@ module rfha_accumulator (
     end
   end
 
-  // Skid buffer in front of the slot word port, head always in entry 0
-  logic [64:0] skid [SKID_DEPTH];
+  // Skid buffer in front of the slot word port, head always in entry 0.
+  // Each byte part of the word (bit 64, the last flag, goes with part 7)
+  // keeps its own words and its own copy of the fill, a thermometer code
+  // (entry e holds a word when fill[e] is set). Every load and shift
+  // select is then a two-level function of registers and the registered
+  // slot_word_ready, and drives the 8 or 9 flops of one part only.
   logic        skid_push;
   logic        skid_pop;
   logic [64:0] skid_entry;
-  logic [2:0]  skid_slot;
   logic [63:0] sweep_data;
+  logic [SKID_DEPTH-1:0] skid_fill;
 
   for (genvar part = 0; part < 8; part++) begin : sweep_parts
     assign sweep_data[8*part +: 8] = bank_read_data[flight_second_bank[part]][8*part +: 8];
@@ -195,31 +200,68 @@ module rfha_accumulator (
 
   assign skid_push = sweep_start | flight_second;
   assign skid_pop = slot_word_valid & slot_word_ready;
-  assign skid_slot = skid_count - 3'(skid_pop);
   assign skid_entry = sweep_start ? {1'b0, 4'd1, 15'd0, sweep_slot_key, 23'd0, 9'(LAST_PRB + 1)}
                                   : {flight_second_last, sweep_data};
+
+  // The next fill: one more word on a push alone, one less on a pop alone
+  function automatic logic [SKID_DEPTH-1:0] next_fill(logic [SKID_DEPTH-1:0] fill,
+                                                       logic push, logic pop);
+    if (push & ~pop) return {fill[SKID_DEPTH-2:0], 1'b1};
+    if (pop & ~push) return {1'b0, fill[SKID_DEPTH-1:1]};
+    return fill;
+  endfunction
 
   always_ff @(posedge clk) begin
     if (rst) begin
       skid_count <= 3'd0;
+      skid_fill <= '0;
     end else begin
       skid_count <= skid_count + 3'(skid_push) - 3'(skid_pop);
+      skid_fill <= next_fill(skid_fill, skid_push, skid_pop);
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int entry = 0; entry < SKID_DEPTH; entry++) begin
-      if (skid_push & (skid_slot == 3'(entry))) begin
-        skid[entry] <= skid_entry;
-      end else if (skid_pop & (entry < SKID_DEPTH - 1)) begin
-        skid[entry] <= skid[entry < SKID_DEPTH - 1 ? entry + 1 : entry];
+  for (genvar part = 0; part < 8; part++) begin : skid_parts
+    localparam int LSB = 8 * part;
+    localparam int WIDTH = part == 7 ? 9 : 8;
+
+    logic [SKID_DEPTH-1:0] fill;
+    logic [WIDTH-1:0]      word [SKID_DEPTH];
+    logic                  pop;
+
+    assign pop = fill[0] & slot_word_ready;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) fill <= '0;
+      else fill <= next_fill(fill, skid_push, pop);
+    end
+
+    for (genvar entry = 0; entry < SKID_DEPTH; entry++) begin : entries
+      logic above;
+      logic below;
+      logic load;
+      logic shift;
+
+      // A push writes the first empty entry, or the last full one when the
+      // head leaves in the same cycle
+      assign above = entry < SKID_DEPTH - 1 ? fill[entry < SKID_DEPTH - 1 ? entry + 1 : entry] : 1'b0;
+      assign below = entry > 0 ? fill[entry > 0 ? entry - 1 : entry] : 1'b1;
+      assign load = skid_push & (pop ? fill[entry] & ~above : ~fill[entry] & below);
+      assign shift = pop & (entry < SKID_DEPTH - 1);
+
+      always_ff @(posedge clk) begin
+        if (load) word[entry] <= skid_entry[LSB +: WIDTH];
+        else if (shift) word[entry] <= word[entry < SKID_DEPTH - 1 ? entry + 1 : entry];
       end
     end
+
+    assign slot_word_part[LSB +: WIDTH] = word[0];
   end
 
-  assign slot_word_valid = skid_count != 3'd0;
-  assign slot_word = skid[0][63:0];
-  assign slot_word_last = skid[0][64];
+  assign slot_word_valid = skid_fill[0];
+  assign slot_word = slot_word_part[63:0];
+  assign slot_word_last = slot_word_part[64];
 
   // Bank ports, all from registers except the write data
   logic [1:0] bank_enable;
@@ -288,5 +330,13 @@ module rfha_accumulator (
 
   assert property (@(posedge clk) disable iff (rst)
     !(skid_push & (skid_count == 3'(SKID_DEPTH)) & ~skid_pop));
+
+  // Every part's fill copy equals the head copy, and the count agrees
+  for (genvar part = 0; part < 8; part++) begin : fill_checks
+    assert property (@(posedge clk) disable iff (rst) skid_parts[part].fill == skid_fill);
+  end
+
+  assert property (@(posedge clk) disable iff (rst)
+    skid_fill == SKID_DEPTH'((1 << skid_count) - 1));
 
 endmodule
