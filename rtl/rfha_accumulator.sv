@@ -225,9 +225,11 @@ module rfha_accumulator (
     localparam int LSB = 8 * part;
     localparam int WIDTH = part == 7 ? 9 : 8;
 
-    logic [SKID_DEPTH-1:0] fill;
-    logic [WIDTH-1:0]      word [SKID_DEPTH];
-    logic                  pop;
+    // Packed, so that synthesis keeps one register for each word bit
+    // under its own name and does not map the words as a memory
+    logic [SKID_DEPTH-1:0]            fill;
+    logic [SKID_DEPTH-1:0][WIDTH-1:0] word;
+    logic                             pop;
 
     assign pop = fill[0] & slot_word_ready;
 
