@@ -95,6 +95,10 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 read_sdc $flow_sdc_file
 set_propagated_clock [all_clocks]
+
+# Bring the gated branches to the register tree's arrival
+source $::env(FLOW_DIR)/tree_repair.tcl
+balance_gated_branches slow $gate_delay_buffer $gate_balance_tolerance_ps $gate_balance_rounds placement
 estimate_parasitics -placement
 report_clock_skew -digits 1
 report_stage 4_1_tree
@@ -106,6 +110,8 @@ estimate_parasitics -placement
 # Repair setup, then hold at both corners
 repair_timing -setup -setup_margin 0 -max_passes 10 -max_iterations 600
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30 -allow_setup_violations
+repair_scan_hold $scan_hold_margin_ps $hold_delay_buffer $scan_hold_rounds placement
+repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 optimize_mirroring
 check_placement -verbose

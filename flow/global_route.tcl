@@ -10,13 +10,22 @@ global_route -congestion_iterations $congestion_iterations \
     -congestion_report_file $report_dir/5_1_congestion.rpt -verbose
 
 # Repair setup on the global routes
-# Hold is left to the clock tree stage: on the global routes the hold
-# repair of 4,714 endpoints made no step in 12 minutes.
+# The stock hold repair is left to the clock tree stage: on the global
+# routes its repair of 4,714 endpoints made no step in 12 minutes.
+# Slew and capacitance first: R06 ended with 256 pins over the slew limit
+# (up to 599 ps) and 5 over the capacitance limit, on nets that no stage
+# after placement had repaired. The scan inputs then get their hold
+# margin again on the routed lengths.
+source $::env(FLOW_DIR)/tree_repair.tcl
 estimate_parasitics -global_routing
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -max_passes 5 -max_iterations 400
 
-# Legalize the repairs and route the nets they moved
+# Mend the scan inputs, legalize the repairs and route the nets they moved
+# The scan hold buffers come inside the incremental window, so that their
+# nets are routed with the moved ones.
 global_route -start_incremental
+repair_scan_hold $scan_hold_margin_ps $hold_delay_buffer $scan_hold_rounds global_routing
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_repair.rpt
 

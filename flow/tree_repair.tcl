@@ -1,0 +1,213 @@
+# Rajah-FHA: repairs that follow the clock trees
+#
+# Two steps: the gated branches are balanced against the register tree,
+# and the hold misses at scan inputs are mended by delay buffers in front
+# of the SI pins alone. Sourced by the clock tree and global route stages.
+#
+# Balance of the gated branches
+#
+# The tree builder hangs each clock gate on its clock's register tree like
+# a register, so the registers behind a gate are clocked a whole subtree
+# earlier than the ungated ones: on R06 about 130 ps at the slow corner.
+# The scan paths out of gated registers then missed hold by up to 66 ps at
+# sign-off, and every enable path into a gate lost the same time in setup.
+# This step puts delay buffers in front of each gate's clock pin until the
+# mean late arrival at its registers is within gate_balance_tolerance_ps
+# of the mean at its clock's ungated registers, in rounds with the timing
+# updated between them. Run after the tree is built and the constraints
+# are read again. A mean balance leaves pairs of registers apart: on R06's
+# tree it moved 53 gates and took the estimated hold from -79.2 to
+# -60.1 ps, which the scan hold step below then mends.
+
+# Settings
+set gate_delay_buffer BUFx2_ASAP7_75t_L
+set gate_balance_tolerance_ps 15.0
+set gate_balance_rounds 8
+set hold_delay_buffer BUFx2_ASAP7_75t_R
+set scan_hold_margin_ps 10.0
+set scan_hold_rounds 8
+
+# Late rising clock arrival at a pin in ps at one corner, or "" if none
+proc gate_balance_arrival {pin corner} {
+    set vertex [lindex [$pin vertices] 0]
+    set worst ""
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        set tag [$path tag]
+        if {![regexp {^\S+ (\S+) \^max (\S+) \^ \(clock prop\)} $tag -> path_corner clock]} continue
+        if {$path_corner ne $corner} continue
+        set time [expr {[$path arrival] * 1e12}]
+        if {$worst eq "" || $time > $worst} { set worst $time }
+    }
+    $paths finish
+    return $worst
+}
+
+# Clock pins of the registers and gates that a net reaches through buffers
+# and inverters
+proc gate_balance_sinks {net} {
+    set sinks {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set next {}
+        foreach current $nets {
+            foreach iterm [$current getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[regexp {^(BUF|INV|HB)} $master]} {
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            lappend next [$output getNet]
+                        }
+                    }
+                } else {
+                    lappend sinks $iterm
+                }
+            }
+        }
+        set nets $next
+    }
+    return $sinks
+}
+
+proc gate_balance_mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc balance_gated_branches {corner buffer tolerance_ps max_rounds parasitics} {
+    set block [ord::get_db_block]
+    set gates {}
+    foreach inst [$block getInsts] {
+        if {[string match ICG* [[$inst getMaster] getName]]} { lappend gates $inst }
+    }
+    set added 0
+    for {set round 1} {$round <= $max_rounds} {incr round} {
+        estimate_parasitics -$parasitics
+        sta::worst_slack -max
+
+        # The registers behind each gate, and each clock's ungated registers
+        set gated {}
+        set behind {}
+        foreach gate $gates {
+            set registers {}
+            foreach sink [gate_balance_sinks [[$gate findITerm GCLK] getNet]] {
+                if {[string match ICG* [[[$sink getInst] getMaster] getName]]} continue
+                lappend registers $sink
+                dict set gated [$sink getInst] 1
+            }
+            dict set behind $gate $registers
+        }
+        set reference {}
+        foreach clock [all_clocks] {
+            set values {}
+            foreach pin [all_registers -clock [get_full_name $clock] -clock_pins] {
+                set inst [$block findInst [get_full_name [$pin instance]]]
+                if {$inst eq "NULL" || [dict exists $gated $inst]} continue
+                if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} continue
+                set arrival [gate_balance_arrival $pin $corner]
+                if {$arrival ne ""} { lappend values $arrival }
+            }
+            if {[llength $values]} { dict set reference [get_full_name $clock] [gate_balance_mean $values] }
+        }
+
+        # Delay each gate that is early by more than the tolerance
+        set moved 0
+        set worst 0.0
+        foreach gate $gates {
+            set clock_pin [$gate findITerm CLK]
+            set clock_net [$clock_pin getNet]
+            if {$clock_net eq "NULL"} continue
+            set sta_pin [get_pins [$gate getName]/CLK]
+            set clock_name ""
+            foreach clock [all_clocks] {
+                if {[gate_balance_arrival_any $sta_pin $corner [get_full_name $clock]]} {
+                    set clock_name [get_full_name $clock]
+                }
+            }
+            if {$clock_name eq "" || ![dict exists $reference $clock_name]} continue
+            set values {}
+            foreach sink [dict get $behind $gate] {
+                set arrival [gate_balance_arrival [get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName]] $corner]
+                if {$arrival ne ""} { lappend values $arrival }
+            }
+            if {![llength $values]} continue
+            set early [expr {[dict get $reference $clock_name] - [gate_balance_mean $values]}]
+            set worst [expr {max($worst, $early)}]
+            if {$early <= $tolerance_ps} continue
+            lassign [$gate getLocation] x y
+            set name [$gate getName]
+            regsub -all {[^A-Za-z0-9_]} $name _ base
+            insert_buffer -buffer_cell $buffer -net [get_nets -of_objects $sta_pin] \
+                -load_pins [list $sta_pin] -location [list [microns $x] [microns $y]] \
+                -buffer_name gate_delay_${round}_$base -net_name gate_delay_net_${round}_$base
+            incr moved
+        }
+        puts "balance: round $round, [llength $gates] gates, worst gate [format %.1f $worst] ps early, $moved delayed"
+        incr added $moved
+        if {$moved == 0} break
+    }
+    puts "balance: $added delay buffers in front of clock gates"
+    return $added
+}
+
+# Whether a pin has a rising arrival of a given clock at a corner
+proc gate_balance_arrival_any {pin corner clock} {
+    set vertex [lindex [$pin vertices] 0]
+    set found 0
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {[regexp "^\\S+ $corner \\^max $clock \\^ \\(clock prop\\)" [$path tag]]} { set found 1 }
+    }
+    $paths finish
+    return $found
+}
+
+# Hold at the scan inputs
+#
+# The paths into SI pins start and end at registers only, have the whole
+# shift period or a full core_clk cycle for setup, and are the paths that
+# missed hold at sign-off on R06 (-66.6 ps), where the stock hold repair
+# had given up (RSZ-0064). Each round puts one delay buffer in front of
+# every SI pin whose hold slack at any corner is below the margin, on a
+# net of its own, so that no other load of the launching register sees it.
+proc repair_scan_hold {margin_ps buffer max_rounds parasitics} {
+    set block [ord::get_db_block]
+    set scan_pins {}
+    foreach inst [$block getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        lappend scan_pins [list $inst [get_pins [$inst getName]/SI]]
+    }
+    set added 0
+    for {set round 1} {$round <= $max_rounds} {incr round} {
+        estimate_parasitics -$parasitics
+        sta::worst_slack -min
+        set worst ""
+        set short {}
+        foreach pair $scan_pins {
+            lassign $pair inst pin
+            set path [sta::vertex_worst_slack_path [lindex [$pin vertices] 0] min]
+            if {$path eq "NULL" || $path eq ""} continue
+            set slack [expr {[$path slack] * 1e12}]
+            if {$worst eq "" || $slack < $worst} { set worst $slack }
+            if {$slack < $margin_ps} { lappend short $pair }
+        }
+        if {$worst eq ""} { error "repair_scan_hold: no scan input has a hold check" }
+        puts "scan hold: round $round, worst SI hold slack [format %.1f $worst] ps, [llength $short] below $margin_ps ps"
+        if {![llength $short]} break
+        foreach pair $short {
+            lassign $pair inst pin
+            lassign [$inst getLocation] x y
+            regsub -all {[^A-Za-z0-9_]} [$inst getName] _ base
+            insert_buffer -buffer_cell $buffer -net [get_nets -of_objects $pin] \
+                -load_pins [list $pin] -location [list [microns $x] [microns $y]] \
+                -buffer_name scan_hold_${parasitics}_${round}_$base \
+                -net_name scan_hold_net_${parasitics}_${round}_$base
+        }
+        incr added [llength $short]
+    }
+    puts "scan hold: $added delay buffers in front of SI pins"
+    return $added
+}
