@@ -72,9 +72,33 @@ if {$spef ne ""} {
     puts "stage_balance: reading $spef"
     if {![file exists $spef]} { stop "$spef not found" }
     if {[catch {read_spef $spef} message]} { stop "cannot read $spef: $message" }
-    with_output_to_variable annotation { report_parasitic_annotation }
-    if {![regexp {Found ([0-9]+) unannotated} $annotation -> missing]} { stop "no parasitic annotation report" }
-    if {$missing > 0} { stop "$missing drivers have no parasitics in $spef" }
+    # A driver without parasitics counts only if its net has a load: the
+    # tree's dummy loads and outputs left open have no wire to extract.
+    with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+    if {![regexp {Found ([0-9]+) unannotated} $annotation -> listed]} { stop "no parasitic annotation report" }
+    set missing 0
+    set loadless 0
+    set in_list 0
+    foreach line [split $annotation "\n"] {
+        if {[regexp {^Found [0-9]+ unannotated} $line]} { set in_list 1; continue }
+        if {[regexp {^Found } $line]} { set in_list 0; continue }
+        if {!$in_list || [string trim $line] eq ""} continue
+        set name [string trim $line]
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] != 1} { stop "unread driver '$name' in the annotation report" }
+        set net [get_nets -quiet -of_objects $pin]
+        set loads {}
+        if {[llength $net] == 1} { set loads [get_pins -quiet -of_objects $net -filter "direction == input"] }
+        if {[llength $loads] == 0} {
+            incr loadless
+        } else {
+            incr missing
+            if {$missing <= 5} { puts "stage_balance: no parasitics for $name" }
+        }
+    }
+    if {$missing + $loadless != $listed} { stop "read [expr {$missing + $loadless}] unannotated drivers of $listed" }
+    puts "stage_balance: $loadless unannotated drivers have no load"
+    if {$missing > 0} { stop "$missing drivers with loads have no parasitics in $spef" }
 } else {
     puts "stage_balance: estimating placement parasitics"
     source $platform_dir/setRC.tcl
