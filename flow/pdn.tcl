@@ -29,7 +29,12 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # M5 straps over the memories, whose supply pins are on M4
-define_pdn_grid -name memories -macro -cells $macro_masters -halo {2.16 2.16 2.16 2.16}
+# The grid's halo above and below a memory is kept under the placement
+# halo, so that the core straps reach the rail at the placement halo's
+# edge. With equal halos they stopped 0.4 um short of it, and that rail,
+# fed only along M2 from the memory's side, dropped 16 mV (R06, VSS under
+# the east coefficient bank).
+define_pdn_grid -name memories -macro -cells $macro_masters -halo {2.16 1.08 2.16 1.08}
 add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
