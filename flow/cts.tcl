@@ -108,9 +108,13 @@ detailed_placement
 estimate_parasitics -placement
 
 # Repair setup, then hold at both corners
+# The scan inputs come first, each behind buffers of its own, and the
+# stock repair may then not spend setup slack. Left to it with
+# -allow_setup_violations, the SI misses got buffers at a shared register
+# output that cost a reciprocal path 95 ps of setup (-67.1 ps, R07).
 repair_timing -setup -setup_margin 0 -max_passes 10 -max_iterations 600
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30 -allow_setup_violations
 repair_scan_hold $scan_hold_margin_ps $hold_delay_buffer $scan_hold_rounds placement
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 optimize_mirroring

@@ -174,6 +174,7 @@ proc gate_balance_arrival_any {pin corner clock} {
 # every SI pin whose hold slack at any corner is below the margin, on a
 # net of its own, so that no other load of the launching register sees it.
 proc repair_scan_hold {margin_ps buffer max_rounds parasitics} {
+    suppress_message RSZ 69
     set block [ord::get_db_block]
     set scan_pins {}
     foreach inst [$block getInsts] {
