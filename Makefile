@@ -185,5 +185,6 @@ clean-flow:
 	rm -rf $(BUILD_DIR)
 
 include verify.mk
+include flow/handoff.mk
 
 FORCE:

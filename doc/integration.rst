@@ -68,3 +68,40 @@ Scan
 ----
 
 Each copy has 16 scan chains, with ``scan_in[15:0]``, ``scan_out[15:0]`` and ``scan_en`` on the north edge. In shift mode both clocks run at 100 MHz. A chain holds flops of one clock domain only.
+
+Hand-off views
+--------------
+
+You get the views of the routed block from ``make handoff``, which runs the flow to GDS where needed and collects the views in ``build/rajah_fha/handoff/``. A view is rebuilt only when the content of its inputs changes. The abstract and each timing view are written by ``flow/handoff.tcl``, each in an OpenROAD session of its own, from the final database and its extracted parasitics.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 50 22
+
+   * - File
+     - Contents
+     - Written by
+   * - ``rajah_fha.gds``
+     - Layout of the block, top cell ``rajah_fha``. The memories are empty cells, to be filled from their own layout.
+     - ``make gds``
+   * - ``rajah_fha.lef``
+     - Abstract with the die outline, the signal pins on M4 (west and east edges) and M5 (north and south edges), and VDD and VSS on M9. Every layer from M1 to M9 is obstructed over the whole outline, so you reach a copy only through its pins.
+     - ``make handoff``
+   * - ``rajah_fha_SS.lib``, ``rajah_fha_FF.lib``
+     - Timing models of the functional mode at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), each with the cell ``rajah_fha`` in the library ``rajah_fha_SS`` or ``rajah_fha_FF``. VDD and VSS are power pins, and the cell area is that of the outline.
+     - ``make handoff``
+   * - ``rajah_fha.v``
+     - Routed netlist, without filler and tap cells.
+     - ``make finish``
+   * - ``rajah_fha.spef``
+     - Parasitics extracted from the routed layout, for that netlist.
+     - ``make finish``
+   * - ``rajah_fha_func.sdc``, ``rajah_fha_shift.sdc``
+     - Constraints of the functional and scan shift modes, as the block is signed off. They need the block's own netlist and clock tree, so use them for flat timing and not with the abstract.
+     - copied from ``constraints/``
+
+Each timing model holds setup and hold arcs from every input to its clock, a clock-to-output arc for every output, and the insertion delay of each clock tree as its minimum and maximum clock tree path. No input reaches an output without a register, so there is no combinational arc. The arcs count from the clock ports through the block's propagated tree, so balance the chip's tree against the insertion delay that the model gives. The models contain no derate and no clock uncertainty, and they assume an ideal driver at every input. Apply the chip's own OCV, uncertainty and drivers at the chip level. ``scan_en`` is held at 0 and has no arc. Time scan shift from the netlist, the SPEF and ``rajah_fha_shift.sdc``.
+
+Each model is written with one corner loaded and from the functional constraints without their driving cell. With both corners in one session, the fast model takes the slow corner's clock-to-output, and the driving cell of the clock port is added to every arc. Both would hide hold misses at the chip level.
+
+On the routed database of R06, the abstract read back into OpenROAD with 792 pins, as many as the database's block terminals, and every signal pin had the shape and position of the routed DEF's pin. Both models read back into OpenSTA and Yosys, with arcs at every port except ``scan_en``. The clock-to-output of ``pass_out_data`` was 305 to 361 ps at FF and 507 to 628 ps at SS. The GDS, netlist and SPEF copies equal the flow's files. No chip-level run has read these views yet.
