@@ -159,10 +159,22 @@ $(BUILD_DIR)/bumps/copy0.toml: $(BUILD_DIR)/6_final.odb scripts/bump_sources.py
 
 bumps: $(BUILD_DIR)/bumps/copy0.toml
 
-# Sign-off of the level from its sources: the flow to GDS, the command and the own checks
+# Sign-off of the level from its sources: the flow to GDS, the command at
+# every copy's bump offset, the hand-off views and the own checks
+# The whole run takes the copy that the configuration names; the others get
+# IR drop alone, each in a folder of its own.
+IR_COPIES = 0 1 3
+
 signoff: $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/bumps/copy0.toml
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES)
-	$(MAKE) own-checks
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) || status=1; \
+	for copy in $(IR_COPIES); do \
+	    signoff run $(SIGNOFF_CONFIG) --only power,ir -D copy=$$copy -j $(NUM_CORES) \
+	        --out build/signoff/ir_copy$$copy || status=1; \
+	done; \
+	$(MAKE) handoff || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
 
 picture: $(BUILD_DIR)/3_place.odb
 	@mkdir -p build/flow
