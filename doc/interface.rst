@@ -33,7 +33,7 @@ All ports are synchronous to the clock named in the table, except the two resets
      - in
      - 1
      - 
-     - 100 MHz control ring clock, asynchronous to ``core_clk`` (north edge)
+     - 100 MHz control ring clock, asynchronous to ``core_clk`` (north edge). The commit handshake takes ``core_clk`` to be several times faster (12.3 times at these frequencies).
    * - ``ring_rst_n``
      - in
      - 1
@@ -152,7 +152,7 @@ Ingest stream
 
 The ingest port is an AXI4-Stream slave. Byte *n* of a packet is on lane *n* mod 8 of beat *n* div 8, and lane *k* is ``ingest_tdata[8k+7:8k]``. Every beat but the last has ``ingest_tkeep`` all ones. On the last beat the kept lanes start at lane 0 and are contiguous. The MAC flags a bad frame (for example a failed FCS) with ``ingest_tuser`` on the last beat. The block cannot hold a whole packet, so the sections of a flagged packet that were already taken are still measured, and the packet is counted in ``mac_errors`` whether it was accepted or dropped.
 
-``ingest_tready`` is low while the core is in reset, during the clear sweep that follows a core reset, and whenever the ingest FIFO cannot take another beat.
+``ingest_tready`` is low while the core is in reset, during the clear sweep that follows a core reset, and whenever the ingest FIFO cannot take another beat. Only the sustained rate is specified. The cycle on which ``ingest_tready`` falls, and the latency from a beat to the records that it feeds, are free.
 
 Packet format
 ~~~~~~~~~~~~~
@@ -636,7 +636,7 @@ The write returns status 3 and starts nothing for a code not in this table, else
 Counters
 ~~~~~~~~
 
-Counters are 32 bits wide, saturate, and are cleared only by a core reset. The ``counter`` registers show the last snapshot. They read zero after a ring reset until a snapshot completes, and while a snapshot is in progress.
+Counters are 32 bits wide, saturate, and are cleared only by a core reset. The ``counter`` registers show the last snapshot. They read zero after a ring reset until a snapshot completes. While a snapshot is in progress a counter read returns status 2 and data zero.
 
 .. list-table::
    :header-rows: 1

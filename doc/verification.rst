@@ -218,3 +218,25 @@ The model takes these readings where the specification leaves room:
 - The slope term needs the previous reference PRB of the stream to be PRB *p* - 1 of the same symbol key. A closed symbol ends the chain.
 - The pattern RAM is not cleared by a core reset, but the cases load it again before they use it.
 - A close written while the ingest pauses inside a section that has let in a PRB starts after that section's last PRB, before the next section.
+
+Surviving mutants
+-----------------
+
+The sign-off command's mutation check leaves five mutants alive at the bars it sets (27 of 30 killed overall, 18 of 20 in control logic). Each was worked through again on the RTL of commit c23cf39 and later. None has a test that fits the bench's 40 s, and two are equivalent at the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Why it survives
+   * - ``rfha_ring_registers``, the address decode of a counter's high half stuck at 0 (counter 11, ``tracker_restarts``)
+     - Not equivalent, too slow to reach. The counter adds one for each restart, and the ring cannot preset it. A restart needs a key two or more slots away that still passes the slot check, so every restart costs a slot change and its 274-word sweep, which allows at most eight restarts in 274 cycles. The high half is first nonzero after 65,536 restarts, at least 2.24 million cycles (about 106 s of bench time). A stress case measured 792 restarts in 41,348 cycles.
+   * - ``rfha_counters``, bit 15 of counter 11's snapshot stuck at 0
+     - Not equivalent, too slow to reach, for the same reason: 32,768 restarts, at least 1.12 million cycles (about 53 s).
+   * - ``rfha_record_out``, ``symbol_pop`` inverted in the symbol FIFO's count
+     - Equivalent. The mutant differs only when a symbol record enters an empty FIFO, where the empty flag reads 1 for one cycle too long. The beat sequencer reads that flag only to release a close marker when no PRB is in flight, and every symbol record is pushed 35 cycles after the marker that made it, when 14 PRB beats are still in flight, so the stale cycle cannot release a marker. Port traces of all eleven runs are identical.
+   * - ``rfha_commit_crossing``, ``core_state == CORE_IDLE`` stuck at 1 in the pattern load
+     - Equivalent while ``core_clk`` is several times faster than ``ring_clk`` (see the interface specification, Clocks). The extra loads happen only while a pattern commit is in progress and reload the holding register with the value it already has, since that register changes only when a commit starts and no commit can start while the core is busy. A random co-simulation of 187,483 commits with 9,900 ring resets and 8,159 core resets found no difference. With a 40 ns core clock the same harness finds differences.
+   * - ``rfha_decompressor``, ``rest < 6`` stuck at 0
+     - Not equivalent, but it changes only timing that the specification leaves free. At 2-bit modulation compression the next PRB starts one cycle later, which moves some ``ingest_tready`` edges and one symbol record by a cycle. Record contents and the sustained rate (4.00 cycles a PRB) do not change.
