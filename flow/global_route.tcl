@@ -21,11 +21,13 @@ estimate_parasitics -global_routing
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -max_passes 5 -max_iterations 400
 
-# Mend the scan inputs, legalize the repairs and route the nets they moved
-# The scan hold buffers come inside the incremental window, so that their
-# nets are routed with the moved ones.
+# Mend the scan and memory inputs, legalize the repairs and route the nets they moved
+# The hold buffers come inside the incremental window, so that their nets
+# are routed with the moved ones.
 global_route -start_incremental
 repair_scan_hold $scan_hold_margin_ps $hold_delay_buffer $scan_hold_rounds global_routing
+source $::env(FLOW_DIR)/macro_hold.tcl
+repair_macro_hold $macro_hold_margin_ps $macro_hold_setup_guard_ps $hold_delay_buffer $macro_hold_rounds global_routing
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_repair.rpt
 
