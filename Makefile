@@ -63,7 +63,7 @@ $(STAMPS)/cts.sha: FORCE $(BUILD_DIR)/3_place.odb
 	@flow/stamp.sh $@ $(BUILD_DIR)/3_place.odb $(FLOW_COMMON) flow/cts.tcl flow/tree_repair.tcl
 
 $(STAMPS)/global_route.sha: FORCE $(BUILD_DIR)/4_cts.odb
-	@flow/stamp.sh $@ $(BUILD_DIR)/4_cts.odb $(FLOW_COMMON) flow/global_route.tcl flow/tree_repair.tcl flow/macro_hold.tcl
+	@flow/stamp.sh $@ $(BUILD_DIR)/4_cts.odb $(FLOW_COMMON) flow/global_route.tcl flow/tree_repair.tcl flow/route_repair.tcl
 
 $(STAMPS)/detail_route.sha: FORCE $(BUILD_DIR)/5_1_grt.odb
 	@flow/stamp.sh $@ $(BUILD_DIR)/5_1_grt.odb $(FLOW_COMMON) flow/detail_route.tcl

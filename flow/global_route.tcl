@@ -9,24 +9,23 @@ set_global_routing_layer_adjustment M6 [expr {$routing_adjustment + $pass_channe
 global_route -congestion_iterations $congestion_iterations \
     -congestion_report_file $report_dir/5_1_congestion.rpt -verbose
 
-# Repair setup on the global routes
+# Repair slew, capacitance and setup on the global routes
 # The stock hold repair is left to the clock tree stage: on the global
-# routes its repair of 4,714 endpoints made no step in 12 minutes.
-# Slew and capacitance first: R06 ended with 256 pins over the slew limit
-# (up to 599 ps) and 5 over the capacitance limit, on nets that no stage
-# after placement had repaired. The scan inputs then get their hold
-# margin again on the routed lengths.
+# routes its repair of 4,714 endpoints made no step in 12 minutes. R06
+# ended with 256 pins over the slew limit (up to 599 ps) and 5 over the
+# capacitance limit, on nets that no stage after placement had repaired.
 source $::env(FLOW_DIR)/tree_repair.tcl
+source $::env(FLOW_DIR)/route_repair.tcl
 estimate_parasitics -global_routing
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -max_passes 5 -max_iterations 400
 
-# Mend the scan and memory inputs, legalize the repairs and route the nets they moved
-# The hold buffers come inside the incremental window, so that their nets
-# are routed with the moved ones.
+# Mend clock edges and hold, legalize the repairs and route the nets they moved
+# The new and resized cells come inside the incremental window, so that
+# their nets are routed with the moved ones.
 global_route -start_incremental
+repair_clock_leaf_slew $clock_leaf_slew_ps $clock_buffers global_routing
 repair_scan_hold $scan_hold_margin_ps $hold_delay_buffer $scan_hold_rounds global_routing
-source $::env(FLOW_DIR)/macro_hold.tcl
 repair_macro_hold $macro_hold_margin_ps $macro_hold_setup_guard_ps $hold_delay_buffer $macro_hold_rounds global_routing
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_repair.rpt
