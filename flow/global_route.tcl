@@ -20,15 +20,23 @@ estimate_parasitics -global_routing
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -max_passes 5 -max_iterations 400
 
-# Mend clock edges and hold, legalize the repairs and route the nets they moved
-# The new and resized cells come inside the incremental window, so that
-# their nets are routed with the moved ones.
+# Mend hold, legalize the repairs and route the nets they moved
+# The new cells come inside the incremental window, so that their nets are
+# routed with the moved ones.
 global_route -start_incremental
-repair_clock_leaf_slew $clock_leaf_slew_ps $clock_buffers global_routing
 repair_scan_hold $scan_hold_margin_ps $hold_delay_buffer $scan_hold_rounds global_routing
 repair_macro_hold $macro_hold_margin_ps $macro_hold_setup_guard_ps $hold_delay_buffer $macro_hold_rounds global_routing
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_repair.rpt
+
+# Enlarge slow clock leaves in a window of their own
+# An estimate of the global-route parasitics after a cell is replaced
+# inside the window stops with EST-0104, so nothing is estimated after
+# the swaps until the window is closed.
+global_route -start_incremental
+repair_clock_leaf_slew $clock_leaf_slew_ps $clock_buffers global_routing
+detailed_placement
+global_route -end_incremental
 
 # Repair antennas
 repair_antennas
