@@ -222,3 +222,18 @@ Scan
 ----
 
 Scan flops replace the plain flops after the floorplan, and 16 chains are stitched by location after global placement. Chain 15 holds the ``ring_clk`` flops (992) and chains 0 to 14 the ``core_clk`` flops (1,749 or 1,750 each), so no chain mixes clock domains and no lockup latch is needed. The ring chain cannot be balanced with the others without mixing domains, which is an open item. ASAP7's scan flop has only an inverted output, so the chains invert at each flop. Clock gates open in shift mode through their test enable, which is ``scan_en``.
+
+Clock tree and hold
+-------------------
+
+Both trees are built from the placed registers, with wires estimated on M5 and buffers of 4 to 12 drive strengths, clusters of up to 20 sinks within 30 um, and a BUFx12 root. The memories' clock pins are taken off the nets before the tree is built and hung on the nearest leaf afterwards, so that they are clocked with the registers and not ahead of them. The constraints are then read again, so that port budgets count from the built tree.
+
+The builder hangs each clock gate on the register tree like a register, so the registers behind a gate tend to be clocked early. Delay buffers in front of a gate's clock pin bring the mean arrival at its registers to within 15 ps of the ungated registers' mean.
+
+Hold is repaired in this order, because the scan paths would otherwise take their delay at register outputs that also start setup paths:
+
+#. Every SI pin that misses hold by less than a 10 ps margin gets a delay buffer on a net of its own, in rounds until none is left.
+#. The stock repair then mends the remaining hold misses without spending setup slack.
+#. On the global routes, the SI pins and the memory inputs get the same treatment again. A memory input is delayed only while its setup slack is at least 30 ps.
+
+On the global routes, leaf buffers whose registers see edges slower than 70 ps at the slow corner take the next larger buffer, to hold the clock pins under 60 ps at the typical corner. ``scan_en`` is left out of the flow's hold repair, since sign-off holds it constant in both modes and a tester changes it only with the clocks stopped.
