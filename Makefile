@@ -69,7 +69,7 @@ $(STAMPS)/detail_route.sha: FORCE $(BUILD_DIR)/5_1_grt.odb
 	@flow/stamp.sh $@ $(BUILD_DIR)/5_1_grt.odb $(FLOW_COMMON) flow/detail_route.tcl
 
 $(STAMPS)/finish.sha: FORCE $(BUILD_DIR)/5_route.odb
-	@flow/stamp.sh $@ $(BUILD_DIR)/5_route.odb $(FLOW_COMMON) flow/finish.tcl
+	@flow/stamp.sh $@ $(BUILD_DIR)/5_route.odb $(FLOW_COMMON) flow/finish.tcl flow/eco_vt.tcl
 
 $(STAMPS)/gds.sha: FORCE $(BUILD_DIR)/6_final.odb
 	@flow/stamp.sh $@ $(BUILD_DIR)/6_final.def flow/gds.sh

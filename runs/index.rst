@@ -137,6 +137,36 @@ One row for each run that decided something. Timing is at the slow corner (SS, 0
      - 0 (router)
      - 24,391
      - 168,588
+   * - R07
+     - 1d04107
+     - detailed placement after repair_timing
+     - -7.4
+     - -0.01
+     - -9.3
+     - 
+     - 
+     - 22,616
+     - 150,494
+   * - R07
+     - 25dd3e2
+     - clock tree after repair
+     - -67.1
+     - -1.38
+     - -19.5
+     - 
+     - 
+     - 24,833
+     - 174,599
+   * - R07
+     - 25dd3e2
+     - global routes after repair; detailed routing stopped
+     - -7.1
+     - -0.03
+     - -15.1
+     - 0
+     - 
+     - 24,878
+     - 175,186
 
 Records
 -------
@@ -147,3 +177,4 @@ Records
 - `R04 <r04_placement.rst>`_: placement with constant compressor inputs removed
 - `R05 <r05_first_routing.rst>`_: clock tree, global routing and a failed detailed route
 - `R06 <r06_memories_on_tracks.rst>`_: memories on tracks, through routing
+- `R07 <r07_tree_repairs.rst>`_: skid buffer rework and the first tree repairs, to global routing

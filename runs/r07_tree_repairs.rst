@@ -75,4 +75,4 @@ The project's clock tree check on this database (placement parasitics) found the
 Not run
 -------
 
-Detailed routing was stopped in its second pass, and nothing after it ran on this layout.
+Detailed routing was stopped in its third pass, and nothing after it ran on this layout.
