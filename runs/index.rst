@@ -167,6 +167,46 @@ One row for each run that decided something. Timing is at the slow corner (SS, 0
      - 
      - 24,878
      - 175,186
+   * - R08
+     - da533dc
+     - detailed placement after repair_timing
+     - -7.4
+     - -0.01
+     - -9.3
+     - 
+     - 
+     - 22,616
+     - 150,494
+   * - R08
+     - e9fcfd6
+     - clock tree after repair
+     - -2.9
+     - -0.005
+     - +4.9
+     - 
+     - 
+     - 24,899
+     - 175,501
+   * - R08
+     - 5b46f06
+     - global routes after repair
+     - -39.8
+     - -0.43
+     - +0.1
+     - 0
+     - 
+     - 24,949
+     - 176,144
+   * - R08
+     - ab97985
+     - routed, SLVT swaps, filled, GDS; own extraction
+     - +6.5
+     - 0
+     - -6.0
+     - 0
+     - 0 (router)
+     - 24,949
+     - 176,144
 
 Records
 -------
@@ -178,3 +218,4 @@ Records
 - `R05 <r05_first_routing.rst>`_: clock tree, global routing and a failed detailed route
 - `R06 <r06_memories_on_tracks.rst>`_: memories on tracks, through routing
 - `R07 <r07_tree_repairs.rst>`_: skid buffer rework and the first tree repairs, to global routing
+- `R08 <r08_grid_and_hold.rst>`_: denser top grid, hold repaired by pin, SLVT swaps after routing, and the whole sign-off run

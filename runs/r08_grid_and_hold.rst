@@ -1,0 +1,91 @@
+R08: denser top grid, hold repaired by pin, and SLVT swaps after routing
+=======================================================================
+
+R08 takes R07's netlist (RTL of 1d04107) through ``make gds`` with 7 threads in a separate worktree. Its flow files are those of commit ab97985: the floorplan and placement ran at da533dc, the clock tree at e9fcfd6, global routing and detailed routing at 5b46f06, and the finish stage at ab97985, and no file that a stage reads changed between those commits and ab97985. Placement gave the same database as R07, since the changes to the grid do not reach the placer.
+
+.. image:: r08_routed.png
+   :width: 320
+
+Changes against R07
+-------------------
+
+- The M8 and M9 straps stand at a 5.4 um pitch instead of 10.8 um, and the memory grid's halo above and below a memory is 1.08 um instead of 2.16 um (908c845, da533dc). The whole sign-off run on R06 had measured 3.16% of static drop on VSS at copy 2, and the voltage map showed that the rail at the edge of the placement halo under the east coefficient bank had no via to the straps for 24 um: the straps stopped 0.4 um short of it. On R06's database regridded this way, the IR check passed at copy 2 with 1.49% on VDD and 1.36% on VSS.
+- The scan-input hold step runs before the stock hold repair, which no longer may spend setup slack (31915a0).
+- On the global routes, memory inputs that miss hold get delay buffers like the scan inputs, and slow clock leaf buffers are enlarged (c3a1aed, 96e9f58, 5b46f06).
+- After routing, the finish stage extracts the wires and gives the cells of paths under 5 ps of setup slack the SLVT flavour, which needs no new wire (ab97985).
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 12 12 12 18
+
+   * - Database
+     - WNS (ps)
+     - TNS (ns)
+     - Hold WNS (ps)
+     - Hold TNS (ns)
+     - Run time (s)
+   * - Placement (3_place.odb)
+     - -7.4
+     - -0.01
+     - -9.3
+     - -0.18
+     - 861
+   * - Tree built and gates balanced, before repair
+     - -181.9
+     - -6.41
+     - -71.4
+     - -85.9
+     - 
+   * - Clock tree after repair (4_cts.odb)
+     - -2.9
+     - -0.005
+     - +4.9
+     - 0
+     - 1,142
+   * - Global routes after repair (5_1_grt.odb)
+     - -39.8
+     - -0.43
+     - +0.1
+     - 0
+     - 1,114
+   * - Routed, own extraction (5_route.odb)
+     - -14.1
+     - -0.05
+     - -6.0
+     - -0.11
+     - 5,366
+   * - After the SLVT swaps (6_final.odb)
+     - +6.5
+     - 0
+     - -6.0
+     - -0.11
+     - 559
+
+Clock tree
+----------
+
+The scan-input step now came first and needed six rounds and 17,981 buffers, down to +10.0 ps at every SI pin. The stock repair then met its 10 ps margin everywhere with 3,341 buffers, without ``RSZ-0064`` for the first time, and without setup loss: the stage ended at -2.9 ps of setup and +4.9 ps of hold (R07: -67.1 and -19.5 ps). repair_design fixed 81 slew and 5 capacitance misses with 161 buffers.
+
+Global routes
+-------------
+
+Global routing had no overflow (1,373,302 um). repair_design fixed 20 slew and 3 capacitance misses, and setup repair reached +0.1 ps. Inside the incremental window, 569 more SI buffers and 39 memory-input buffers brought hold to +0.1 ps. A first attempt of this stage stopped with ``EST-0104`` (inconsistent parasitics state): the clock leaf buffers had been swapped in the same window as the hold steps, and the next parasitics estimate failed. The leaf step now has a window of its own (5b46f06). It enlarged 6 leaf buffers, whose worst sink edge had been 123.5 ps at the slow corner.
+
+The stage ended at -39.8 ps of setup, on accumulator write data (``wd_in[37]`` of an accumulator bank) behind a memory-input hold buffer that drives 6.5 fF and takes 105 ps:
+
+.. code-block:: text
+
+   1104.4 ^ u_accumulator/_2953_/Y (AOI21x1_ASAP7_75t_SL)          20.2 fF, 211.6 ps slew
+   1209.8 ^ u_accumulator/macro_hold_1_..._wd_in_37_24650/Y (BUFx2_ASAP7_75t_R)
+   1212.2 ^ u_accumulator/banks[0].u_bank.u_macro/wd_in[37]
+    -39.8  slack (VIOLATED)
+
+The memory-input step had judged the pin's setup slack before the buffer was placed and its wire known. The 30 ps guard was not enough for a buffer that detailed placement moves away from the pin.
+
+Routing and finish
+------------------
+
+Detailed routing ended with no violation after its passes (1,105,338 um, 1,874,856 vias, 5,366 s, 26.9 GB peak), and no antenna violation. The project's own extraction then read -14.1 ps of setup and -6.0 ps of hold at FF. Four rounds of SLVT swaps changed 97 cells and brought setup to +6.5 ps, with hold unchanged and 19.3% SLVT. The hold guard of the swap step never held a cell back in this run or in its trial on R06, so only the check that takes a whole round back stands between the swaps and hold. The remaining hold misses are register-to-register paths at FF (``slot_count[0]`` to ``slot_fifo_word[66]`` in the record output, -6.0 ps, and counter snapshots, -5.7 ps), which no stage after global routing repairs.
