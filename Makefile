@@ -68,8 +68,11 @@ $(STAMPS)/global_route.sha: FORCE $(BUILD_DIR)/4_cts.odb
 $(STAMPS)/detail_route.sha: FORCE $(BUILD_DIR)/5_1_grt.odb
 	@flow/stamp.sh $@ $(BUILD_DIR)/5_1_grt.odb $(FLOW_COMMON) flow/detail_route.tcl
 
-$(STAMPS)/finish.sha: FORCE $(BUILD_DIR)/5_route.odb
-	@flow/stamp.sh $@ $(BUILD_DIR)/5_route.odb $(FLOW_COMMON) flow/finish.tcl flow/eco_vt.tcl
+$(STAMPS)/eco.sha: FORCE $(BUILD_DIR)/5_route.odb
+	@flow/stamp.sh $@ $(BUILD_DIR)/5_route.odb $(FLOW_COMMON) flow/eco.tcl flow/eco_vt.tcl
+
+$(STAMPS)/finish.sha: FORCE $(BUILD_DIR)/5_route.odb $(BUILD_DIR)/5_2_eco_swaps.txt
+	@flow/stamp.sh $@ $(BUILD_DIR)/5_route.odb $(BUILD_DIR)/5_2_eco_swaps.txt $(FLOW_COMMON) flow/finish.tcl
 
 $(STAMPS)/gds.sha: FORCE $(BUILD_DIR)/6_final.odb
 	@flow/stamp.sh $@ $(BUILD_DIR)/6_final.def flow/gds.sh
@@ -95,6 +98,9 @@ $(BUILD_DIR)/5_1_grt.odb: $(STAMPS)/global_route.sha
 
 $(BUILD_DIR)/5_route.odb: $(STAMPS)/detail_route.sha
 	$(call run_stage,5_route,$(OPENROAD) flow/detail_route.tcl)
+
+$(BUILD_DIR)/5_2_eco_swaps.txt: $(STAMPS)/eco.sha
+	$(call run_stage,5_2_eco,$(OPENROAD) flow/eco.tcl)
 
 $(BUILD_DIR)/6_final.odb: $(STAMPS)/finish.sha
 	$(call run_stage,6_final,$(OPENROAD) flow/finish.tcl)

@@ -21,6 +21,7 @@ set eco_vt_hold_guard_ps 10.0
 proc swap_failing_paths_to_slvt {target_ps max_rounds max_paths hold_guard_ps slvt_limit} {
     set block [ord::get_db_block]
     set swapped 0
+    set applied {}
     for {set round 1} {$round <= $max_rounds} {incr round} {
         set worst [sta::worst_slack -max]
         set candidates {}
@@ -73,6 +74,9 @@ proc swap_failing_paths_to_slvt {target_ps max_rounds max_paths hold_guard_ps sl
             break
         }
         incr swapped [dict size $candidates]
+        dict for {name master} $candidates {
+            dict set applied [[$block findInst $name] getName] $master
+        }
 
         # Stop short of the SLVT limit
         set cells 0
@@ -90,5 +94,5 @@ proc swap_failing_paths_to_slvt {target_ps max_rounds max_paths hold_guard_ps sl
     }
     puts "vt swap: $swapped cells swapped, worst setup slack [format %.1f [sta::worst_slack -max]] ps,\
         worst hold slack [format %.1f [sta::worst_slack -min]] ps"
-    return $swapped
+    return $applied
 }

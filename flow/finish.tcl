@@ -2,18 +2,23 @@
 
 source $::env(FLOW_DIR)/setup.tcl
 load_stage $out_dir/5_route.odb 1
-set_propagated_clock [all_clocks]
 
-# Extract the routed wires for the threshold swaps
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out_dir/5_route.spef
-read_spef $out_dir/5_route.spef
-report_stage 5_route spef
-
-# Swap the failing paths to SLVT
-source $::env(FLOW_DIR)/eco_vt.tcl
-swap_failing_paths_to_slvt $eco_vt_target_ps $eco_vt_rounds $eco_vt_paths $eco_vt_hold_guard_ps $slvt_share_limit
+# Apply the ECO's threshold swaps
+# The masters share footprint and pins, so no wire changes.
+set block [ord::get_db_block]
+set swaps 0
+set list [open $out_dir/5_2_eco_swaps.txt]
+foreach line [split [read $list] "\n"] {
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    lassign $line name master_name
+    set inst [$block findInst $name]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$inst eq "NULL" || $master eq "NULL"} { error "finish: cannot swap $name to $master_name" }
+    $inst swapMaster $master
+    incr swaps
+}
+close $list
+puts "finish: $swaps threshold swaps applied"
 
 # Fill the rows
 # Decap cells are left out, because after routing they can break spacing to wires.
@@ -38,6 +43,7 @@ foreach lib [[ord::get_db] getLibs] {
 write_verilog -remove_cells $physical_only $out_dir/6_final.v
 
 # Extract and report
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out_dir/6_final.spef
 read_spef $out_dir/6_final.spef
