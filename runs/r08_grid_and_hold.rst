@@ -89,3 +89,61 @@ Routing and finish
 ------------------
 
 Detailed routing ended with no violation after its passes (1,105,338 um, 1,874,856 vias, 5,366 s, 26.9 GB peak), and no antenna violation. The project's own extraction then read -14.1 ps of setup and -6.0 ps of hold at FF. Four rounds of SLVT swaps changed 97 cells and brought setup to +6.5 ps, with hold unchanged and 19.3% SLVT. The hold guard of the swap step never held a cell back in this run or in its trial on R06, so only the check that takes a whole round back stands between the swaps and hold. The remaining hold misses are register-to-register paths at FF (``slot_count[0]`` to ``slot_fifo_word[66]`` in the record output, -6.0 ps, and counter snapshots, -5.7 ps), which no stage after global routing repairs.
+
+Sign-off
+--------
+
+``signoff run signoff/rajah_fha.toml -j 11 --record`` ran whole on R08 from commit 14f275b, with IR drop at copies 0, 1 and 3 in runs of their own (``--only power,ir -D copy=N``).
+
+.. code-block:: text
+
+   PASS  size, structure, bench (15 of 15), design, coverage, equiv, placement, grid
+   PASS  mutants, gatesim (22 of 22), rtl (7 of 7), power, crossings, parasitics, corners
+   PASS  ir           copy 2: VDD 1.49%, VSS 1.33%; copy 0: 1.46%, 1.36%; copy 1: 1.42%, 1.27%; copy 3: 1.45%, 1.26%
+   OPEN  slack        fail hold/func/FF: -0.003833 ns, count[112] to snapshot[115]/SI; 29 of 54923 endpoints
+   FAIL  electrical   fail slew/func/SS: 89 pins over; worst u_control/u_counters/_4922_/B 0.4209 ns (at most 0.32)
+   FAIL  drc          fail rule/V1.M2.EN.2: 35255; rule/M3.S.6: 3407; rule/M2.S.6: 602; gds/wires: 22 missing
+   FAIL  lvs          fail gds/wires: 22 wires, vias or pins of the database are missing from the GDS
+
+Setup met at every corner in both modes, so the SLVT swaps held against the sign-off extraction. The RTL-to-netlist comparison, which failed on R06's skid buffer, passes.
+
+The DRC and LVS failures come from the finish stage, not the router. It had extracted the wires in the same session before it saved the database and wrote the DEF, and the extractor reorders the routed wires: a DEF of R08's routed database written before an extraction is 231 MB, and written after it 131 MB, with other wire paths, and the GDS stream warned of 27 short-edged M2 paths that it had to join. Commit 29bc561 moves the swap search to a stage of its own (``5_2_eco``), which writes only the list of swaps, and the finish stage applies them to the routed database as loaded. R09 is R08's routed database finished that way, with the same 97 swaps and the same timing in the flow's extraction (+6.5 ps, hold -6.0 ps). Its GDS stream gave no joining warning, and ``signoff run --only drc,lvs`` on it passes LVS (7 of 7 items).
+
+Own checks on R08's final database (``make own-checks``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 60 20
+
+   * - Check
+     - Figure
+     - Result
+   * - cells
+     - 176,144 placed cells, 3.39 times the plan; 19.3% SLVT
+     - fail
+   * - fanout
+     - 15 loads at worst at a datapath flop's own net; 770 flops over 24 through buffers (worst 2,086)
+     - pass
+   * - clones
+     - the same 770 flops; no register clones
+     - fail
+   * - stage_balance
+     - spread 413.7 ps (772.6 to 358.9 ps) against 162.8 ps
+     - fail
+   * - clock_tree
+     - core_clk skew 116.6 ps at SS, port registers within 22.9 ps; ring_clk port register +42.1 ps (limit 30); clock-pin slew 68.2 ps at TT (limit 60)
+     - fail
+   * - latency
+     - 16 cycles from d0 to the accumulator write
+     - pass
+   * - scan_flush
+     - 16 chains (15 of 1,749 or 1,750 flops, one of 994) shift their pattern through, 291 s
+     - pass
+   * - xcheck
+     - no control output unknown after reset
+     - pass
+   * - floorplan
+     - every item passes except the pass-through registers, which the trace does not reach through R08's four or five buffers after hold repair
+     - fail
+
+``make handoff`` wrote the abstract, the Liberty views at SS and FF, the netlist, SPEF, SDC and GDS from R08.
