@@ -207,6 +207,26 @@ One row for each run that decided something. Timing is at the slow corner (SS, 0
      - 0 (router)
      - 24,949
      - 176,144
+   * - R08
+     - ab97985
+     - sign-off extraction, whole run
+     - met
+     - 0
+     - -3.8
+     - 0
+     - fails (see R09)
+     - 24,949
+     - 176,144
+   * - R09
+     - 29bc561
+     - R08's routes finished again; DRC and LVS only
+     - 
+     - 
+     - 
+     - 0
+     - passes
+     - 24,949
+     - 176,144
 
 Records
 -------
@@ -218,4 +238,4 @@ Records
 - `R05 <r05_first_routing.rst>`_: clock tree, global routing and a failed detailed route
 - `R06 <r06_memories_on_tracks.rst>`_: memories on tracks, through routing
 - `R07 <r07_tree_repairs.rst>`_: skid buffer rework and the first tree repairs, to global routing
-- `R08 <r08_grid_and_hold.rst>`_: denser top grid, hold repaired by pin, SLVT swaps after routing, and the whole sign-off run
+- `R08 <r08_grid_and_hold.rst>`_: denser top grid, hold repaired by pin, SLVT swaps after routing, the whole sign-off run, and R09

@@ -107,7 +107,7 @@ Sign-off
 
 Setup met at every corner in both modes, so the SLVT swaps held against the sign-off extraction. The RTL-to-netlist comparison, which failed on R06's skid buffer, passes.
 
-The DRC and LVS failures come from the finish stage, not the router. It had extracted the wires in the same session before it saved the database and wrote the DEF, and the extractor reorders the routed wires: a DEF of R08's routed database written before an extraction is 231 MB, and written after it 131 MB, with other wire paths, and the GDS stream warned of 27 short-edged M2 paths that it had to join. Commit 29bc561 moves the swap search to a stage of its own (``5_2_eco``), which writes only the list of swaps, and the finish stage applies them to the routed database as loaded. R09 is R08's routed database finished that way, with the same 97 swaps and the same timing in the flow's extraction (+6.5 ps, hold -6.0 ps). Its GDS stream gave no joining warning, and ``signoff run --only drc,lvs`` on it passes LVS (7 of 7 items).
+The DRC and LVS failures come from the finish stage, not the router. It had extracted the wires in the same session before it saved the database and wrote the DEF, and the extractor reorders the routed wires: a DEF of R08's routed database written before an extraction is 231 MB, and written after it 131 MB, with other wire paths, and the GDS stream warned of 27 short-edged M2 paths that it had to join. Commit 29bc561 moves the swap search to a stage of its own (``5_2_eco``), which writes only the list of swaps, and the finish stage applies them to the routed database as loaded. R09 is R08's routed database finished that way, with the same 97 swaps and the same timing in the flow's extraction (+6.5 ps, hold -6.0 ps). Its GDS stream gave no joining warning, and ``signoff run --only drc,lvs`` on it passes DRC (3 of 3 items, on the same 112 of 560 windows) and LVS (7 of 7 items).
 
 Own checks on R08's final database (``make own-checks``):
 

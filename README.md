@@ -32,13 +32,13 @@ The layout figures come from run R08, built by the flow files of commit ab97985 
 | Datapath register fan-out | at most 24 loads | 15 at the flop's own net; 770 flops above 24 counted through buffers | R08, `scripts/check_fanout.tcl`, `scripts/check_clones.tcl` | open |
 | Scan | 16 chains, one domain each, within 10% | 15 core chains of 1,749 to 1,750 flops, ring chain 994; the shift flush passes on every chain of the routed netlist | R08, `scripts/scan_flush.sh` | open (ring chain) |
 | Routing | no violation | router: 0 violations (1,105,338 um, 1,874,856 vias); the sign-off routing check on R06 passed | R08 | met by the router |
-| DRC, LVS | pass | R08: DRC fails, 35,255 V1 enclosures and 4,009 corner spacings on M2 and M3, from a DEF written after an extraction; R09: LVS passes (7 of 7 items) | R08 whole run, R09 `--only drc,lvs` | open |
+| DRC, LVS | pass | R08: DRC fails, 35,255 V1 enclosures and 4,009 corner spacings on M2 and M3, from a DEF written after an extraction; R09: DRC passes (3 of 3 items, 112 of 560 windows) and LVS passes (7 of 7 items) | R08 whole run, R09 `--only drc,lvs` | open |
 | IR drop | 2% per rail at the worst copy | passes at every copy: worst 1.49% on VDD and 1.36% on VSS (copy 0: 1.46% and 1.36%, copy 1: 1.42% and 1.27%, copy 2: 1.49% and 1.33%, copy 3: 1.45% and 1.26%). R06 had 3.16% on VSS at copy 2 before the grid change | R08, each copy's bump offset | met |
 | Whole sign-off | SIGNOFF PASS | not signed off: slack (hold), electrical (slew), drc and lvs fail on R08, each in `signoff/pending` | R08 whole run | open |
 
 ## What is open
 
-- **DRC and LVS of R08** fail on its GDS, which was streamed from a DEF written after an extraction in the same session. The extractor reorders the routed wires, and the DEF then broke the V1 enclosure by M2 at 35,255 vias and the M2 and M3 corner spacing at 4,009 places, and lost 22 wires. The finish stage of 29bc561 finds the SLVT swaps in a session of its own and writes the routed database as loaded. R09 is R08's routed database finished that way: it passes LVS and its DRC is given in the table, but the whole run has not been repeated on it.
+- **DRC and LVS of R08** fail on its GDS, which was streamed from a DEF written after an extraction in the same session. The extractor reorders the routed wires, and the DEF then broke the V1 enclosure by M2 at 35,255 vias and the M2 and M3 corner spacing at 4,009 places, and lost 22 wires. The finish stage of 29bc561 finds the SLVT swaps in a session of its own and writes the routed database as loaded. R09 is R08's routed database finished that way: it passes DRC and LVS in `signoff run --only drc,lvs`, but the whole run has not been repeated on it.
 - **Hold** misses by 3.8 ps at FF on 29 endpoints, counter snapshot paths that only the stages up to global routing repair. The flow's own extraction read -6.0 ps on the same paths.
 - **Slew**: 89 pins over 320 ps at SS, most of them on counter snapshot nets, after repair_design ran at the clock tree and on the global routes.
 - **Clock tree**: the own check finds clock-pin slew up to 68.2 ps at TT against 60 ps, and the ring_clk registers behind the commit crossing's gate 42.1 ps from the ring mean against its own 30 ps. core_clk port registers are within 22.9 ps.
