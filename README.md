@@ -4,7 +4,7 @@ Rajah-FHA is the fronthaul IQ analyzer block of a split-7.2 radio-access test AS
 
 <img src="runs/r08_routed.png" width="240" alt="Routed Rajah-FHA, run R08">
 
-**Status: not signed off.** The RTL, the model and the bench are complete and pass. The flow runs from RTL to a routed GDS without router violations, and the whole sign-off run on that layout (R08) ended with misses in timing, slew and DRC. Every check that misses stands in `signoff/pending` with its figure.
+**Status: not signed off.** The RTL, the model and the bench are complete and pass. The flow runs from RTL to a routed GDS without router violations, and the whole sign-off run on that layout (R08) reported misses in hold, slew, DRC and LVS. The DRC and LVS misses come from the finish stage, whose fix passes both on the same routes (R09). When this was written the R08 run had not yet reported its routing, clocks, macros and constraint-audit checks; on R06 all of them passed except clocks. Every check that misses stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -31,7 +31,7 @@ The layout figures come from run R08, built by the flow files of commit ab97985 
 | Stage balance (slow corner) | spread at most 162.8 ps | 413.7 ps on the routed database (longest 772.6 ps, shortest 358.9 ps) | R08, `scripts/check_stage_balance.tcl` | open |
 | Datapath register fan-out | at most 24 loads | 15 at the flop's own net; 770 flops above 24 counted through buffers | R08, `scripts/check_fanout.tcl`, `scripts/check_clones.tcl` | open |
 | Scan | 16 chains, one domain each, within 10% | 15 core chains of 1,749 to 1,750 flops, ring chain 994; the shift flush passes on every chain of the routed netlist | R08, `scripts/scan_flush.sh` | open (ring chain) |
-| Routing | no violation | router: 0 violations (1,105,338 um, 1,874,856 vias); the sign-off routing check on R06 passed | R08 | met by the router |
+| Routing | no violation | router: 0 violations (1,105,338 um, 1,874,856 vias); the sign-off routing check had not reported on R08 when this was written, and passed on R06 | R08, R06 | met by the router |
 | DRC, LVS | pass | R08: DRC fails, 35,255 V1 enclosures and 4,009 corner spacings on M2 and M3, from a DEF written after an extraction; R09: DRC passes (3 of 3 items, 112 of 560 windows) and LVS passes (7 of 7 items) | R08 whole run, R09 `--only drc,lvs` | open |
 | IR drop | 2% per rail at the worst copy | passes at every copy: worst 1.49% on VDD and 1.36% on VSS (copy 0: 1.46% and 1.36%, copy 1: 1.42% and 1.27%, copy 2: 1.49% and 1.33%, copy 3: 1.45% and 1.26%). R06 had 3.16% on VSS at copy 2 before the grid change | R08, each copy's bump offset | met |
 | Whole sign-off | SIGNOFF PASS | not signed off: slack (hold), electrical (slew), drc and lvs fail on R08, each in `signoff/pending` | R08 whole run | open |
