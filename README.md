@@ -4,7 +4,7 @@ Rajah-FHA is the fronthaul IQ analyzer block of a split-7.2 radio-access test AS
 
 <img src="runs/r08_routed.png" width="240" alt="Routed Rajah-FHA, run R08">
 
-**Status: not signed off.** The RTL, the model and the bench are complete and pass. The flow runs from RTL to a routed GDS without router violations, and the whole sign-off run on that layout (R08) reported misses in hold, slew, DRC and LVS. The DRC and LVS misses come from the finish stage, whose fix passes both on the same routes (R09). When this was written the R08 run had not yet reported its routing, clocks, macros and constraint-audit checks; on R06 all of them passed except clocks. Every check that misses stands in `signoff/pending` with its figure.
+**Status: not signed off.** The RTL, the model and the bench are complete and pass. The flow runs from RTL to a routed GDS without router violations, and the whole sign-off run on that layout (R08) reported misses in hold, slew, DRC and LVS. The DRC and LVS misses come from the finish stage, whose fix passes both on the same routes (R09). When this was written the R08 run had not yet reported its routing, clocks, macros, constraint-audit, levels, goals and faults checks or its record; on R06 all of them passed or did not apply, except clocks. Every check that misses stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
