@@ -77,3 +77,9 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_cycles_per_prb"
 max = 4.0
+
+# outline fixed at RTL freeze: 52% utilization of the frozen RTL,
+# die 196.344 x 273.240 um
+[[goal]]
+figure = "die_area_um2"
+max = 53650
