@@ -113,6 +113,130 @@ Throughput
 
 At 3 lanes the block takes one PRB every 4 cycles, or 3.69 GRE/s at 1228.8 MHz. A full port at 9-bit block floating point carries 2.7 GRE/s (50 Gb/s over 224 bits a PRB of 12 REs). The ingest port brings 8 bytes a cycle, or 78.6 Gb/s, and a 9-bit PRB is 28 bytes, so the front end must turn 3.5 beats into a PRB within 4 cycles, including the headers. The sustained workload measures 4.00 cycles a PRB (bench run ``workload``).
 
+Size
+----
+
+The specification estimates the block at about 52,000 placed cells. At 3 lanes the design measures close to three times that, and the plan takes the size that run R08 measured (RTL of 1d04107). The figures below come from ``scripts/check_cells.tcl`` on R08's placed and routed databases and from the sign-off size check on R08's netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 48
+
+   * - Figure
+     - Cells
+     - Source
+   * - Estimate of the specification
+     - 52,000
+     - placed cells
+   * - Synthesized
+     - 147,986
+     - R08 netlist, sign-off size check
+   * - Planned placed cells
+     - 150,500
+     - R08 placement (150,494), rounded
+   * - Routed
+     - 176,144
+     - R08 after the clock tree, hold repair and routing
+
+The cell check reads the planned figure from this table and fails when a run places more than 110% of it (165,550 cells). Change the figure here only. The sign-off size check keeps its own ceiling of 1.5 times the 104,000 cells in the locked limits, which allows at most 156,000 synthesized cells. Cells that the flow adds after placement (clock tree, hold and repair buffers) are reported apart and do not count against the plan.
+
+The check sorts the cells by their master and by the names that the flow gives the cells it adds. Because every ASAP7 scan flop has only an inverted output, most flops drive an inverter. Such an inverter is counted at the flop's output even where a repair or hold buffer sits between them. The mapped netlist does not mark adders, so only the XOR, XNOR and majority cells count as sum and carry cells, and the carry-lookahead and Booth selection gates count as other logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Kind (R08)
+     - Placed
+     - Routed
+   * - Flops (all scan flops)
+     - 27,238
+     - 27,238
+   * - Inverters at flop outputs
+     - 13,427
+     - 13,427
+   * - Clock gates
+     - 188
+     - 188
+   * - Sum and carry cells (XOR, XNOR, MAJ)
+     - 17,583
+     - 17,583
+   * - Other logic gates
+     - 73,560
+     - 73,560
+   * - Buffers and other inverters from synthesis
+     - 15,979
+     - 15,964
+   * - Tie cells
+     - 10
+     - 10
+   * - Port buffers
+     - 788
+     - 788
+   * - Repair buffers and gate copies
+     - 1,721
+     - 1,931
+   * - Clock tree buffers and inverters
+     - 0
+     - 3,525
+   * - Hold buffers at scan inputs
+     - 0
+     - 18,550
+   * - Hold buffers of the stock repair
+     - 0
+     - 3,341
+   * - Hold buffers at memory inputs
+     - 0
+     - 39
+   * - Total
+     - 150,494
+     - 176,144
+
+Hold buffers are 21,930 of the routed cells (12.5%), and most of them delay scan inputs. Without the hold and repair buffers the routed design has 152,283 cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Unit (R08)
+     - Flops
+     - Placed cells
+   * - ``rfha_front``
+     - 5,772
+     - 39,803
+   * - ``rfha_issue``
+     - 3,306
+     - 12,217
+   * - ``rfha_datapath``
+     - 13,159
+     - 74,042
+   * - of which the lanes (3)
+     - 4,497
+     - 28,748
+   * - of which the reference correlator
+     - 7,480
+     - 38,658
+   * - of which the PRB accumulator
+     - 441
+     - 2,829
+   * - of which the rest of the datapath
+     - 741
+     - 3,807
+   * - ``rfha_record_out``
+     - 1,381
+     - 4,446
+   * - ``rfha_control``
+     - 3,034
+     - 16,016
+   * - ``rfha_pass_through``
+     - 576
+     - 576
+   * - Top level (reset registers and synchronizers, port buffers, repair buffers outside the units)
+     - 10
+     - 3,394
+
+These tables describe R08. Units that are restructured later change them, and the cell check prints the same tables for any run it reads.
+
 Timing budgets
 --------------
 
