@@ -171,8 +171,90 @@ foreach {bus width} {data 256 ctrl 32} {
 }
 result [expr {$misaligned == 0}] pass_alignment "$misaligned of 288 pass-through bits at different heights"
 
+# Pass-through registers, found by connection
+# Hold repair and the input buffer put four or five buffers in front of a
+# first-stage register, so the trace follows any number of them.
+proc is_repeater {inst} {
+    return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+
+proc registers_after {net} {
+    set found {}
+    set seen {}
+    set queue [list $net 0]
+    while {[llength $queue]} {
+        set queue [lassign $queue net depth]
+        if {$net eq "NULL" || $net eq "" || [dict exists $seen $net]} continue
+        dict set seen $net 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[is_flop $inst] && [[$iterm getMTerm] getName] eq "D"} {
+                lappend found [list $inst $depth]
+            } elseif {[is_repeater $inst]} {
+                lappend queue [[$inst findITerm Y] getNet] [expr {$depth + 1}]
+            }
+        }
+    }
+    return $found
+}
+
+proc register_before {net} {
+    set seen {}
+    for {set depth 0} {$net ne "NULL" && $net ne "" && ![dict exists $seen $net]} {incr depth} {
+        dict set seen $net 1
+        set driver [driver_of $net]
+        if {$driver eq ""} break
+        set inst [$driver getInst]
+        if {[is_flop $inst]} { return [list $inst $depth] }
+        if {![is_repeater $inst]} break
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
+}
+
+set first_stage {}
+set second_stage {}
+set deepest 0
+set untraced {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[string match pass_in_* $name]} {
+        set found [registers_after [$bterm getNet]]
+        if {[llength $found] != 1} {
+            lappend untraced "$name reaches [llength $found] registers"
+            continue
+        }
+        lassign [lindex $found 0] inst depth
+        dict set first_stage $name $inst
+    } elseif {[string match pass_out_* $name]} {
+        set found [register_before [$bterm getNet]]
+        if {$found eq ""} {
+            lappend untraced "$name has no register"
+            continue
+        }
+        lassign $found inst depth
+        dict set second_stage $name $inst
+    } else {
+        continue
+    }
+    set deepest [expr {max($deepest, $depth)}]
+}
+
+# Each second stage loads from the first stage of its own bit
+foreach {bus width} {data 256 ctrl 32} {
+    for {set i 0} {$i < $width} {incr i} {
+        set port_in "pass_in_$bus\[$i\]"
+        set port_out "pass_out_$bus\[$i\]"
+        if {![dict exists $first_stage $port_in] || ![dict exists $second_stage $port_out]} continue
+        set source [register_before [[[dict get $second_stage $port_out] findITerm D] getNet]]
+        if {[lindex $source 0] ne [dict get $first_stage $port_in]} { lappend untraced "$port_out not loaded from the first stage of $port_in" }
+    }
+}
+result [expr {[dict size $first_stage] == 288 && [dict size $second_stage] == 288 && [llength $untraced] == 0}] pass_stages \
+    [string trim "[dict size $first_stage] first and [dict size $second_stage] second stage registers through up to $deepest buffers and inverters, [llength $untraced] faults [join [lrange $untraced 0 3] {, }]"]
+
 # Pass-through registers sit beside their pins, just inside the coefficient banks
-lassign [pass_stage_flops] first_stage second_stage
 set strays 0
 set coef_boxes [lmap inst [insts_of_master fakeram7_2048x39] { box_microns [$inst getBBox] }]
 set reach [expr {$macro_halo + $macro_pin_channel + 5.0}]
@@ -302,7 +384,6 @@ lassign [scan_domains] domains first_stages
 set flop_domain {}
 dict for {root flops} $domains { foreach inst $flops { dict set flop_domain $inst $root } }
 set lengths {}
-set chain_domains {}
 set chain_faults {}
 set chained 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
@@ -326,29 +407,20 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         lappend chain_faults "chain $chain ends on a synchronizer first stage"
     }
     lappend lengths $length
-    lappend chain_domains [lindex [dict keys $roots] 0]
     incr chained $length
 }
 result [expr {[llength $chain_faults] == 0}] scan_chains \
     [expr {[llength $chain_faults] ? [join [lrange $chain_faults 0 3] ", "] : "[llength $lengths] chains run from scan_in to scan_out, each in one domain"}]
 result [expr {$chained == [dict size $flop_domain]}] scan_coverage "$chained of [dict size $flop_domain] scan flops on a chain"
 
-# Balance the chains of each clock domain
-# A domain too small for a full chain gets one short chain of its own.
-foreach root [dict keys $domains] {
-    set domain_lengths {}
-    foreach length $lengths domain $chain_domains {
-        if {$domain eq $root} { lappend domain_lengths $length }
-    }
-    if {![llength $domain_lengths]} {
-        result 0 scan_balance "no chain holds the $root flops"
-        continue
-    }
-    set longest [tcl::mathfunc::max {*}$domain_lengths]
-    set shortest [tcl::mathfunc::min {*}$domain_lengths]
-    result [expr {$shortest > 0 && ($longest - $shortest) <= $chain_length_tolerance * $longest}] scan_balance \
-        "$root: [llength $domain_lengths] chains of $shortest to $longest flops, within [expr {round(100 * $chain_length_tolerance)}]% expected"
-}
+# Hold the longest chain to an even split of all scan flops
+set chain_balance_tolerance 0.05
+set even_split [expr {double([dict size $flop_domain]) / $scan_chains}]
+set longest [tcl::mathfunc::max 0 {*}$lengths]
+set shortest [tcl::mathfunc::min $longest {*}$lengths]
+result [expr {$longest > 0 && $longest <= (1 + $chain_balance_tolerance) * $even_split}] scan_balance \
+    [format "chains of %d to %d flops, even split %.1f, longest at most %.0f%% over it expected" \
+        $shortest $longest $even_split [expr {100 * $chain_balance_tolerance}]]
 
 # Every query in the constraints matches something
 foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
