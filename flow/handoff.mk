@@ -4,12 +4,13 @@ HANDOFF = $(BUILD_DIR)/handoff
 HANDOFF_CORNERS = SS FF
 HANDOFF_SCRIPTS = flow/settings.tcl flow/physical.tcl flow/setup.tcl flow/handoff.tcl
 HANDOFF_FILES = $(addprefix $(HANDOFF)/rajah_fha,.gds .lef $(HANDOFF_CORNERS:%=_%.lib) .v .spef _func.sdc _shift.sdc)
+HANDOFF_REPORTS = $(HANDOFF)/rajah_fha_clones.rpt $(HANDOFF)/rajah_fha_stage_balance.rpt
 
-.PHONY: handoff
+.PHONY: handoff handoff-reports
 
-handoff: $(HANDOFF_FILES)
-	@echo "== hand-off views in $(HANDOFF)"
-	@ls -l $(HANDOFF_FILES)
+handoff: $(HANDOFF_FILES) $(HANDOFF_REPORTS)
+	@echo "== hand-off views and reports in $(HANDOFF)"
+	@ls -l $(HANDOFF_FILES) $(HANDOFF_REPORTS)
 
 # Stamps follow the content of each view's inputs
 $(STAMPS)/handoff_lef.sha: FORCE $(BUILD_DIR)/6_final.odb
@@ -46,3 +47,34 @@ $(HANDOFF)/rajah_fha.spef: $(STAMPS)/handoff_netlist.sha
 $(HANDOFF)/rajah_fha_%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
+
+# Clone and stage-balance reports of the final database
+# A report is kept whatever its verdict, since the own checks judge it. A
+# run that gives no figure or no verdict has not measured, and fails.
+CLONE_REPORT_SCRIPT ?= scripts/check_clones.tcl
+STAGE_BALANCE_SCRIPT ?= scripts/check_stage_balance.tcl
+
+define handoff_report
+	@mkdir -p $(@D) $(LOGS)
+	@echo "== $(1) report from $(BUILD_DIR)/6_final.odb"
+	@$(2) > $(LOGS)/handoff_$(1).log 2>&1 || true
+	@grep -v -E '^\[(INFO|WARNING) |^OpenROAD |^Features |^This program |^license' $(LOGS)/handoff_$(1).log > $@.tmp || true
+	@if ! grep -q '^FIGURE ' $@.tmp || ! grep -q -E '^(PASS|FAIL) $(1):' $@.tmp; then \
+	    tail -n 20 $(LOGS)/handoff_$(1).log; rm -f $@.tmp; echo "== $(1) report has no figure or no verdict"; exit 1; \
+	fi
+	@mv $@.tmp $@
+	@grep -E '^(PASS|FAIL) $(1):' $@
+endef
+
+$(STAMPS)/handoff_reports.sha: FORCE $(BUILD_DIR)/6_final.odb
+	@flow/stamp.sh $@ $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef constraints/func.sdc \
+	    $(CLONE_REPORT_SCRIPT) scripts/check_fanout.tcl $(STAGE_BALANCE_SCRIPT)
+
+$(HANDOFF)/rajah_fha_clones.rpt: $(STAMPS)/handoff_reports.sha
+	$(call handoff_report,clones,CHECK_DB=$(BUILD_DIR)/6_final.odb $(OPENROAD) $(CLONE_REPORT_SCRIPT))
+
+$(HANDOFF)/rajah_fha_stage_balance.rpt: $(STAMPS)/handoff_reports.sha
+	$(call handoff_report,stage_balance,CHECK_DB=$(BUILD_DIR)/6_final.odb CHECK_SPEF=$(BUILD_DIR)/6_final.spef \
+	    $(OPENROAD) $(STAGE_BALANCE_SCRIPT))
+
+handoff-reports: $(HANDOFF_REPORTS)
