@@ -33,12 +33,16 @@ if {![file exists $plan_file]} { stop "$plan_file not found" }
 set file [open $plan_file]
 set plan_text [read $file]
 close $file
-if {![regexp {\nSize\n-+\n(.*?)(\n[^\n]+\n-+\n|$)} $plan_text -> size_section]} {
-    stop "no Size section in $plan_file"
+set section ""
+set planned ""
+set lines [split $plan_text \n]
+foreach line $lines next [lrange $lines 1 end] {
+    if {$line ne "" && [regexp {^-{3,}$} $next]} { set section $line }
+    if {$section eq "Size" && [regexp {^\s*\* - Planned placed cells\s*$} $line]} {
+        if {![regexp {^\s*- ([0-9,]+)\s*$} $next -> planned]} { stop "the row 'Planned placed cells' in $plan_file gives no count" }
+    }
 }
-if {![regexp {\n\s*\* - Planned placed cells\s*\n\s*- ([0-9,]+)\s*\n} $size_section -> planned]} {
-    stop "no row 'Planned placed cells' with a count in the Size section of $plan_file"
-}
+if {$planned eq ""} { stop "no row 'Planned placed cells' in the Size section of $plan_file" }
 set planned_cells [string map {, ""} $planned]
 puts "cells: plan of $planned_cells placed cells from [file tail $plan_file]"
 
