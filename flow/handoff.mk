@@ -56,6 +56,7 @@ STAGE_BALANCE_SCRIPT ?= scripts/check_stage_balance.tcl
 
 define handoff_report
 	@mkdir -p $(@D) $(LOGS)
+	@rm -f $@
 	@echo "== $(1) report from $(BUILD_DIR)/6_final.odb"
 	@$(2) > $(LOGS)/handoff_$(1).log 2>&1 || true
 	@grep -v -E '^\[(INFO|WARNING) |^OpenROAD |^Features |^This program |^license' $(LOGS)/handoff_$(1).log > $@.tmp || true
@@ -66,14 +67,16 @@ define handoff_report
 	@grep -E '^(PASS|FAIL) $(1):' $@
 endef
 
-$(STAMPS)/handoff_reports.sha: FORCE $(BUILD_DIR)/6_final.odb
-	@flow/stamp.sh $@ $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef constraints/func.sdc \
-	    $(CLONE_REPORT_SCRIPT) scripts/check_fanout.tcl $(STAGE_BALANCE_SCRIPT)
+$(STAMPS)/handoff_clones.sha: FORCE $(BUILD_DIR)/6_final.odb
+	@flow/stamp.sh $@ $(BUILD_DIR)/6_final.odb $(CLONE_REPORT_SCRIPT) scripts/check_fanout.tcl
 
-$(HANDOFF)/rajah_fha_clones.rpt: $(STAMPS)/handoff_reports.sha
+$(STAMPS)/handoff_stage_balance.sha: FORCE $(BUILD_DIR)/6_final.odb
+	@flow/stamp.sh $@ $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef constraints/func.sdc $(STAGE_BALANCE_SCRIPT)
+
+$(HANDOFF)/rajah_fha_clones.rpt: $(STAMPS)/handoff_clones.sha
 	$(call handoff_report,clones,CHECK_DB=$(BUILD_DIR)/6_final.odb $(OPENROAD) $(CLONE_REPORT_SCRIPT))
 
-$(HANDOFF)/rajah_fha_stage_balance.rpt: $(STAMPS)/handoff_reports.sha
+$(HANDOFF)/rajah_fha_stage_balance.rpt: $(STAMPS)/handoff_stage_balance.sha
 	$(call handoff_report,stage_balance,CHECK_DB=$(BUILD_DIR)/6_final.odb CHECK_SPEF=$(BUILD_DIR)/6_final.spef \
 	    $(OPENROAD) $(STAGE_BALANCE_SCRIPT))
 
