@@ -46,14 +46,14 @@ if {$planned eq ""} { stop "no row 'Planned placed cells' in the Size section of
 set planned_cells [string map {, ""} $planned]
 puts "cells: plan of $planned_cells placed cells from [file tail $plan_file]"
 
-# Name of an instance without its hierarchy, whose escaped slashes are kept
+# Strip the hierarchy from an instance name, keeping escaped slashes
 proc leaf_name {name} {
     return [lindex [regexp -inline {(?:[^/\\]|\\.)*$} $name] 0]
 }
 
 set units {u_front u_issue u_datapath u_record_out u_control u_pass_through}
 
-# Unit of an instance, with the datapath split into its main parts
+# Find the unit of an instance, with the datapath split into its main parts
 proc unit_of {name} {
     set levels [split [string map {\\ ""} $name] /.]
     set unit [lindex $levels 0]
@@ -67,7 +67,7 @@ proc unit_of {name} {
     return $unit
 }
 
-# Kind of a standard cell, from its master and the name the flow gave it
+# Sort a standard cell by its master and by the name that the flow gave it
 proc kind_of {inst master_name qn_nets} {
     if {[regexp {^(SDF|DFF|DHL|DLL)} $master_name]} { return flop }
     if {[regexp {^ICG} $master_name]} { return clock_gate }
@@ -232,7 +232,7 @@ set share [expr {double($slvt) / $routed_cells}]
 puts "FIGURE planned_cells $planned_cells"
 puts "FIGURE placed_cells $placed_cells"
 puts "FIGURE placed_cells_to_plan [format %.3f $ratio]"
-puts "FIGURE synthesized_cells_placed $synthesized"
+puts "FIGURE placed_synthesis_cells $synthesized"
 puts "FIGURE routed_cells $routed_cells"
 puts "FIGURE routed_hold_buffers $hold"
 puts "FIGURE routed_repair_buffers $repair"
