@@ -64,6 +64,16 @@ if {$stage eq "global"} {
         [format "%.2f%% of the core less the memories, %.1f um2 of cells in %.1f um2, target %.0f +- %.0f%%" \
             [expr {100 * $utilization}] $cell_area [expr {$core_width * $core_height - $macro_area}] \
             [expr {100 * $target_utilization}] [expr {100 * $utilization_tolerance}]]
+} else {
+    # Report the utilization that later cells give inside the frozen outline
+    set cell_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [regexp {^(FILLER|FILLCELL|DECAP)} [$master getName]]} continue
+        set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+    puts [format "check: utilization %.2f%% of the core less the memories without fill, against %.0f%% at RTL freeze" \
+        [expr {100 * $cell_area / ($core_width * $core_height - $macro_area)}] [expr {100 * $target_utilization}]]
 }
 
 # Outline
