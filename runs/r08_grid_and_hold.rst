@@ -171,6 +171,8 @@ The floorplan check found none of the 288 first-stage pass-through registers on 
    PASS pass_stages          288 first and 288 second stage registers through up to 5 buffers and inverters, 0 faults
    PASS pass_registers       288 first and 288 second stage registers, 0 not beside their bank within 2 um of their pin's height
 
+On placed and routed databases the check also prints the utilization inside the outline frozen at RTL freeze, without fill cells and without a verdict: 53.23% on R08's placed database and 58.71% on its routed one, against the 52% of the freeze.
+
 The scan balance item now holds the longest chain to within 5% of an even split of all scan flops over the 16 chains, instead of comparing the chains of each clock domain with each other.
 
 .. list-table::
