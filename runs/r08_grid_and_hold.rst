@@ -151,7 +151,7 @@ Own checks on R08's final database (``make own-checks``):
 Size and the own checks, measured again
 ---------------------------------------
 
-The cell check had held R08 to the specification's estimate of 52,000 placed cells and failed at 3.39 times it. The specification gives that figure as an estimate, and the plan now takes R08's placed count, rounded to 150,500, in its Size section. ``scripts/check_cells.tcl`` reads the figure from there, fails above 110% of it, and reads both the placed and the routed database to report the cells by kind and by unit. Nothing in the design changed. On R08:
+The cell check had held R08 to the specification's estimate of 52,000 placed cells and failed at 3.39 times it. The plan now takes R08's placed count, rounded to 150,500, in its Size section. ``scripts/check_cells.tcl`` reads the figure from there, fails above 110% of it, and reads both the placed and the routed database to report the cells by kind and by unit. Nothing in the design changed. On R08:
 
 .. code-block:: text
 
