@@ -25,6 +25,7 @@
     "rtl/rfha_lane_shift.sv",
     "rtl/rfha_parser.sv",
     "rtl/rfha_pass_through.sv",
+    "rtl/rfha_prb_assembly.sv",
     "rtl/rfha_reciprocal.sv",
     "rtl/rfha_record_out.sv",
     "rtl/rfha_reference.sv",
@@ -32,7 +33,6 @@
     "rtl/rfha_reset_sync.sv",
     "rtl/rfha_ring_node.sv",
     "rtl/rfha_ring_registers.sv",
-    "rtl/rfha_sample_unpack.sv",
     "rtl/rfha_scoreboard.sv",
     "rtl/rfha_section_keys.sv",
     "rtl/rfha_square_sum.sv",

@@ -419,7 +419,7 @@ A slot record is sent at every slot sweep. It has 274 words: a header and one wo
      - 31:0
      - Received power sum of PRB *p*
 
-Other bits are zero. The sweep reads and clears a PRB word only when the record FIFO has room for it, so no slot record is lost to back-pressure. While the sweep waits, the decompressor holds the next slot.
+Other bits are zero. The sweep reads and clears a PRB word only when the record FIFO has room for it, so no slot record is lost to back-pressure. While the sweep waits, the first PRB of the next slot waits in the issue unit, still compressed, and the PRBs behind it wait in the front end.
 
 Symbol record
 ~~~~~~~~~~~~~

@@ -64,9 +64,9 @@ Data flows from the ingest pins on the south edge to the record pins on the nort
    * - Unit
      - Work
    * - ``rfha_front``
-     - Parses headers at any byte alignment, selects the stream, pushes section payload into the ingest FIFO, assembles each whole PRB in one of two buffers and decompresses it
+     - Parses headers at any byte alignment, selects the stream, pushes section payload into the ingest FIFO, and assembles each whole PRB, still compressed, in one of two buffers
    * - ``rfha_issue``
-     - Computes symbol and slot keys, applies the slot check, tracks open symbols with the arrival bitmap, drops late and duplicate PRBs, holds PRBs whose coefficient is still forming, and issues each admitted PRB as 12/``LANES`` beats into the d0 register
+     - Computes symbol and slot keys, applies the slot check, tracks open symbols with the arrival bitmap, drops late and duplicate PRBs, stores admitted PRBs compressed, holds PRBs whose coefficient is still forming, and decompresses each PRB as 12/``LANES`` beats into the d0 register
    * - ``rfha_datapath``
      - Reference correlator with the pattern RAM and the reciprocal, coefficient store, ``LANES`` measurement lanes and the PRB accumulator
    * - ``rfha_record_out``
@@ -76,7 +76,7 @@ Data flows from the ingest pins on the south edge to the record pins on the nort
    * - ``rfha_pass_through``
      - Two register stages of the 288-bit trace bus
 
-The front end is the only place that may wait. Everything after the d0 register runs at a fixed latency and never stalls. The issue unit holds a PRB while a coefficient for the same stream and PRB is still forming, and holds the first PRB of a newer slot while the accumulator sweeps the old one.
+The d0 register is the decompressor output register. Every decision that can make a PRB wait is taken on its tag while its samples are still compressed: the slot check, the duplicate test, the hold while a coefficient for the same stream and PRB is still forming, and the hold of the first PRB of a newer slot while the accumulator sweeps the old one. Once a PRB starts, the decompressor cuts one beat a cycle out of the stored PRB in its issue stage and writes the decompressed beat into d0 in the next cycle. Nothing after the issue stage waits, so everything from d0 on runs at a fixed latency and never stalls.
 
 Memories
 --------

@@ -10,9 +10,9 @@ The block is built from five units under the top module ``rajah_fha``. Data flow
    * - Unit
      - Contents
    * - ``rfha_front``
-     - Header parser, ingest FIFO, decompressor with its two PRB assembly buffers
+     - Header parser, ingest FIFO and the two PRB assembly buffers, with an output register that holds one compressed PRB
    * - ``rfha_issue``
-     - Slot check, section tracker with the arrival bitmap, beat sequencer and the d0 register
+     - Slot check, section tracker with the arrival bitmap, beat sequencer with the store of compressed PRBs, and the beat decompressor whose output register is d0
    * - ``rfha_datapath``
      - Coefficient store (two 2048x39 banks), reference correlator with the pattern RAM, the measurement lanes and the PRB accumulator (two 256x64 banks)
    * - ``rfha_control``
@@ -31,12 +31,12 @@ Every unit takes ``clk`` and ``rst``. ``rst`` is synchronous and active high. Th
 
 Every unit with a clock gate also takes ``scan_en`` and passes it to the gate's test enable. Wide register banks that load together (PRB buffers, coefficient registers, settings, counter snapshot) use a clock gate.
 
-Pipeline registers of the fixed-latency path carry their stage in the name (``_d0`` to ``_d16``), which the stage-balance script groups. The d0 register is the output register of ``rfha_issue``.
+Pipeline registers of the fixed-latency path carry their stage in the name (``_d0`` to ``_d16``), which the stage-balance script groups. The d0 register is the output register of the decompressor (``u_issue/u_decompressor``), so the fixed latency that the specification counts from the decompressor output register is counted from d0. No other register may carry the ``d0_`` prefix.
 
 Front end to issue
 ------------------
 
-``rfha_front`` delivers whole PRBs with a valid and ready handshake. A PRB stays stable while ``prb_valid`` is high and ``prb_ready`` is low.
+``rfha_front`` delivers whole PRBs, still compressed, with a valid and ready handshake. A PRB stays stable while ``prb_valid`` is high and ``prb_ready`` is low. The samples are decompressed only after the issue unit has admitted the PRB and decided when it starts.
 
 .. list-table::
    :header-rows: 1
@@ -48,9 +48,15 @@ Front end to issue
    * - ``prb_valid``, ``prb_ready``
      - 1
      - Handshake
-   * - ``prb_samples``
-     - 384
-     - RE *k* in bits 32\ *k* + 31 to 32\ *k*: I in the upper 16 bits, Q in the lower 16
+   * - ``prb_bytes``
+     - 48 x 8
+     - The PRB's bytes as they arrived, byte 0 first (``prb_bytes[0]``). Bytes past the PRB's length for its format are undefined
+   * - ``prb_format``
+     - 3
+     - Format code of the section (0 plain 16-bit, 1 to 3 block floating point with 9, 12 or 14 bits, 4 to 7 modulation compression with 1 to 4 bits)
+   * - ``prb_scale``, ``prb_triple``
+     - 11, 13
+     - The stream's modulation scaler and three times it, captured at the section header
    * - ``prb_index``
      - 9
      - PRB number
@@ -67,18 +73,38 @@ A section that the front end drops never reaches the issue unit. Every section t
 
 ``clear_done`` is an input of the front end. No beat is accepted before it is high.
 
+Inside the issue unit
+---------------------
+
+The issue unit stores each admitted PRB compressed, in one of three slots, until its last beat has started. Admission, the duplicate test and the holds act on the PRB's tag alone. When the head of the issue queue may start, the beat sequencer sends its beats on consecutive cycles through two registers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Register
+     - Content
+   * - Issue stage
+     - The beat's tag or close marker, the beat's 2 x ``LANES`` samples cut out of the compressed PRB and sign-extended, the PRB's exponent, and the odd multiples of the modulation scaler with their negatives
+   * - d0
+     - The decompressed beat (exponent shift with saturation, or the signed scaler multiple), with the tag or marker of the issue stage
+
+A beat that enters the issue stage reaches d0 in the next cycle, and nothing after that waits. The issue stage is not part of the fixed-latency path.
+
 Issue to datapath
 -----------------
 
-The d0 register carries at most one of two things in each cycle: a PRB beat (``d0_tag.valid``) or a close marker (``d0_marker.valid``). A PRB's beats follow each other on consecutive cycles, beat 0 first, ``LANES`` REs each: ``d0_samples[l]`` is RE ``beat`` x ``LANES`` + *l*. Fields of ``beat_tag_t`` other than ``beat`` and ``last_beat`` are the same on every beat of a PRB.
+The d0 register carries at most one of two things in each cycle: a PRB beat (``d0_tag.valid``) or a close marker (``d0_marker.valid``). A PRB's beats follow each other on consecutive cycles, beat 0 first, ``LANES`` REs each: ``d0_samples[l]`` is RE ``beat`` x ``LANES`` + *l*, with I in the upper 16 bits and Q in the lower 16. Fields of ``beat_tag_t`` other than ``beat`` and ``last_beat`` are the same on every beat of a PRB.
 
 The symbol key, slot key and pattern set of a beat are computed in the issue unit. ``buffer`` names the open-symbol slot of the stream (0 or 1) that the PRB was placed in, and the close marker names the same slot.
 
 The issue unit asks the datapath before it starts a PRB: ``hold_query_stream`` and ``hold_query_prb`` name the candidate, and ``hold_query_hit`` is high when a reference PRB of that stream and PRB number still forms its coefficient. The datapath enters a reference PRB in its scoreboard when beat 0 leaves d0 and removes it when the coefficient is written. ``scoreboard_full`` holds every reference PRB. The answer is registered: ``hold_query_hit`` in cycle *t* answers the query of cycle *t* - 1 against the scoreboard of that cycle, so the issue unit names the entry that will head its queue in the next cycle. ``scoreboard_full`` is exact for its own cycle. A held PRB therefore starts two cycles after its reference coefficient is written. The fields of the d0 tag other than ``valid`` are undefined in a cycle without a valid beat.
 
-A slot sweep starts when the issue unit raises ``sweep_request`` with ``sweep_slot_key`` and no beat in d0. The datapath waits until its own pipeline is empty, sends the slot record and clears the banks, then pulses ``sweep_done``. ``sweep_request`` falls in the cycle after ``sweep_done``.
+A PRB that starts in cycle *t* has its beat 0 in the issue stage in cycle *t* + 1 and in d0 in cycle *t* + 2, so the scoreboard holds it from cycle *t* + 3 and the answer shows it from cycle *t* + 4. At 4 lanes the next PRB can start in cycle *t* + 3. The issue unit therefore also holds a PRB whose stream and PRB number equal those of a reference PRB that started less than 4 cycles before. ``scoreboard_full`` in cycle *t* + 3 already counts the reference PRB, so a reference PRB never waits for this reason.
 
-A close command comes from ``rfha_control`` as ``close_request``, a level. The issue unit takes it between sections, sends a close marker for every open symbol, sweeps the current slot when there is one, and pulses ``close_done``. It sends each of these markers only while ``symbol_records_idle`` (the record output's ``symbol_fifo_empty``: no symbol record stored or waiting to be sent) is high and at least 48 cycles after the previous marker of any kind, which is longer than a marker takes to become a record (34 cycles at 3 lanes). So a close command never loses a symbol record.
+A slot sweep starts when the issue unit raises ``sweep_request`` with ``sweep_slot_key`` and no beat in the issue stage or d0. The datapath waits until its own pipeline is empty, sends the slot record and clears the banks, then pulses ``sweep_done``. ``sweep_request`` falls in the cycle after ``sweep_done``.
+
+A close command comes from ``rfha_control`` as ``close_request``, a level. The issue unit takes it between sections, sends a close marker for every open symbol, sweeps the current slot when there is one, and pulses ``close_done``. It sends each of these markers only while ``symbol_records_idle`` (the record output's ``symbol_fifo_empty``: no symbol record stored or waiting to be sent) is high and at least 48 cycles after the previous marker of any kind, which is longer than a marker takes from the issue queue to the symbol record FIFO (35 cycles at 3 lanes). So a close command never loses a symbol record.
 
 Datapath to record output
 -------------------------

@@ -78,7 +78,10 @@ module rajah_fha #(
 
   logic                     prb_valid;
   logic                     prb_ready;
-  logic [383:0]             prb_samples;
+  logic [47:0][7:0]         prb_bytes;
+  logic [2:0]               prb_format;
+  logic [10:0]              prb_scale;
+  logic [12:0]              prb_triple;
   logic [8:0]               prb_index;
   logic                     prb_first;
   logic                     prb_last;
@@ -152,7 +155,10 @@ module rajah_fha #(
     .packet_boundary        (packet_boundary),
     .prb_valid              (prb_valid),
     .prb_ready              (prb_ready),
-    .prb_samples            (prb_samples),
+    .prb_bytes              (prb_bytes),
+    .prb_format             (prb_format),
+    .prb_scale              (prb_scale),
+    .prb_triple             (prb_triple),
     .prb_index              (prb_index),
     .prb_first              (prb_first),
     .prb_last               (prb_last),
@@ -175,7 +181,10 @@ module rajah_fha #(
     .clear_done               (issue_clear_done),
     .prb_valid                (prb_valid),
     .prb_ready                (prb_ready),
-    .prb_samples              (prb_samples),
+    .prb_bytes                (prb_bytes),
+    .prb_format               (prb_format),
+    .prb_scale                (prb_scale),
+    .prb_triple               (prb_triple),
     .prb_index                (prb_index),
     .prb_first                (prb_first),
     .prb_last                 (prb_last),

@@ -1,13 +1,17 @@
-// PRB store, issue queue and d0 register
+// PRB store, issue queue and issue stage
 module rfha_beat_sequencer #(
   parameter int LANES = 3,
-  parameter int DEPTH = 3
+  parameter int DEPTH = 3,
+  parameter int SLOTS = 3
 ) (
   input  logic                   clk,
   input  logic                   rst,
   input  logic                   scan_en,
   input  logic                   store_enable,
-  input  logic [383:0]           store_samples,
+  input  logic [47:0][7:0]       store_bytes,
+  input  logic [2:0]             store_format,
+  input  logic [10:0]            store_scale,
+  input  logic [12:0]            store_triple,
   input  logic [3:0]             store_symbol,
   input  logic [1:0]             store_modulation,
   input  logic [15:0]            store_gain_mant,
@@ -42,31 +46,36 @@ module rfha_beat_sequencer #(
   input  logic                   hold_query_hit,
   input  logic                   scoreboard_full,
   input  logic                   sweep_request,
-  output rfha_pkg::beat_tag_t    d0_tag,
-  output logic [LANES-1:0][31:0] d0_samples,
-  output rfha_pkg::close_marker_t d0_marker
+  output logic [SLOTS-1:0][47:0][7:0] slot_bytes,
+  output logic [SLOTS-1:0][7:0]  slot_format_hot,
+  output logic [SLOTS-1:0][10:0] slot_scale,
+  output logic [SLOTS-1:0][12:0] slot_triple,
+  output logic [SLOTS-1:0]       head_slot_next,
+  output logic                   issue_beat,
+  output logic                   advance,
+  output rfha_pkg::beat_tag_t    issue_tag,
+  output rfha_pkg::close_marker_t issue_marker,
+  input  rfha_pkg::beat_tag_t    d0_tag,
+  input  logic                   d0_marker_valid
 );
 
-  localparam int SLOTS = 3;
   localparam int BEATS = 12 / LANES;
   localparam logic [1:0] LAST_BEAT = 2'(BEATS - 1);
 
-  // One select bit for every slot and beat, cloned so that no copy drives
-  // more than 24 loads: its group of sample bits and its own next state.
-  localparam int CHOICES = SLOTS * BEATS;
-  localparam int SAMPLE_BITS = 32 * LANES;
-  localparam int GROUPS = (SAMPLE_BITS + 22) / 23;
-  localparam int GROUP_BITS = (SAMPLE_BITS + GROUPS - 1) / GROUPS;
-
-  // A marker reaches the symbol record FIFO 27 cycles after it leaves d0 at
-  // 3 lanes and 26 at 4. The margin covers a longer correlator pipeline.
+  // A marker reaches the symbol record FIFO 28 cycles after it leaves the
+  // issue stage at 3 lanes and 27 at 4. The margin covers a longer
+  // correlator pipeline.
   localparam int MARKER_FLIGHT_CYCLES = 48;
+
+  // The scoreboard shows a reference PRB to the hold query from the fourth
+  // cycle after its start, one cycle later than the 3 beats of a PRB at 4
+  // lanes, because its beat 0 passes the issue stage before d0.
+  localparam int SHADOW_CYCLES = 3;
 
   // PRB store, one clock gate per slot
   logic [SLOTS-1:0]              free;
   logic [SLOTS-1:0]              store_select;
   logic [SLOTS-1:0]              slot_clk;
-  logic [SLOTS-1:0][383:0]       slot_samples;
   logic [SLOTS-1:0][16:0]        slot_symbol_key;
   logic [SLOTS-1:0][12:0]        slot_slot_key;
   logic [SLOTS-1:0][1:0]         slot_modulation;
@@ -98,7 +107,10 @@ module rfha_beat_sequencer #(
       .gated_clk   (slot_clk[k])
     );
 
-    logic [383:0] samples;
+    logic [47:0][7:0] payload;
+    logic [7:0]   format_hot;
+    logic [10:0]  scale;
+    logic [12:0]  triple;
     logic [16:0]  symbol_key;
     logic [12:0]  slot_key;
     logic [1:0]   modulation;
@@ -109,7 +121,10 @@ module rfha_beat_sequencer #(
     logic [4:0]   pwr_shift;
 
     always_ff @(posedge slot_clk[k]) begin
-      samples <= store_samples;
+      payload <= store_bytes;
+      format_hot <= 8'd1 << store_format;
+      scale <= store_scale;
+      triple <= store_triple;
       symbol_key <= store_symbol_key;
       slot_key <= store_slot_key;
       modulation <= store_modulation;
@@ -120,7 +135,10 @@ module rfha_beat_sequencer #(
       pwr_shift <= store_pwr_shift;
     end
 
-    assign slot_samples[k] = samples;
+    assign slot_bytes[k] = payload;
+    assign slot_format_hot[k] = format_hot;
+    assign slot_scale[k] = scale;
+    assign slot_triple[k] = triple;
     assign slot_symbol_key[k] = symbol_key;
     assign slot_slot_key[k] = slot_key;
     assign slot_modulation[k] = modulation;
@@ -154,7 +172,7 @@ module rfha_beat_sequencer #(
   logic             start_prb;
   logic             send_marker;
   logic             pop;
-  logic             issue_beat;
+  logic             shadow_hit;
   logic [DEPTH-1:0] append_kept;
   logic [DEPTH-1:0] append_shifted;
   logic [SLOTS-1:0] push_slot_select;
@@ -162,10 +180,9 @@ module rfha_beat_sequencer #(
   logic [1:0]       beat;
   logic [1:0]       next_beat;
   logic             finish_prb;
-  logic             advance;
 
   assign head_valid = occupied[0];
-  assign hold = hold_query_hit | (entry_reference[0] & scoreboard_full) | sweep_request;
+  assign hold = hold_query_hit | shadow_hit | (entry_reference[0] & scoreboard_full) | sweep_request;
   assign start_prb = ~continuing & head_valid & ~entry_close[0] & ~hold;
   assign send_marker = ~continuing & head_valid & entry_close[0] & (~entry_command[0] | paced);
   assign pop = start_prb | send_marker;
@@ -174,16 +191,17 @@ module rfha_beat_sequencer #(
   assign next_beat = beat + 2'd1;
   assign finish_prb = continuing & (next_beat == LAST_BEAT);
   assign advance = issue_beat & ~finish_prb;
-  assign idle = ~head_valid & ~d0_tag.valid & ~d0_marker.valid;
+  assign idle = ~head_valid & ~issue_tag.valid & ~issue_marker.valid & ~d0_tag.valid & ~d0_marker_valid;
 
   // Ask about the entry that heads the queue in the next cycle
   // The datapath answers a query in the next cycle, from its scoreboard of the
   // query cycle. The query therefore names the head that follows if nothing
   // starts now: the head itself, the entry behind a close marker, or the
-  // pushed item when there is none. A PRB that starts now keeps d0 busy for at
-  // least two more cycles, and its successor is asked about in the first. The
-  // answer can miss a reference PRB entered in the query cycle, but beat 1 of
-  // that PRB is then in d0, so no PRB starts on that answer.
+  // pushed item when there is none. A PRB that starts now keeps the issue
+  // stage busy for at least two more cycles, and its successor is asked about
+  // in the first. The answer misses a reference PRB entered in the query
+  // cycle, which at 4 lanes can be the PRB that started three cycles before,
+  // so that one is compared here (shadow_hit).
   always_comb begin
     if (occupied[0] && !entry_close[0]) begin
       hold_query_stream = entry_stream[0];
@@ -199,8 +217,51 @@ module rfha_beat_sequencer #(
     end
   end
 
+  // Hold behind the last reference PRB until the answer can show it
+  logic [1:0] shadow_count;
+  logic [2:0] shadow_stream;
+  logic [8:0] shadow_prb;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      shadow_count <= 2'd0;
+    end
+    else if (start_prb) begin
+      shadow_count <= entry_reference[0] ? 2'(SHADOW_CYCLES) : 2'd0;
+    end
+    else if (shadow_count != 2'd0) begin
+      shadow_count <= shadow_count - 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_prb) begin
+      shadow_stream <= entry_stream[0];
+      shadow_prb <= entry_prb[0];
+    end
+  end
+
+  assign shadow_hit = (shadow_count != 2'd0) & (shadow_stream == entry_stream[0]) & (shadow_prb == entry_prb[0]);
+
   // Check that nothing starts on an answer that missed an entry
-  assert property (@(posedge clk) disable iff (rst) start_prb |-> !(d0_tag.valid && d0_tag.beat == 2'd1));
+  // An entry allocated from d0 in this cycle or the last is not in the answer.
+  logic       allocation_recent;
+  logic [2:0] allocation_stream;
+  logic [8:0] allocation_prb;
+  logic       allocation_now;
+
+  assign allocation_now = d0_tag.valid & d0_tag.reference & (d0_tag.beat == 2'd0);
+
+  always_ff @(posedge clk) begin
+    allocation_recent <= allocation_now;
+    allocation_stream <= d0_tag.stream;
+    allocation_prb <= d0_tag.prb;
+  end
+
+  assert property (@(posedge clk) disable iff (rst)
+    start_prb |-> !(allocation_now && d0_tag.stream == entry_stream[0] && d0_tag.prb == entry_prb[0]));
+  assert property (@(posedge clk) disable iff (rst)
+    start_prb |-> !(allocation_recent && allocation_stream == entry_stream[0] && allocation_prb == entry_prb[0]));
 
   always_comb begin
     for (int k = 0; k < SLOTS; k++) begin
@@ -264,9 +325,9 @@ module rfha_beat_sequencer #(
     end
   end
 
-  // Keep a local copy of the d0 state
-  // d0 holds a beat before the last one in the next cycle exactly when the
-  // beat advances now. The copy spares the heavily loaded d0 tag.
+  // Keep a local copy of the issue stage state
+  // The issue stage holds a beat before the last one in the next cycle
+  // exactly when the beat advances now.
   always_ff @(posedge clk) begin
     if (rst) begin
       continuing <= 1'b0;
@@ -330,14 +391,11 @@ module rfha_beat_sequencer #(
 
   assign paced = records_idle & (flight_count == 6'd0);
 
-  // Prepare the sample select for the next cycle
-  // The select names the slot and beat that d0 takes if it loads. It moves on
-  // by one beat while a PRB is issued and otherwise follows the queue head.
-  // The head that follows a start is only needed once d0 is free again, so
-  // only a marker counts as a pop here, which keeps the start decision out.
-  logic [SLOTS-1:0]   head_slot_next;
-  logic [CHOICES-1:0] head_choice_next;
-
+  // Name the slot that the issue stage takes if it loads
+  // The select moves on by one beat while a PRB is issued and otherwise
+  // follows the queue head. The head that follows a start is only needed once
+  // the issue stage is free again, so only a marker counts as a pop here,
+  // which keeps the start decision out.
   always_comb begin
     if (send_marker) begin
       head_slot_next = append_shifted[0] ? push_slot_select : entry_slot[1];
@@ -345,87 +403,52 @@ module rfha_beat_sequencer #(
     else begin
       head_slot_next = append_kept[0] ? push_slot_select : entry_slot[0];
     end
-    head_choice_next = '0;
-    for (int k = 0; k < SLOTS; k++) begin
-      head_choice_next[k * BEATS] = head_slot_next[k];
-    end
   end
 
-  logic [GROUPS-1:0][CHOICES-1:0] sample_select;
-
-  for (genvar g = 0; g < GROUPS; g++) begin : g_select
-    logic [CHOICES-1:0] select;
-
-    (* keep *)
-    always_ff @(posedge clk) begin
-      if (advance) begin
-        select <= {select[CHOICES-2:0], 1'b0};
-      end
-      else begin
-        select <= head_choice_next;
-      end
-    end
-
-    assign sample_select[g] = select;
-  end
-
-  // Load d0 samples through their own clock gate
-  logic                   sample_clk;
-  logic [SAMPLE_BITS-1:0] sample_next;
-
-  rfha_clock_gate u_sample_gate (
-    .clk         (clk),
-    .enable      (issue_beat),
-    .test_enable (scan_en),
-    .gated_clk   (sample_clk)
-  );
-
-  always_comb begin
-    for (int i = 0; i < SAMPLE_BITS; i++) begin
-      sample_next[i] = 1'b0;
-      for (int k = 0; k < CHOICES; k++) begin
-        sample_next[i] = sample_next[i]
-                       | (sample_select[i / GROUP_BITS][k] & slot_samples[k / BEATS][SAMPLE_BITS * (k % BEATS) + i]);
-      end
-    end
-  end
-
-  always_ff @(posedge sample_clk) begin
-    d0_samples <= sample_next;
-  end
-
-  // Load d0 tags and markers
+  // Load the issue stage tags and markers
   always_ff @(posedge clk) begin
     if (rst) begin
-      d0_tag.valid <= 1'b0;
-      d0_marker.valid <= 1'b0;
+      issue_tag.valid <= 1'b0;
+      issue_marker.valid <= 1'b0;
     end
     else begin
-      d0_tag.valid <= issue_beat;
-      d0_marker.valid <= send_marker;
+      issue_tag.valid <= issue_beat;
+      issue_marker.valid <= send_marker;
     end
   end
 
-  // Load the head's fields whenever d0 is free for a new PRB
+  // Load the head's fields whenever the issue stage is free for a new PRB
   // A PRB can only start in such a cycle, and the fields of a cycle without
   // a valid beat are never used, so the late start decision does not reach
-  // these wide enables.
+  // the clock gate of these fields.
+  logic fields_clk;
+
+  rfha_clock_gate u_fields_gate (
+    .clk         (clk),
+    .enable      (!continuing),
+    .test_enable (scan_en),
+    .gated_clk   (fields_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (continuing) begin
-      d0_tag.beat <= next_beat;
-      d0_tag.last_beat <= next_beat == LAST_BEAT;
+      issue_tag.beat <= next_beat;
+      issue_tag.last_beat <= next_beat == LAST_BEAT;
     end
     else begin
-      d0_tag.beat <= 2'd0;
-      d0_tag.last_beat <= 1'b0;
-      d0_tag.stream <= entry_stream[0];
-      d0_tag.prb <= entry_prb[0];
-      d0_tag.reference <= entry_reference[0];
-      d0_tag.buffer <= entry_buffer[0];
+      issue_tag.beat <= 2'd0;
+      issue_tag.last_beat <= 1'b0;
     end
   end
 
-  // Count beats in a copy of the d0 beat, which the datapath loads heavily
+  always_ff @(posedge fields_clk) begin
+    issue_tag.stream <= entry_stream[0];
+    issue_tag.prb <= entry_prb[0];
+    issue_tag.reference <= entry_reference[0];
+    issue_tag.buffer <= entry_buffer[0];
+  end
+
+  // Count beats in a copy of the issue beat
   (* keep *)
   always_ff @(posedge clk) begin
     if (continuing) begin
@@ -478,30 +501,36 @@ module rfha_beat_sequencer #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!continuing) begin
-      d0_tag.symbol_key <= head_symbol_key;
-      d0_tag.slot_key <= head_slot_key;
-      d0_tag.modulation <= head_modulation;
-      d0_tag.pattern_set <= head_pattern_set;
-      d0_tag.gain_mant <= head_gain_mant;
-      d0_tag.gain_exp <= head_gain_exp;
-      d0_tag.err_shift <= head_err_shift;
-      d0_tag.pwr_shift <= head_pwr_shift;
-    end
+  always_ff @(posedge fields_clk) begin
+    issue_tag.symbol_key <= head_symbol_key;
+    issue_tag.slot_key <= head_slot_key;
+    issue_tag.modulation <= head_modulation;
+    issue_tag.pattern_set <= head_pattern_set;
+    issue_tag.gain_mant <= head_gain_mant;
+    issue_tag.gain_exp <= head_gain_exp;
+    issue_tag.err_shift <= head_err_shift;
+    issue_tag.pwr_shift <= head_pwr_shift;
   end
 
-  always_ff @(posedge clk) begin
-    if (send_marker) begin
-      d0_marker.stream <= entry_stream[0];
-      d0_marker.buffer <= entry_buffer[0];
-      d0_marker.reference <= entry_reference[0];
-      d0_marker.symbol_key <= entry_symbol_key[0];
-      d0_marker.received <= entry_received[0];
-      d0_marker.missing <= (entry_expected[0] > entry_received[0]) ? entry_expected[0] - entry_received[0] : 9'd0;
-      d0_marker.duplicates <= entry_duplicates[0];
-      d0_marker.out_of_order <= entry_out_of_order[0];
-    end
+  // Load the marker fields through their own clock gate
+  logic marker_clk;
+
+  rfha_clock_gate u_marker_gate (
+    .clk         (clk),
+    .enable      (send_marker),
+    .test_enable (scan_en),
+    .gated_clk   (marker_clk)
+  );
+
+  always_ff @(posedge marker_clk) begin
+    issue_marker.stream <= entry_stream[0];
+    issue_marker.buffer <= entry_buffer[0];
+    issue_marker.reference <= entry_reference[0];
+    issue_marker.symbol_key <= entry_symbol_key[0];
+    issue_marker.received <= entry_received[0];
+    issue_marker.missing <= (entry_expected[0] > entry_received[0]) ? entry_expected[0] - entry_received[0] : 9'd0;
+    issue_marker.duplicates <= entry_duplicates[0];
+    issue_marker.out_of_order <= entry_out_of_order[0];
   end
 
 endmodule

@@ -1,569 +1,311 @@
-// PRB assembly and decompression
-module rfha_decompressor (
+// Beat decompressor and d0 register
+module rfha_decompressor #(
+  parameter int LANES = 3,
+  parameter int SLOTS = 3
+) (
   input  logic                          clk,
   input  logic                          rst,
   input  logic                          scan_en,
-  input  logic                          fifo_valid,
-  input  logic [68:0]                   fifo_head,
-  output logic                          fifo_pop,
-  input  logic                          section_push,
-  input  rfha_pkg::section_tag_t        section_tag,
-  input  logic [2:0]                    section_format,
-  input  logic [10:0]                   section_mod_scale,
-  output logic [3:0]                    section_count,
-  output logic                          prb_valid,
-  input  logic                          prb_ready,
-  output logic [383:0]                  prb_samples,
-  output logic [8:0]                    prb_index,
-  output logic                          prb_first,
-  output logic                          prb_last,
-  output rfha_pkg::section_tag_t        prb_tag
+  input  logic [SLOTS-1:0][47:0][7:0]   slot_bytes,
+  input  logic [SLOTS-1:0][7:0]         slot_format_hot,
+  input  logic [SLOTS-1:0][10:0]        slot_scale,
+  input  logic [SLOTS-1:0][12:0]        slot_triple,
+  input  logic [SLOTS-1:0]              head_slot_next,
+  input  logic                          issue_beat,
+  input  logic                          advance,
+  input  rfha_pkg::beat_tag_t           issue_tag,
+  input  rfha_pkg::close_marker_t       issue_marker,
+  output rfha_pkg::beat_tag_t           d0_tag,
+  output logic [LANES-1:0][31:0]        d0_samples,
+  output rfha_pkg::close_marker_t       d0_marker
 );
 
-  import rfha_pkg::*;
+  localparam int BEATS = 12 / LANES;
+  localparam int SAMPLES = 2 * LANES;
 
-  // Launch select copies: 16 for the buffer bytes and three for the PRB fields
-  localparam int SELECT_GROUPS = 16;
-  localparam int FIELD_SELECTS = 3;
-  localparam int FORMAT_GROUPS = 16;
-  localparam int MODULATION_GROUPS = 4;
+  // Format code to sample width and first bit
+  localparam int WIDTH [8] = '{16, 9, 12, 14, 1, 2, 3, 4};
+  localparam int OFFSET [8] = '{0, 8, 8, 8, 0, 0, 0, 0};
 
-  // Bytes per PRB of each format code
-  function automatic logic [5:0] prb_bytes(input logic [2:0] format);
-    logic [5:0] bytes;
-    case (format)
-      3'd0: bytes = 6'd48;
-      3'd1: bytes = 6'd28;
-      3'd2: bytes = 6'd37;
-      3'd3: bytes = 6'd43;
-      3'd4: bytes = 6'd3;
-      3'd5: bytes = 6'd6;
-      3'd6: bytes = 6'd9;
-      default: bytes = 6'd12;
-    endcase
-    return bytes;
-  endfunction
+  // One slot select copy for every 24 payload bits
+  localparam int BYTE_GROUPS = 16;
 
-  logic rst_local;
+  //--------------------------------------------------------------------------
+  // Selects for the PRB that the issue stage sends
+  //--------------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
-    rst_local <= rst;
+  // Follow the queue head until a PRB starts, then hold it for its beats.
+  // The beat and format lines are one-hot by beat and format, one copy per
+  // sample, and move on by one beat as the PRB advances.
+  logic [7:0] format_next;
+
+  always_comb begin
+    format_next = '0;
+    for (int k = 0; k < SLOTS; k++) begin
+      format_next = format_next | ({8{head_slot_next[k]}} & slot_format_hot[k]);
+    end
   end
 
-  // Section store: an entry lives until the last PRB of its section leaves
-  section_tag_t [7:0] store_tag;
-  logic [7:0][2:0]    store_format;
-  logic [7:0][10:0]   store_scale;
-  logic [7:0]         store_done;
-  logic [2:0]         write_slot;
-  logic [2:0]         load_slot;
-  logic [2:0]         free_slot;
-  logic [3:0]         waiting;
-  logic               section_valid;
-  logic               mark_empty;
-  logic               mark_taken;
-  logic [2:0]         taken_slot;
+  logic [BYTE_GROUPS-1:0][SLOTS-1:0]        byte_select;
+  logic [SLOTS-1:0]                         scale_select;
+  logic [SAMPLES-1:0][BEATS-1:0][7:0]       beat_format;
+  logic [3:0]                               format_hot;
 
-  // current section
-  logic          section_active;
-  logic [2:0]    current_slot;
-  logic [2:0]    current_format;
-  logic [10:0]   current_scale;
-  logic [12:0]   current_triple;
-  logic [5:0]    current_bytes;
-  logic          bytes_three;
-  logic          bytes_six;
+  // Hold the slot selects through a clock gate while the PRB advances
+  logic select_clk;
 
-  // assembly cursor
-  logic [2:0]    lane;
-  logic [3:0]    available;
-  logic [5:0]    fill;
-  logic [5:0]    need;
-  logic          target;
-  logic [8:0]    index;
-  logic          first;
+  rfha_clock_gate u_select_gate (
+    .clk         (clk),
+    .enable      (!advance),
+    .test_enable (scan_en),
+    .gated_clk   (select_clk)
+  );
 
-  // two PRB buffers
-  logic [1:0][47:0][7:0] buffer;
-  logic [1:0][2:0]       buffer_rotate;
-  logic [1:0]            held;
-  logic [1:0]            releasable;
-  logic [1:0]            buffer_last;
-  logic [1:0]            buffer_first;
-  logic [1:0][8:0]       buffer_index;
-  logic [1:0][2:0]       buffer_slot;
-  logic [1:0][2:0]       buffer_format;
-  logic [1:0][7:0]       buffer_hot;
-  logic [1:0][10:0]      buffer_scale;
-  logic [1:0][12:0]      buffer_triple;
-  logic                  oldest;
+  for (genvar g = 0; g < BYTE_GROUPS; g++) begin : g_byte_select
+    (* keep *) always_ff @(posedge select_clk) byte_select[g] <= head_slot_next;
+  end
 
-  //--------------------------------------------------------------------------
-  // Word skid: head and spare, refilled from the FIFO on registered state
-  //--------------------------------------------------------------------------
-
-  logic [64:0]     head_word;
-  logic            head_valid;
-  logic [68:0]     spare_word;
-  logic            spare_valid;
-  logic            head_load;
-  logic            spare_load;
-  logic [7:0][7:0] word_bytes;
-  logic            word_end;
-  logic [3:0]      next_count;
-
-  assign fifo_pop = fifo_valid && !(head_valid && spare_valid);
-  assign word_bytes = head_word[63:0];
-  assign word_end = head_word[64];
-  assign next_count = spare_valid ? spare_word[67:64] : fifo_head[67:64];
-
-  //--------------------------------------------------------------------------
-  // Decide this cycle's moves
-  //--------------------------------------------------------------------------
-
-  logic       word_ok;
-  logic       fits;
-  logic       exact;
-  logic [3:0] rest;
-  logic       room;
-  logic       complete;
-  logic       other;
-  logic       release_now;
-  logic       release_pending;
-  logic       credit;
-  logic       launch;
-  logic       free_now;
-  logic       free_on_complete;
-  logic       second_piece;
-  logic       word_done;
-  logic       stay;
-  logic       section_done;
-  logic       load_section;
-  logic [2:0] rotate_first;
-  logic [2:0] rotate_second;
-
-  // Compare the head word with the PRB from registers alone
-  assign word_ok = head_valid && section_active && !held[target];
-  assign fits = need[5:4] == 2'b00 && available >= need[3:0];
-  assign exact = need[5:4] == 2'b00 && available == need[3:0];
-  assign rest = available - need[3:0];
-
-  // Only the 3- and 6-byte formats can leave a whole PRB in the rest of a word
-  assign room = bytes_three ? rest < 4'd3 : (bytes_six ? rest < 4'd6 : 1'b1);
-
-  // Release the oldest buffer now, or when the target completes behind it
-  assign other = !target;
-  assign release_now = held[oldest] && releasable[oldest];
-  assign release_pending = held[oldest] && !releasable[oldest] && oldest == other;
-  assign complete = word_ok && fits;
-  assign launch = credit && (release_now || (complete && release_pending));
-
-  // Start the next PRB in the same word when the other buffer is free by then
-  assign free_now = !held[other] || (credit && release_now && oldest == other);
-  assign free_on_complete = credit && release_pending;
-  assign second_piece = complete && !exact && room && (free_now || free_on_complete);
-  assign word_done = word_ok && (!fits || exact || second_piece);
-  assign stay = complete && !word_done;
-  assign section_done = word_done && word_end;
-  assign load_section = section_valid && (!section_active || section_done);
-  assign rotate_first = fill == 6'd0 ? lane : buffer_rotate[target];
-  assign rotate_second = lane + need[2:0];
-
-  //--------------------------------------------------------------------------
-  // Skid registers
-  //--------------------------------------------------------------------------
-
-  assign head_load = !head_valid || word_done;
-  assign spare_load = fifo_pop && head_valid && !word_done;
-
-  always_ff @(posedge clk) begin
-    if (rst_local) begin
-      head_valid <= 1'b0;
-      spare_valid <= 1'b0;
-    end
-    else begin
-      if (head_load) begin
-        head_valid <= spare_valid || fifo_pop;
+  for (genvar s = 0; s < SAMPLES; s++) begin : g_beat_format
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (advance) begin
+        beat_format[s] <= {beat_format[s][BEATS-2:0], 8'd0};
       end
-      spare_valid <= spare_valid ? !word_done : spare_load;
+      else begin
+        beat_format[s] <= {{(BEATS-1){8'd0}}, format_next};
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (head_load) begin
-      head_word <= spare_valid ? {spare_word[68], spare_word[63:0]} : {fifo_head[68], fifo_head[63:0]};
-    end
-    if (spare_load) begin
-      spare_word <= fifo_head;
-    end
+  always_ff @(posedge select_clk) begin
+    scale_select <= head_slot_next;
+    format_hot <= format_next[3:0];
   end
 
   //--------------------------------------------------------------------------
-  // Write the word into the buffers
+  // Issue stage: pick the beat's samples out of the compressed PRB
   //--------------------------------------------------------------------------
 
-  // Decode the eight bytes behind the fill from the register alone
-  logic [47:0] fill_window;
+  logic [47:0][7:0] chosen;
+  logic [383:0]     stream;
 
   always_comb begin
     for (int j = 0; j < 48; j++) begin
-      fill_window[j] = 6'(j) >= fill && 7'(j) < {1'b0, fill} + 7'd8;
+      chosen[j] = '0;
+      for (int k = 0; k < SLOTS; k++) begin
+        chosen[j] = chosen[j] | ({8{byte_select[j / 3][k]}} & slot_bytes[k][j]);
+      end
     end
   end
 
-  for (genvar b = 0; b < 2; b++) begin : g_buffer
-    logic [7:0][7:0] rotated;
-    logic            write_first;
-    logic            write_second;
+  // Bit q of the stream is bit 7 - q % 8 of byte q / 8
+  always_comb begin
+    for (int q = 0; q < 384; q++) begin
+      stream[383 - q] = chosen[q / 8][7 - q % 8];
+    end
+  end
 
-    assign write_first = word_ok && target == 1'(b);
-    assign write_second = second_piece && other == 1'(b);
+  // Sign-extend sample 2 x LANES x beat + s of each format
+  logic [SAMPLES-1:0][BEATS-1:0][7:0][15:0] candidate;
 
-    always_comb begin
-      for (int i = 0; i < 8; i++) begin
-        rotated[i] = word_bytes[3'(i) + (write_first ? rotate_first : rotate_second)];
+  for (genvar s = 0; s < SAMPLES; s++) begin : g_sample
+    for (genvar b = 0; b < BEATS; b++) begin : g_beat
+      for (genvar f = 0; f < 8; f++) begin : g_format
+        localparam int FIRST = OFFSET[f] + WIDTH[f] * (SAMPLES * b + s);
+        assign candidate[s][b][f] = {{(16 - WIDTH[f]){stream[383 - FIRST]}}, stream[383 - FIRST -: WIDTH[f]]};
       end
     end
+  end
 
-    for (genvar j = 0; j < 48; j++) begin : g_byte
-      logic hit;
+  // Select by beat and format. The final stage reads only bits 2:0 and the
+  // sign of a modulation sample, so its other bits are left out.
+  logic [SAMPLES-1:0][15:0] extracted;
 
-      assign hit = (write_first && fill_window[j]) || (write_second && j < 8);
-
-      always_ff @(posedge clk) begin
-        if (hit) begin
-          buffer[b][j] <= rotated[j % 8];
+  always_comb begin
+    for (int s = 0; s < SAMPLES; s++) begin
+      for (int k = 0; k < 16; k++) begin
+        extracted[s][k] = 1'b0;
+        for (int b = 0; b < BEATS; b++) begin
+          for (int f = 0; f < 8; f++) begin
+            if (f < 4 || k < 3 || k == 15) begin
+              extracted[s][k] = extracted[s][k] | (beat_format[s][b][f] & candidate[s][b][f][k]);
+            end
+          end
         end
       end
     end
-
-    always_ff @(posedge clk) begin
-      if (write_first && fill == 6'd0) begin
-        buffer_rotate[b] <= lane;
-        buffer_index[b] <= index;
-        buffer_first[b] <= first;
-      end
-      if (write_second) begin
-        buffer_rotate[b] <= rotate_second;
-        buffer_index[b] <= index + 9'd1;
-        buffer_first[b] <= 1'b0;
-      end
-    end
-
-    // Follow the section while the buffer is not held, so a held buffer keeps its own
-    always_ff @(posedge clk) begin
-      if (!held[b]) begin
-        buffer_slot[b] <= current_slot;
-        buffer_format[b] <= current_format;
-        buffer_hot[b] <= 8'd1 << current_format;
-        buffer_scale[b] <= current_scale;
-        buffer_triple[b] <= current_triple;
-      end
-    end
   end
 
-  //--------------------------------------------------------------------------
-  // Buffer states
-  //--------------------------------------------------------------------------
-
-  logic [1:0] held_next;
-  logic [1:0] releasable_next;
-  logic [1:0] last_next;
-  logic       oldest_next;
+  // Form the odd multiples of the modulation scaler and their negatives
+  logic [10:0] scale;
+  logic [12:0] triple;
 
   always_comb begin
-    held_next = held;
-    releasable_next = releasable;
-    last_next = buffer_last;
-    if (launch) begin
-      held_next[oldest] = 1'b0;
-      releasable_next[oldest] = 1'b0;
-    end
-    if (complete) begin
-      held_next[target] = 1'b1;
-      releasable_next[target] = section_done;
-      last_next[target] = section_done;
-      if (held[other] && !(launch && oldest == other)) begin
-        releasable_next[other] = 1'b1;
-      end
-    end
-
-    // Section end: a PRB left open was cut short by the packet end
-    if (section_done && !complete) begin
-      for (int b = 0; b < 2; b++) begin
-        if (held[b] && !releasable[b] && !(launch && oldest == 1'(b))) begin
-          releasable_next[b] = 1'b1;
-          last_next[b] = 1'b1;
-        end
-      end
-    end
-
-    // The oldest changes only at a launch, or when a buffer fills while none is held
-    oldest_next = launch ? !oldest : (held != 2'b00 ? oldest : target);
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst_local) begin
-      held <= '0;
-      releasable <= '0;
-      buffer_last <= '0;
-      oldest <= 1'b0;
-    end
-    else begin
-      held <= held_next;
-      releasable <= releasable_next;
-      buffer_last <= last_next;
-      oldest <= oldest_next;
+    scale = '0;
+    triple = '0;
+    for (int k = 0; k < SLOTS; k++) begin
+      scale = scale | ({11{scale_select[k]}} & slot_scale[k]);
+      triple = triple | ({13{scale_select[k]}} & slot_triple[k]);
     end
   end
 
-  // Copy the launch select once per group of buffer bytes, one-hot by buffer
-  logic [SELECT_GROUPS-1:0][1:0] select_copy;
+  logic [15:0] scale_wide;
+  logic [15:0] triple_wide;
 
-  for (genvar g = 0; g < SELECT_GROUPS; g++) begin : g_select
-    (* keep *) always_ff @(posedge clk) select_copy[g] <= rst_local ? 2'b00 : {oldest_next, !oldest_next};
+  assign scale_wide = 16'(scale);
+  assign triple_wide = 16'(triple);
+
+  //--------------------------------------------------------------------------
+  // Issue stage registers
+  //--------------------------------------------------------------------------
+
+  logic                     issue_clk;
+  logic [SAMPLES-1:0][15:0] sample_s1;
+  logic [SAMPLES-1:0][3:0]  exponent_s1;
+  logic [SAMPLES-1:0][3:0]  limit_s1;
+  logic [SAMPLES-1:0]       sign_s1;
+  logic [SAMPLES-1:0]       clamp_sign_s1;
+  logic [SAMPLES-1:0]       plain_s1;
+  logic [SAMPLES-1:0]       float_s1;
+  logic [7:0][14:0]         multiple_s1;
+  logic [7:0][15:0]         negated_s1;
+
+  rfha_clock_gate u_issue_gate (
+    .clk         (clk),
+    .enable      (issue_beat),
+    .test_enable (scan_en),
+    .gated_clk   (issue_clk)
+  );
+
+  // Copy the exponent, the sign and the format class per sample, to stay under 24 loads
+  for (genvar s = 0; s < SAMPLES; s++) begin : g_sample_s1
+    (* keep *)
+    always_ff @(posedge issue_clk) begin
+      exponent_s1[s] <= chosen[0][3:0];
+      limit_s1[s] <= chosen[0][3:0];
+      sign_s1[s] <= extracted[s][15];
+      clamp_sign_s1[s] <= extracted[s][15];
+      plain_s1[s] <= format_hot[0];
+      float_s1[s] <= |format_hot[3:1];
+    end
   end
 
-  logic [FIELD_SELECTS-1:0] field_select;
-
-  for (genvar g = 0; g < FIELD_SELECTS; g++) begin : g_field_select
-    (* keep *) always_ff @(posedge clk) field_select[g] <= rst_local ? 1'b0 : oldest_next;
+  always_ff @(posedge issue_clk) begin
+    sample_s1 <= extracted;
+    multiple_s1[0] <= 15'(scale);
+    multiple_s1[1] <= 15'(triple);
+    multiple_s1[2] <= 15'((scale_wide << 2) + scale_wide);
+    multiple_s1[3] <= 15'((scale_wide << 3) - scale_wide);
+    multiple_s1[4] <= 15'((scale_wide << 3) + scale_wide);
+    multiple_s1[5] <= 15'((scale_wide << 3) + triple_wide);
+    multiple_s1[6] <= 15'((scale_wide << 4) - triple_wide);
+    multiple_s1[7] <= 15'((scale_wide << 4) - scale_wide);
+    negated_s1[0] <= 16'd0 - scale_wide;
+    negated_s1[1] <= 16'd0 - triple_wide;
+    negated_s1[2] <= 16'd0 - (scale_wide << 2) - scale_wide;
+    negated_s1[3] <= scale_wide - (scale_wide << 3);
+    negated_s1[4] <= 16'd0 - (scale_wide << 3) - scale_wide;
+    negated_s1[5] <= 16'd0 - (scale_wide << 3) - triple_wide;
+    negated_s1[6] <= triple_wide - (scale_wide << 4);
+    negated_s1[7] <= scale_wide - (scale_wide << 4);
   end
 
-  // Copy the select again for the format lines, one copy per three groups of output bits
-  localparam int FORMAT_SELECTS = 7;
+  //--------------------------------------------------------------------------
+  // Final stage: exponent shift and clamp, or the signed scaler product
+  //--------------------------------------------------------------------------
 
-  logic [FORMAT_SELECTS-1:0][1:0] format_select;
-
-  for (genvar g = 0; g < FORMAT_SELECTS; g++) begin : g_format_select
-    (* keep *) always_ff @(posedge clk) format_select[g] <= rst_local ? 2'b00 : {oldest_next, !oldest_next};
-  end
-
-  // Form the format lines of each group from the one-hot format of each buffer.
-  // Modulation formats fill only four bits of a sample, so they need fewer lines.
-  logic [FORMAT_GROUPS-1:0][3:0]     format_lines;
-  logic [MODULATION_GROUPS-1:0][3:0] modulation_lines;
+  logic [SAMPLES-1:0][15:0] result;
 
   always_comb begin
-    for (int g = 0; g < FORMAT_GROUPS; g++) begin
-      format_lines[g] = ({4{format_select[g / 3][0]}} & buffer_hot[0][3:0])
-                        | ({4{format_select[g / 3][1]}} & buffer_hot[1][3:0]);
-    end
-    for (int g = 0; g < MODULATION_GROUPS; g++) begin
-      modulation_lines[g] = ({4{format_select[FORMAT_SELECTS-1][0]}} & buffer_hot[0][7:4])
-                            | ({4{format_select[FORMAT_SELECTS-1][1]}} & buffer_hot[1][7:4]);
-    end
-  end
+    for (int s = 0; s < SAMPLES; s++) begin
+      logic [15:0] shifted;
+      logic [14:0] lost;
+      logic [2:0]  magnitude;
 
-  //--------------------------------------------------------------------------
-  // Cursor and section
-  //--------------------------------------------------------------------------
+      shifted = sample_s1[s] << exponent_s1[s];
 
-  logic [5:0] load_bytes;
-
-  assign load_bytes = prb_bytes(store_format[load_slot]);
-
-  always_ff @(posedge clk) begin
-    if (rst_local) begin
-      section_active <= 1'b0;
-      lane <= '0;
-      available <= '0;
-      fill <= '0;
-      need <= 6'd1;
-      target <= 1'b0;
-      first <= 1'b1;
-    end
-    else begin
-      if (head_load) begin
-        lane <= '0;
-        available <= next_count;
+      // Flag a shift that pushes a bit unlike the sign past bit 15
+      for (int b = 0; b < 15; b++) begin
+        lost[b] = (sample_s1[s][b] ^ sample_s1[s][15]) && limit_s1[s] >= 4'(15 - b);
       end
-      else if (stay) begin
-        lane <= lane + need[2:0];
-        available <= rest;
-      end
+      magnitude = sample_s1[s][2:0] ^ {3{sign_s1[s]}};
 
-      if (word_ok) begin
-        if (complete) begin
-          target <= other;
-          index <= index + 9'd1;
-          first <= 1'b0;
-          if (second_piece) begin
-            fill <= {2'b00, rest};
-            need <= current_bytes - {2'b00, rest};
-          end
-          else begin
-            fill <= '0;
-            need <= current_bytes;
-          end
+      if (plain_s1[s]) begin
+        result[s] = sample_s1[s];
+      end
+      else if (float_s1[s]) begin
+        if (|lost) begin
+          result[s] = clamp_sign_s1[s] ? 16'h8000 : 16'h7fff;
         end
         else begin
-          fill <= fill + {2'b00, available};
-          need <= need - {2'b00, available};
+          result[s] = shifted;
         end
       end
-
-      if (section_done) begin
-        section_active <= 1'b0;
-        fill <= '0;
+      else if (sign_s1[s]) begin
+        result[s] = negated_s1[magnitude];
       end
-
-      if (load_section) begin
-        section_active <= 1'b1;
-        fill <= '0;
-        need <= load_bytes;
-        index <= store_tag[load_slot].start_prb;
-        first <= 1'b1;
+      else begin
+        result[s] = {1'b0, multiple_s1[magnitude]};
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load_section) begin
-      current_slot <= load_slot;
-      current_format <= store_format[load_slot];
-      current_scale <= store_scale[load_slot];
-      current_triple <= {store_scale[load_slot], 1'b0} + 12'(store_scale[load_slot]);
-      current_bytes <= load_bytes;
-      bytes_three <= store_format[load_slot] == 3'd4;
-      bytes_six <= store_format[load_slot] == 3'd5;
+  //--------------------------------------------------------------------------
+  // d0 register, the start of the fixed-latency path
+  //--------------------------------------------------------------------------
+
+  logic sample_clk;
+
+  rfha_clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (issue_tag.valid),
+    .test_enable (scan_en),
+    .gated_clk   (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      d0_samples[l] <= {result[2 * l], result[2 * l + 1]};
     end
   end
 
-  // Write store entries through their own clock gates
-  for (genvar e = 0; e < 8; e++) begin : g_store
-    logic entry_clk;
-
-    rfha_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (section_push && write_slot == 3'(e)),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clk)
-    );
-
-    section_tag_t tag;
-    logic [2:0]   format;
-    logic [10:0]  scale;
-
-    always_ff @(posedge entry_clk) begin
-      tag <= section_tag;
-      format <= section_format;
-      scale <= section_mod_scale;
-    end
-
-    assign store_tag[e] = tag;
-    assign store_format[e] = format;
-    assign store_scale[e] = scale;
-  end
-
-  // Free a section after its last PRB, or at its end when it gave none
-  logic [3:0] waiting_kept;
-  logic [3:0] waiting_loaded;
-
-  assign mark_empty = section_done && first && !complete;
-  assign mark_taken = prb_valid && prb_ready && prb_last;
-  assign section_valid = waiting != 4'd0;
-  assign waiting_kept = waiting + {3'd0, section_push};
-  assign waiting_loaded = waiting_kept - 4'd1;
-
   always_ff @(posedge clk) begin
-    if (rst_local) begin
-      write_slot <= '0;
-      load_slot <= '0;
-      free_slot <= '0;
-      waiting <= '0;
-      section_count <= '0;
-      store_done <= '0;
+    if (rst) begin
+      d0_tag.valid <= 1'b0;
+      d0_marker.valid <= 1'b0;
     end
     else begin
-      if (section_push) begin
-        write_slot <= write_slot + 3'd1;
-      end
-      if (load_section) begin
-        load_slot <= load_slot + 3'd1;
-      end
-      waiting <= load_section ? waiting_loaded : waiting_kept;
-      section_count <= section_count + {3'd0, section_push} - {3'd0, store_done[free_slot]};
-      for (int e = 0; e < 8; e++) begin
-        if ((mark_empty && current_slot == 3'(e)) || (mark_taken && taken_slot == 3'(e))) begin
-          store_done[e] <= 1'b1;
-        end
-      end
-      if (store_done[free_slot]) begin
-        store_done[free_slot] <= 1'b0;
-        free_slot <= free_slot + 3'd1;
-      end
+      d0_tag.valid <= issue_tag.valid;
+      d0_marker.valid <= issue_marker.valid;
     end
   end
 
-  // Capture the tag of the PRB that enters the output slot
-  logic         tag_load;
-  logic [2:0]   tag_slot;
-  logic         tag_clk;
-
-  rfha_clock_gate u_tag_gate (
-    .clk         (clk),
-    .enable      (tag_load),
-    .test_enable (scan_en),
-    .gated_clk   (tag_clk)
-  );
-
-  always_ff @(posedge tag_clk) begin
-    prb_tag <= store_tag[tag_slot];
+  always_ff @(posedge clk) begin
+    d0_tag.beat <= issue_tag.beat;
+    d0_tag.last_beat <= issue_tag.last_beat;
+    d0_tag.stream <= issue_tag.stream;
+    d0_tag.prb <= issue_tag.prb;
+    d0_tag.reference <= issue_tag.reference;
+    d0_tag.buffer <= issue_tag.buffer;
+    d0_tag.symbol_key <= issue_tag.symbol_key;
+    d0_tag.slot_key <= issue_tag.slot_key;
+    d0_tag.modulation <= issue_tag.modulation;
+    d0_tag.pattern_set <= issue_tag.pattern_set;
+    d0_tag.gain_mant <= issue_tag.gain_mant;
+    d0_tag.gain_exp <= issue_tag.gain_exp;
+    d0_tag.err_shift <= issue_tag.err_shift;
+    d0_tag.pwr_shift <= issue_tag.pwr_shift;
   end
 
-  //--------------------------------------------------------------------------
-  // Launch the oldest buffer into the unpacker
-  //--------------------------------------------------------------------------
-
-  logic [47:0][7:0] launch_bytes;
-  logic [2:0]       launch_format;
-  logic [10:0]      launch_scale;
-  logic [12:0]      launch_triple;
-  logic [2:0]       launch_slot;
-  logic [8:0]       launch_index;
-  logic             launch_first;
-  logic             launch_last;
-
-  always_comb begin
-    for (int j = 0; j < 48; j++) begin
-      launch_bytes[j] = ({8{select_copy[j / 3][0]}} & buffer[0][j]) | ({8{select_copy[j / 3][1]}} & buffer[1][j]);
-    end
+  always_ff @(posedge clk) begin
+    d0_marker.stream <= issue_marker.stream;
+    d0_marker.buffer <= issue_marker.buffer;
+    d0_marker.reference <= issue_marker.reference;
+    d0_marker.symbol_key <= issue_marker.symbol_key;
+    d0_marker.received <= issue_marker.received;
+    d0_marker.missing <= issue_marker.missing;
+    d0_marker.duplicates <= issue_marker.duplicates;
+    d0_marker.out_of_order <= issue_marker.out_of_order;
   end
-
-  assign launch_format = field_select[0] ? buffer_format[1] : buffer_format[0];
-  assign launch_scale = field_select[0] ? buffer_scale[1] : buffer_scale[0];
-  assign launch_triple = field_select[1] ? buffer_triple[1] : buffer_triple[0];
-  assign launch_slot = field_select[2] ? buffer_slot[1] : buffer_slot[0];
-  assign launch_index = field_select[2] ? buffer_index[1] : buffer_index[0];
-  assign launch_first = field_select[2] ? buffer_first[1] : buffer_first[0];
-  assign launch_last = field_select[2] ? buffer_last[1] : buffer_last[0];
-
-  rfha_sample_unpack u_unpack (
-    .clk          (clk),
-    .rst          (rst_local),
-    .scan_en      (scan_en),
-    .launch       (launch),
-    .launch_bytes (launch_bytes),
-    .launch_hot   (format_lines),
-    .launch_modulation_hot (modulation_lines),
-    .launch_format(launch_format),
-    .launch_scale (launch_scale),
-    .launch_triple(launch_triple),
-    .launch_slot  (launch_slot),
-    .launch_index (launch_index),
-    .launch_first (launch_first),
-    .launch_last  (launch_last),
-    .credit       (credit),
-    .prb_valid    (prb_valid),
-    .prb_ready    (prb_ready),
-    .prb_samples  (prb_samples),
-    .prb_index    (prb_index),
-    .prb_first    (prb_first),
-    .prb_last     (prb_last),
-    .prb_slot     (taken_slot),
-    .tag_load     (tag_load),
-    .tag_slot     (tag_slot)
-  );
 
 endmodule

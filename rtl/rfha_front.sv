@@ -20,7 +20,10 @@ module rfha_front #(
   output logic                                  packet_boundary,
   output logic                                  prb_valid,
   input  logic                                  prb_ready,
-  output logic [383:0]                          prb_samples,
+  output logic [47:0][7:0]                      prb_bytes,
+  output logic [2:0]                            prb_format,
+  output logic [10:0]                           prb_scale,
+  output logic [12:0]                           prb_triple,
   output logic [8:0]                            prb_index,
   output logic                                  prb_first,
   output logic                                  prb_last,
@@ -46,13 +49,13 @@ module rfha_front #(
 
   logic rst_input;
   logic rst_parser;
-  logic rst_decompressor;
+  logic rst_assembly;
 
   // Register the reset once per block
   always_ff @(posedge clk) begin
     rst_input <= rst;
     rst_parser <= rst;
-    rst_decompressor <= rst;
+    rst_assembly <= rst;
   end
 
   //--------------------------------------------------------------------------
@@ -225,12 +228,12 @@ module rfha_front #(
   );
 
   //--------------------------------------------------------------------------
-  // PRB assembly and decompression
+  // PRB assembly
   //--------------------------------------------------------------------------
 
-  rfha_decompressor u_decompressor (
+  rfha_prb_assembly u_assembly (
     .clk               (clk),
-    .rst               (rst_decompressor),
+    .rst               (rst_assembly),
     .scan_en           (scan_en),
     .fifo_valid        (word_fifo_valid),
     .fifo_head         (word_fifo_head),
@@ -242,7 +245,10 @@ module rfha_front #(
     .section_count     (section_count),
     .prb_valid         (prb_valid),
     .prb_ready         (prb_ready),
-    .prb_samples       (prb_samples),
+    .prb_bytes         (prb_bytes),
+    .prb_format        (prb_format),
+    .prb_scale         (prb_scale),
+    .prb_triple        (prb_triple),
     .prb_index         (prb_index),
     .prb_first         (prb_first),
     .prb_last          (prb_last),

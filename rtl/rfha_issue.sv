@@ -1,4 +1,4 @@
-// PRB admission and issue to d0
+// PRB admission, issue and decompression
 module rfha_issue #(
   parameter int LANES = 3
 ) (
@@ -8,7 +8,10 @@ module rfha_issue #(
   output logic                                  clear_done,
   input  logic                                  prb_valid,
   output logic                                  prb_ready,
-  input  logic [383:0]                          prb_samples,
+  input  logic [47:0][7:0]                      prb_bytes,
+  input  logic [2:0]                            prb_format,
+  input  logic [10:0]                           prb_scale,
+  input  logic [12:0]                           prb_triple,
   input  logic [8:0]                            prb_index,
   input  logic                                  prb_first,
   input  logic                                  prb_last,
@@ -35,6 +38,7 @@ module rfha_issue #(
 
   // Items in the check stages and the issue queue together never exceed the queue depth.
   localparam int QUEUE_DEPTH = 3;
+  localparam int SLOTS = 3;
 
   // Register the reset once per block
   // Each copy has its own kept process so that synthesis does not merge them.
@@ -42,11 +46,13 @@ module rfha_issue #(
   logic rst_check;
   logic rst_counts;
   logic rst_sequencer;
+  logic rst_decompressor;
 
   (* keep *) always_ff @(posedge clk) rst_tracker <= rst;
   (* keep *) always_ff @(posedge clk) rst_check <= rst;
   (* keep *) always_ff @(posedge clk) rst_counts <= rst;
   (* keep *) always_ff @(posedge clk) rst_sequencer <= rst;
+  (* keep *) always_ff @(posedge clk) rst_decompressor <= rst;
 
   logic [16:0]      head_symbol_key;
   logic [12:0]      head_slot_key;
@@ -201,15 +207,29 @@ module rfha_issue #(
     .count_duplicate_prbs (count_duplicate_prbs)
   );
 
+  logic [SLOTS-1:0][47:0][7:0] slot_bytes;
+  logic [SLOTS-1:0][7:0]       slot_format_hot;
+  logic [SLOTS-1:0][10:0]      slot_scale;
+  logic [SLOTS-1:0][12:0]      slot_triple;
+  logic [SLOTS-1:0]            head_slot_next;
+  logic                        issue_beat;
+  logic                        advance;
+  rfha_pkg::beat_tag_t         issue_tag;
+  rfha_pkg::close_marker_t     issue_marker;
+
   rfha_beat_sequencer #(
     .LANES (LANES),
-    .DEPTH (QUEUE_DEPTH)
+    .DEPTH (QUEUE_DEPTH),
+    .SLOTS (SLOTS)
   ) u_sequencer (
     .clk                     (clk),
     .rst                     (rst_sequencer),
     .scan_en                 (scan_en),
     .store_enable            (store_enable),
-    .store_samples           (prb_samples),
+    .store_bytes             (prb_bytes),
+    .store_format            (prb_format),
+    .store_scale             (prb_scale),
+    .store_triple            (prb_triple),
     .store_symbol            (prb_tag.symbol),
     .store_modulation        (prb_tag.modulation),
     .store_gain_mant         (prb_tag.gain_mant),
@@ -244,9 +264,38 @@ module rfha_issue #(
     .hold_query_hit          (hold_query_hit),
     .scoreboard_full         (scoreboard_full),
     .sweep_request           (sweep_request),
+    .slot_bytes              (slot_bytes),
+    .slot_format_hot         (slot_format_hot),
+    .slot_scale              (slot_scale),
+    .slot_triple             (slot_triple),
+    .head_slot_next          (head_slot_next),
+    .issue_beat              (issue_beat),
+    .advance                 (advance),
+    .issue_tag               (issue_tag),
+    .issue_marker            (issue_marker),
     .d0_tag                  (d0_tag),
-    .d0_samples              (d0_samples),
-    .d0_marker               (d0_marker)
+    .d0_marker_valid         (d0_marker.valid)
+  );
+
+  rfha_decompressor #(
+    .LANES (LANES),
+    .SLOTS (SLOTS)
+  ) u_decompressor (
+    .clk             (clk),
+    .rst             (rst_decompressor),
+    .scan_en         (scan_en),
+    .slot_bytes      (slot_bytes),
+    .slot_format_hot (slot_format_hot),
+    .slot_scale      (slot_scale),
+    .slot_triple     (slot_triple),
+    .head_slot_next  (head_slot_next),
+    .issue_beat      (issue_beat),
+    .advance         (advance),
+    .issue_tag       (issue_tag),
+    .issue_marker    (issue_marker),
+    .d0_tag          (d0_tag),
+    .d0_samples      (d0_samples),
+    .d0_marker       (d0_marker)
   );
 
 endmodule

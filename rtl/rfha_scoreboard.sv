@@ -157,8 +157,9 @@ module rfha_scoreboard #(
   // Answer the hold query in the next cycle
   // The answer reflects the entries of the query cycle. It misses an entry
   // written in that cycle, which only holds a PRB for one more cycle, and one
-  // entered from d0 in that cycle, whose PRB then still has beats to send, so
-  // the issue unit cannot start a PRB on that answer. The full flag is exact.
+  // entered from d0 in that cycle, which the issue unit compares itself
+  // because its PRB may already have left the issue stage. The full flag is
+  // exact.
   logic [ENTRIES-1:0] entry_hit;
 
   always_comb begin

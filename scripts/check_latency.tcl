@@ -1,4 +1,4 @@
-# Rajah-FHA fixed latency from d0 to the accumulator write
+# Rajah-FHA fixed latency from the decompressor output register
 
 # Report any Tcl error as a failure of the check
 if {![info exists checking]} {
@@ -16,6 +16,7 @@ set netlist $project_dir/build/rajah_fha/1_synth.v
 if {[info exists ::env(CHECK_NETLIST)]} { set netlist [file normalize $::env(CHECK_NETLIST)] }
 set path_unit u_datapath
 set issue_unit u_issue
+set decompressor_unit u_decompressor
 set accumulator_unit u_accumulator
 set latency_limit 16
 set depth_bound 40
@@ -121,14 +122,21 @@ if {[info exists ::env(CHECK_DB)]} {
 set block [ord::get_db_block]
 
 # Find the path registers and memories by name
+# The path starts at the decompressor output register, which is d0, so a d0
+# register anywhere else in the issue unit is an error.
 set sources {}
+set misplaced {}
 set stage_nodes {}
 set memories {}
 set destinations {}
 foreach inst [$block getInsts] {
     set name [string map {\\ ""} [$inst getName]]
     if {[in_unit $name $issue_unit] && [is_flop $inst] && [lsearch -glob [name_levels $name] d0_*] >= 0} {
-        dict set sources [node_of $inst] 1
+        if {[lsearch -exact [name_levels $name] $decompressor_unit] >= 0} {
+            dict set sources [node_of $inst] 1
+        } else {
+            dict set misplaced [node_of $inst] 1
+        }
         continue
     }
     if {![in_unit $name $path_unit]} continue
@@ -145,9 +153,13 @@ foreach inst [$block getInsts] {
     if {$stage eq ""} continue
     dict lappend stage_nodes [node_of $inst] $inst
 }
-puts "latency: [dict size $sources] d0 registers, [dict size $stage_nodes] stage registers,\
+puts "latency: [dict size $sources] d0 registers in $issue_unit/$decompressor_unit, [dict size $stage_nodes] stage registers,\
     [dict size $memories] memories on the way and [llength $destinations] accumulator banks"
-if {[dict size $sources] == 0} { stop "no d0 register found in $issue_unit" }
+if {[dict size $misplaced] > 0} {
+    stop "[dict size $misplaced] d0 registers outside $decompressor_unit, so d0 is not the decompressor output register:\
+        [lrange [dict keys $misplaced] 0 4]"
+}
+if {[dict size $sources] == 0} { stop "no d0 register found in $issue_unit/$decompressor_unit" }
 if {[dict size $stage_nodes] == 0} { stop "no _dN register found in $path_unit" }
 if {[llength $destinations] == 0} { stop "no memory found under $accumulator_unit" }
 
@@ -252,5 +264,6 @@ if {[llength $failures] > 0} {
     puts "FAIL latency: [join $failures {, }]"
     exit 1
 }
-puts "PASS latency: fixed at [lindex $latencies 0] cycles from d0 to the accumulator write, limit $latency_limit"
+puts "PASS latency: fixed at [lindex $latencies 0] cycles from the decompressor output register (d0) to the accumulator write,\
+    limit $latency_limit"
 exit 0

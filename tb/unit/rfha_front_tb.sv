@@ -29,7 +29,10 @@ module rfha_front_tb;
   logic                   packet_boundary;
   logic                   prb_valid;
   logic                   prb_ready;
-  logic [383:0]           prb_samples;
+  logic [47:0][7:0]       prb_bytes;
+  logic [2:0]             prb_format;
+  logic [10:0]            prb_scale;
+  logic [12:0]            prb_triple;
   logic [8:0]             prb_index;
   logic                   prb_first;
   logic                   prb_last;
@@ -53,7 +56,10 @@ module rfha_front_tb;
     .packet_boundary        (packet_boundary),
     .prb_valid              (prb_valid),
     .prb_ready              (prb_ready),
-    .prb_samples            (prb_samples),
+    .prb_bytes              (prb_bytes),
+    .prb_format             (prb_format),
+    .prb_scale              (prb_scale),
+    .prb_triple             (prb_triple),
     .prb_index              (prb_index),
     .prb_first              (prb_first),
     .prb_last               (prb_last),
@@ -69,7 +75,10 @@ module rfha_front_tb;
 
   // expected PRB
   typedef struct {
-    logic [383:0] samples;
+    logic [47:0][7:0] payload;
+    int           size;
+    int           format;
+    int           scale;
     int           index;
     bit           first;
     bit           last;
@@ -104,43 +113,6 @@ module rfha_front_tb;
   function automatic int format_width(int format);
     int table_width[8] = '{16, 9, 12, 14, 1, 2, 3, 4};
     return table_width[format];
-  endfunction
-
-  // Reference decompression of one PRB
-  function automatic logic [383:0] decompress(byte unsigned prb[], int format, int mod_scale);
-    logic [383:0] result;
-    int width = format_width(format);
-    int offset = (format >= 1 && format <= 3) ? 8 : 0;
-    int exponent = prb[0] & 15;
-    for (int i = 0; i < 24; i++) begin
-      int value = 0;
-      int out;
-      for (int t = 0; t < width; t++) begin
-        int q = offset + i * width + t;
-        value = (value << 1) | ((prb[q / 8] >> (7 - q % 8)) & 1);
-      end
-      if (value >= (1 << (width - 1))) begin
-        value = value - (1 << width);
-      end
-      if (format == 0) begin
-        out = value;
-      end
-      else if (format <= 3) begin
-        longint wide = longint'(value) * (longint'(1) << exponent);
-        if (wide > 32767) begin
-          wide = 32767;
-        end
-        if (wide < -32768) begin
-          wide = -32768;
-        end
-        out = int'(wide);
-      end
-      else begin
-        out = (2 * value + 1) * mod_scale;
-      end
-      result[16 * (i ^ 1) +: 16] = 16'(out);
-    end
-    return result;
   endfunction
 
   // Packet description
@@ -299,7 +271,12 @@ module rfha_front_tb;
           for (int b = 0; b < 48; b++) begin
             prb[b] = b < size ? packet[first_byte + p * size + b] : 8'h00;
           end
-          item.samples = decompress(prb, sections[s].format, stream_settings[stream].mod_scale);
+          for (int b = 0; b < 48; b++) begin
+            item.payload[b] = prb[b];
+          end
+          item.size = size;
+          item.format = sections[s].format;
+          item.scale = stream_settings[stream].mod_scale;
           item.index = sections[s].start + p;
           item.first = p == 0;
           item.last = p == whole - 1;
@@ -431,21 +408,30 @@ module rfha_front_tb;
     else begin
       if (prb_valid && prb_ready) begin
         prb_t item;
+        bit   bytes_ok;
         if (expected.size() == 0) begin
           $display("BENCH FAIL unexpected PRB %0d", prb_index);
           errors++;
         end
         else begin
           item = expected.pop_front();
-          if (prb_samples !== item.samples || prb_index !== 9'(item.index) || prb_first !== item.first
+          bytes_ok = 1'b1;
+          for (int b = 0; b < item.size; b++) begin
+            if (prb_bytes[b] !== item.payload[b]) begin
+              bytes_ok = 1'b0;
+            end
+          end
+          if (!bytes_ok || prb_format !== 3'(item.format) || prb_scale !== 11'(item.scale)
+              || prb_triple !== 13'(3 * item.scale) || prb_index !== 9'(item.index) || prb_first !== item.first
               || prb_last !== item.last || prb_tag !== item.tag) begin
             if (errors < 10) begin
-              $display("BENCH FAIL PRB %0d: index %0d/%0d first %0d/%0d last %0d/%0d tag %0h/%0h samples %0s",
+              $display("BENCH FAIL PRB %0d: index %0d/%0d first %0d/%0d last %0d/%0d tag %0h/%0h format %0d/%0d scale %0d/%0d triple %0d bytes %0s",
                        prbs_seen, prb_index, item.index, prb_first, item.first, prb_last, item.last,
-                       prb_tag, item.tag, prb_samples === item.samples ? "ok" : "differ");
-              if (prb_samples !== item.samples) begin
-                $display("  got  %096h", prb_samples);
-                $display("  want %096h", item.samples);
+                       prb_tag, item.tag, prb_format, item.format, prb_scale, item.scale, prb_triple,
+                       bytes_ok ? "ok" : "differ");
+              if (!bytes_ok) begin
+                $display("  got  %096h", prb_bytes);
+                $display("  want %096h", item.payload);
               end
             end
             errors++;

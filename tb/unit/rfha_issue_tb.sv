@@ -20,7 +20,10 @@ module rfha_issue_tb #(
   logic                   clear_done;
   logic                   prb_valid;
   logic                   prb_ready;
-  logic [383:0]           prb_samples;
+  logic [47:0][7:0]       prb_bytes;
+  logic [2:0]             prb_format;
+  logic [10:0]            prb_scale;
+  logic [12:0]            prb_triple;
   logic [8:0]             prb_index;
   logic                   prb_first;
   logic                   prb_last;
@@ -53,7 +56,10 @@ module rfha_issue_tb #(
     .clear_done               (clear_done),
     .prb_valid                (prb_valid),
     .prb_ready                (prb_ready),
-    .prb_samples              (prb_samples),
+    .prb_bytes                (prb_bytes),
+    .prb_format               (prb_format),
+    .prb_scale                (prb_scale),
+    .prb_triple               (prb_triple),
     .prb_index                (prb_index),
     .prb_first                (prb_first),
     .prb_last                 (prb_last),
@@ -113,11 +119,13 @@ module rfha_issue_tb #(
   } event_t;
 
   typedef struct {
-    section_tag_t tag;
-    logic [8:0]   index;
-    logic         first;
-    logic         last;
-    logic [383:0] samples;
+    section_tag_t     tag;
+    logic [8:0]       index;
+    logic             first;
+    logic             last;
+    logic [47:0][7:0] payload;
+    logic [2:0]       format;
+    logic [10:0]      scale;
   } prb_t;
 
   event_t expected[$];
@@ -336,9 +344,51 @@ module rfha_issue_tb #(
 
   // ---------------------------------------------------------------- stimulus
 
-  function automatic logic [383:0] random_samples();
-    logic [383:0] value;
-    for (int w = 0; w < 12; w++) value[32 * w +: 32] = $urandom;
+  // Reference decompression of one PRB, RE k in bits 32k + 31 to 32k
+  function automatic logic [383:0] decompress(input logic [47:0][7:0] payload, input int format, input int scale);
+    logic [383:0] result;
+    int widths[8] = '{16, 9, 12, 14, 1, 2, 3, 4};
+    int width;
+    int offset;
+    int exponent;
+    width = widths[format];
+    offset = (format >= 1 && format <= 3) ? 8 : 0;
+    exponent = payload[0] & 15;
+    for (int i = 0; i < 24; i++) begin
+      int value;
+      int out;
+      value = 0;
+      for (int t = 0; t < width; t++) begin
+        int q;
+        q = offset + i * width + t;
+        value = (value << 1) | ((payload[q / 8] >> (7 - q % 8)) & 1);
+      end
+      if (value >= (1 << (width - 1))) value = value - (1 << width);
+      if (format == 0) begin
+        out = value;
+      end
+      else if (format <= 3) begin
+        longint wide;
+        wide = longint'(value) * (longint'(1) << exponent);
+        if (wide > 32767) wide = 32767;
+        if (wide < -32768) wide = -32768;
+        out = int'(wide);
+      end
+      else begin
+        out = (2 * value + 1) * scale;
+      end
+      result[16 * (i ^ 1) +: 16] = 16'(out);
+    end
+    return result;
+  endfunction
+
+  // Random payload of a random format, with exponents that saturate now and then
+  int section_format = 0;
+  int section_scale = 1;
+
+  function automatic logic [47:0][7:0] random_payload();
+    logic [47:0][7:0] value;
+    for (int j = 0; j < 48; j++) value[j] = 8'($urandom);
     return value;
   endfunction
 
@@ -373,14 +423,18 @@ module rfha_issue_tb #(
     int first_index;
     first_index = (start < 0) ? indexes[0] : start;
     tag = make_tag(stream, key, first_index, indexes.size());
+    section_format = $urandom_range(0, 7);
+    section_scale = $urandom_range(0, 2047);
     foreach (indexes[i]) begin
       prb_t prb;
       prb.tag = tag;
       prb.index = 9'(indexes[i]);
       prb.first = i == 0;
       prb.last = i == indexes.size() - 1;
-      prb.samples = random_samples();
-      samples.push_back(prb.samples);
+      prb.payload = random_payload();
+      prb.format = 3'(section_format);
+      prb.scale = 11'(section_scale);
+      samples.push_back(decompress(prb.payload, section_format, section_scale));
       to_send.push_back(prb);
     end
     model_section(tag, indexes, samples);
@@ -393,6 +447,17 @@ module rfha_issue_tb #(
   endtask
 
   // Present PRBs in order, with optional gaps
+  task automatic present(input prb_t prb);
+    prb_bytes = prb.payload;
+    prb_format = prb.format;
+    prb_scale = prb.scale;
+    prb_triple = 13'(3 * int'(prb.scale));
+    prb_index = prb.index;
+    prb_first = prb.first;
+    prb_last = prb.last;
+    prb_tag = prb.tag;
+  endtask
+
   int gap_percent = 0;
   logic accepted;
 
@@ -400,7 +465,10 @@ module rfha_issue_tb #(
 
   initial begin
     prb_valid = 1'b0;
-    prb_samples = '0;
+    prb_bytes = '0;
+    prb_format = '0;
+    prb_scale = '0;
+    prb_triple = '0;
     prb_index = '0;
     prb_first = 1'b0;
     prb_last = 1'b0;
@@ -412,18 +480,10 @@ module rfha_issue_tb #(
       end
       if (to_send.size() != 0 && (prb_valid ? !accepted : $urandom_range(0, 99) >= gap_percent)) begin
         prb_valid = 1'b1;
-        prb_samples = to_send[0].samples;
-        prb_index = to_send[0].index;
-        prb_first = to_send[0].first;
-        prb_last = to_send[0].last;
-        prb_tag = to_send[0].tag;
+        present(to_send[0]);
       end
       else if (to_send.size() != 0 && prb_valid && accepted && $urandom_range(0, 99) >= gap_percent) begin
-        prb_samples = to_send[0].samples;
-        prb_index = to_send[0].index;
-        prb_first = to_send[0].first;
-        prb_last = to_send[0].last;
-        prb_tag = to_send[0].tag;
+        present(to_send[0]);
       end
       else begin
         prb_valid = 1'b0;
@@ -470,6 +530,7 @@ module rfha_issue_tb #(
   int       pending_limit = (LANES == 3) ? 9 : 11;
   pending_t pending[$];
   pending_t pending_at_start[$];
+  pending_t pending_previous[$];
   longint   model_hits = 0;
   longint   starts_checked = 0;
 
@@ -488,7 +549,8 @@ module rfha_issue_tb #(
       end
       starts_checked++;
     end
-    pending_at_start = pending;
+    pending_at_start = pending_previous;
+    pending_previous = pending;
     hit = pending_match(pending, hold_query_stream, hold_query_prb);
     if (rst) begin
       pending.delete();
@@ -561,16 +623,23 @@ module rfha_issue_tb #(
   logic   hold_before;
   logic   full_before;
   logic   sweep_before;
+  logic   hold_at_start;
+  logic   full_at_start;
+  logic   sweep_at_start;
   logic   query_reference_before;
   longint beat0_cycles[$];
   longint marker_stamps[$];
   longint last_marker_cycle = -1000;
   longint command_gap_min = 1000000;
 
+  // Keep the hold inputs of the start cycle, two cycles before beat 0 reaches d0
   always @(posedge clk) begin
     hold_before <= hold_query_hit;
     full_before <= scoreboard_full;
     sweep_before <= sweep_request;
+    hold_at_start <= hold_before;
+    full_at_start <= full_before;
+    sweep_at_start <= sweep_before;
   end
 
   always @(posedge clk) begin
@@ -632,9 +701,9 @@ module rfha_issue_tb #(
         if (d0_tag.last_beat != (beat_expected == BEATS - 1)) fail("last_beat wrong");
         if (beat_expected == 0) begin
           beat0_cycles.push_back(cycle);
-          if (hold_before) fail("PRB started while hold_query_hit was high");
-          if (full_before && d0_tag.reference) fail("reference PRB started while the scoreboard was full");
-          if (sweep_before) fail("PRB started during a sweep");
+          if (hold_at_start) fail("PRB started while hold_query_hit was high");
+          if (full_at_start && d0_tag.reference) fail("reference PRB started while the scoreboard was full");
+          if (sweep_at_start) fail("PRB started during a sweep");
           if (expected.size() == 0 || expected[0].is_marker || expected[0].is_sweep) begin
             fail($sformatf("unexpected PRB stream %0d prb %0d", d0_tag.stream, d0_tag.prb));
             current = '{default: '0};
@@ -881,6 +950,16 @@ module rfha_issue_tb #(
     end
     force_reference = -1;
     drain("reference holds at an empty queue");
+    // Queue a data PRB right behind its reference PRB, behind a filler section
+    for (int k = 0; k < 40; k++) begin
+      send_range(2, base + 100, 6 * k, 6);
+      force_reference = 1;
+      send_range(3, base + 100, k, 1);
+      force_reference = 0;
+      send_range(3, base + 101, k, 1);
+    end
+    force_reference = -1;
+    drain("reference holds right behind the reference");
     $display("  %0d cycles held by the scoreboard model, %0d starts checked", model_hits - hits_before, starts_checked);
     if (model_hits == hits_before) fail("no PRB waited behind a reference PRB");
     pending_life_max = 0;

@@ -1,0 +1,527 @@
+// PRB assembly
+module rfha_prb_assembly (
+  input  logic                          clk,
+  input  logic                          rst,
+  input  logic                          scan_en,
+  input  logic                          fifo_valid,
+  input  logic [68:0]                   fifo_head,
+  output logic                          fifo_pop,
+  input  logic                          section_push,
+  input  rfha_pkg::section_tag_t        section_tag,
+  input  logic [2:0]                    section_format,
+  input  logic [10:0]                   section_mod_scale,
+  output logic [3:0]                    section_count,
+  output logic                          prb_valid,
+  input  logic                          prb_ready,
+  output logic [47:0][7:0]              prb_bytes,
+  output logic [2:0]                    prb_format,
+  output logic [10:0]                   prb_scale,
+  output logic [12:0]                   prb_triple,
+  output logic [8:0]                    prb_index,
+  output logic                          prb_first,
+  output logic                          prb_last,
+  output rfha_pkg::section_tag_t        prb_tag
+);
+
+  import rfha_pkg::*;
+
+  // Launch select copies: 16 for the buffer bytes and three for the PRB fields
+  localparam int SELECT_GROUPS = 16;
+  localparam int FIELD_SELECTS = 3;
+
+  // Bytes per PRB of each format code
+  function automatic logic [5:0] format_bytes(input logic [2:0] format);
+    logic [5:0] bytes;
+    case (format)
+      3'd0: bytes = 6'd48;
+      3'd1: bytes = 6'd28;
+      3'd2: bytes = 6'd37;
+      3'd3: bytes = 6'd43;
+      3'd4: bytes = 6'd3;
+      3'd5: bytes = 6'd6;
+      3'd6: bytes = 6'd9;
+      default: bytes = 6'd12;
+    endcase
+    return bytes;
+  endfunction
+
+  logic rst_local;
+
+  always_ff @(posedge clk) begin
+    rst_local <= rst;
+  end
+
+  // Section store: an entry lives until the last PRB of its section leaves
+  section_tag_t [7:0] store_tag;
+  logic [7:0][2:0]    store_format;
+  logic [7:0][10:0]   store_scale;
+  logic [7:0]         store_done;
+  logic [2:0]         write_slot;
+  logic [2:0]         load_slot;
+  logic [2:0]         free_slot;
+  logic [3:0]         waiting;
+  logic               section_valid;
+  logic               mark_empty;
+  logic               mark_taken;
+  logic [2:0]         taken_slot;
+
+  // current section
+  logic          section_active;
+  logic [2:0]    current_slot;
+  logic [2:0]    current_format;
+  logic [10:0]   current_scale;
+  logic [12:0]   current_triple;
+  logic [5:0]    current_bytes;
+  logic          bytes_three;
+  logic          bytes_six;
+
+  // assembly cursor
+  logic [2:0]    lane;
+  logic [3:0]    available;
+  logic [5:0]    fill;
+  logic [5:0]    need;
+  logic          target;
+  logic [8:0]    index;
+  logic          first;
+
+  // two PRB buffers
+  logic [1:0][47:0][7:0] buffer;
+  logic [1:0][2:0]       buffer_rotate;
+  logic [1:0]            held;
+  logic [1:0]            releasable;
+  logic [1:0]            buffer_last;
+  logic [1:0]            buffer_first;
+  logic [1:0][8:0]       buffer_index;
+  logic [1:0][2:0]       buffer_slot;
+  logic [1:0][2:0]       buffer_format;
+  logic [1:0][10:0]      buffer_scale;
+  logic [1:0][12:0]      buffer_triple;
+  logic                  oldest;
+
+  //--------------------------------------------------------------------------
+  // Word skid: head and spare, refilled from the FIFO on registered state
+  //--------------------------------------------------------------------------
+
+  logic [64:0]     head_word;
+  logic            head_valid;
+  logic [68:0]     spare_word;
+  logic            spare_valid;
+  logic            head_load;
+  logic            spare_load;
+  logic [7:0][7:0] word_bytes;
+  logic            word_end;
+  logic [3:0]      next_count;
+
+  assign fifo_pop = fifo_valid && !(head_valid && spare_valid);
+  assign word_bytes = head_word[63:0];
+  assign word_end = head_word[64];
+  assign next_count = spare_valid ? spare_word[67:64] : fifo_head[67:64];
+
+  //--------------------------------------------------------------------------
+  // Decide this cycle's moves
+  //--------------------------------------------------------------------------
+
+  logic       word_ok;
+  logic       fits;
+  logic       exact;
+  logic [3:0] rest;
+  logic       room;
+  logic       complete;
+  logic       other;
+  logic       release_now;
+  logic       release_pending;
+  logic       credit;
+  logic       output_free;
+  logic       launch;
+  logic       free_now;
+  logic       free_on_complete;
+  logic       second_piece;
+  logic       word_done;
+  logic       stay;
+  logic       section_done;
+  logic       load_section;
+  logic [2:0] rotate_first;
+  logic [2:0] rotate_second;
+
+  // Compare the head word with the PRB from registers alone
+  assign word_ok = head_valid && section_active && !held[target];
+  assign fits = need[5:4] == 2'b00 && available >= need[3:0];
+  assign exact = need[5:4] == 2'b00 && available == need[3:0];
+  assign rest = available - need[3:0];
+
+  // Only the 3- and 6-byte formats can leave a whole PRB in the rest of a word
+  assign room = bytes_three ? rest < 4'd3 : (bytes_six ? rest < 4'd6 : 1'b1);
+
+  // Release the oldest buffer now, or when the target completes behind it
+  assign other = !target;
+  assign release_now = held[oldest] && releasable[oldest];
+  assign release_pending = held[oldest] && !releasable[oldest] && oldest == other;
+  assign complete = word_ok && fits;
+  assign launch = credit && (release_now || (complete && release_pending));
+
+  // Start the next PRB in the same word when the other buffer is free by then
+  // Only an empty output register counts here, so the issue unit's ready
+  // stays out of the word logic.
+  assign free_now = !held[other] || (output_free && release_now && oldest == other);
+  assign free_on_complete = output_free && release_pending;
+  assign second_piece = complete && !exact && room && (free_now || free_on_complete);
+  assign word_done = word_ok && (!fits || exact || second_piece);
+  assign stay = complete && !word_done;
+  assign section_done = word_done && word_end;
+  assign load_section = section_valid && (!section_active || section_done);
+  assign rotate_first = fill == 6'd0 ? lane : buffer_rotate[target];
+  assign rotate_second = lane + need[2:0];
+
+  //--------------------------------------------------------------------------
+  // Skid registers
+  //--------------------------------------------------------------------------
+
+  assign head_load = !head_valid || word_done;
+  assign spare_load = fifo_pop && head_valid && !word_done;
+
+  always_ff @(posedge clk) begin
+    if (rst_local) begin
+      head_valid <= 1'b0;
+      spare_valid <= 1'b0;
+    end
+    else begin
+      if (head_load) begin
+        head_valid <= spare_valid || fifo_pop;
+      end
+      spare_valid <= spare_valid ? !word_done : spare_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      head_word <= spare_valid ? {spare_word[68], spare_word[63:0]} : {fifo_head[68], fifo_head[63:0]};
+    end
+    if (spare_load) begin
+      spare_word <= fifo_head;
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // Write the word into the buffers
+  //--------------------------------------------------------------------------
+
+  // Decode the eight bytes behind the fill from the register alone
+  logic [47:0] fill_window;
+
+  always_comb begin
+    for (int j = 0; j < 48; j++) begin
+      fill_window[j] = 6'(j) >= fill && 7'(j) < {1'b0, fill} + 7'd8;
+    end
+  end
+
+  for (genvar b = 0; b < 2; b++) begin : g_buffer
+    logic [7:0][7:0] rotated;
+    logic            write_first;
+    logic            write_second;
+
+    assign write_first = word_ok && target == 1'(b);
+    assign write_second = second_piece && other == 1'(b);
+
+    always_comb begin
+      for (int i = 0; i < 8; i++) begin
+        rotated[i] = word_bytes[3'(i) + (write_first ? rotate_first : rotate_second)];
+      end
+    end
+
+    for (genvar j = 0; j < 48; j++) begin : g_byte
+      logic hit;
+
+      assign hit = (write_first && fill_window[j]) || (write_second && j < 8);
+
+      always_ff @(posedge clk) begin
+        if (hit) begin
+          buffer[b][j] <= rotated[j % 8];
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (write_first && fill == 6'd0) begin
+        buffer_rotate[b] <= lane;
+        buffer_index[b] <= index;
+        buffer_first[b] <= first;
+      end
+      if (write_second) begin
+        buffer_rotate[b] <= rotate_second;
+        buffer_index[b] <= index + 9'd1;
+        buffer_first[b] <= 1'b0;
+      end
+    end
+
+    // Follow the section while the buffer is not held, so a held buffer keeps its own
+    always_ff @(posedge clk) begin
+      if (!held[b]) begin
+        buffer_slot[b] <= current_slot;
+        buffer_format[b] <= current_format;
+        buffer_scale[b] <= current_scale;
+        buffer_triple[b] <= current_triple;
+      end
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // Buffer states
+  //--------------------------------------------------------------------------
+
+  logic [1:0] held_next;
+  logic [1:0] releasable_next;
+  logic [1:0] last_next;
+  logic       oldest_next;
+
+  always_comb begin
+    held_next = held;
+    releasable_next = releasable;
+    last_next = buffer_last;
+    if (launch) begin
+      held_next[oldest] = 1'b0;
+      releasable_next[oldest] = 1'b0;
+    end
+    if (complete) begin
+      held_next[target] = 1'b1;
+      releasable_next[target] = section_done;
+      last_next[target] = section_done;
+      if (held[other] && !(launch && oldest == other)) begin
+        releasable_next[other] = 1'b1;
+      end
+    end
+
+    // Section end: a PRB left open was cut short by the packet end
+    if (section_done && !complete) begin
+      for (int b = 0; b < 2; b++) begin
+        if (held[b] && !releasable[b] && !(launch && oldest == 1'(b))) begin
+          releasable_next[b] = 1'b1;
+          last_next[b] = 1'b1;
+        end
+      end
+    end
+
+    // The oldest changes only at a launch, or when a buffer fills while none is held
+    oldest_next = launch ? !oldest : (held != 2'b00 ? oldest : target);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_local) begin
+      held <= '0;
+      releasable <= '0;
+      buffer_last <= '0;
+      oldest <= 1'b0;
+    end
+    else begin
+      held <= held_next;
+      releasable <= releasable_next;
+      buffer_last <= last_next;
+      oldest <= oldest_next;
+    end
+  end
+
+  // Copy the launch select once per group of buffer bytes, one-hot by buffer
+  logic [SELECT_GROUPS-1:0][1:0] select_copy;
+
+  for (genvar g = 0; g < SELECT_GROUPS; g++) begin : g_select
+    (* keep *) always_ff @(posedge clk) select_copy[g] <= rst_local ? 2'b00 : {oldest_next, !oldest_next};
+  end
+
+  logic [FIELD_SELECTS-1:0] field_select;
+
+  for (genvar g = 0; g < FIELD_SELECTS; g++) begin : g_field_select
+    (* keep *) always_ff @(posedge clk) field_select[g] <= rst_local ? 1'b0 : oldest_next;
+  end
+
+  //--------------------------------------------------------------------------
+  // Cursor and section
+  //--------------------------------------------------------------------------
+
+  logic [5:0] load_bytes;
+
+  assign load_bytes = format_bytes(store_format[load_slot]);
+
+  always_ff @(posedge clk) begin
+    if (rst_local) begin
+      section_active <= 1'b0;
+      lane <= '0;
+      available <= '0;
+      fill <= '0;
+      need <= 6'd1;
+      target <= 1'b0;
+      first <= 1'b1;
+    end
+    else begin
+      if (head_load) begin
+        lane <= '0;
+        available <= next_count;
+      end
+      else if (stay) begin
+        lane <= lane + need[2:0];
+        available <= rest;
+      end
+
+      if (word_ok) begin
+        if (complete) begin
+          target <= other;
+          index <= index + 9'd1;
+          first <= 1'b0;
+          if (second_piece) begin
+            fill <= {2'b00, rest};
+            need <= current_bytes - {2'b00, rest};
+          end
+          else begin
+            fill <= '0;
+            need <= current_bytes;
+          end
+        end
+        else begin
+          fill <= fill + {2'b00, available};
+          need <= need - {2'b00, available};
+        end
+      end
+
+      if (section_done) begin
+        section_active <= 1'b0;
+        fill <= '0;
+      end
+
+      if (load_section) begin
+        section_active <= 1'b1;
+        fill <= '0;
+        need <= load_bytes;
+        index <= store_tag[load_slot].start_prb;
+        first <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_section) begin
+      current_slot <= load_slot;
+      current_format <= store_format[load_slot];
+      current_scale <= store_scale[load_slot];
+      current_triple <= {store_scale[load_slot], 1'b0} + 12'(store_scale[load_slot]);
+      current_bytes <= load_bytes;
+      bytes_three <= store_format[load_slot] == 3'd4;
+      bytes_six <= store_format[load_slot] == 3'd5;
+    end
+  end
+
+  // Write store entries through their own clock gates
+  for (genvar e = 0; e < 8; e++) begin : g_store
+    logic entry_clk;
+
+    rfha_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (section_push && write_slot == 3'(e)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    section_tag_t tag;
+    logic [2:0]   format;
+    logic [10:0]  scale;
+
+    always_ff @(posedge entry_clk) begin
+      tag <= section_tag;
+      format <= section_format;
+      scale <= section_mod_scale;
+    end
+
+    assign store_tag[e] = tag;
+    assign store_format[e] = format;
+    assign store_scale[e] = scale;
+  end
+
+  // Free a section after its last PRB, or at its end when it gave none
+  logic [3:0] waiting_kept;
+  logic [3:0] waiting_loaded;
+
+  assign mark_empty = section_done && first && !complete;
+  assign section_valid = waiting != 4'd0;
+  assign waiting_kept = waiting + {3'd0, section_push};
+  assign waiting_loaded = waiting_kept - 4'd1;
+
+  always_ff @(posedge clk) begin
+    if (rst_local) begin
+      write_slot <= '0;
+      load_slot <= '0;
+      free_slot <= '0;
+      waiting <= '0;
+      section_count <= '0;
+      store_done <= '0;
+    end
+    else begin
+      if (section_push) begin
+        write_slot <= write_slot + 3'd1;
+      end
+      if (load_section) begin
+        load_slot <= load_slot + 3'd1;
+      end
+      waiting <= load_section ? waiting_loaded : waiting_kept;
+      section_count <= section_count + {3'd0, section_push} - {3'd0, store_done[free_slot]};
+      for (int e = 0; e < 8; e++) begin
+        if ((mark_empty && current_slot == 3'(e)) || (mark_taken && taken_slot == 3'(e))) begin
+          store_done[e] <= 1'b1;
+        end
+      end
+      if (store_done[free_slot]) begin
+        store_done[free_slot] <= 1'b0;
+        free_slot <= free_slot + 3'd1;
+      end
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // Launch the oldest buffer into the output register
+  //--------------------------------------------------------------------------
+
+  logic [47:0][7:0] launch_bytes;
+  logic [2:0]       launch_slot;
+
+  always_comb begin
+    for (int j = 0; j < 48; j++) begin
+      launch_bytes[j] = ({8{select_copy[j / 3][0]}} & buffer[0][j]) | ({8{select_copy[j / 3][1]}} & buffer[1][j]);
+    end
+  end
+
+  assign launch_slot = field_select[2] ? buffer_slot[1] : buffer_slot[0];
+
+  // Launch whenever the output register is empty or handing its PRB over
+  logic       output_clk;
+  logic [2:0] output_slot;
+
+  assign credit = !prb_valid || prb_ready;
+  assign output_free = !prb_valid;
+  assign mark_taken = prb_valid && prb_ready && prb_last;
+  assign taken_slot = output_slot;
+
+  rfha_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (launch),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    prb_bytes <= launch_bytes;
+    prb_format <= field_select[0] ? buffer_format[1] : buffer_format[0];
+    prb_scale <= field_select[0] ? buffer_scale[1] : buffer_scale[0];
+    prb_triple <= field_select[1] ? buffer_triple[1] : buffer_triple[0];
+    prb_index <= field_select[2] ? buffer_index[1] : buffer_index[0];
+    prb_first <= field_select[2] ? buffer_first[1] : buffer_first[0];
+    prb_last <= field_select[2] ? buffer_last[1] : buffer_last[0];
+    prb_tag <= store_tag[launch_slot];
+    output_slot <= launch_slot;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_local) begin
+      prb_valid <= 1'b0;
+    end
+    else begin
+      prb_valid <= launch || (prb_valid && !prb_ready);
+    end
+  end
+
+endmodule
