@@ -18,10 +18,13 @@ module rfha_ingest_fifo #(
 
   localparam int POINTER = $clog2(DEPTH);
 
+  // One read pointer copy for every 18 bits of the head, to stay under 24 loads
+  localparam int GROUP_BITS = 18;
+  localparam int GROUPS = (WIDTH + GROUP_BITS - 1) / GROUP_BITS;
+
   logic [DEPTH-1:0][WIDTH-1:0] entry;
   logic [POINTER-1:0]          write_pointer;
   logic [POINTER-1:0]          second_pointer;
-  logic [POINTER-1:0]          read_pointer;
   logic [1:0]                  pushed;
 
   assign second_pointer = write_pointer + POINTER'(1);
@@ -51,7 +54,38 @@ module rfha_ingest_fifo #(
     assign entry[i] = value;
   end
 
-  assign head = entry[read_pointer];
+  // Read through one-hot pointer copies, which move through their own clock gate
+  logic                         read_clk;
+  logic [GROUPS-1:0][DEPTH-1:0] read_hot;
+
+  rfha_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (pop || rst),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_read
+    (* keep *)
+    always_ff @(posedge read_clk) begin
+      if (rst) begin
+        read_hot[g] <= DEPTH'(1);
+      end
+      else begin
+        read_hot[g] <= {read_hot[g][DEPTH-2:0], read_hot[g][DEPTH-1]};
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < WIDTH; i++) begin
+      head[i] = 1'b0;
+      for (int k = 0; k < DEPTH; k++) begin
+        head[i] = head[i] | (read_hot[i / GROUP_BITS][k] & entry[k][i]);
+      end
+    end
+  end
+
   assign head_valid = count != '0;
   assign pushed = {1'b0, push} + {1'b0, push_second};
 
@@ -59,14 +93,10 @@ module rfha_ingest_fifo #(
   always_ff @(posedge clk) begin
     if (rst) begin
       write_pointer <= '0;
-      read_pointer <= '0;
       count <= '0;
     end
     else begin
       write_pointer <= write_pointer + POINTER'(pushed);
-      if (pop) begin
-        read_pointer <= read_pointer + POINTER'(1);
-      end
       count <= count + (POINTER+1)'(pushed) - (POINTER+1)'(pop);
     end
   end

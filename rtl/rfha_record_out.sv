@@ -21,13 +21,21 @@ module rfha_record_out (
   localparam int SLOT_DEPTH = 8;
   localparam int SYMBOL_DEPTH = 4;
 
+  // Read select copies, one for every 17 bits of a slot word and every 16
+  // bits of the symbol word, to stay under 24 loads
+  // The last copy of the slot pointer also reads the last flags.
+  localparam int SLOT_GROUP_BITS = 17;
+  localparam int SLOT_GROUPS = 4;
+  localparam int SYMBOL_GROUP_BITS = 16;
+  localparam int SYMBOL_GROUPS = 4;
+  localparam int SYMBOL_CHOICES = 3 * SYMBOL_DEPTH;
+
   logic rst_local;
 
   // Slot word FIFO
   logic [SLOT_DEPTH-1:0][63:0] slot_fifo_word;
   logic [SLOT_DEPTH-1:0]       slot_fifo_last;
   logic [2:0]  slot_write_pointer;
-  logic [2:0]  slot_read_pointer;
   logic [3:0]  slot_count;
   logic [3:0]  slot_count_next;
   logic        slot_space;
@@ -37,7 +45,6 @@ module rfha_record_out (
   // Symbol record FIFO
   logic [SYMBOL_DEPTH-1:0][191:0] symbol_fifo;
   logic [1:0]   symbol_write_pointer;
-  logic [1:0]   symbol_read_pointer;
   logic [2:0]   symbol_count;
   logic         symbol_full;
   logic         symbol_push;
@@ -81,8 +88,39 @@ module rfha_record_out (
     end
   end
 
-  assign slot_head_word = slot_fifo_word[slot_read_pointer];
-  assign slot_head_last = slot_fifo_last[slot_read_pointer];
+  // Read the slot FIFO through one-hot copies of the read pointer
+  logic                                    slot_read_clk;
+  logic [SLOT_GROUPS-1:0][SLOT_DEPTH-1:0]  slot_read_hot;
+
+  rfha_clock_gate u_slot_read_gate (
+    .clk         (clk),
+    .enable      (slot_pop || rst_local),
+    .test_enable (scan_en),
+    .gated_clk   (slot_read_clk)
+  );
+
+  for (genvar g = 0; g < SLOT_GROUPS; g++) begin : g_slot_read
+    (* keep *)
+    always_ff @(posedge slot_read_clk) begin
+      if (rst_local) begin
+        slot_read_hot[g] <= SLOT_DEPTH'(1);
+      end
+      else begin
+        slot_read_hot[g] <= {slot_read_hot[g][SLOT_DEPTH-2:0], slot_read_hot[g][SLOT_DEPTH-1]};
+      end
+    end
+  end
+
+  always_comb begin
+    slot_head_word = '0;
+    slot_head_last = 1'b0;
+    for (int k = 0; k < SLOT_DEPTH; k++) begin
+      for (int i = 0; i < 64; i++) begin
+        slot_head_word[i] = slot_head_word[i] | (slot_read_hot[i / SLOT_GROUP_BITS][k] & slot_fifo_word[k][i]);
+      end
+      slot_head_last = slot_head_last | (slot_read_hot[SLOT_GROUPS-1][k] & slot_fifo_last[k]);
+    end
+  end
 
   always_comb begin
     slot_count_next = slot_count;
@@ -97,16 +135,12 @@ module rfha_record_out (
   always_ff @(posedge clk) begin
     if (rst_local) begin
       slot_write_pointer <= '0;
-      slot_read_pointer <= '0;
       slot_count <= '0;
       slot_space <= 1'b0;
     end
     else begin
       if (slot_push) begin
         slot_write_pointer <= slot_write_pointer + 3'd1;
-      end
-      if (slot_pop) begin
-        slot_read_pointer <= slot_read_pointer + 3'd1;
       end
       slot_count <= slot_count_next;
       slot_space <= slot_count_next != 4'(SLOT_DEPTH);
@@ -135,26 +169,48 @@ module rfha_record_out (
     end
   end
 
+  // Read the symbol FIFO through one-hot copies of its entry and word
+  // Choice 3k + w names word w of entry k, so each word taken moves the choice
+  // on by one, from the last word of an entry to the first of the next.
+  logic                                          symbol_read_clk;
+  logic [SYMBOL_GROUPS-1:0][SYMBOL_CHOICES-1:0]  symbol_choice;
+
+  rfha_clock_gate u_symbol_read_gate (
+    .clk         (clk),
+    .enable      (take_symbol || rst_local),
+    .test_enable (scan_en),
+    .gated_clk   (symbol_read_clk)
+  );
+
+  for (genvar g = 0; g < SYMBOL_GROUPS; g++) begin : g_symbol_read
+    (* keep *)
+    always_ff @(posedge symbol_read_clk) begin
+      if (rst_local) begin
+        symbol_choice[g] <= SYMBOL_CHOICES'(1);
+      end
+      else begin
+        symbol_choice[g] <= {symbol_choice[g][SYMBOL_CHOICES-2:0], symbol_choice[g][SYMBOL_CHOICES-1]};
+      end
+    end
+  end
+
   always_comb begin
-    case (symbol_word_index)
-      2'd1: symbol_head_word = symbol_fifo[symbol_read_pointer][127:64];
-      2'd2: symbol_head_word = symbol_fifo[symbol_read_pointer][191:128];
-      default: symbol_head_word = symbol_fifo[symbol_read_pointer][63:0];
-    endcase
+    for (int i = 0; i < 64; i++) begin
+      symbol_head_word[i] = 1'b0;
+      for (int c = 0; c < SYMBOL_CHOICES; c++) begin
+        symbol_head_word[i] = symbol_head_word[i] | (symbol_choice[i / SYMBOL_GROUP_BITS][c] & symbol_fifo[c / 3][64 * (c % 3) + i]);
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
     if (rst_local) begin
       symbol_write_pointer <= '0;
-      symbol_read_pointer <= '0;
       symbol_count <= '0;
     end
     else begin
       if (symbol_push) begin
         symbol_write_pointer <= symbol_write_pointer + 2'd1;
-      end
-      if (symbol_pop) begin
-        symbol_read_pointer <= symbol_read_pointer + 2'd1;
       end
       if (symbol_push && !symbol_pop) begin
         symbol_count <= symbol_count + 3'd1;
