@@ -104,7 +104,7 @@ A PRB that starts in cycle *t* has its beat 0 in the issue stage in cycle *t* + 
 
 A slot sweep starts when the issue unit raises ``sweep_request`` with ``sweep_slot_key`` and no beat in the issue stage or d0. The datapath waits until its own pipeline is empty, sends the slot record and clears the banks, then pulses ``sweep_done``. ``sweep_request`` falls in the cycle after ``sweep_done``.
 
-A close command comes from ``rfha_control`` as ``close_request``, a level. The issue unit takes it between sections, sends a close marker for every open symbol, sweeps the current slot when there is one, and pulses ``close_done``. It sends each of these markers only while ``symbol_records_idle`` (the record output's ``symbol_fifo_empty``: no symbol record stored or waiting to be sent) is high and at least 48 cycles after the previous marker of any kind, which is longer than a marker takes from the issue queue to the symbol record FIFO (35 cycles at 3 lanes). So a close command never loses a symbol record.
+A close command comes from ``rfha_control`` as ``close_request``, a level. The issue unit takes it between sections, sends a close marker for every open symbol, sweeps the current slot when there is one, and pulses ``close_done``. It sends each of these markers only while ``symbol_records_idle`` (the record output's ``symbol_fifo_empty``: no symbol record stored or waiting to be sent) is high and at least 48 cycles after the previous marker of any kind, which is longer than a marker takes from the issue queue to the symbol record FIFO. So a close command never loses a symbol record.
 
 Datapath to record output
 -------------------------
