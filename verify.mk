@@ -8,6 +8,10 @@ VERILATOR = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(NUM
 BENCH_RUNS = $(shell jq -r '.bench.plusargs[]' $(DESIGN_JSON) | sed 's/^+test=//')
 UNIT_BENCHES = rfha_front rfha_issue rfha_datapath rfha_reference rfha_control rfha_record_out
 
+# Checks bound inside the design, which the sign-off bench may not contain
+# because it also runs on netlists
+BENCH_CHECKS = tb/rfha_latency_check.sv
+
 .PHONY: bench bench-lanes4 unit model-test xcheck verify
 
 # Copy the kit's macro models with the write corrected, since they OR each
@@ -22,7 +26,7 @@ define top_bench
 	sed 's/parameter int LANES = [0-9]/parameter int LANES = $(1)/' rtl/rajah_fha.sv > $(SIM_BUILD)/lanes$(1)/rajah_fha.sv
 	$(VERILATOR) --Mdir $(SIM_BUILD)/lanes$(1)/obj --top-module rajah_fha_tb -o tb \
 	    $(filter-out rtl/rajah_fha.sv,$(RTL_FILES)) $(SIM_BUILD)/lanes$(1)/rajah_fha.sv \
-	    $(shell jq -r '.bench.files[]' $(DESIGN_JSON)) $(MACRO_MODELS) $(CELL_MODELS) > $(SIM_BUILD)/lanes$(1)/build.log 2>&1
+	    $(shell jq -r '.bench.files[]' $(DESIGN_JSON)) $(BENCH_CHECKS) $(MACRO_MODELS) $(CELL_MODELS) > $(SIM_BUILD)/lanes$(1)/build.log 2>&1
 	@failed=0; for run in $(BENCH_RUNS); do \
 	    $(SIM_BUILD)/lanes$(1)/obj/tb +test=$$run +period_ns=0.8138 > $(SIM_BUILD)/lanes$(1)/$$run.log 2>&1 || true; \
 	    verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(SIM_BUILD)/lanes$(1)/$$run.log | tail -n 1); \
