@@ -375,13 +375,15 @@ class Case:
         self.sync()
         return before
 
-    def snapshot(self, comment="read the counters"):
-        """Take a snapshot and read both halves of every counter."""
+    def snapshot(self, comment="read the counters", unknown=()):
+        """Take a snapshot and read both halves of every counter, except those named unknown."""
         self.sync()
         self.commit(COMMIT_SNAPSHOT, comment=comment)
         for name in COUNTERS:
             mask = 0xFFFF
             if self.drops_allowed and name in ("symbol_records", "symbol_records_dropped"):
+                mask = 0
+            if name in unknown:
                 mask = 0
             self.read(counter_low(name), mask)
             self.read(counter_low(name) + 1, mask)
@@ -395,6 +397,25 @@ class Case:
 
         # Read before any commit, because the core-in-reset status reaches the ring a few ring cycles late.
         self.read(ADDRESS["id"], comment="ring frame in the first cycle after the core reset")
+        self.read(0x0204, comment="staging registers keep their values")
+
+    def core_reset_in_traffic(self, cycles, comment=None):
+        """Pulse the core reset inside an overlap, while beats and record words are moving.
+
+        The records that the model has made so far may be cut or lost, so the bench skips to the
+        next ones when the reset ends. The record port is made fast first, so that it is ready in
+        the first cycle after the reset.
+        """
+        if self.phase != "both":
+            raise CaseError("a core reset in traffic needs an overlap")
+        slots, symbols = self._record_counts()
+        self.control_op(8, 0xFFFFFFFF, comment)
+        self.control_op(6, symbols << 48 | slots << 32 | 1 << 18 | cycles)
+        self.model.reset_core()
+        self.reset_cycles += cycles + CLEAR_CYCLES
+        self.recent = []
+        self._estimator_reset(self.time)
+        self.read(ADDRESS["id"], comment="ring frame while the core clears")
         self.read(0x0204, comment="staging registers keep their values")
 
     def core_hold(self, comment=None):

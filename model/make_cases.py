@@ -958,6 +958,54 @@ def case_resets(case, rng):
     case.close()
     case.snapshot()
 
+    case.comment("core reset in mid-traffic: a slot record on a slow port, beats in the FIFO and at the port")
+    case.configure(settings(1, pc_id=0x8801), "stream 1 under its first eAxC ID again")
+    for number in (2, 3):
+        send(0, key(base + 4, number), note="slot whose record the reset cuts")
+    case.sync()
+    case.tready(0x01010101, "record_tready one cycle in eight")
+    long_source = sources[1]
+    long_packet = long_source.packet(key(base + 5, 0), [long_source.section(0, long_source.data(range(273)))])
+    case.packet(long_packet, cut=8, comment="stream 1, 273 PRBs of a new slot, which sweeps the last one; first 8 beats")
+    case.overlap_begin("reset the core while the slot record goes out and the ingest waits inside the packet")
+    case.expect_quiet(30, "let the sweep start")
+    case.core_reset_in_traffic(100, "record port fast again, then the reset")
+    case.packet_rest("rest of the long packet: offered through the reset and the clear, then dropped by the resync")
+    case.overlap_end()
+    for k in range(2):
+        case.configure(settings(k, pc_id=0x8800 + k, order=pk.QAM64, reference=1 << 2, gain=INTEGER_GAIN),
+                       f"stream {k} after the reset in traffic")
+    case.load_pattern(pattern)
+    for number in (2, 3, 4):
+        for k in range(2):
+            send(k, key(base + 6, number), note="after the reset in traffic")
+
+    case.comment("ring reset while a frame passes through the node")
+    for word in (0x0000, ADDRESS["id"], 0x0000):
+        case.raw(1, word)
+    case.ring_reset(16, "the reset pin falls with the idle cycle that ends the frame")
+    for _ in range(3):
+        case.raw(0, 0)
+    case.comment("frame in the last ring cycle of the reset: discarded")
+    for word in (0x0000, ADDRESS["id"], 0x0000):
+        case.raw(1, word)
+    case.raw(0, 0)
+    case.expect_quiet(16)
+    case.ring_reset(16)
+    for _ in range(4):
+        case.raw(0, 0)
+    case.write(err_shift(), 1, comment="frame in the first ring cycle after the ring reset ends: served")
+    case.read(err_shift())
+    for k in range(2):
+        case.configure(settings(k, pc_id=0x8800 + k, order=pk.QAM64, reference=1 << 2, gain=INTEGER_GAIN),
+                       f"stream {k} staged again after the ring reset")
+    case.configure({err_shift(): 1}, "commit the first frame's value")
+    for number in (5, 6):
+        for k in range(2):
+            send(k, key(base + 6, number), note="after the ring reset")
+    case.close()
+    case.snapshot(unknown=("resync_beats",), comment="read the counters; the resync count depends on where the reset met the packet")
+
 
 # Drops
 

@@ -23,6 +23,10 @@ module rajah_fha_tb;
   localparam int START_CORE_RESET = 32;
   localparam int START_RING_RESET = 16;
 
+  // The specification gives the clear after a core reset as about 2,100
+  // cycles, so the ingest port must stay closed for at least this long.
+  localparam int CLEAR_MIN_CYCLES = 2000;
+
   // A node sends the first word of a frame out on the edge that samples the
   // idle cycle after it, three cycles after the first word arrived, so the
   // next node samples it on the fourth edge.
@@ -177,6 +181,11 @@ module rajah_fha_tb;
   bit core_quiet_check;
   bit core_window;
   bit core_window_before;
+  bit records_may_cut;
+  int cut_slot_target;
+  int cut_symbol_target;
+  int slot_records_lost;
+  int symbol_records_lost;
 
   // ring reset tracking
   int ring_low_run;
@@ -256,6 +265,9 @@ module rajah_fha_tb;
     $display("summary: %0d of %0d slot records, %0d of %0d symbol records, %0d symbol records dropped",
              slot_records_seen, slot_records_expected, symbol_records_seen,
              symbol_records_expected, symbols_dropped);
+    if (slot_records_lost != 0 || symbol_records_lost != 0)
+      $display("summary: %0d slot and %0d symbol records of those lost to a core reset in traffic",
+               slot_records_lost, symbol_records_lost);
     $display("summary: pass-through checked in %0d cycles, %0d errors", pass_checked, errors);
     if (errors == 0)
       $display("BENCH PASS");
@@ -518,13 +530,34 @@ module rajah_fha_tb;
   task automatic cut_record();
     if (record_word == 0)
       return;
-    if (record_type == 4'd2 && symbol_drops_allowed)
+    if (records_may_cut)
+      $display("records: record of type %0d cut by a core reset in traffic after %0d words", record_type,
+               record_word);
+    else if (record_type == 4'd2 && symbol_drops_allowed)
       $display("records: symbol record cut by a core reset after %0d words", record_word);
     else
       fail($sformatf("core reset cut a record of type %0d after %0d words", record_type,
                      record_word));
     record_word = 0;
     record_length = 0;
+  endtask
+
+  // After a core reset in traffic, take the records that the model made
+  // before it as lost, whether they arrived whole, cut or not at all.
+  task automatic skip_lost_records();
+    records_may_cut = 1'b0;
+    if (slot_records_seen > cut_slot_target || symbol_pointer > cut_symbol_target) begin
+      fail($sformatf("%0d slot and %0d symbol records arrived before the core reset, only %0d and %0d were made",
+                     slot_records_seen, symbol_pointer, cut_slot_target, cut_symbol_target));
+      return;
+    end
+    slot_records_lost = slot_records_lost + cut_slot_target - slot_records_seen;
+    symbol_records_lost = symbol_records_lost + cut_symbol_target - symbol_pointer;
+    $display("records: %0d slot and %0d symbol records lost to the core reset in traffic",
+             cut_slot_target - slot_records_seen, cut_symbol_target - symbol_pointer);
+    slot_records_seen = cut_slot_target;
+    symbol_records_seen = symbol_records_seen + cut_symbol_target - symbol_pointer;
+    symbol_pointer = cut_symbol_target;
   endtask
 
   always @(posedge core_clk) begin
@@ -549,6 +582,8 @@ module rajah_fha_tb;
         core_reset_acted = 1'b0;
         if (core_started)
           cut_record();
+        if (records_may_cut)
+          skip_lost_records();
         core_started = 1'b1;
         tready_rise_pending = 1'b1;
         tready_rise_cycle = core_cycle;
@@ -587,6 +622,9 @@ module rajah_fha_tb;
         $display("ingest: ingest_tready rose %0d cycles after the core reset ended",
                  core_cycle - tready_rise_cycle);
         tready_rise_pending = 1'b0;
+        a_ingest_closed_in_clear: assert (core_cycle - tready_rise_cycle > CLEAR_MIN_CYCLES)
+          else fail($sformatf("ingest_tready rose %0d cycles after the core reset ended, within the clear",
+                              core_cycle - tready_rise_cycle));
       end
 
       // record port
@@ -979,6 +1017,11 @@ module rajah_fha_tb;
                    ring_frames_seen);
         end
         CONTROL_CORE_RESET: begin
+          if (op[18]) begin
+            records_may_cut = 1'b1;
+            cut_slot_target = int'(op[47:32]);
+            cut_symbol_target = int'(op[63:48]);
+          end
           if (op[16])
             hold_core_reset();
           else if (op[17])
@@ -1127,6 +1170,11 @@ module rajah_fha_tb;
     core_quiet_check = 1'b0;
     core_window = 1'b1;
     core_window_before = 1'b1;
+    records_may_cut = 1'b0;
+    cut_slot_target = 0;
+    cut_symbol_target = 0;
+    slot_records_lost = 0;
+    symbol_records_lost = 0;
     ring_low_run = 0;
     ring_high_run = 0;
     ring_reset_acted = 1'b0;
