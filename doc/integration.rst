@@ -13,7 +13,11 @@ The ingest stream enters on the south edge from the port MAC, which abuts the bl
 Pass-through
 ------------
 
-The capture engine's 256-bit trace-memory write bus and its 32 control bits cross every copy with exactly two ``core_clk`` register stages, with no reset, enable or clock gate. After four copies the bus is eight cycles late in every state of the block, including resets and scan shift. The first stage sits just inside the west edge and the second just inside the east edge, so each boundary path is short: the 410 ps input and output budgets leave about 379 ps for the wire and the first or last flop after the 25 ps setup uncertainty.
+The capture engine's 256-bit trace-memory write bus and its 32 control bits cross every copy with exactly two ``core_clk`` register stages, with no reset, enable or clock gate. In functional mode the bus is two cycles late at each copy in every state of the block, resets included, so after four copies it is eight cycles late.
+
+The 576 pass-through flops are scan flops on the ``core_clk`` chains. While ``scan_en`` is high each of them loads its scan input, so ``pass_out_data`` and ``pass_out_ctrl`` carry the data of those chains and not the bus, and every copy downstream receives that data. The trace memory must therefore not take writes while any copy shifts. The bus is two cycles late again from the second ``core_clk`` edge after ``scan_en`` falls. The scan shift simulation checks both on the netlist.
+
+The first stage sits just inside the west edge and the second just inside the east edge, so each boundary path is short: the 410 ps input and output budgets leave about 379 ps for the wire and the first or last flop after the 25 ps setup uncertainty.
 
 Control ring
 ------------

@@ -722,7 +722,7 @@ While ``ring_rst_n`` is low, and for 3 ``ring_clk`` cycles after it rises, the r
 Pass-through
 ------------
 
-``pass_out_data`` and ``pass_out_ctrl`` equal ``pass_in_data`` and ``pass_in_ctrl`` two ``core_clk`` cycles earlier, in every mode and state. Bit *i* leaves the east edge at the height at which it enters the west edge, so abutted copies join straight.
+``pass_out_data`` and ``pass_out_ctrl`` equal ``pass_in_data`` and ``pass_in_ctrl`` two ``core_clk`` cycles earlier in functional mode, in every state of the block. While ``scan_en`` is high the pass-through flops shift with their scan chains, and ``pass_out_data`` and ``pass_out_ctrl`` carry chain data. Bit *i* leaves the east edge at the height at which it enters the west edge, so abutted copies join straight.
 
 Throughput and latency
 ----------------------

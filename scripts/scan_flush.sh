@@ -23,7 +23,7 @@ out=$(realpath -m "${2:-build/scan_flush}")
 for tool in openroad yosys verilator tclsh; do
   command -v $tool > /dev/null || fail "$tool not found"
 done
-rm -rf "$out/obj" "$out/netlist.v" "$out/chains.txt" "$out/cells.v" "$out/clock_gates.v" "$out/macros.v" "$out"/*.log
+rm -rf "$out/obj" "$out/netlist.v" "$out/chains.txt" "$out/pass.txt" "$out/cells.v" "$out/clock_gates.v" "$out/macros.v" "$out"/*.log
 mkdir -p "$out"
 
 # write the netlist and trace the chains
@@ -33,6 +33,7 @@ NETLIST_DB=$database NETLIST_DIR=$out timeout 600 \
 grep -E '^(write_netlist: chain|FIGURE|PASS|FAIL)' "$out/write_netlist.log"
 grep -q '^PASS write_netlist' "$out/write_netlist.log" || fail "netlist not written, see $out/write_netlist.log"
 [ "$(tail -n +2 "$out/chains.txt" | wc -l)" -gt 0 ] || fail "no chain in $out/chains.txt"
+[ "$(tail -n +2 "$out/pass.txt" | wc -l)" -eq 288 ] || fail "$out/pass.txt does not place all 288 pass-through outputs"
 
 # build the cell models from the typical Liberty functions
 # The kit ships Verilog for the RVT cells only, written with UDP tables.
@@ -86,9 +87,9 @@ echo "scan_flush: built in $build_seconds s"
 
 # shift every chain
 run_start=$(date +%s)
-timeout 600 "$out/obj/scan_flush" +chains="$out/chains.txt" > "$out/run.log" 2>&1
+timeout 600 "$out/obj/scan_flush" +chains="$out/chains.txt" +pass="$out/pass.txt" > "$out/run.log" 2>&1
 run_seconds=$(( $(date +%s) - run_start ))
-grep -E '^(scan_flush|CHAIN|SCAN)' "$out/run.log"
+grep -E '^(scan_flush|CHAIN|PASS_OUT|SCAN)' "$out/run.log"
 echo "scan_flush: simulated in $run_seconds s"
 
 # read the verdict
@@ -105,7 +106,7 @@ echo "FIGURE scan_chains_failed $failed"
 echo "FIGURE scan_flush_build_seconds $build_seconds"
 echo "FIGURE scan_flush_run_seconds $run_seconds"
 echo "FIGURE scan_flush_seconds $total_seconds"
-grep -q '^SCAN PASS' "$out/run.log" || fail "$failed of $chains chains failed or the run gave no verdict, see $out/run.log"
+grep -q '^SCAN PASS' "$out/run.log" || fail "$failed of $chains chains failed, the pass-through check failed or the run gave no verdict, see $out/run.log"
 [ "$checked" -eq "$chains" ] || fail "$checked of $chains chains checked"
-echo "PASS scan_flush: $chains chains shift their pattern through with the traced length and polarity in $total_seconds s"
+echo "PASS scan_flush: $chains chains shift their pattern through with the traced length and polarity, and pass_out carries the chain data during shift and pass_in two cycles late after it, in $total_seconds s"
 exit 0

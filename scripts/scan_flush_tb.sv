@@ -9,11 +9,17 @@ module scan_flush_tb;
     localparam logic [MARKER_BITS-1:0] MARKER = 16'b1110_1101_0100_0010;
     localparam int TAIL_BITS = 96;
     localparam int MAX_CYCLES = 16384;
+    localparam int PASS_BITS = 288;
+    localparam int FUNCTION_CYCLES = 64;
 
     logic core_clk = 1'b0;
     logic ring_clk = 1'b0;
     logic [CHAINS-1:0] scan_in = '0;
     logic [CHAINS-1:0] scan_out;
+    logic scan_en = 1'b1;
+    logic [PASS_BITS-1:0] pass_in = '0;
+    logic [PASS_BITS-1:0] pass_out;
+    logic [PASS_BITS-1:0] pass_history [2];
 
     int length [CHAINS];
     int inversions [CHAINS];
@@ -23,12 +29,23 @@ module scan_flush_tb;
     int cycles [2];
     int done = 0;
 
+    // pass-through outputs: chain, position from scan_in, inversions up to the port
+    int pass_chain [PASS_BITS];
+    int pass_position [PASS_BITS];
+    int pass_inversions [PASS_BITS];
+    bit pass_placed [PASS_BITS];
+    bit pass_seen [PASS_BITS][MAX_CYCLES];
+    int pass_shift_errors = 0;
+    int pass_shift_checked = 0;
+    int pass_function_errors = 0;
+    int pass_function_checked = 0;
+
     rajah_fha dut (
         .core_clk(core_clk),
         .core_rst_n(1'b0),
         .ring_clk(ring_clk),
         .ring_rst_n(1'b0),
-        .scan_en(1'b1),
+        .scan_en(scan_en),
         .scan_in(scan_in),
         .scan_out(scan_out),
         .ingest_tdata('0),
@@ -45,10 +62,10 @@ module scan_flush_tb;
         .ring_in_valid(1'b0),
         .ring_out_data(),
         .ring_out_valid(),
-        .pass_in_data('0),
-        .pass_in_ctrl('0),
-        .pass_out_data(),
-        .pass_out_ctrl()
+        .pass_in_data(pass_in[PASS_BITS-1:32]),
+        .pass_in_ctrl(pass_in[31:0]),
+        .pass_out_data(pass_out[PASS_BITS-1:32]),
+        .pass_out_ctrl(pass_out[31:0])
     );
 
     // Return the marker, then 0011 repeated
@@ -87,6 +104,29 @@ module scan_flush_tb;
             if (window[i] > MAX_CYCLES) $fatal(1, "scan_flush: chain %0d is longer than %0d flops", i, MAX_CYCLES - TAIL_BITS);
         end
         $display("scan_flush: shifting %0d core_clk and %0d ring_clk cycles", cycles[0], cycles[1]);
+
+        // read the pass-through table
+        if (!$value$plusargs("pass=%s", path)) $fatal(1, "scan_flush: no +pass=FILE");
+        file = $fopen(path, "r");
+        if (file == 0) $fatal(1, "scan_flush: cannot open %s", path);
+        void'($fgets(header, file));
+        for (int i = 0; i < PASS_BITS; i++) pass_placed[i] = 0;
+        while ($fscanf(file, "%s %d %d %d", domain, chain, count, inverting) == 4) begin
+            int bit_index;
+            if ($sscanf(domain, "pass_out_data[%d]", bit_index) == 1) bit_index = bit_index + 32;
+            else if ($sscanf(domain, "pass_out_ctrl[%d]", bit_index) != 1) $fatal(1, "scan_flush: unknown port %s", domain);
+            if (bit_index < 0 || bit_index >= PASS_BITS) $fatal(1, "scan_flush: port %s out of range", domain);
+            if (chain < 0 || chain >= CHAINS || on_ring[chain]) $fatal(1, "scan_flush: %s on chain %0d", domain, chain);
+            if (count < 1 || count > length[chain]) $fatal(1, "scan_flush: %s at position %0d of chain %0d", domain, count, chain);
+            pass_chain[bit_index] = chain;
+            pass_position[bit_index] = count;
+            pass_inversions[bit_index] = inverting;
+            pass_placed[bit_index] = 1;
+        end
+        $fclose(file);
+        for (int i = 0; i < PASS_BITS; i++) begin
+            if (!pass_placed[i]) $fatal(1, "scan_flush: pass-through bit %0d missing from %s", i, path);
+        end
     end
 
     // Run the clocks at unrelated periods
@@ -94,9 +134,17 @@ module scan_flush_tb;
     always #5 core_clk = ~core_clk;
     always #6.5 ring_clk = ~ring_clk;
 
+    function automatic logic [PASS_BITS-1:0] random_word();
+        logic [PASS_BITS-1:0] word;
+        for (int i = 0; i < PASS_BITS / 32; i++) word[32*i +: 32] = $urandom();
+        return word;
+    endfunction
+
     // Shift each chain on its own clock
     // Sample scan_out and set scan_in at the falling edge, half a cycle
-    // away from the capturing edge.
+    // away from the capturing edge. The pass-through inputs change in every
+    // core cycle, so an output that still followed them would not match the
+    // chain data.
     task automatic shift(input bit ring);
         for (int cycle = 0; cycle < cycles[ring]; cycle++) begin
             if (ring) @(negedge ring_clk);
@@ -106,6 +154,27 @@ module scan_flush_tb;
                 seen[i][cycle] = scan_out[i];
                 scan_in[i] = pattern(cycle);
             end
+            if (!ring) begin
+                for (int b = 0; b < PASS_BITS; b++) pass_seen[b][cycle] = pass_out[b];
+                pass_in = random_word();
+            end
+        end
+        done++;
+    endtask
+
+    // Leave shift and check the two-cycle delay of the pass-through
+    task automatic run_function();
+        @(negedge core_clk);
+        scan_en = 1'b0;
+        for (int cycle = 0; cycle < FUNCTION_CYCLES; cycle++) begin
+            if (cycle >= 2) begin
+                pass_function_checked++;
+                if (pass_out !== pass_history[1]) pass_function_errors++;
+            end
+            pass_history[1] = pass_history[0];
+            pass_in = random_word();
+            pass_history[0] = pass_in;
+            @(negedge core_clk);
         end
         done++;
     endtask
@@ -116,6 +185,7 @@ module scan_flush_tb;
             shift(0);
             shift(1);
         join
+        run_function();
     end
 
     // Measure and check each chain
@@ -128,9 +198,10 @@ module scan_flush_tb;
         int errors;
         bit invert;
         bit match;
+        bit pass_ok;
         string polarity;
         string verdict;
-        wait (done == 2);
+        wait (done == 3);
         failed = 0;
         for (int i = 0; i < CHAINS; i++) begin
             invert = inversions[i] % 2;
@@ -166,7 +237,24 @@ module scan_flush_tb;
                      polarity, errors,
                      window[i] - length[i], verdict);
         end
-        $display("SCAN %s %0d of %0d chains", failed ? "FAIL" : "PASS", CHAINS - failed, CHAINS);
+
+        // Each pass-through output carries the chain data at its flop's place
+        for (int b = 0; b < PASS_BITS; b++) begin
+            int chain;
+            chain = pass_chain[b];
+            for (int cycle = pass_position[b]; cycle < cycles[0] && cycle - pass_position[b] < window[chain]; cycle++) begin
+                pass_shift_checked++;
+                if (pass_seen[b][cycle] != (pattern(cycle - pass_position[b]) ^ pass_inversions[b][0])) pass_shift_errors++;
+            end
+        end
+        $display("PASS_OUT shift: %0d bits checked against the chain data at their flops, %0d of %0d samples wrong",
+                 PASS_BITS, pass_shift_errors, pass_shift_checked);
+        $display("PASS_OUT function: pass_in two cycles late after scan_en falls, %0d of %0d cycles wrong",
+                 pass_function_errors, pass_function_checked);
+        pass_ok = pass_shift_errors == 0 && pass_shift_checked > 0 && pass_function_errors == 0
+                  && pass_function_checked > 0;
+        $display("SCAN %s %0d of %0d chains, pass-through %s", failed == 0 && pass_ok ? "PASS" : "FAIL",
+                 CHAINS - failed, CHAINS, pass_ok ? "ok" : "FAIL");
         $finish;
     end
 

@@ -83,6 +83,7 @@ foreach inst [$block getInsts] {
 }
 set step_limit [llength [$block getInsts]]
 set chained {}
+set places {}
 set table [open $out_dir/chains.txt w]
 puts $table "chain length inversions domain"
 for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -91,6 +92,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set inversions 0
     set domains {}
     set reached ""
+    set chain_flops {}
     for {set step 0} {$step < $step_limit} {incr step} {
         if {$net eq "NULL" || $net eq ""} { stop "chain $chain is open after $length flops" }
         foreach bterm [$net getBTerms] {
@@ -104,6 +106,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         if {[string match SDFH* $master] && [[$driver getMTerm] getName] eq "QN"} {
             if {[dict exists $chained $inst]} { stop "[$inst getName] is on chains [dict get $chained $inst] and $chain" }
             dict set chained $inst $chain
+            lappend chain_flops $inst $inversions
             incr length
             incr inversions
             set root [clock_root [$inst findITerm CLK]]
@@ -123,6 +126,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     if {$length == 0} { stop "chain $chain holds no flop" }
     if {[dict size $domains] != 1} { stop "chain $chain is clocked from [join [dict keys $domains] { and }]" }
     puts $table "$chain $length $inversions [dict keys $domains]"
+
+    # Place each flop by its distance from scan_in and the inversions before its output
+    set from_out 0
+    foreach {inst after} $chain_flops {
+        dict set places $inst [list $chain [expr {$length - $from_out}] [expr {$inversions - $after}]]
+        incr from_out
+    }
     puts "write_netlist: chain $chain: $length flops, $inversions inversions, [dict keys $domains]"
 }
 close $table
@@ -132,5 +142,44 @@ set unchained [expr {$scan_flops - [dict size $chained]}]
 puts "FIGURE scan_flops $scan_flops"
 puts "FIGURE scan_flops_unchained $unchained"
 if {$unchained > 0} { stop "$unchained of $scan_flops scan flops are on no chain" }
+
+# Trace each pass-through output back to its flop
+# The scan flush checks these ports against the chain data during shift.
+set pass_table [open $out_dir/pass.txt w]
+puts $pass_table "port chain position inversions"
+set pass_bits 0
+foreach bterm [$block getBTerms] {
+    set port [$bterm getName]
+    if {![string match pass_out_* $port]} continue
+    set net [$bterm getNet]
+    set inversions 0
+    set flop ""
+    for {set step 0} {$step < $step_limit && $flop eq ""} {incr step} {
+        if {$net eq "NULL" || $net eq ""} { stop "$port is not driven" }
+        set driver [driver_of $net]
+        if {$driver eq ""} { stop "$port: net [$net getName] has no driver" }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master] && [[$driver getMTerm] getName] eq "QN"} {
+            set flop $inst
+        } elseif {[regexp {^(BUF|HB)} $master]} {
+            set net [[$inst findITerm A] getNet]
+        } elseif {[regexp {^INV} $master]} {
+            incr inversions
+            set net [[$inst findITerm A] getNet]
+        } else {
+            stop "$port is driven through [$inst getName] ($master)"
+        }
+    }
+    if {$flop eq ""} { stop "$port reaches no flop" }
+    if {![dict exists $places $flop]} { stop "$port comes from [$flop getName], which is on no chain" }
+    lassign [dict get $places $flop] chain position before
+    puts $pass_table "$port $chain $position [expr {$before + $inversions}]"
+    incr pass_bits
+}
+close $pass_table
+puts "FIGURE pass_out_bits $pass_bits"
+if {$pass_bits == 0} { stop "no pass_out port in $database" }
+
 puts "PASS write_netlist: $chain_count chains hold all $scan_flops scan flops"
 exit 0
