@@ -91,7 +91,7 @@ Every file is ``$readmemh`` text. The first line is a comment saying that the fi
      - Pass mark bits 15:0
    * - 6
      - CORE_RESET
-     - Hold ``core_rst_n`` low for bits 15:0 core cycles. With bit 16 set, drive it low and go on with the next operation. With bit 17 set, release it.
+     - Hold ``core_rst_n`` low for bits 15:0 core cycles. With bit 16 set, drive it low and go on with the next operation. With bit 17 set, release it. With bit 18 set, the reset meets traffic: a record that it cuts is not an error, and when the reset ends the bench takes the first bits 47:32 slot records and bits 63:48 symbol records as done, whether they arrived whole, cut or not at all.
    * - 7
      - RING_RESET
      - Hold ``ring_rst_n`` low for bits 15:0 ring cycles
@@ -188,15 +188,64 @@ Runs
      - DR-5
      - 33,000
    * - ``resets``
-     - A core reset with the ingest paused in mid-packet and a commit waiting (the commit completes after the reset, the rest of the packet is dropped by the resync and counted), a ring frame and an ingest beat in the first cycle after the reset, settings recommitted from the kept staging registers, then a ring reset of 16 ring cycles while a commit waits behind a paused 273-PRB packet, a frame in the first ring cycle after it (discarded) and traffic that shows the core kept its settings. A core reset is then held in mid-packet with a commit waiting: ``status`` reads 3, a snapshot commit is refused as busy, and the rest of the packet is offered and held off until the reset ends. A second core reset is held with the ring idle: ``status`` bit 1 is set, staging writes go on, setting and close commits return status 1 and an unknown code returns status 3. Last, a close is written while stream 0 pauses inside a section, the ring is reset for 16 cycles (``status`` bit 0 stays high), a new selector is staged, the packet goes on while the ring polls bit 0, and the selector commit that follows is applied: the next slot's packets under the new eAxC ID are measured and one under the old ID is unselected.
+     - A core reset with the ingest paused in mid-packet and a commit waiting (the commit completes after the reset, the rest of the packet is dropped by the resync and counted), a ring frame and an ingest beat in the first cycle after the reset, settings recommitted from the kept staging registers, then a ring reset of 16 ring cycles while a commit waits behind a paused 273-PRB packet, a frame in the first ring cycle after it (discarded) and traffic that shows the core kept its settings. A core reset is then held in mid-packet with a commit waiting: ``status`` reads 3, a snapshot commit is refused as busy, and the rest of the packet is offered and held off until the reset ends. A second core reset is held with the ring idle: ``status`` bit 1 is set, staging writes go on, setting and close commits return status 1 and an unknown code returns status 3. Then a close is written while stream 0 pauses inside a section, the ring is reset for 16 cycles (``status`` bit 0 stays high), a new selector is staged, the packet goes on while the ring polls bit 0, and the selector commit that follows is applied: the next slot's packets under the new eAxC ID are measured and one under the old ID is unselected. After a snapshot, a core reset meets traffic: a 273-PRB packet of a new slot starts the sweep, and the reset comes while the slot record leaves at one word in eight cycles and the ingest waits inside the packet. ``record_tready`` is high from just before the reset, the rest of the packet is offered through the reset and the clear, and the traffic after it is measured from cleared banks. Last, the ring is reset while a frame passes through the node, a frame in the last ring cycle of a second reset is discarded, and a write in the first ring cycle after a third reset ends is served. The final snapshot does not check ``resync_beats``, because it depends on the cycle in which the reset met the packet.
      - DR-4, R2-5
-     - 25,100
+     - 36,200
    * - ``drops``
      - Every header drop reason (EtherType with and without VLAN, two VLAN tags, eCPRI revision, concatenation and message type, payload size, eAxC ID unmatched or disabled, payloadVersion, subframeId, slotId, symbolId, a packet that ends inside its header), six malformed sections among good ones, unsupported formats in the last section, a section header and a section running past the payload end, a packet ending inside its payload, padding, the MAC error flag and a packet without sections.
      - parser rules
      - 9,300
 
-The lengths are the generator's estimates in core cycles and include the 2,100-cycle clear after every core reset. All runs together come to about 286,000 cycles. The bench's own count, in its summary line, is within 15% of these, except for ``backpressure``, where the slow record port adds about 10,000 cycles.
+The lengths are the generator's estimates in core cycles and include the 2,100-cycle clear after every core reset. All runs together come to about 297,000 cycles. The bench's own count, in its summary line, is within 15% of these, except for ``backpressure``, where the slow record port adds about 10,000 cycles.
+
+Resets
+------
+
+At every core reset the bench checks that ``ingest_tready`` and ``record_tvalid`` are low from 8 cycles after ``core_rst_n`` falls until 4 cycles after it rises, and that ``ingest_tready`` then stays low for more than 2,000 cycles, since the specification gives the clear as about 2,100 cycles. At every ring reset it checks that ``ring_out_valid`` is low from 8 ring cycles after ``ring_rst_n`` falls until 3 cycles after it rises. A record that a core reset cuts fails the run, except where the control stream allows it. Every run starts with both resets. The ``resets`` run covers each reset and each port that it affects as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Reset
+     - Alone
+     - In traffic
+     - First cycle after it ends
+   * - Core, at ``ingest_*``
+     - A 100-cycle pulse and two held resets, while the ring serves frames and keeps its staging registers
+     - A pulse while a 273-PRB packet is part-way through the port and the sweep holds the front end, and two held resets inside paused packets
+     - The rest of the packet is offered in every cycle through the reset and the clear, so a beat waits at the port in the first cycle after the reset (``ingest_tready`` must be low then)
+   * - Core, at ``record_*``
+     - As above
+     - A pulse while a slot record leaves at one word in eight cycles. The words before the cut must match, and the next records must follow the cleared state.
+     - ``record_tready`` is high from just before the pulse, and no word may appear before new traffic makes one
+   * - Ring, at ``ring_*``
+     - Three 16-cycle resets while the core keeps running on its settings
+     - A reset while a commit waits behind a paused packet, one while a close runs, and one whose pin falls as a frame passes through the node
+     - A frame that starts in the first ring cycle after the reset ends (its first word sampled on the fifth rising edge after ``ring_rst_n`` rises) is served. Frames that start on the first and on the fourth edge are discarded.
+
+Fixed-latency check
+-------------------
+
+``make bench`` and ``make bench-lanes4`` also compile ``tb/rfha_latency_check.sv``. It is bound into ``rfha_datapath``, where it watches the d0 register (``d0_tag``), and into every ``rfha_sram_256x64`` wrapper under ``u_accumulator``, where it watches the bank writes. It checks two rules in every run:
+
+- The beats of a PRB leave d0 on consecutive cycles, beat 0 first, with ``last_beat`` on beat 12/``LANES`` - 1.
+- Every data PRB that the accumulator sums writes its word exactly 16 clock edges after the edge that loaded its last beat into d0. This is the figure of the design plan (Fixed-latency path), held in the localparam ``LATENCY`` of the check.
+
+A write one edge early or late is matched to its PRB and fails with the latency it measured. A data PRB without a usable coefficient writes nothing and is counted as not written. The check prints its counts at the end of each run. The sign-off bench cannot hold this check, because it must not reach inside the design and it also runs on the netlists.
+
+To see the check fail, run a bench run with ``+latency_edges=15`` or ``+latency_edges=17``. The ``slots`` run then stops at the write of its first PRB with ``written 16 edges after its last beat left d0, not 15`` (or 17).
+
+With ``make bench`` and ``make bench-lanes4`` at commit 24d5777 (RTL of 1d04107), all eleven runs pass at both lane settings, with 9,163 writes at 16 edges and 2,071 data PRBs not written in each. In the seven runs without a core reset before their last snapshot, these two counts equal the ``measured_prbs`` and ``stale_coefficient_prbs`` that the bench reads at the end (``slots``: 706 and 150).
+
+Scan shift simulation
+---------------------
+
+``scripts/scan_flush.sh DATABASE`` writes the netlist of a placed or routed database, traces every chain back from its ``scan_out`` port, and simulates the netlist in Verilator with cell models built from the Liberty files. Each chain shifts a marker and a 0011 pattern on its own clock, and its ``scan_out`` must show the pattern after exactly the traced number of flops, with the traced polarity.
+
+The script also traces each of the 288 pass-through outputs back to its second-stage flop and finds that flop's place in its chain. While ``scan_en`` is high, ``pass_in_data`` and ``pass_in_ctrl`` change randomly in every cycle, and every ``pass_out`` bit must carry the chain data at its flop's place. Then ``scan_en`` falls, and ``pass_out`` must equal ``pass_in`` of two cycles earlier in each of 62 cycles. The pass-through therefore carries scan data during shift, as the integration notes state.
+
+On the routed database of R09 (script of commit b084627) all 16 chains pass, the 288 outputs lie on chains 13 (100) and 14 (188), and none of the 268,616 shift samples and none of the 62 functional cycles differ. With one output's position moved by one flop in the traced table, 732 shift samples differ and the run fails. Compared with ``pass_in`` three cycles back, all 62 functional cycles differ.
 
 Unit tests
 ----------
@@ -222,7 +271,7 @@ The model takes these readings where the specification leaves room:
 Surviving mutants
 -----------------
 
-The sign-off command's mutation check leaves five mutants alive at the bars it sets (27 of 30 killed overall, 18 of 20 in control logic). Each was worked through again on the RTL of commit c23cf39 and later. None has a test that fits the bench's 40 s, and two are equivalent at the ports.
+The sign-off command's mutation check leaves five mutants alive at the bars it sets (27 of 30 killed overall, 18 of 20 in control logic, in the run of design, bench, coverage and mutants on commit 24d5777). Each was worked through again on the RTL of commit c23cf39 and later. None has a test that fits the bench's 40 s, and two are equivalent at the ports.
 
 .. list-table::
    :header-rows: 1
@@ -231,9 +280,9 @@ The sign-off command's mutation check leaves five mutants alive at the bars it s
    * - Mutant
      - Why it survives
    * - ``rfha_ring_registers``, the address decode of a counter's high half stuck at 0 (counter 11, ``tracker_restarts``)
-     - Not equivalent, too slow to reach. The counter adds one for each restart, and the ring cannot preset it. A restart needs a key two or more slots away that still passes the slot check, so every restart costs a slot change and its 274-word sweep, which allows at most eight restarts in 274 cycles. The high half is first nonzero after 65,536 restarts, at least 2.24 million cycles (about 106 s of bench time). A stress case measured 792 restarts in 41,348 cycles.
+     - Not equivalent, too slow to reach. The counter adds one for each restart, and the ring cannot preset it. A restart needs a key two or more slots away that still passes the slot check, so every restart costs a slot change and its 274-word sweep, which allows at most eight restarts in 274 cycles. The high half is first nonzero after 65,536 restarts, at least 2.24 million cycles. The bench simulates about 20,000 core cycles a second (14.6 s for the eleven runs of about 297,000 cycles in the run on commit 24d5777), so such a run would take about 110 s, while all runs together must stay under 40 s. A stress case measured 792 restarts in 41,348 cycles.
    * - ``rfha_counters``, bit 15 of counter 11's snapshot stuck at 0
-     - Not equivalent, too slow to reach, for the same reason: 32,768 restarts, at least 1.12 million cycles (about 53 s).
+     - Not equivalent, too slow to reach, for the same reason: 32,768 restarts, at least 1.12 million cycles (about 55 s at the same rate).
    * - ``rfha_record_out``, ``symbol_pop`` inverted in the symbol FIFO's count
      - Equivalent. The mutant differs only when a symbol record enters an empty FIFO, where the empty flag reads 1 for one cycle too long. The beat sequencer reads that flag only to release a close marker when no PRB is in flight, and every symbol record is pushed 35 cycles after the marker that made it, when 14 PRB beats are still in flight, so the stale cycle cannot release a marker. Port traces of all eleven runs are identical.
    * - ``rfha_commit_crossing``, ``core_state == CORE_IDLE`` stuck at 1 in the pattern load
