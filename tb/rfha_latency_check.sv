@@ -42,9 +42,10 @@ endmodule
 module rfha_latency_check #(
   parameter int LANES = 3
 ) (
-  input logic                 clk,
-  input logic                 rst,
-  input rfha_pkg::beat_tag_t  d0_tag
+  input logic                     clk,
+  input logic                     rst,
+  input rfha_pkg::beat_tag_t      d0_tag,
+  input logic [LANES-1:0][31:0]   d0_samples
 );
 
   timeunit 1ns;
@@ -52,18 +53,25 @@ module rfha_latency_check #(
 
   // Clock edges from the edge that loads a PRB's last beat into d0 to the
   // edge that writes its accumulator word
+  // Beat k of a PRB is written LATENCY + BEATS - 1 - k edges after it leaves.
   localparam int LATENCY = 16;
   localparam int BEATS = 12 / LANES;
 
   typedef struct {
     longint     edge_count;
+    longint     beat_edges [BEATS];
     logic [2:0] stream;
     logic [8:0] prb;
+    longint     power;
   } pending_t;
 
   int         expected_latency;
   longint     edge_count;
   pending_t   pending [$];
+  pending_t   forming;
+  pending_t   last_written;
+  bit         written_before;
+  int         pairs_checked;
   logic [1:0] next_beat;
   bit         in_prb;
   bit         reset_seen;
@@ -81,12 +89,29 @@ module rfha_latency_check #(
     reset_seen = 1'b0;
     writes_checked = 0;
     prbs_unwritten = 0;
+    written_before = 1'b0;
+    pairs_checked = 0;
     errors = 0;
   end
 
   function automatic void report(input string message);
     errors++;
     $error("latency: %s", message);
+  endfunction
+
+  // Received power of one beat, each RE rounded after its shift
+  function automatic longint beat_power(input logic [LANES-1:0][31:0] samples, input logic [4:0] shift);
+    longint total;
+    longint square;
+    total = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      square = longint'($signed(samples[lane][31:16])) * longint'($signed(samples[lane][31:16]))
+             + longint'($signed(samples[lane][15:0])) * longint'($signed(samples[lane][15:0]));
+      if (shift != 0)
+        square = (square + (longint'(1) << (shift - 1))) >>> shift;
+      total += square;
+    end
+    return total;
   endfunction
 
   // Take the PRBs that leave d0, on the rising edge
@@ -96,6 +121,7 @@ module rfha_latency_check #(
     if (rst) begin
       pending.delete();
       in_prb = 1'b0;
+      written_before = 1'b0;
     end else begin
 
       // beats of one PRB on consecutive edges, beat 0 first
@@ -111,8 +137,17 @@ module rfha_latency_check #(
                            d0_tag.prb, d0_tag.last_beat, BEATS));
         in_prb = !d0_tag.last_beat;
         next_beat = d0_tag.beat + 2'd1;
-        if (d0_tag.last_beat && !d0_tag.reference)
-          pending.push_back('{edge_count: edge_count, stream: d0_tag.stream, prb: d0_tag.prb});
+        if (d0_tag.beat == 2'd0)
+          forming.power = 0;
+        if (int'(d0_tag.beat) < BEATS)
+          forming.beat_edges[d0_tag.beat] = edge_count;
+        forming.power += beat_power(d0_samples, d0_tag.pwr_shift);
+        if (d0_tag.last_beat && !d0_tag.reference) begin
+          forming.edge_count = edge_count;
+          forming.stream = d0_tag.stream;
+          forming.prb = d0_tag.prb;
+          pending.push_back(forming);
+        end
       end else begin
         in_prb = 1'b0;
       end
@@ -140,10 +175,20 @@ module rfha_latency_check #(
           found = i;
       end
       if (found >= 0) begin
-        latency = int'(edge_count - pending[found].edge_count) + 1;
-        if (latency != expected_latency)
-          report($sformatf("PRB %0d of stream %0d written %0d edges after its last beat left d0, not %0d",
-                           pending[found].prb, pending[found].stream, latency, expected_latency));
+        for (int beat = 0; beat < BEATS; beat++) begin
+          latency = int'(edge_count - pending[found].beat_edges[beat]) + 1;
+          if (latency != expected_latency + BEATS - 1 - beat)
+            report($sformatf("beat %0d of PRB %0d of stream %0d written %0d edges after it left d0, not %0d",
+                             beat, pending[found].prb, pending[found].stream, latency,
+                             expected_latency + BEATS - 1 - beat));
+        end
+
+        // count back-to-back summed PRBs whose received power differs
+        if (written_before && pending[found].beat_edges[0] - last_written.beat_edges[0] == longint'(BEATS)
+            && pending[found].power != last_written.power)
+          pairs_checked++;
+        last_written = pending[found];
+        written_before = 1'b1;
         writes_checked++;
         pending.delete(found);
       end
@@ -157,16 +202,18 @@ module rfha_latency_check #(
   end
 
   final begin
-    $display("latency: %0d accumulator writes came %0d edges after the last beat of their PRB left d0, %0d data PRBs were not written, %0d errors",
-             writes_checked, expected_latency, prbs_unwritten, errors);
+    $display("latency: %0d accumulator writes came %0d edges after the last beat of their PRB left d0 and %0d after the first, %0d data PRBs were not written, %0d errors",
+             writes_checked, expected_latency, expected_latency + BEATS - 1, prbs_unwritten, errors);
+    $display("latency: %0d back-to-back pairs of summed PRBs with different received power", pairs_checked);
   end
 
 endmodule
 
 bind rfha_datapath rfha_latency_check #(.LANES(LANES)) u_latency_check (
-  .clk    (clk),
-  .rst    (rst),
-  .d0_tag (d0_tag)
+  .clk        (clk),
+  .rst        (rst),
+  .d0_tag     (d0_tag),
+  .d0_samples (d0_samples)
 );
 
 bind rfha_sram_256x64 rfha_bank_probe u_latency_probe (
