@@ -220,7 +220,7 @@ At every core reset the bench checks that ``ingest_tready`` and ``record_tvalid`
      - A pulse while a slot record leaves at one word in eight cycles. The words before the cut must match, and the next records must follow the cleared state.
      - ``record_tready`` is high from just before the pulse, and no word may appear before new traffic makes one
    * - Ring, at ``ring_*``
-     - Three 16-cycle resets while the core keeps running on its settings
+     - Four 16-cycle resets while the core keeps running on its settings
      - A reset while a commit waits behind a paused packet, one while a close runs, and one whose pin falls as a frame passes through the node
      - A frame that starts in the first ring cycle after the reset ends (its first word sampled on the fifth rising edge after ``ring_rst_n`` rises) is served. Frames that start on the first and on the fourth edge are discarded.
 
