@@ -191,11 +191,12 @@ picture: $(BUILD_DIR)/3_place.odb
 ci-place: check-global early
 	@cat $(REPORTS)/runtime.txt
 
-# Continuous integration: function, model, four-state check and the flow
-# through global placement
+# Continuous integration: function, model, the bench with its latency
+# check, four-state check and the flow through global placement
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 	python3 tests/test_model.py
+	$(MAKE) bench
 	sh scripts/xcheck.sh
 	$(MAKE) ci-place
 
