@@ -6,9 +6,48 @@ Rajah-FHA is hardened once and placed four times in a row from west to east, one
 Placement and abutment
 ----------------------
 
+The outline was fixed at RTL freeze and does not change with later cell counts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - Die
+     - 196.344 x 273.240 um (53,650 um2), origin at the lower left corner
+   * - Core
+     - 192.024 x 268.920 um, 2.16 um inside the die on every side
+   * - Signal pins
+     - M4 on the west and east edges, M5 on the north and south edges
+   * - Supply pins
+     - VDD and VSS straps on M9
+   * - Routing
+     - M1 to M7 for signals; M8 and M9 carry the supply
+
 The copies abut west to east without a gap. The pass-through bus enters each copy on its west edge and leaves on its east edge, and bit *i* of ``pass_in_data`` and ``pass_out_data`` (and of ``pass_in_ctrl`` and ``pass_out_ctrl``) sits at the same height, so the east pins of one copy meet the west pins of the next. All four copies have the same orientation. Mirrored copies would reverse the pin order and are not supported.
 
-The ingest stream enters on the south edge from the port MAC, which abuts the block. The record stream, the control ring and the scan ports are on the north edge. Pins are on M4 (west and east) and M5 (north and south).
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 78
+
+   * - Edge
+     - Layer
+     - Pins, in order
+   * - South
+     - M5
+     - From west to east: ``ingest_tdata[0]`` to ``[63]``, ``ingest_tkeep[0]`` to ``[7]``, ``ingest_tlast``, ``ingest_tuser``, ``ingest_tvalid``, ``ingest_tready``, ``core_rst_n``, ``core_clk``, centred on the edge at a 0.48 um pitch
+   * - North
+     - M5
+     - From west to east: ``scan_en``, ``scan_in[0]`` to ``[15]``, ``scan_out[0]`` to ``[15]``, ``record_tdata[0]`` to ``[63]``, ``record_tlast``, ``record_tvalid``, ``record_tready``, ``ring_clk``, ``ring_rst_n``, ``ring_in_data[0]`` to ``[15]``, ``ring_in_valid``, ``ring_out_data[0]`` to ``[15]``, ``ring_out_valid``, centred on the edge at a 0.48 um pitch
+   * - West
+     - M4
+     - From south to north: ``pass_in_data[0]`` to ``[255]``, then ``pass_in_ctrl[0]`` to ``[31]``, at a 0.576 um pitch, centred on the height of the coefficient banks
+   * - East
+     - M4
+     - ``pass_out_data`` and ``pass_out_ctrl`` at the heights of the matching west pins
+
+The ingest stream enters on the south edge from the port MAC, which abuts the block. The record stream, the control ring and the scan ports are on the north edge.
 
 Pass-through
 ------------
@@ -19,15 +58,22 @@ The 576 pass-through flops are scan flops on the ``core_clk`` chains. While ``sc
 
 The first stage sits just inside the west edge and the second just inside the east edge, so each boundary path is short: the 410 ps input and output budgets leave about 379 ps for the wire and the first or last flop after the 25 ps setup uncertainty.
 
+Between two abutted copies the path runs from the second stage of the western copy to the first stage of the eastern one, with no wire outside the blocks. Each copy owns its side of that path: from the mean clock arrival at its registers, the western copy delivers the bit at its east pin within 813.8 - 410 - 25 = 379 ps, and the eastern copy captures a bit that arrives at its west pin 410 ps after that copy's own mean arrival. The path therefore closes when the two copies' mean clock arrivals lie within 410 - 379 = 31 ps of each other at the slow corner, less the chip's own uncertainty. The hold side needs the same balance, and the timing models give the clock-to-output and hold figures that the chip's timing uses. The bus enters the first copy from the capture engine and leaves the fourth toward the trace memory, and those two paths are the chip's, against the same 410 ps budgets.
+
 Control ring
 ------------
 
-The ring is a daisy chain on ``ring_clk`` (100 MHz). Connect ``ring_out_data`` and ``ring_out_valid`` of one copy to ``ring_in_data`` and ``ring_in_valid`` of the next. A frame addressed with hop count *n* is served by the *n*-th copy after the ring's entry point (0 for the first), so the four copies need no strap pins. Every copy delays every frame by four ``ring_clk`` cycles. The ring input and output budgets are 4.0 ns each.
+The ring is a daisy chain on ``ring_clk`` (100 MHz). Connect ``ring_out_data`` and ``ring_out_valid`` of one copy to ``ring_in_data`` and ``ring_in_valid`` of the next. A frame addressed with hop count *n* is served by the *n*-th copy after the ring's entry point (0 for the first), so the four copies need no strap pins. Every copy delays every frame by four ``ring_clk`` cycles, so a frame that enters the first copy leaves the fourth 16 cycles later. The ring input and output budgets are 4.0 ns each against the 10 ns period. Between two copies that leaves 2.0 ns for the wire from the north edge of one copy to the north edge of the next and for the skew of ``ring_clk`` between them, which the chip's ring clock tree must keep.
 
 Clocks and resets
 -----------------
 
-``core_clk`` (1228.8 MHz) enters on the south edge and ``ring_clk`` on the north edge. The two are asynchronous. Each copy synchronizes its own resets, so ``core_rst_n`` and ``ring_rst_n`` can be driven asynchronously and independently. See the interface specification for what each reset does.
+``core_clk`` (1228.8 MHz) enters on the south edge and ``ring_clk`` on the north edge. The two are asynchronous. Each copy synchronizes its own resets, so ``core_rst_n`` and ``ring_rst_n`` can be driven asynchronously and independently. The interface specification gives what each reset does. In short:
+
+- A core reset alone stops the ingest and record ports (``ingest_tready`` and ``record_tvalid`` are low) from about 4 ``core_clk`` cycles after the pin falls. After the pin rises the core clears its memories for about 2,100 cycles with ``ingest_tready`` still low, and then drops the ingest beats up to the next ``ingest_tlast``. The ring keeps working, a commit returns status 1 meanwhile, and the settings staged on the ring survive. In functional mode the pass-through is not affected.
+- A ring reset alone returns the staging registers to their reset values and holds ``ring_out_valid`` low. Frames that start during it are discarded whole. The core keeps running on the settings that it last took, and a commit that had not completed is abandoned without effect on the core.
+
+Each reset pin can be driven from its own domain or from a chip-level reset controller. Neither pin needs a glitch filter beyond the chip's usual one, since both pass through two-stage synchronizers inside the block.
 
 Port timing
 -----------
@@ -66,12 +112,44 @@ Port budgets count from the mean clock arrival at the copy's registers. Every in
 Power
 -----
 
-Signals route on M1 to M7. M8 and M9 carry the supply from the chip's bumps, and the block's supply pins are on M9. The IR-drop analysis assumes a bump array of 16 um square pads, each supply rail on a 50 um pitch in x and y, with VDD pads centred at (12.5 + 50 i, 12.5 + 50 j) um and VSS pads at (37.5 + 50 i, 37.5 + 50 j) um in chip coordinates, and the first copy's die origin at the chip origin. Each copy therefore sees the array shifted by its x position modulo 50 um. A pad feeds the block only where an M9 strap of its own net lies across its whole width under the pad. The four copies are checked separately, and the worst one signs off. The static drop limit is 2% of the supply per rail at full load. It is shared with the chip's own grid, since the drops add.
+Signals route on M1 to M7. M8 and M9 carry the supply from the chip's bumps, and the block's supply pins are on M9. The IR-drop analysis assumes a bump array of 16 um square pads, each supply rail on a 50 um pitch in x and y, with VDD pads centred at (12.5 + 50 i, 12.5 + 50 j) um and VSS pads at (37.5 + 50 i, 37.5 + 50 j) um in chip coordinates, and the first copy's die origin at the chip origin. Each copy therefore sees the array shifted by its x position modulo 50 um. A pad feeds the block only where an M9 strap of its own net lies across its whole width under the pad. The four copies are checked separately, and the worst one signs off. The static drop limit is 2% of the supply per rail at full load, with 2.5 mW for each coefficient bank and 1.0 mW for each other memory, and the activity of the sustained workload.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 16 16 32
+
+   * - Copy
+     - Array offset in x on R08's die
+     - VDD drop
+     - VSS drop
+     - Run
+   * - 0
+     - 0
+     - 1.46%
+     - 1.36%
+     - R08
+   * - 1
+     - 46.398 um
+     - 1.42%
+     - 1.27%
+     - R08
+   * - 2
+     - 42.796 um
+     - 1.49%
+     - 1.33%
+     - R10 (R09's layout, whose grid is R08's)
+   * - 3
+     - 39.194 um
+     - 1.45%
+     - 1.26%
+     - R08
+
+These figures take the bump points as ideal supplies, so they are the block's own share of the drop. The drops of the chip's grid and package, from the supply to the bump, add to them. At the worst copy the chip may therefore drop at most 0.51% of the supply on VDD and 0.64% on VSS (3.6 mV and 4.5 mV at the typical 0.7 V) for the sum to stay within 2% per rail. If the chip's bumps lie elsewhere than the array above, the block's drop must be computed again with the chip's bump positions. The figures rest on the typical-only memory power and are estimates.
 
 Scan
 ----
 
-Each copy has 16 scan chains, with ``scan_in[15:0]``, ``scan_out[15:0]`` and ``scan_en`` on the north edge. In shift mode both clocks run at 100 MHz. A chain holds flops of one clock domain only.
+Each copy has 16 scan chains, with ``scan_in[15:0]``, ``scan_out[15:0]`` and ``scan_en`` on the north edge. In shift mode both clocks run at 100 MHz. A chain holds flops of one clock domain only: chains 0 to 14 hold the ``core_clk`` flops and chain 15 the ``ring_clk`` flops, so no lockup latch is needed. Chain lengths are in the plan. The scan ports are timed in the shift mode with 4.0 ns input and output delays against the 10 ns period of either clock, and ``scan_en`` must change only while both clocks are stopped, because the flow leaves the hold timing of its own net unrepaired. Connect the four copies' chains at the chip level as the chip's test plan needs. The pass-through carries chain data while ``scan_en`` is high (see above).
 
 Hand-off views
 --------------
@@ -109,3 +187,17 @@ Each timing model holds setup and hold arcs from every input to its clock, a clo
 Each model is written with one corner loaded and from the functional constraints without their driving cell. With both corners in one session, the fast model takes the slow corner's clock-to-output, and the driving cell of the clock port is added to every arc. Both would hide hold misses at the chip level.
 
 On the routed database of R06, the abstract read back into OpenROAD with 792 pins, as many as the database's block terminals, and every signal pin had the shape and position of the routed DEF's pin. Both models read back into OpenSTA and Yosys, with arcs at every port except ``scan_en``. The clock-to-output of ``pass_out_data`` was 305 to 361 ps at FF and 507 to 628 ps at SS. The GDS, netlist and SPEF copies equal the flow's files. No chip-level run has read these views yet.
+
+Accepting the abstract
+----------------------
+
+Before you accept a copy of the abstract, check the following at the chip level:
+
+#. The LEF's outline is 196.344 x 273.240 um, and the four copies abut without overlap in the same orientation.
+#. Every signal pin of the LEF is on M4 or M5 at the edge that the pin table gives, and each ``pass_out`` pin of one copy lands on the ``pass_in`` pin of the same bit of the next copy.
+#. The chip's M8 and M9 grid connects to the block's VDD and VSS straps on M9 over their whole length, and the bump array or the chip's grid gives each copy at most the share of drop above.
+#. Nothing of the chip is routed over the block on M1 to M7, which the LEF obstructs.
+#. With the SS and FF timing models, every port meets its budget against the chip's clock tree, and the pass-through and ring paths between copies close with the chip's clock skew (see above). Flat timing with the netlist and SPEF gives the same answer and is the reference.
+#. The scan chains of the four copies are joined in the chip's test plan, and ``scan_en`` changes only with the clocks stopped.
+#. The memories' own layout and models replace the black boxes of the GDS, and the memory timing, which is typical only here, is confirmed with their real views.
+

@@ -712,7 +712,7 @@ While ``core_rst_n`` is low, and for 4 ``core_clk`` cycles after it rises, the c
 
 The ring keeps working during a core reset. Its staging registers keep their values, a commit returns status 1, and ``status`` bit 1 is high from at most 8 ``ring_clk`` cycles after ``core_rst_n`` falls until a few cycles after the core leaves reset. The clear sweep that follows is not part of the reset, so a commit during it is accepted and applied. A commit that was already waiting when the core reset began stays busy and is applied once the reset ends. A refused commit (status 1, 2 or 3) starts nothing and leaves ``status`` bit 2 as it was.
 
-The pass-through has no reset, so it delivers every word two cycles late in every state of the block.
+The pass-through has no reset, so in functional mode it delivers every word two cycles late in every state of the block.
 
 Ring reset
 ~~~~~~~~~~
@@ -727,7 +727,7 @@ Pass-through
 Throughput and latency
 ----------------------
 
-The block takes one PRB every 12/``LANES`` cycles while sections of one slot arrive faster than that. At 3 lanes this is 3.69 GRE/s against the 2.7 GRE/s of a full port at 9-bit block floating point. The ingest FIFO absorbs the slot sweep and short bursts, and ``ingest_tready`` throttles the MAC beyond that.
+The block takes one PRB every 12/``LANES`` cycles while sections of one slot arrive faster than that. At 3 lanes this is 3.69 GRE/s against the 2.7 GRE/s of a full port at 9-bit block floating point. The ingest FIFO absorbs short bursts. ``ingest_tready`` throttles the MAC beyond that, and it is low for most of a slot sweep, since the FIFO holds 16 words.
 
 Where requests meet
 -------------------
