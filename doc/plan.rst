@@ -151,42 +151,92 @@ Timing budgets
 Fixed-latency path
 ------------------
 
-From the d0 register to the accumulator write the latency is fixed at 16 cycles, the most allowed, counted as clock edges from the edge that loads d0 to the edge that writes the accumulator bank (scripts/check_latency.tcl, run R02). Pipeline registers carry their stage in the name, so the stage-balance script groups them. The macro reads that join the path set the window: a macro's clock-to-output is about 240 ps after the derate and its setup about 55 ps, so the accumulator read stage comes to about 300 ps and the add-and-write stage to about 430 ps, and every other stage is planned at 280 to 440 ps.
+From the d0 register to the accumulator write the latency is fixed at 16 cycles, the most allowed, counted as clock edges from the edge that loads d0 to the edge that writes the accumulator bank (``scripts/check_latency.tcl``). Pipeline registers carry their stage in the name, and ``scripts/check_stage_balance.tcl`` groups them by it. A stage's delay is its longest path into a register or memory pin of that stage at the slow corner with ideal clocks, counted from the clock edge and including the clock-to-output and the setup time. A macro read is a stage of its own as well, from the macro's clock pin to the first register. The specification requires these delays to lie within 162.8 ps of each other on the routed database.
+
+The schedule is planned from the placement of run R08 on the frozen outline, at 3 lanes. These figures of that placement set it:
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 88
+   :widths: 60 40
+
+   * - Item
+     - Delay
+   * - Macro clock-to-output, derated
+     - 240 ps
+   * - Macro setup
+     - 50 ps
+   * - Scan flop clock-to-output and setup
+     - 110 to 160 ps together
+   * - One carry-save level of a lane, with its fan-out
+     - about 90 ps
+   * - 32-bit carry-propagate add
+     - about 350 ps
+   * - Wire with the buffers that repair adds
+     - about 100 ps for each 100 um
+
+The macros fix the lower end. A read stage that carried only the bank select would stay near 360 ps, as R08's accumulator read did (358.9 ps routed), so every macro stage carries logic after the read or before the write. The window is planned at 470 to 600 ps at placement. That leaves about 30 ps of the 162.8 ps for the change between placement and routing, which moved single stages by up to 58 ps in R08.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 70 20
 
    * - Stage
      - Work at 3 lanes
+     - Planned (ps)
    * - d1
-     - Samples into lane-local registers, tags, coefficient address to the banks
+     - The d0 tag drives the coefficient bank pins through the read and write select, so the bank reads at the d1 edge. Samples into the lane copies, the power square constant, tags.
+     - 520
    * - d2
-     - Coefficient bank read; square rows of \|y\|\ :sup:`2` (19 to 6 rows)
+     - Coefficient bank read, bank select, the two product constants and the slot-tag check. Power square rows, 19 to 6.
+     - 550
    * - d3
-     - Bank select and Booth recode into each lane's coefficient copies; power rows 6 to 2
+     - Coefficient word to the lanes and Booth recode into each lane's copies. Power rows 6 to 2.
+     - 560
    * - d4
-     - Booth product rows and one carry-save level; power add
+     - Booth product rows and one carry-save level, 13 to 9. Power add.
+     - 470
    * - d5
-     - Product rows 9 to 2; power scaling and lane carry-save sum
+     - Product rows 9 to 2. Power scaling and the carry-save sum over the lanes.
+     - 525
    * - d6
-     - Product add (30 bits); power lane sum
+     - Product add, 30 bits. Power add over the lanes.
+     - 540
    * - d7
-     - Exponent shift by 4-bit steps; PRB power sum complete
+     - Exponent shift by steps of 4 and the range flags. Power sum of the PRB.
+     - 510
    * - d8
-     - Fine shift, clamp and round borrow flags
+     - Fine shift, clamp, the round borrow flags and the slicer's decision flags (above, inside and below the grid).
+     - 560
    * - d9
-     - Slicer and error
-   * - d10 to d12
-     - \|e\|\ :sup:`2` rows and add
-   * - d13, d14
-     - Error scaling and lane sum
+     - Slicer subtraction and the error
+     - 500
+   * - d10
+     - Error square rows, 19 to 9
+     - 570
+   * - d11
+     - Error square rows, 9 to 2
+     - 565
+   * - d12
+     - Error square add, 32 bits
+     - 490
+   * - d13
+     - Error scaling and the carry-save sum over the lanes. Accumulator read address.
+     - 550
+   * - d14
+     - Low 18 bits of the PRB error sum, with their carry
+     - 480
    * - d15
-     - PRB error sum over the beats; accumulator read data registered with the bank select
+     - High 17 bits of the PRB error sum. Accumulator bank read, bank select, and the low 16 bits of both accumulator adds with their carries.
+     - 560
    * - d16
-     - Saturating add into the accumulator write
+     - High 16 bits of both accumulator adds, saturation and the bank write
+     - 560
 
-The power path runs beside the coefficient read and is held per PRB until the error sum is ready. Measured on the placed design of run R02 (before this schedule and before timing repair) the worst stage delays ranged from 405 to 1,120 ps, so the stage balance is open.
+Compared with the schedule of R08, the coefficient bank reads one cycle earlier, because its address comes straight from d0 instead of from a register of its own. R08's d1 (764.6 ps routed) came from the coefficient write address, which passed the scoreboard's field select. The write side now starts from registers, and the cycle that the address register took goes to the read, whose path to the lanes (742.1 ps in R08) is cut in two. The PRB error sum is split into a low and a high half one cycle apart, so that the accumulator add can be split around the bank: the low halves are added in the read stage and the high halves in the write stage. The old lane add and PRB sum (R08's d14 and d15) become these two halves. R08's product constant (d4) is formed in d2, and the slicer's decision flags move from d9 to d8.
+
+The accumulator timing is unchanged. A PRB's last beat addresses its bank from d12, the bank reads at the d14 edge, and the sum is written at the d16 edge. Because PRBs are at least 3 cycles apart, the next PRB's read is at the d17 edge or later, after the write, so a PRB that hits the same word as the one before it reads the sum just written. The assertion in ``rfha_accumulator`` checks that two reads are at least 3 cycles apart. Each PRB's power sum is complete in d7 and held until the write stage.
+
+At 4 lanes the sum over the lanes needs two carry-save levels in d5 and d13, so those two stages are about 90 ps longer. The specification's window is judged at 3 lanes, which is the lane count that is built.
 
 Floorplan
 ---------
