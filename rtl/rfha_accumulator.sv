@@ -6,7 +6,8 @@ module rfha_accumulator (
   input  logic [8:0]  read_prb_d12,
   input  logic        write_request_d14,
   input  logic [8:0]  write_prb_d14,
-  input  logic [34:0] error_sum_d15,
+  input  logic [17:0] error_low_d14,
+  input  logic [16:0] error_high_d15,
   input  logic [34:0] power_sum,
   input  logic        pipeline_busy,
   input  logic        sweep_request,
@@ -29,7 +30,7 @@ module rfha_accumulator (
   logic [7:0]  read_bank_d14;
   logic        write_request_d15;
   logic [63:0] bank_read_data [2];
-  logic [63:0] read_d15;
+  logic [63:0] read_word;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -45,44 +46,70 @@ module rfha_accumulator (
     read_bank_d13 <= read_prb_d12[0];
   end
 
-  // Only the bank select stands between the macro and this register
-  // The select has a copy for each eighth of the word.
+  // Select the bank, one select copy for each eighth of the word
   for (genvar part = 0; part < 8; part++) begin : read_parts
     (* keep *)
     always_ff @(posedge clk) begin
       read_bank_d14[part] <= read_bank_d13;
     end
 
-    always_ff @(posedge clk) begin
-      read_d15[8*part +: 8] <= bank_read_data[read_bank_d14[part]][8*part +: 8];
-    end
+    assign read_word[8*part +: 8] = bank_read_data[read_bank_d14[part]][8*part +: 8];
   end
 
-  // Saturating add, straight into the macro write data
+  // Add the low halves as the word leaves the bank
+  // The add is split around the bank so that the read stage carries the
+  // low 16 bits and their carries, and the write stage only the high bits.
+  logic [16:0] error_low_total;
+  logic [16:0] power_low_total;
+  logic [15:0] error_low_d15;
+  logic [15:0] power_low_d15;
+  logic        error_low_carry_d15;
+  logic        power_low_carry_d15;
+  logic [1:0]  error_middle_d15;
+  logic [15:0] error_read_high_d15;
+  logic [15:0] power_read_high_d15;
+
+  assign error_low_total = {1'b0, read_word[47:32]} + {1'b0, error_low_d14[15:0]};
+  assign power_low_total = {1'b0, read_word[15:0]} + {1'b0, power_sum[15:0]};
+
+  always_ff @(posedge clk) begin
+    error_low_d15 <= error_low_total[15:0];
+    error_low_carry_d15 <= error_low_total[16];
+    power_low_d15 <= power_low_total[15:0];
+    power_low_carry_d15 <= power_low_total[16];
+    error_middle_d15 <= error_low_d14[17:16];
+    error_read_high_d15 <= read_word[63:48];
+    power_read_high_d15 <= read_word[31:16];
+  end
+
+  // Add the high halves and saturate, straight into the macro write data
   // The sums hold whatever the lanes last produced, so the result is forced
   // to zero outside a PRB write, which makes every clear write a zero.
   logic [3:0]  write_keep_d15;
-  logic [32:0] error_total;
-  logic [32:0] power_total;
+  logic [16:0] error_high_total;
+  logic [16:0] power_high_total;
+  logic        error_saturate;
+  logic        power_saturate;
   logic [31:0] error_result;
   logic [31:0] power_result;
   logic [63:0] write_data;
 
-  assign error_total = {1'b0, read_d15[63:32]} + {1'b0, error_sum_d15[31:0]};
-  assign power_total = {1'b0, read_d15[31:0]} + {1'b0, power_sum[31:0]};
-  assign error_result = error_total[31:0] | {32{error_total[32] | (|error_sum_d15[34:32])}};
-  assign power_result = power_total[31:0] | {32{power_total[32] | (|power_sum[34:32])}};
+  assign error_high_total = {1'b0, error_read_high_d15} + {1'b0, error_high_d15[13:0], error_middle_d15}
+                          + 17'(error_low_carry_d15);
+  assign power_high_total = {1'b0, power_read_high_d15} + {1'b0, power_sum[31:16]} + 17'(power_low_carry_d15);
+  assign error_saturate = error_high_total[16] | (|error_high_d15[16:14]);
+  assign power_saturate = power_high_total[16] | (|power_sum[34:32]);
+  assign error_result = {error_high_total[15:0], error_low_d15} | {32{error_saturate}};
+  assign power_result = {power_high_total[15:0], power_low_d15} | {32{power_saturate}};
   assign write_data = {error_result, power_result}
                     & {{16{write_keep_d15[3]}}, {16{write_keep_d15[2]}}, {16{write_keep_d15[1]}}, {16{write_keep_d15[0]}}};
 
+  // The keep flags take no reset: the request is already clear in reset,
+  // and the bank enable that the reset clears blocks any write.
   for (genvar quarter = 0; quarter < 4; quarter++) begin : write_quarters
     (* keep *)
     always_ff @(posedge clk) begin
-      if (rst) begin
-        write_keep_d15[quarter] <= 1'b0;
-      end else begin
-        write_keep_d15[quarter] <= write_request_d14;
-      end
+      write_keep_d15[quarter] <= write_request_d14;
     end
   end
 

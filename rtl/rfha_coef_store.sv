@@ -21,12 +21,26 @@ module rfha_coef_store (
     logic [38:0] word;
   } write_t;
 
-  // Read every PRB in its first beat
+  // Read every PRB in its first beat, with the bank pins driven from d0
+  // The bank reads at the d1 edge, so d0 is the only register in front of it.
   logic read_now;
   logic read_bank;
 
   assign read_now = d0_tag.valid && d0_tag.beat == 2'd0;
   assign read_bank = d0_tag.stream[2];
+
+  // Register the scoreboard fields of a word while its index leads it
+  // The index arrives a cycle ahead of the word and stays, so these hold
+  // the word's fields when it arrives.
+  logic [2:0] write_stream;
+  logic [8:0] write_prb;
+  logic [7:0] write_slot_tag;
+
+  always_ff @(posedge clk) begin
+    write_stream <= coef_stream;
+    write_prb <= coef_prb;
+    write_slot_tag <= coef_slot_tag;
+  end
 
   // Queue words for a free cycle
   write_t incoming;
@@ -38,9 +52,9 @@ module rfha_coef_store (
   logic   clearing;
   logic [10:0] clear_count;
 
-  assign incoming.bank = coef_stream[2];
-  assign incoming.address = {coef_stream[1:0], coef_prb};
-  assign incoming.word = coef[30] ? {1'b1, coef_slot_tag, coef[29:0]} : 39'd0;
+  assign incoming.bank = write_stream[2];
+  assign incoming.address = {write_stream[1:0], write_prb};
+  assign incoming.word = coef[30] ? {1'b1, write_slot_tag, coef[29:0]} : 39'd0;
 
   assign head_valid = queue_valid || coef_valid;
   assign head = queue_valid ? queued : incoming;
@@ -76,51 +90,27 @@ module rfha_coef_store (
     end
   end
 
-  // Drive the macro inputs from registers
-  logic [1:0]       coef_enable_d1;
-  logic [1:0]       coef_write_d1;
-  logic [1:0][10:0] coef_address_d1;
-  logic [38:0]      coef_data_d1;
+  // Select the bank pins: a read from d0, else the clear or the queued write
+  logic [1:0]       bank_read;
+  logic [1:0]       bank_enable;
+  logic [1:0]       bank_write;
+  logic [1:0][10:0] bank_address;
+  logic [38:0]      bank_write_data;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
-      if (rst) begin
-        coef_enable_d1[bank] <= 1'b0;
-        coef_write_d1[bank] <= 1'b0;
+      bank_read[bank] = read_now && read_bank == 1'(bank) && !clearing;
+      bank_enable[bank] = clearing || bank_read[bank] || (write_now && head.bank == 1'(bank));
+      bank_write[bank] = clearing || (!bank_read[bank] && write_now && head.bank == 1'(bank));
+      if (bank_read[bank]) begin
+        bank_address[bank] = {d0_tag.stream[1:0], d0_tag.prb};
       end else if (clearing) begin
-        coef_enable_d1[bank] <= 1'b1;
-        coef_write_d1[bank] <= 1'b1;
-      end else if (read_now && read_bank == 1'(bank)) begin
-        coef_enable_d1[bank] <= 1'b1;
-        coef_write_d1[bank] <= 1'b0;
-      end else if (write_now && head.bank == 1'(bank)) begin
-        coef_enable_d1[bank] <= 1'b1;
-        coef_write_d1[bank] <= 1'b1;
+        bank_address[bank] = clear_count;
       end else begin
-        coef_enable_d1[bank] <= 1'b0;
-        coef_write_d1[bank] <= 1'b0;
+        bank_address[bank] = head.address;
       end
     end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int bank = 0; bank < 2; bank++) begin
-      if (clearing) begin
-        coef_address_d1[bank] <= clear_count;
-      end else if (read_now && read_bank == 1'(bank)) begin
-        coef_address_d1[bank] <= {d0_tag.stream[1:0], d0_tag.prb};
-      end else if (write_now && head.bank == 1'(bank)) begin
-        coef_address_d1[bank] <= head.address;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (clearing) begin
-      coef_data_d1 <= '0;
-    end else if (write_now) begin
-      coef_data_d1 <= head.word;
-    end
+    bank_write_data = clearing ? 39'd0 : head.word;
   end
 
   // Place the two banks
@@ -129,30 +119,29 @@ module rfha_coef_store (
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     rfha_sram_2048x39 u_sram (
       .clk        (clk),
-      .enable     (coef_enable_d1[bank]),
-      .write      (coef_write_d1[bank]),
-      .address    (coef_address_d1[bank]),
-      .write_data (coef_data_d1),
+      .enable     (bank_enable[bank]),
+      .write      (bank_write[bank]),
+      .address    (bank_address[bank]),
+      .write_data (bank_write_data),
       .read_data  (read_data[bank])
     );
   end
 
   // Select the bank of the read
   logic coef_bank_d1;
-  logic coef_bank_d2;
-  logic old_read_d1;
-  logic old_read_d2;
 
   always_ff @(posedge clk) begin
     if (read_now) begin
       coef_bank_d1 <= read_bank;
     end
-    coef_bank_d2 <= coef_bank_d1;
   end
 
-  assign coef_read_word = coef_bank_d2 ? read_data[1] : read_data[0];
+  assign coef_read_word = coef_bank_d1 ? read_data[1] : read_data[0];
 
   // Keep the old word of a reference PRB
+  logic old_read_d1;
+  logic old_read_d2;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       old_read_d1 <= 1'b0;
@@ -166,9 +155,12 @@ module rfha_coef_store (
   end
 
   always_ff @(posedge clk) begin
-    if (old_read_d2) begin
+    if (old_read_d1) begin
       old_coef <= {coef_read_word[38], coef_read_word[29:0]};
     end
   end
+
+  // Check that no read meets the clear
+  assert property (@(posedge clk) disable iff (rst) !(clearing && read_now));
 
 endmodule

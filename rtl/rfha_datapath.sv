@@ -99,11 +99,9 @@ module rfha_datapath #(
   path_tag_t  tag_d12;
   path_tag_t  tag_d13;
   path_tag_t  tag_d14;
-  path_tag_t  checked_d3;
-  logic       usable;
+  path_tag_t  checked_d2;
   logic       data_d1;
   logic       data_d2;
-  logic       data_d3;
 
   always_comb begin
     tag_d0.valid = d0_tag.valid;
@@ -115,29 +113,29 @@ module rfha_datapath #(
   end
 
   // Mark the beats that reach the accumulator
+  logic usable_d2;
+
   always_comb begin
-    checked_d3 = tag_d3;
-    checked_d3.measure = usable;
-    checked_d3.stale = data_d3 & ~usable;
+    checked_d2 = tag_d2;
+    checked_d2.measure = data_d2 & usable_d2;
+    checked_d2.stale = data_d2 & ~usable_d2;
   end
 
   always_ff @(posedge clk) begin
     if (rst_local) begin
       data_d1 <= 1'b0;
       data_d2 <= 1'b0;
-      data_d3 <= 1'b0;
     end else begin
       data_d1 <= d0_tag.valid & ~d0_tag.reference;
       data_d2 <= data_d1;
-      data_d3 <= data_d2;
     end
   end
 
   always_ff @(posedge clk) begin
     tag_d1 <= tag_d0;
     tag_d2 <= tag_d1;
-    tag_d3 <= tag_d2;
-    tag_d4 <= checked_d3;
+    tag_d3 <= checked_d2;
+    tag_d4 <= tag_d3;
     tag_d5 <= tag_d4;
     tag_d6 <= tag_d5;
     tag_d7 <= tag_d6;
@@ -167,6 +165,7 @@ module rfha_datapath #(
   end
 
   // Settings that the lanes take at later stages
+  logic [31:0] power_constant_d1;
   logic [4:0]  power_shift_d1;
   logic [11:0] power_select_d2;
   logic [11:0] power_select_d3;
@@ -185,6 +184,7 @@ module rfha_datapath #(
   logic [4:0]  error_shift_d6;
   logic [4:0]  error_shift_d7;
   logic [4:0]  error_shift_d8;
+  logic [31:0] error_constant_d9;
   logic [4:0]  error_shift_d9;
   logic [4:0]  error_shift_d10;
   logic [11:0] error_select_d11;
@@ -201,6 +201,7 @@ module rfha_datapath #(
   endfunction
 
   always_ff @(posedge clk) begin
+    power_constant_d1 <= square_constant(d0_tag.pwr_shift);
     power_shift_d1 <= d0_tag.pwr_shift;
     power_select_d2 <= shift_select(power_shift_d1);
     power_select_d3 <= power_select_d2;
@@ -219,78 +220,88 @@ module rfha_datapath #(
     error_shift_d6 <= error_shift_d5;
     error_shift_d7 <= error_shift_d6;
     error_shift_d8 <= error_shift_d7;
+    error_constant_d9 <= square_constant(error_shift_d8);
     error_shift_d9 <= error_shift_d8;
     error_shift_d10 <= error_shift_d9;
     error_select_d11 <= shift_select(error_shift_d10);
   end
 
-  // Coefficient check, once per data PRB
-  logic       coefficient_load_d2;
-  logic       coefficient_valid_d3;
-  logic [7:0] coefficient_tag_d3;
-  logic [5:0] exponent_d3;
-  logic [5:0] exponent_q_d3;
-  logic       sign_i_d3;
-  logic       sign_q_d3;
+  // Slot tags that a coefficient word may carry
   logic [7:0] slot_tag_d1;
   logic [7:0] previous_slot_tag_d1;
-  logic [7:0] slot_tag_d2;
-  logic [7:0] previous_slot_tag_d2;
-  logic [7:0] slot_tag_d3;
-  logic [7:0] previous_slot_tag_d3;
-
-  // The word is the macro output in the cycle in which beat 0 is in d2
-  assign coefficient_load_d2 = data_d2 & tag_d2.first;
-
-  always_ff @(posedge clk) begin
-    if (coefficient_load_d2) begin
-      coefficient_valid_d3 <= coefficient_word[38];
-      coefficient_tag_d3 <= coefficient_word[37:30];
-      exponent_d3 <= coefficient_word[29:24];
-      sign_i_d3 <= coefficient_word[11];
-      sign_q_d3 <= coefficient_word[23];
-    end
-  end
-
-  // Exponent copy for the second constant row
-  (* keep *)
-  always_ff @(posedge clk) begin
-    if (coefficient_load_d2) begin
-      exponent_q_d3 <= coefficient_word[29:24];
-    end
-  end
 
   always_ff @(posedge clk) begin
     slot_tag_d1 <= d0_tag.slot_key[7:0];
     previous_slot_tag_d1 <= d0_tag.slot_key[7:0] - 8'd1;
-    slot_tag_d2 <= slot_tag_d1;
-    previous_slot_tag_d2 <= previous_slot_tag_d1;
-    slot_tag_d3 <= slot_tag_d2;
-    previous_slot_tag_d3 <= previous_slot_tag_d2;
   end
 
-  assign usable = data_d3 & coefficient_valid_d3
-                & (coefficient_tag_d3 == slot_tag_d3 | coefficient_tag_d3 == previous_slot_tag_d3);
-
   // Booth radix-4 digits {negate, two, one} of a 12-bit coefficient part
-  function automatic logic [5:0][2:0] recode(input logic [11:0] value, input logic invert);
+  function automatic logic [5:0][2:0] recode(input logic [11:0] value);
     logic [5:0][2:0] digits;
     logic [2:0]      window;
     for (int digit = 0; digit < 6; digit++) begin
       window = {value[2*digit+1], value[2*digit], digit > 0 ? value[2*digit-1] : 1'b0};
       digits[digit][0] = window[1] ^ window[0];
       digits[digit][1] = (window[2] & ~window[1] & ~window[0]) | (~window[2] & window[1] & window[0]);
-      digits[digit][2] = window[2] ^ invert;
+      digits[digit][2] = window[2];
     end
     return digits;
   endfunction
 
-  // Recode as the word leaves the macro, in the order each product takes
+  // Take the coefficient word as it leaves the bank, once per data PRB
+  // The word is the bank output in the cycle in which beat 0 is in d1. Its
+  // slot tag is checked and its parts recoded before the register, so that
+  // the read stage carries more than the bank select.
+  logic             coefficient_load_d1;
+  logic             coefficient_clk;
+  logic [5:0][2:0]  digits_i_d2;
+  logic [5:0][2:0]  digits_q_d2;
+  logic [5:0]       exponent_d2;
+  logic             sign_i_d2;
+  logic             sign_q_d2;
+  logic             coefficient_load_d2;
+
+  assign coefficient_load_d1 = data_d1 & tag_d1.first;
+
+  rfha_clock_gate u_coefficient_gate (
+    .clk         (clk),
+    .enable      (coefficient_load_d1),
+    .test_enable (scan_en),
+    .gated_clk   (coefficient_clk)
+  );
+
+  always_ff @(posedge coefficient_clk) begin
+    usable_d2 <= coefficient_word[38]
+               & (coefficient_word[37:30] == slot_tag_d1 | coefficient_word[37:30] == previous_slot_tag_d1);
+    digits_i_d2 <= recode(coefficient_word[11:0]);
+    digits_q_d2 <= recode(coefficient_word[23:12]);
+    exponent_d2 <= coefficient_word[29:24];
+    sign_i_d2 <= coefficient_word[11];
+    sign_q_d2 <= coefficient_word[23];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_local) begin
+      coefficient_load_d2 <= 1'b0;
+    end else begin
+      coefficient_load_d2 <= coefficient_load_d1;
+    end
+  end
+
+  // Digits in the order each product takes them; P_I negates q_Q
+  function automatic logic [5:0][2:0] negated(input logic [5:0][2:0] digits);
+    logic [5:0][2:0] result;
+    for (int digit = 0; digit < 6; digit++) begin
+      result[digit] = {~digits[digit][2], digits[digit][1:0]};
+    end
+    return result;
+  endfunction
+
   logic [11:0][2:0] coefficient_i_d2;
   logic [11:0][2:0] coefficient_q_d2;
 
-  assign coefficient_i_d2 = {recode(coefficient_word[23:12], 1'b1), recode(coefficient_word[11:0], 1'b0)};
-  assign coefficient_q_d2 = {recode(coefficient_word[11:0], 1'b0), recode(coefficient_word[23:12], 1'b0)};
+  assign coefficient_i_d2 = {negated(digits_q_d2), digits_i_d2};
+  assign coefficient_q_d2 = {digits_i_d2, digits_q_d2};
 
   // Constant row of a product: sign extension of the Booth rows, the
   // negation of both last digits, and the rounding half 2^(x-9) of the
@@ -311,10 +322,13 @@ module rfha_datapath #(
   logic [29:0] product_constant_i_d3;
   logic [29:0] product_constant_q_d3;
 
-  assign product_constant_i_d3 = product_constant(exponent_d3, sign_i_d3, ~sign_q_d3);
-  assign product_constant_q_d3 = product_constant(exponent_q_d3, sign_q_d3, sign_i_d3);
+  always_ff @(posedge clk) begin
+    product_constant_i_d3 <= product_constant(exponent_d2, sign_i_d2, ~sign_q_d2);
+    product_constant_q_d3 <= product_constant(exponent_d2, sign_q_d2, sign_i_d2);
+  end
 
   // Exponent selects for the two shift steps
+  logic [5:0]  exponent_d3;
   logic [5:0]  exponent_d4;
   logic [5:0]  exponent_d5;
   logic [15:0] coarse_select_d5;
@@ -322,6 +336,7 @@ module rfha_datapath #(
   logic        round_d6;
 
   always_ff @(posedge clk) begin
+    exponent_d3 <= exponent_d2;
     exponent_d4 <= exponent_d3;
     exponent_d5 <= exponent_d4;
     coarse_select_d5 <= 16'(1) << exponent_d4[5:2];
@@ -338,7 +353,7 @@ module rfha_datapath #(
       .clk                   (clk),
       .scan_en               (scan_en),
       .sample_d0             (d0_samples[lane]),
-      .power_constant_d1     (square_constant(power_shift_d1)),
+      .power_constant_d1     (power_constant_d1),
       .power_select_d3       (power_select_d3),
       .coefficient_load_d2   (coefficient_load_d2),
       .coefficient_i_d2      (coefficient_i_d2),
@@ -349,7 +364,7 @@ module rfha_datapath #(
       .fine_select_d6        (fine_select_d6),
       .round_d6              (round_d6),
       .modulation_d7         (modulation_d7),
-      .error_constant_d9     (square_constant(error_shift_d9)),
+      .error_constant_d9     (error_constant_d9),
       .error_select_d11      (error_select_d11),
       .power_term_d4         (power_terms_d4[lane]),
       .error_term_d12        (error_terms_d12[lane])
@@ -399,9 +414,10 @@ module rfha_datapath #(
   // The PRB sum is complete in d7 for one cycle only. Hold register k takes
   // it from the one before when the PRB's last beat reaches stage
   // 7 + k * BEATS, and keeps it for at least BEATS cycles because PRBs are
-  // that far apart. The last one is loaded between stages 15 - BEATS and 14,
-  // so it holds the sum when the error sum reaches d15. That costs two or
-  // three 35-bit registers instead of a line of eight.
+  // that far apart. The last one is loaded at an edge between 16 - BEATS and
+  // 14, so it holds the sum through the accumulator's d15 and d16, which add
+  // its low and its high half. That costs two or three 35-bit registers
+  // instead of a line of eight.
   localparam int HOLDS = 7 / BEATS + 1;
 
   path_tag_t   tags [15];
@@ -428,43 +444,74 @@ module rfha_datapath #(
     assign power_hold[hold] = held;
   end
 
-  // Sum the error power over the lanes, then over the beats
-  logic [LANES-1:0][33:0] error_rows;
-  logic [1:0][33:0]       error_pair;
-  logic [1:0][33:0]       error_lanes_pair_d13;
-  logic [33:0]            error_lanes_d14;
-  logic                   error_continue_low_d14;
-  logic                   error_continue_high_d14;
-  logic [34:0]            error_prb_sum;
-  logic [34:0]            error_prb_d15;
+  // Sum the error power over the lanes
+  // The rows are 35 bits wide, so that their sum stays exact modulo 2^35
+  // when the PRB sum takes them in carry-save form.
+  logic [LANES-1:0][34:0] error_rows;
+  logic [1:0][34:0]       error_pair;
+  logic [1:0][34:0]       error_lanes_pair_d13;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : error_lanes
-    assign error_rows[lane] = 34'(error_terms_d12[lane]);
+    assign error_rows[lane] = 35'(error_terms_d12[lane]);
   end
 
-  rfha_compressor #(.WIDTH(34), .INPUTS(LANES), .OUTPUTS(2)) u_error_lanes (
+  rfha_compressor #(.WIDTH(35), .INPUTS(LANES), .OUTPUTS(2)) u_error_lanes (
     .rows    (error_rows),
     .reduced (error_pair)
   );
 
-  assign error_prb_sum = error_prb_d15 + 35'(error_lanes_d14);
-
   always_ff @(posedge clk) begin
     error_lanes_pair_d13 <= error_pair;
-    error_lanes_d14 <= error_lanes_pair_d13[0] + error_lanes_pair_d13[1];
-    error_prb_d15[17:0] <= error_continue_low_d14 ? error_prb_sum[17:0] : error_lanes_d14[17:0];
-    error_prb_d15[34:18] <= error_continue_high_d14 ? error_prb_sum[34:18] : 17'(error_lanes_d14[33:18]);
   end
 
-  // Restart the PRB sum on a first beat, one flag for each half
-  (* keep *)
-  always_ff @(posedge clk) begin
-    error_continue_low_d14 <= ~tag_d13.first;
-  end
+  // Sum the error power over the beats, the low half a cycle ahead
+  // The low 18 bits of the PRB sum are formed in d14 and the high 17 bits in
+  // d15, each with the carries of the half below, so that the accumulator
+  // can add the halves in its read and its write stage.
+  logic             error_continue_low_d13;
+  logic             error_continue_high_d14;
+  logic [17:0]      error_running_low;
+  logic [17:0]      error_save_low;
+  logic [17:0]      error_carry_low;
+  logic [18:0]      error_total_low;
+  logic [17:0]      error_low_d14;
+  logic             error_low_carry_d14;
+  logic             error_save_carry_d14;
+  logic [1:0][16:0] error_pair_high_d14;
+  logic [16:0]      error_running_high;
+  logic [16:0]      error_save_high;
+  logic [16:0]      error_carry_high;
+  logic [16:0]      error_high_d15;
 
-  (* keep *)
+  // Restart the PRB sum on a first beat
   always_ff @(posedge clk) begin
+    error_continue_low_d13 <= ~tag_d12.first;
     error_continue_high_d14 <= ~tag_d13.first;
+  end
+
+  assign error_running_low = error_continue_low_d13 ? error_low_d14 : 18'd0;
+  assign error_save_low = error_lanes_pair_d13[0][17:0] ^ error_lanes_pair_d13[1][17:0] ^ error_running_low;
+  assign error_carry_low = (error_lanes_pair_d13[0][17:0] & error_lanes_pair_d13[1][17:0])
+                         | (error_lanes_pair_d13[0][17:0] & error_running_low)
+                         | (error_lanes_pair_d13[1][17:0] & error_running_low);
+  assign error_total_low = {1'b0, error_save_low} + {error_carry_low[16:0], 1'b0};
+
+  always_ff @(posedge clk) begin
+    error_low_d14 <= error_total_low[17:0];
+    error_low_carry_d14 <= error_total_low[18];
+    error_save_carry_d14 <= error_carry_low[17];
+    error_pair_high_d14[0] <= error_lanes_pair_d13[0][34:18];
+    error_pair_high_d14[1] <= error_lanes_pair_d13[1][34:18];
+  end
+
+  assign error_running_high = error_continue_high_d14 ? error_high_d15 : 17'd0;
+  assign error_save_high = error_pair_high_d14[0] ^ error_pair_high_d14[1] ^ error_running_high;
+  assign error_carry_high = (error_pair_high_d14[0] & error_pair_high_d14[1])
+                          | (error_pair_high_d14[0] & error_running_high)
+                          | (error_pair_high_d14[1] & error_running_high);
+
+  always_ff @(posedge clk) begin
+    error_high_d15 <= error_save_high + {error_carry_high[15:0], error_save_carry_d14} + 17'(error_low_carry_d14);
   end
 
   // Accumulator
@@ -482,7 +529,8 @@ module rfha_datapath #(
     .read_prb_d12       (tag_d12.prb),
     .write_request_d14  (tag_d14.measure & tag_d14.last),
     .write_prb_d14      (tag_d14.prb),
-    .error_sum_d15      (error_prb_d15),
+    .error_low_d14      (error_low_d14),
+    .error_high_d15     (error_high_d15),
     .power_sum          (power_hold[HOLDS-1]),
     .pipeline_busy      (pipeline_busy),
     .sweep_request      (sweep_request),

@@ -262,8 +262,10 @@ module rfha_lane (
   logic        borrow_q_d8;
   logic        low_borrow_i_d8;
   logic        low_borrow_q_d8;
-  logic        edge_borrow_i_d8;
-  logic        edge_borrow_q_d8;
+  logic        above_i_d8;
+  logic        above_q_d8;
+  logic        below_i_d8;
+  logic        below_q_d8;
 
   rfha_lane_shift u_shift_i (
     .clk              (clk),
@@ -271,10 +273,12 @@ module rfha_lane (
     .coarse_select_d6 (coarse_select_i_d6),
     .fine_select_d7   (fine_select_i_d7),
     .round_d7         (round_i_d7),
+    .level_d7         (modulation_d7),
     .shifted_d8       (shifted_i_d8),
     .borrow_d8        (borrow_i_d8),
     .low_borrow_d8    (low_borrow_i_d8),
-    .edge_borrow_d8   (edge_borrow_i_d8)
+    .above_d8         (above_i_d8),
+    .below_d8         (below_i_d8)
   );
 
   rfha_lane_shift u_shift_q (
@@ -283,35 +287,26 @@ module rfha_lane (
     .coarse_select_d6 (coarse_select_q_d6),
     .fine_select_d7   (fine_select_q_d7),
     .round_d7         (round_q_d7),
+    .level_d7         (modulation_d7),
     .shifted_d8       (shifted_q_d8),
     .borrow_d8        (borrow_q_d8),
     .low_borrow_d8    (low_borrow_q_d8),
-    .edge_borrow_d8   (edge_borrow_q_d8)
+    .above_d8         (above_q_d8),
+    .below_d8         (below_q_d8)
   );
 
   // Slice to the constellation grid and form the error
   // The slicer works on the shifted value less the tie borrow, which it
   // takes off in its own subtractions so that no increment stage is needed.
-  // A borrow comes only with a negative or zero product, so the branch above
-  // the grid never sees one. The modulation arrives as a thermometer
-  // {at least 3, 2, 1}.
+  // Whether the value lies above or below the grid is found in the shift
+  // stage. The modulation arrives as a thermometer {at least 3, 2, 1}.
   function automatic logic [15:0] slice_error(input logic [15:0] value, input logic borrow,
-                                              input logic low_borrow, input logic edge_borrow,
+                                              input logic low_borrow, input logic above, input logic below,
                                               input logic [2:0] level);
-    logic       above;
-    logic       negative_inside;
-    logic       at_bound;
-    logic       below;
     logic [7:0] low;
     logic       ninth;
     logic [7:0] bound;
     logic [7:0] upper;
-    above = ~value[15] & (|value[14:12] | (~level[2] & value[11]) | (~level[1] & value[10])
-                          | (~level[0] & value[9]));
-    negative_inside = &value[14:12] & (level[2] | value[11]) & (level[1] | value[10]) & (level[0] | value[9]);
-    at_bound = value[15] & &value[14:12] & (value[11] ^ level[2]) & (value[10] ^ level[1])
-             & (value[9] ^ level[0]);
-    below = (value[15] & ~negative_inside) | (edge_borrow & at_bound);
     low = value[7:0] - 8'(borrow);
     ninth = value[8] ^ low_borrow;
     bound = {4'd0, level, 1'b1};
@@ -325,27 +320,35 @@ module rfha_lane (
     return {upper, low};
   endfunction
 
-  logic [2:0]  modulation_d8;
+  // Modulation copies, one for each component
+  logic [2:0]  modulation_i_d8;
+  logic [2:0]  modulation_q_d8;
   logic [15:0] error_i_d9;
   logic [15:0] error_q_d9;
 
+  (* keep *)
   always_ff @(posedge clk) begin
-    modulation_d8 <= modulation_d7;
+    modulation_i_d8 <= modulation_d7;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    modulation_q_d8 <= modulation_d7;
   end
 
   always_ff @(posedge clk) begin
-    error_i_d9 <= slice_error(shifted_i_d8, borrow_i_d8, low_borrow_i_d8, edge_borrow_i_d8, modulation_d8);
-    error_q_d9 <= slice_error(shifted_q_d8, borrow_q_d8, low_borrow_q_d8, edge_borrow_q_d8, modulation_d8);
+    error_i_d9 <= slice_error(shifted_i_d8, borrow_i_d8, low_borrow_i_d8, above_i_d8, below_i_d8, modulation_i_d8);
+    error_q_d9 <= slice_error(shifted_q_d8, borrow_q_d8, low_borrow_q_d8, above_q_d8, below_q_d8, modulation_q_d8);
   end
 
-  // Error power: square rows, the pair, the sum
-  logic [5:0][31:0] error_rows;
-  logic [5:0][31:0] error_rows_d10;
+  // Error power: square rows to nine, to two, then the sum
+  logic [8:0][31:0] error_rows;
+  logic [8:0][31:0] error_rows_d10;
   logic [1:0][31:0] error_pair;
   logic [1:0][31:0] error_pair_d11;
   logic [31:0]      error_d12;
 
-  rfha_square_sum #(.OUTPUTS(6)) u_error_square (
+  rfha_square_sum #(.OUTPUTS(9)) u_error_square (
     .first    (error_i_d9),
     .second   (error_q_d9),
     .constant (error_constant_d9),
@@ -356,7 +359,7 @@ module rfha_lane (
     error_rows_d10 <= error_rows;
   end
 
-  rfha_compressor #(.WIDTH(32), .INPUTS(6), .OUTPUTS(2)) u_error_pair (
+  rfha_compressor #(.WIDTH(32), .INPUTS(9), .OUTPUTS(2)) u_error_pair (
     .rows    (error_rows_d10),
     .reduced (error_pair)
   );

@@ -5,10 +5,12 @@ module rfha_lane_shift (
   input  logic [15:0] coarse_select_d6,
   input  logic [3:0]  fine_select_d7,
   input  logic        round_d7,
+  input  logic [2:0]  level_d7,
   output logic [15:0] shifted_d8,
   output logic        borrow_d8,
   output logic        low_borrow_d8,
-  output logic        edge_borrow_d8
+  output logic        above_d8,
+  output logic        below_d8
 );
 
   // The product already holds the rounding constant 2^(x-9), so the value
@@ -102,17 +104,37 @@ module rfha_lane_shift (
   logic at_minimum;
   logic tie;
   logic borrow;
+  logic edge_borrow;
 
   assign overflow = ~(upper_fits_d7 & |top_steps);
   assign at_minimum = sign_d7 & (overflow | ~|shifted[14:0]);
   assign tie = round_d7 & lower_zero_d7 & |tail_steps & (sign_d7 | product_zero_d7);
   assign borrow = tie & ~at_minimum;
+  assign edge_borrow = borrow & |edge_zero_steps;
+
+  // Place the value against the grid of the level {at least 3, 2, 1}
+  // A clamped value lies above the grid when positive and below it when
+  // negative, so the flags of the unclamped value only need that override.
+  // A borrow that reaches bit 9 moves a value on the lower bound below it.
+  logic above;
+  logic negative_inside;
+  logic at_bound;
+  logic below;
+
+  assign above = ~shifted[15] & (|shifted[14:12] | (~level_d7[2] & shifted[11]) | (~level_d7[1] & shifted[10])
+                                 | (~level_d7[0] & shifted[9]));
+  assign negative_inside = &shifted[14:12] & (level_d7[2] | shifted[11]) & (level_d7[1] | shifted[10])
+                         & (level_d7[0] | shifted[9]);
+  assign at_bound = shifted[15] & &shifted[14:12] & (shifted[11] ^ level_d7[2]) & (shifted[10] ^ level_d7[1])
+                  & (shifted[9] ^ level_d7[0]);
+  assign below = (shifted[15] & ~negative_inside) | (edge_borrow & at_bound);
 
   always_ff @(posedge clk) begin
     shifted_d8 <= overflow ? {sign_d7, {15{~sign_d7}}} : shifted;
     borrow_d8 <= borrow;
     low_borrow_d8 <= borrow & |low_zero_steps;
-    edge_borrow_d8 <= borrow & |edge_zero_steps;
+    above_d8 <= overflow ? ~sign_d7 : above;
+    below_d8 <= overflow ? sign_d7 : below;
   end
 
 endmodule

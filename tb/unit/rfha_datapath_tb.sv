@@ -561,15 +561,16 @@ module rfha_reference #(
   int          clear_count;
   logic [38:0] word_d1;
 
-  // The word is valid only in the cycle in which beat 0 is in d2
+  // The word is valid only in the cycle in which beat 0 is in d1
   always_ff @(posedge clk) begin
     if (d0_tag.valid && d0_tag.beat == 2'd0) begin
       word_d1 <= rfha_datapath_tb.coefficient_table[{d0_tag.stream, d0_tag.prb}];
     end else begin
       word_d1 <= 39'({$urandom, $urandom});
     end
-    coef_read_word <= word_d1;
   end
+
+  assign coef_read_word = word_d1;
 
   always_ff @(posedge clk) begin
     if (rst) clear_count <= 0;

@@ -270,7 +270,7 @@ module rfha_reference_tb;
       int          bank = item.stream / 4;
       int          address = (item.stream % 4) * 512 + item.prb;
       logic [38:0] old_word = model_coef[bank][address];
-      read_checks.push_back('{cycle: beat0_cycle + 2, word: old_word});
+      read_checks.push_back('{cycle: beat0_cycle + 1, word: old_word});
       if (item.reference) begin
         longint      h_re;
         longint      h_im;
