@@ -18,7 +18,6 @@ set spef ""
 if {[info exists ::env(CHECK_SPEF)]} { set spef [file normalize $::env(CHECK_SPEF)] }
 set sdc_file $project_dir/constraints/func.sdc
 set path_unit u_datapath
-set issue_unit u_issue
 set last_stage 16
 set balance_share 0.20
 
@@ -34,6 +33,12 @@ proc name_levels {name} {
 
 proc in_unit {name unit} {
     return [expr {[lindex [name_levels $name] 0] eq $unit}]
+}
+
+# A d0 register sits outside the path unit, in whichever unit loads d0
+proc is_d0 {name} {
+    global path_unit
+    return [expr {![in_unit $name $path_unit] && [lsearch -glob [name_levels $name] d0_*] >= 0}]
 }
 
 # Stage number from a register name such as tag_d5 or power_lanes_d12[3]
@@ -124,8 +129,7 @@ set d0_registers 0
 foreach cell [get_cells -hierarchical *] {
     set name [get_full_name $cell]
     set master [get_property $cell ref_name]
-    if {[in_unit $name $issue_unit] && [regexp {^(DFF|SDF)} $master]
-        && [lsearch -glob [name_levels $name] d0_*] >= 0} {
+    if {[regexp {^(DFF|SDF)} $master] && [is_d0 $name]} {
         incr d0_registers
         continue
     }
@@ -143,11 +147,12 @@ foreach cell [get_cells -hierarchical *] {
     dict incr stage_registers $stage
     dict set end_stage [get_full_name $pin] $stage
 }
-puts "stage_balance: $d0_registers d0 registers in $issue_unit, [dict size $end_stage] stage registers and [llength $memories] memories in $path_unit"
-if {$d0_registers == 0} { stop "no d0 register found in $issue_unit" }
+puts "stage_balance: $d0_registers d0 registers, [dict size $end_stage] stage registers and [llength $memories] memories in $path_unit"
+if {$d0_registers == 0} { stop "no d0 register found outside $path_unit" }
 if {[dict size $end_stage] == 0} { stop "no _dN register found in $path_unit" }
 
 # Place each memory write one stage after its latest named driver
+# A memory that d0 drives directly is written at stage 1.
 set read_memories {}
 foreach memory $memories {
     set inputs {}
@@ -157,8 +162,15 @@ foreach memory $memories {
     }
     set driver_stage -1
     foreach start [get_fanin -to $inputs -startpoints_only -only_cells -flat] {
-        if {$start eq "" || ![in_unit [get_full_name $start] $path_unit]} continue
-        set stage [stage_of [get_full_name $start]]
+        if {$start eq ""} continue
+        set start_name [get_full_name $start]
+        if {[is_d0 $start_name]} {
+            set stage 0
+        } elseif {[in_unit $start_name $path_unit]} {
+            set stage [stage_of $start_name]
+        } else {
+            continue
+        }
         if {$stage ne "" && $stage > $driver_stage} { set driver_stage $stage }
     }
     set name [get_full_name $memory]
