@@ -2,12 +2,12 @@
 module rfha_accumulator (
   input  logic        clk,
   input  logic        rst,
-  input  logic        read_request_d12,
-  input  logic [8:0]  read_prb_d12,
-  input  logic        write_request_d14,
-  input  logic [8:0]  write_prb_d14,
-  input  logic [17:0] error_low_d14,
-  input  logic [16:0] error_high_d15,
+  input  logic        read_request_d9,
+  input  logic [8:0]  read_prb_d9,
+  input  logic        write_request_d11,
+  input  logic [8:0]  write_prb_d11,
+  input  logic [17:0] error_low_d11,
+  input  logic [16:0] error_high_d12,
   input  logic [34:0] power_sum,
   input  logic        pipeline_busy,
   input  logic        sweep_request,
@@ -25,67 +25,65 @@ module rfha_accumulator (
   localparam int SKID_DEPTH = 4;
 
   // Read side of the read-modify-write
-  logic        read_request_d13;
-  logic        read_bank_d13;
-  logic [7:0]  read_bank_d14;
-  logic        write_request_d15;
+  logic        read_request_d10;
+  logic        read_bank_d10;
+  logic [7:0]  read_bank_d11;
+  logic        write_request_d12;
   logic [63:0] bank_read_data [2];
   logic [63:0] read_word;
 
+  // The requests come from tags that are clear in reset, so these stage
+  // registers take no reset of their own.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      read_request_d13 <= 1'b0;
-      write_request_d15 <= 1'b0;
-    end else begin
-      read_request_d13 <= read_request_d12;
-      write_request_d15 <= write_request_d14;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    read_bank_d13 <= read_prb_d12[0];
+    read_request_d10 <= read_request_d9;
+    write_request_d12 <= write_request_d11;
+    read_bank_d10 <= read_prb_d9[0];
   end
 
   // Select the bank, one select copy for each eighth of the word
   for (genvar part = 0; part < 8; part++) begin : read_parts
     (* keep *)
     always_ff @(posedge clk) begin
-      read_bank_d14[part] <= read_bank_d13;
+      read_bank_d11[part] <= read_bank_d10;
     end
 
-    assign read_word[8*part +: 8] = bank_read_data[read_bank_d14[part]][8*part +: 8];
+    assign read_word[8*part +: 8] = bank_read_data[read_bank_d11[part]][8*part +: 8];
   end
 
   // Add the low halves as the word leaves the bank
   // The add is split around the bank so that the read stage carries the
   // low 16 bits and their carries, and the write stage only the high bits.
+  // The read stage also takes the high half of the power sum, so that the
+  // power hold needs to last only to this edge.
   logic [16:0] error_low_total;
   logic [16:0] power_low_total;
-  logic [15:0] error_low_d15;
-  logic [15:0] power_low_d15;
-  logic        error_low_carry_d15;
-  logic        power_low_carry_d15;
-  logic [1:0]  error_middle_d15;
-  logic [15:0] error_read_high_d15;
-  logic [15:0] power_read_high_d15;
+  logic [15:0] error_low_d12;
+  logic [15:0] power_low_d12;
+  logic        error_low_carry_d12;
+  logic        power_low_carry_d12;
+  logic [1:0]  error_middle_d12;
+  logic [15:0] error_read_high_d12;
+  logic [15:0] power_read_high_d12;
+  logic [18:0] power_high_d12;
 
-  assign error_low_total = {1'b0, read_word[47:32]} + {1'b0, error_low_d14[15:0]};
+  assign error_low_total = {1'b0, read_word[47:32]} + {1'b0, error_low_d11[15:0]};
   assign power_low_total = {1'b0, read_word[15:0]} + {1'b0, power_sum[15:0]};
 
   always_ff @(posedge clk) begin
-    error_low_d15 <= error_low_total[15:0];
-    error_low_carry_d15 <= error_low_total[16];
-    power_low_d15 <= power_low_total[15:0];
-    power_low_carry_d15 <= power_low_total[16];
-    error_middle_d15 <= error_low_d14[17:16];
-    error_read_high_d15 <= read_word[63:48];
-    power_read_high_d15 <= read_word[31:16];
+    error_low_d12 <= error_low_total[15:0];
+    error_low_carry_d12 <= error_low_total[16];
+    power_low_d12 <= power_low_total[15:0];
+    power_low_carry_d12 <= power_low_total[16];
+    error_middle_d12 <= error_low_d11[17:16];
+    error_read_high_d12 <= read_word[63:48];
+    power_read_high_d12 <= read_word[31:16];
+    power_high_d12 <= power_sum[34:16];
   end
 
   // Add the high halves and saturate, straight into the macro write data
   // The sums hold whatever the lanes last produced, so the result is forced
   // to zero outside a PRB write, which makes every clear write a zero.
-  logic [3:0]  write_keep_d15;
+  logic [3:0]  write_keep_d12;
   logic [16:0] error_high_total;
   logic [16:0] power_high_total;
   logic        error_saturate;
@@ -94,22 +92,22 @@ module rfha_accumulator (
   logic [31:0] power_result;
   logic [63:0] write_data;
 
-  assign error_high_total = {1'b0, error_read_high_d15} + {1'b0, error_high_d15[13:0], error_middle_d15}
-                          + 17'(error_low_carry_d15);
-  assign power_high_total = {1'b0, power_read_high_d15} + {1'b0, power_sum[31:16]} + 17'(power_low_carry_d15);
-  assign error_saturate = error_high_total[16] | (|error_high_d15[16:14]);
-  assign power_saturate = power_high_total[16] | (|power_sum[34:32]);
-  assign error_result = {error_high_total[15:0], error_low_d15} | {32{error_saturate}};
-  assign power_result = {power_high_total[15:0], power_low_d15} | {32{power_saturate}};
+  assign error_high_total = {1'b0, error_read_high_d12} + {1'b0, error_high_d12[13:0], error_middle_d12}
+                          + 17'(error_low_carry_d12);
+  assign power_high_total = {1'b0, power_read_high_d12} + {1'b0, power_high_d12[15:0]} + 17'(power_low_carry_d12);
+  assign error_saturate = error_high_total[16] | (|error_high_d12[16:14]);
+  assign power_saturate = power_high_total[16] | (|power_high_d12[18:16]);
+  assign error_result = {error_high_total[15:0], error_low_d12} | {32{error_saturate}};
+  assign power_result = {power_high_total[15:0], power_low_d12} | {32{power_saturate}};
   assign write_data = {error_result, power_result}
-                    & {{16{write_keep_d15[3]}}, {16{write_keep_d15[2]}}, {16{write_keep_d15[1]}}, {16{write_keep_d15[0]}}};
+                    & {{16{write_keep_d12[3]}}, {16{write_keep_d12[2]}}, {16{write_keep_d12[1]}}, {16{write_keep_d12[0]}}};
 
   // The keep flags take no reset: the request is already clear in reset,
   // and the bank enable that the reset clears blocks any write.
   for (genvar quarter = 0; quarter < 4; quarter++) begin : write_quarters
     (* keep *)
     always_ff @(posedge clk) begin
-      write_keep_d15[quarter] <= write_request_d14;
+      write_keep_d12[quarter] <= write_request_d11;
     end
   end
 
@@ -154,7 +152,7 @@ module rfha_accumulator (
   logic [2:0]  occupancy;
 
   assign occupancy = skid_count + 3'(flight_first) + 3'(flight_second);
-  assign sweep_start = sweep_request & sweep_armed & ~pipeline_busy & ~write_request_d15;
+  assign sweep_start = sweep_request & sweep_armed & ~pipeline_busy & ~write_request_d12;
   assign read_issue = sweep_busy & ~reads_done & (occupancy < 3'(SKID_DEPTH));
 
   always_ff @(posedge clk) begin
@@ -305,10 +303,10 @@ module rfha_accumulator (
       end else begin
         bank_enable[bank] <= 1'b0;
         bank_write[bank] <= 1'b0;
-        if (write_request_d14 & (write_prb_d14[0] == 1'(bank))) begin
+        if (write_request_d11 & (write_prb_d11[0] == 1'(bank))) begin
           bank_enable[bank] <= 1'b1;
           bank_write[bank] <= 1'b1;
-        end else if (read_request_d12 & (read_prb_d12[0] == 1'(bank))) begin
+        end else if (read_request_d9 & (read_prb_d9[0] == 1'(bank))) begin
           bank_enable[bank] <= 1'b1;
         end else if (zero_pending & (zero_index[0] == 1'(bank))) begin
           bank_enable[bank] <= 1'b1;
@@ -325,10 +323,10 @@ module rfha_accumulator (
 
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < 2; bank++) begin
-      if (write_request_d14 & (write_prb_d14[0] == 1'(bank))) begin
-        bank_address[bank] <= write_prb_d14[8:1];
-      end else if (read_request_d12 & (read_prb_d12[0] == 1'(bank))) begin
-        bank_address[bank] <= read_prb_d12[8:1];
+      if (write_request_d11 & (write_prb_d11[0] == 1'(bank))) begin
+        bank_address[bank] <= write_prb_d11[8:1];
+      end else if (read_request_d9 & (read_prb_d9[0] == 1'(bank))) begin
+        bank_address[bank] <= read_prb_d9[8:1];
       end else if (zero_pending & (zero_index[0] == 1'(bank))) begin
         bank_address[bank] <= zero_index[8:1];
       end else if (read_issue & (read_index[0] == 1'(bank))) begin
@@ -350,12 +348,13 @@ module rfha_accumulator (
     );
   end
 
-  // PRBs at least three cycles apart, so the read-modify-write needs no bypass
+  // PRBs at least three cycles apart, so the read-modify-write needs no
+  // bypass: a read follows the last write to its word
   assert property (@(posedge clk) disable iff (rst)
-    !(read_request_d12 & (read_request_d13 | write_request_d14)));
+    !(read_request_d9 & (read_request_d10 | write_request_d11)));
 
   assert property (@(posedge clk) disable iff (rst)
-    !(sweep_busy & (read_request_d12 | write_request_d14)));
+    !(sweep_busy & (read_request_d9 | write_request_d11)));
 
   assert property (@(posedge clk) disable iff (rst)
     !(skid_push & (skid_count == 3'(SKID_DEPTH)) & ~skid_pop));

@@ -91,7 +91,11 @@ module rfha_coef_store (
   end
 
   // Select the bank pins: a read from d0, else the clear or the queued write
+  // A read on one bank leaves the other free for the queued word, so each
+  // bank's enable and write come from d0 through one gate behind register
+  // terms, and only the address takes the d0 fields through a multiplexer.
   logic [1:0]       bank_read;
+  logic [1:0]       bank_pending;
   logic [1:0]       bank_enable;
   logic [1:0]       bank_write;
   logic [1:0][10:0] bank_address;
@@ -100,8 +104,9 @@ module rfha_coef_store (
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
       bank_read[bank] = read_now && read_bank == 1'(bank) && !clearing;
-      bank_enable[bank] = clearing || bank_read[bank] || (write_now && head.bank == 1'(bank));
-      bank_write[bank] = clearing || (!bank_read[bank] && write_now && head.bank == 1'(bank));
+      bank_pending[bank] = head_valid && head.bank == 1'(bank);
+      bank_enable[bank] = clearing || bank_read[bank] || bank_pending[bank];
+      bank_write[bank] = clearing || (!bank_read[bank] && bank_pending[bank]);
       if (bank_read[bank]) begin
         bank_address[bank] = {d0_tag.stream[1:0], d0_tag.prb};
       end else if (clearing) begin
@@ -127,16 +132,22 @@ module rfha_coef_store (
     );
   end
 
-  // Select the bank of the read
-  logic coef_bank_d1;
+  // Select the bank of the read, one select copy for each group of 8 bits
+  logic [4:0] coef_bank_d1;
 
-  always_ff @(posedge clk) begin
-    if (read_now) begin
-      coef_bank_d1 <= read_bank;
+  for (genvar part = 0; part < 5; part++) begin : read_parts
+    localparam int LSB = 8 * part;
+    localparam int WIDTH = part == 4 ? 7 : 8;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (read_now) begin
+        coef_bank_d1[part] <= read_bank;
+      end
     end
-  end
 
-  assign coef_read_word = coef_bank_d1 ? read_data[1] : read_data[0];
+    assign coef_read_word[LSB +: WIDTH] = coef_bank_d1[part] ? read_data[1][LSB +: WIDTH] : read_data[0][LSB +: WIDTH];
+  end
 
   // Keep the old word of a reference PRB
   logic old_read_d1;

@@ -96,9 +96,6 @@ module rfha_datapath #(
   path_tag_t  tag_d9;
   path_tag_t  tag_d10;
   path_tag_t  tag_d11;
-  path_tag_t  tag_d12;
-  path_tag_t  tag_d13;
-  path_tag_t  tag_d14;
   path_tag_t  checked_d2;
   logic       data_d1;
   logic       data_d2;
@@ -143,9 +140,6 @@ module rfha_datapath #(
     tag_d9 <= tag_d8;
     tag_d10 <= tag_d9;
     tag_d11 <= tag_d10;
-    tag_d12 <= tag_d11;
-    tag_d13 <= tag_d12;
-    tag_d14 <= tag_d13;
     if (rst_local) begin
       {tag_d1.valid, tag_d1.measure, tag_d1.stale} <= '0;
       {tag_d2.valid, tag_d2.measure, tag_d2.stale} <= '0;
@@ -158,9 +152,6 @@ module rfha_datapath #(
       {tag_d9.valid, tag_d9.measure, tag_d9.stale} <= '0;
       {tag_d10.valid, tag_d10.measure, tag_d10.stale} <= '0;
       {tag_d11.valid, tag_d11.measure, tag_d11.stale} <= '0;
-      {tag_d12.valid, tag_d12.measure, tag_d12.stale} <= '0;
-      {tag_d13.valid, tag_d13.measure, tag_d13.stale} <= '0;
-      {tag_d14.valid, tag_d14.measure, tag_d14.stale} <= '0;
     end
   end
 
@@ -173,21 +164,16 @@ module rfha_datapath #(
   logic [1:0]  modulation_d2;
   logic [1:0]  modulation_d3;
   logic [1:0]  modulation_d4;
-  logic [1:0]  modulation_d5;
-  logic [1:0]  modulation_d6;
-  logic [2:0]  modulation_d7;
+  logic [2:0]  modulation_d5;
   logic [4:0]  error_shift_d1;
   logic [4:0]  error_shift_d2;
   logic [4:0]  error_shift_d3;
   logic [4:0]  error_shift_d4;
   logic [4:0]  error_shift_d5;
   logic [4:0]  error_shift_d6;
+  logic [31:0] error_constant_d7;
   logic [4:0]  error_shift_d7;
-  logic [4:0]  error_shift_d8;
-  logic [31:0] error_constant_d9;
-  logic [4:0]  error_shift_d9;
-  logic [4:0]  error_shift_d10;
-  logic [11:0] error_select_d11;
+  logic [11:0] error_select_d8;
 
   // Constant row of a sum of squares: the squarer's own 2^17 and the
   // rounding half of the shift
@@ -209,21 +195,16 @@ module rfha_datapath #(
     modulation_d2 <= modulation_d1;
     modulation_d3 <= modulation_d2;
     modulation_d4 <= modulation_d3;
-    modulation_d5 <= modulation_d4;
-    modulation_d6 <= modulation_d5;
-    modulation_d7 <= {modulation_d6 == 2'd3, modulation_d6[1], |modulation_d6};
+    modulation_d5 <= {modulation_d4 == 2'd3, modulation_d4[1], |modulation_d4};
     error_shift_d1 <= d0_tag.err_shift;
     error_shift_d2 <= error_shift_d1;
     error_shift_d3 <= error_shift_d2;
     error_shift_d4 <= error_shift_d3;
     error_shift_d5 <= error_shift_d4;
     error_shift_d6 <= error_shift_d5;
+    error_constant_d7 <= square_constant(error_shift_d6);
     error_shift_d7 <= error_shift_d6;
-    error_shift_d8 <= error_shift_d7;
-    error_constant_d9 <= square_constant(error_shift_d8);
-    error_shift_d9 <= error_shift_d8;
-    error_shift_d10 <= error_shift_d9;
-    error_select_d11 <= shift_select(error_shift_d10);
+    error_select_d8 <= shift_select(error_shift_d7);
   end
 
   // Slot tags that a coefficient word may carry
@@ -250,15 +231,13 @@ module rfha_datapath #(
 
   // Take the coefficient word as it leaves the bank, once per data PRB
   // The word is the bank output in the cycle in which beat 0 is in d1. Its
-  // slot tag is checked and its parts recoded before the register, so that
-  // the read stage carries more than the bank select.
+  // slot tag is checked before the register, and it is recoded behind the
+  // register on its way to the lanes.
   logic             coefficient_load_d1;
   logic             coefficient_clk;
-  logic [5:0][2:0]  digits_i_d2;
-  logic [5:0][2:0]  digits_q_d2;
+  logic [11:0]      part_i_d2;
+  logic [11:0]      part_q_d2;
   logic [5:0]       exponent_d2;
-  logic             sign_i_d2;
-  logic             sign_q_d2;
   logic             coefficient_load_d2;
 
   assign coefficient_load_d1 = data_d1 & tag_d1.first;
@@ -273,11 +252,9 @@ module rfha_datapath #(
   always_ff @(posedge coefficient_clk) begin
     usable_d2 <= coefficient_word[38]
                & (coefficient_word[37:30] == slot_tag_d1 | coefficient_word[37:30] == previous_slot_tag_d1);
-    digits_i_d2 <= recode(coefficient_word[11:0]);
-    digits_q_d2 <= recode(coefficient_word[23:12]);
+    part_i_d2 <= coefficient_word[11:0];
+    part_q_d2 <= coefficient_word[23:12];
     exponent_d2 <= coefficient_word[29:24];
-    sign_i_d2 <= coefficient_word[11];
-    sign_q_d2 <= coefficient_word[23];
   end
 
   always_ff @(posedge clk) begin
@@ -297,11 +274,15 @@ module rfha_datapath #(
     return result;
   endfunction
 
+  logic [5:0][2:0]  digits_i;
+  logic [5:0][2:0]  digits_q;
   logic [11:0][2:0] coefficient_i_d2;
   logic [11:0][2:0] coefficient_q_d2;
 
-  assign coefficient_i_d2 = {negated(digits_q_d2), digits_i_d2};
-  assign coefficient_q_d2 = {digits_i_d2, digits_q_d2};
+  assign digits_i = recode(part_i_d2);
+  assign digits_q = recode(part_q_d2);
+  assign coefficient_i_d2 = {negated(digits_q), digits_i};
+  assign coefficient_q_d2 = {digits_i, digits_q};
 
   // Constant row of a product: sign extension of the Booth rows, the
   // negation of both last digits, and the rounding half 2^(x-9) of the
@@ -323,30 +304,26 @@ module rfha_datapath #(
   logic [29:0] product_constant_q_d3;
 
   always_ff @(posedge clk) begin
-    product_constant_i_d3 <= product_constant(exponent_d2, sign_i_d2, ~sign_q_d2);
-    product_constant_q_d3 <= product_constant(exponent_d2, sign_q_d2, sign_i_d2);
+    product_constant_i_d3 <= product_constant(exponent_d2, part_i_d2[11], ~part_q_d2[11]);
+    product_constant_q_d3 <= product_constant(exponent_d2, part_q_d2[11], part_i_d2[11]);
   end
 
-  // Exponent selects for the two shift steps
+  // Exponent selects for the shift
   logic [5:0]  exponent_d3;
-  logic [5:0]  exponent_d4;
-  logic [5:0]  exponent_d5;
-  logic [15:0] coarse_select_d5;
-  logic [3:0]  fine_select_d6;
-  logic        round_d6;
+  logic [15:0] coarse_select_d4;
+  logic [3:0]  fine_select_d4;
+  logic        round_d4;
 
   always_ff @(posedge clk) begin
     exponent_d3 <= exponent_d2;
-    exponent_d4 <= exponent_d3;
-    exponent_d5 <= exponent_d4;
-    coarse_select_d5 <= 16'(1) << exponent_d4[5:2];
-    fine_select_d6 <= 4'(1) << exponent_d5[1:0];
-    round_d6 <= exponent_d5 >= 6'd9;
+    coarse_select_d4 <= 16'(1) << exponent_d3[5:2];
+    fine_select_d4 <= 4'(1) << exponent_d3[1:0];
+    round_d4 <= exponent_d3 >= 6'd9;
   end
 
   // Lanes
   logic [LANES-1:0][31:0] power_terms_d4;
-  logic [LANES-1:0][31:0] error_terms_d12;
+  logic [LANES-1:0][31:0] error_terms_d10;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : lanes
     rfha_lane u_lane (
@@ -360,14 +337,14 @@ module rfha_datapath #(
       .coefficient_q_d2      (coefficient_q_d2),
       .product_constant_i_d3 (product_constant_i_d3),
       .product_constant_q_d3 (product_constant_q_d3),
-      .coarse_select_d5      (coarse_select_d5),
-      .fine_select_d6        (fine_select_d6),
-      .round_d6              (round_d6),
-      .modulation_d7         (modulation_d7),
-      .error_constant_d9     (error_constant_d9),
-      .error_select_d11      (error_select_d11),
+      .coarse_select_d4      (coarse_select_d4),
+      .fine_select_d4        (fine_select_d4),
+      .round_d4              (round_d4),
+      .modulation_d5         (modulation_d5),
+      .error_constant_d7     (error_constant_d7),
+      .error_select_d8       (error_select_d8),
       .power_term_d4         (power_terms_d4[lane]),
-      .error_term_d12        (error_terms_d12[lane])
+      .error_term_d10        (error_terms_d10[lane])
     );
   end
 
@@ -410,21 +387,20 @@ module rfha_datapath #(
     power_continue_high_d6 <= ~tag_d5.first;
   end
 
-  // Hold each PRB's power until its error sum is ready
+  // Hold each PRB's power until the accumulator takes it
   // The PRB sum is complete in d7 for one cycle only. Hold register k takes
   // it from the one before when the PRB's last beat reaches stage
   // 7 + k * BEATS, and keeps it for at least BEATS cycles because PRBs are
-  // that far apart. The last one is loaded at an edge between 16 - BEATS and
-  // 14, so it holds the sum through the accumulator's d15 and d16, which add
-  // its low and its high half. That costs two or three 35-bit registers
-  // instead of a line of eight.
-  localparam int HOLDS = 7 / BEATS + 1;
+  // that far apart. The last one is loaded at an edge between 12 - BEATS and
+  // 11, so it holds the sum when the accumulator's read stage takes both its
+  // halves at the d12 edge. That costs one or two 35-bit registers instead
+  // of a line of five.
+  localparam int HOLDS = 3 / BEATS + 1;
 
-  path_tag_t   tags [15];
+  path_tag_t   tags [12];
   logic [34:0] power_hold [HOLDS];
 
-  assign tags = '{tag_d0, tag_d1, tag_d2, tag_d3, tag_d4, tag_d5, tag_d6, tag_d7, tag_d8, tag_d9, tag_d10,
-                  tag_d11, tag_d12, tag_d13, tag_d14};
+  assign tags = '{tag_d0, tag_d1, tag_d2, tag_d3, tag_d4, tag_d5, tag_d6, tag_d7, tag_d8, tag_d9, tag_d10, tag_d11};
 
   for (genvar hold = 0; hold < HOLDS; hold++) begin : holds
     logic        hold_clk;
@@ -449,10 +425,10 @@ module rfha_datapath #(
   // when the PRB sum takes them in carry-save form.
   logic [LANES-1:0][34:0] error_rows;
   logic [1:0][34:0]       error_pair;
-  logic [1:0][34:0]       error_lanes_pair_d13;
+  logic [1:0][34:0]       error_lanes_pair_d10;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : error_lanes
-    assign error_rows[lane] = 35'(error_terms_d12[lane]);
+    assign error_rows[lane] = 35'(error_terms_d10[lane]);
   end
 
   rfha_compressor #(.WIDTH(35), .INPUTS(LANES), .OUTPUTS(2)) u_error_lanes (
@@ -461,57 +437,57 @@ module rfha_datapath #(
   );
 
   always_ff @(posedge clk) begin
-    error_lanes_pair_d13 <= error_pair;
+    error_lanes_pair_d10 <= error_pair;
   end
 
   // Sum the error power over the beats, the low half a cycle ahead
-  // The low 18 bits of the PRB sum are formed in d14 and the high 17 bits in
-  // d15, each with the carries of the half below, so that the accumulator
+  // The low 18 bits of the PRB sum are formed in d11 and the high 17 bits in
+  // d12, each with the carries of the half below, so that the accumulator
   // can add the halves in its read and its write stage.
-  logic             error_continue_low_d13;
-  logic             error_continue_high_d14;
+  logic             error_continue_low_d10;
+  logic             error_continue_high_d11;
   logic [17:0]      error_running_low;
   logic [17:0]      error_save_low;
   logic [17:0]      error_carry_low;
   logic [18:0]      error_total_low;
-  logic [17:0]      error_low_d14;
-  logic             error_low_carry_d14;
-  logic             error_save_carry_d14;
-  logic [1:0][16:0] error_pair_high_d14;
+  logic [17:0]      error_low_d11;
+  logic             error_low_carry_d11;
+  logic             error_save_carry_d11;
+  logic [1:0][16:0] error_pair_high_d11;
   logic [16:0]      error_running_high;
   logic [16:0]      error_save_high;
   logic [16:0]      error_carry_high;
-  logic [16:0]      error_high_d15;
+  logic [16:0]      error_high_d12;
 
   // Restart the PRB sum on a first beat
   always_ff @(posedge clk) begin
-    error_continue_low_d13 <= ~tag_d12.first;
-    error_continue_high_d14 <= ~tag_d13.first;
+    error_continue_low_d10 <= ~tag_d9.first;
+    error_continue_high_d11 <= ~tag_d10.first;
   end
 
-  assign error_running_low = error_continue_low_d13 ? error_low_d14 : 18'd0;
-  assign error_save_low = error_lanes_pair_d13[0][17:0] ^ error_lanes_pair_d13[1][17:0] ^ error_running_low;
-  assign error_carry_low = (error_lanes_pair_d13[0][17:0] & error_lanes_pair_d13[1][17:0])
-                         | (error_lanes_pair_d13[0][17:0] & error_running_low)
-                         | (error_lanes_pair_d13[1][17:0] & error_running_low);
+  assign error_running_low = error_continue_low_d10 ? error_low_d11 : 18'd0;
+  assign error_save_low = error_lanes_pair_d10[0][17:0] ^ error_lanes_pair_d10[1][17:0] ^ error_running_low;
+  assign error_carry_low = (error_lanes_pair_d10[0][17:0] & error_lanes_pair_d10[1][17:0])
+                         | (error_lanes_pair_d10[0][17:0] & error_running_low)
+                         | (error_lanes_pair_d10[1][17:0] & error_running_low);
   assign error_total_low = {1'b0, error_save_low} + {error_carry_low[16:0], 1'b0};
 
   always_ff @(posedge clk) begin
-    error_low_d14 <= error_total_low[17:0];
-    error_low_carry_d14 <= error_total_low[18];
-    error_save_carry_d14 <= error_carry_low[17];
-    error_pair_high_d14[0] <= error_lanes_pair_d13[0][34:18];
-    error_pair_high_d14[1] <= error_lanes_pair_d13[1][34:18];
+    error_low_d11 <= error_total_low[17:0];
+    error_low_carry_d11 <= error_total_low[18];
+    error_save_carry_d11 <= error_carry_low[17];
+    error_pair_high_d11[0] <= error_lanes_pair_d10[0][34:18];
+    error_pair_high_d11[1] <= error_lanes_pair_d10[1][34:18];
   end
 
-  assign error_running_high = error_continue_high_d14 ? error_high_d15 : 17'd0;
-  assign error_save_high = error_pair_high_d14[0] ^ error_pair_high_d14[1] ^ error_running_high;
-  assign error_carry_high = (error_pair_high_d14[0] & error_pair_high_d14[1])
-                          | (error_pair_high_d14[0] & error_running_high)
-                          | (error_pair_high_d14[1] & error_running_high);
+  assign error_running_high = error_continue_high_d11 ? error_high_d12 : 17'd0;
+  assign error_save_high = error_pair_high_d11[0] ^ error_pair_high_d11[1] ^ error_running_high;
+  assign error_carry_high = (error_pair_high_d11[0] & error_pair_high_d11[1])
+                          | (error_pair_high_d11[0] & error_running_high)
+                          | (error_pair_high_d11[1] & error_running_high);
 
   always_ff @(posedge clk) begin
-    error_high_d15 <= error_save_high + {error_carry_high[15:0], error_save_carry_d14} + 17'(error_low_carry_d14);
+    error_high_d12 <= error_save_high + {error_carry_high[15:0], error_save_carry_d11} + 17'(error_low_carry_d11);
   end
 
   // Accumulator
@@ -520,17 +496,17 @@ module rfha_datapath #(
 
   assign pipeline_busy = d0_tag.valid | tag_d1.valid | tag_d2.valid | tag_d3.valid | tag_d4.valid | tag_d5.valid
                        | tag_d6.valid | tag_d7.valid | tag_d8.valid | tag_d9.valid | tag_d10.valid
-                       | tag_d11.valid | tag_d12.valid | tag_d13.valid | tag_d14.valid;
+                       | tag_d11.valid;
 
   rfha_accumulator u_accumulator (
     .clk                (clk),
     .rst                (rst_accumulator),
-    .read_request_d12   (tag_d12.measure & tag_d12.last),
-    .read_prb_d12       (tag_d12.prb),
-    .write_request_d14  (tag_d14.measure & tag_d14.last),
-    .write_prb_d14      (tag_d14.prb),
-    .error_low_d14      (error_low_d14),
-    .error_high_d15     (error_high_d15),
+    .read_request_d9    (tag_d9.measure & tag_d9.last),
+    .read_prb_d9        (tag_d9.prb),
+    .write_request_d11  (tag_d11.measure & tag_d11.last),
+    .write_prb_d11      (tag_d11.prb),
+    .error_low_d11      (error_low_d11),
+    .error_high_d12     (error_high_d12),
     .power_sum          (power_hold[HOLDS-1]),
     .pipeline_busy      (pipeline_busy),
     .sweep_request      (sweep_request),
@@ -552,8 +528,8 @@ module rfha_datapath #(
       count_measured_prbs <= 1'b0;
       count_stale_coefficient_prbs <= 1'b0;
     end else begin
-      count_measured_prbs <= tag_d14.measure & tag_d14.first;
-      count_stale_coefficient_prbs <= tag_d14.stale & tag_d14.first;
+      count_measured_prbs <= tag_d11.measure & tag_d11.first;
+      count_stale_coefficient_prbs <= tag_d11.stale & tag_d11.first;
     end
   end
 

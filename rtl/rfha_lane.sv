@@ -10,14 +10,14 @@ module rfha_lane (
   input  logic [11:0][2:0] coefficient_q_d2,
   input  logic [29:0]      product_constant_i_d3,
   input  logic [29:0]      product_constant_q_d3,
-  input  logic [15:0]      coarse_select_d5,
-  input  logic [3:0]       fine_select_d6,
-  input  logic             round_d6,
-  input  logic [2:0]       modulation_d7,
-  input  logic [31:0]      error_constant_d9,
-  input  logic [11:0]      error_select_d11,
+  input  logic [15:0]      coarse_select_d4,
+  input  logic [3:0]       fine_select_d4,
+  input  logic             round_d4,
+  input  logic [2:0]       modulation_d5,
+  input  logic [31:0]      error_constant_d7,
+  input  logic [11:0]      error_select_d8,
   output logic [31:0]      power_term_d4,
-  output logic [31:0]      error_term_d12
+  output logic [31:0]      error_term_d10
 );
 
   // Shift right by whole bytes, then by bits, each select one-hot and
@@ -184,26 +184,24 @@ module rfha_lane (
   assign product_q_rows = {product_constant_q_d3,
                            product_rows(sample_product_q_d3[31:16], sample_product_q_d3[15:0], coefficient_q_d3)};
 
-  // Product rows to nine, to two, then the sum
-  // Keep one carry-save level after the Booth rows in d4 and the other four
-  // in d5, since the coefficient and sample fan-out already fills much of d4.
-  logic [8:0][29:0] product_i_partial;
-  logic [8:0][29:0] product_q_partial;
-  logic [8:0][29:0] product_i_rows_d4;
-  logic [8:0][29:0] product_q_rows_d4;
+  // Product rows to four, then to two and the sum
+  // The Booth rows and three carry-save levels fill d4, and the last two
+  // levels share d5 with the carry-propagate add.
+  logic [3:0][29:0] product_i_partial;
+  logic [3:0][29:0] product_q_partial;
+  logic [3:0][29:0] product_i_rows_d4;
+  logic [3:0][29:0] product_q_rows_d4;
   logic [1:0][29:0] product_i_pair;
   logic [1:0][29:0] product_q_pair;
-  logic [1:0][29:0] product_i_pair_d5;
-  logic [1:0][29:0] product_q_pair_d5;
-  logic [29:0]      product_i_d6;
-  logic [29:0]      product_q_d6;
+  logic [29:0]      product_i_d5;
+  logic [29:0]      product_q_d5;
 
-  rfha_compressor #(.WIDTH(30), .INPUTS(13), .OUTPUTS(9)) u_product_i_rows (
+  rfha_compressor #(.WIDTH(30), .INPUTS(13), .OUTPUTS(4)) u_product_i_rows (
     .rows    (product_i_rows),
     .reduced (product_i_partial)
   );
 
-  rfha_compressor #(.WIDTH(30), .INPUTS(13), .OUTPUTS(9)) u_product_q_rows (
+  rfha_compressor #(.WIDTH(30), .INPUTS(13), .OUTPUTS(4)) u_product_q_rows (
     .rows    (product_q_rows),
     .reduced (product_q_partial)
   );
@@ -213,86 +211,81 @@ module rfha_lane (
     product_q_rows_d4 <= product_q_partial;
   end
 
-  rfha_compressor #(.WIDTH(30), .INPUTS(9), .OUTPUTS(2)) u_product_i_pair (
+  rfha_compressor #(.WIDTH(30), .INPUTS(4), .OUTPUTS(2)) u_product_i_pair (
     .rows    (product_i_rows_d4),
     .reduced (product_i_pair)
   );
 
-  rfha_compressor #(.WIDTH(30), .INPUTS(9), .OUTPUTS(2)) u_product_q_pair (
+  rfha_compressor #(.WIDTH(30), .INPUTS(4), .OUTPUTS(2)) u_product_q_pair (
     .rows    (product_q_rows_d4),
     .reduced (product_q_pair)
   );
 
   always_ff @(posedge clk) begin
-    product_i_pair_d5 <= product_i_pair;
-    product_q_pair_d5 <= product_q_pair;
-  end
-
-  always_ff @(posedge clk) begin
-    product_i_d6 <= product_i_pair_d5[0] + product_i_pair_d5[1];
-    product_q_d6 <= product_q_pair_d5[0] + product_q_pair_d5[1];
+    product_i_d5 <= product_i_pair[0] + product_i_pair[1];
+    product_q_d5 <= product_q_pair[0] + product_q_pair[1];
   end
 
   // Exponent selects, one register set per component
-  logic [15:0] coarse_select_i_d6;
-  logic [15:0] coarse_select_q_d6;
-  logic [3:0]  fine_select_i_d7;
-  logic [3:0]  fine_select_q_d7;
-  logic        round_i_d7;
-  logic        round_q_d7;
+  logic [15:0] coarse_select_i_d5;
+  logic [15:0] coarse_select_q_d5;
+  logic [3:0]  fine_select_i_d5;
+  logic [3:0]  fine_select_q_d5;
+  logic        round_i_d5;
+  logic        round_q_d5;
 
   (* keep *)
   always_ff @(posedge clk) begin
-    coarse_select_i_d6 <= coarse_select_d5;
-    fine_select_i_d7 <= fine_select_d6;
-    round_i_d7 <= round_d6;
+    coarse_select_i_d5 <= coarse_select_d4;
+    fine_select_i_d5 <= fine_select_d4;
+    round_i_d5 <= round_d4;
   end
 
   (* keep *)
   always_ff @(posedge clk) begin
-    coarse_select_q_d6 <= coarse_select_d5;
-    fine_select_q_d7 <= fine_select_d6;
-    round_q_d7 <= round_d6;
+    coarse_select_q_d5 <= coarse_select_d4;
+    fine_select_q_d5 <= fine_select_d4;
+    round_q_d5 <= round_d4;
   end
 
-  // Shift by the exponent and clamp to 16 bits
-  logic [15:0] shifted_i_d8;
-  logic [15:0] shifted_q_d8;
-  logic        borrow_i_d8;
-  logic        borrow_q_d8;
-  logic        low_borrow_i_d8;
-  logic        low_borrow_q_d8;
-  logic        above_i_d8;
-  logic        above_q_d8;
-  logic        below_i_d8;
-  logic        below_q_d8;
+  // Shift by the exponent, clamp to 16 bits and place against the grid
+  logic [15:0] shifted_i_d6;
+  logic [15:0] shifted_q_d6;
+  logic        borrow_i_d6;
+  logic        borrow_q_d6;
+  logic        low_borrow_i_d6;
+  logic        low_borrow_q_d6;
+  logic        above_i_d6;
+  logic        above_q_d6;
+  logic        below_i_d6;
+  logic        below_q_d6;
 
   rfha_lane_shift u_shift_i (
     .clk              (clk),
-    .product_d6       (product_i_d6),
-    .coarse_select_d6 (coarse_select_i_d6),
-    .fine_select_d7   (fine_select_i_d7),
-    .round_d7         (round_i_d7),
-    .level_d7         (modulation_d7),
-    .shifted_d8       (shifted_i_d8),
-    .borrow_d8        (borrow_i_d8),
-    .low_borrow_d8    (low_borrow_i_d8),
-    .above_d8         (above_i_d8),
-    .below_d8         (below_i_d8)
+    .product_d5       (product_i_d5),
+    .coarse_select_d5 (coarse_select_i_d5),
+    .fine_select_d5   (fine_select_i_d5),
+    .round_d5         (round_i_d5),
+    .level_d5         (modulation_d5),
+    .shifted_d6       (shifted_i_d6),
+    .borrow_d6        (borrow_i_d6),
+    .low_borrow_d6    (low_borrow_i_d6),
+    .above_d6         (above_i_d6),
+    .below_d6         (below_i_d6)
   );
 
   rfha_lane_shift u_shift_q (
     .clk              (clk),
-    .product_d6       (product_q_d6),
-    .coarse_select_d6 (coarse_select_q_d6),
-    .fine_select_d7   (fine_select_q_d7),
-    .round_d7         (round_q_d7),
-    .level_d7         (modulation_d7),
-    .shifted_d8       (shifted_q_d8),
-    .borrow_d8        (borrow_q_d8),
-    .low_borrow_d8    (low_borrow_q_d8),
-    .above_d8         (above_q_d8),
-    .below_d8         (below_q_d8)
+    .product_d5       (product_q_d5),
+    .coarse_select_d5 (coarse_select_q_d5),
+    .fine_select_d5   (fine_select_q_d5),
+    .round_d5         (round_q_d5),
+    .level_d5         (modulation_d5),
+    .shifted_d6       (shifted_q_d6),
+    .borrow_d6        (borrow_q_d6),
+    .low_borrow_d6    (low_borrow_q_d6),
+    .above_d6         (above_q_d6),
+    .below_d6         (below_q_d6)
   );
 
   // Slice to the constellation grid and form the error
@@ -321,71 +314,81 @@ module rfha_lane (
   endfunction
 
   // Modulation copies, one for each component
-  logic [2:0]  modulation_i_d8;
-  logic [2:0]  modulation_q_d8;
-  logic [15:0] error_i_d9;
-  logic [15:0] error_q_d9;
+  logic [2:0]  modulation_i_d6;
+  logic [2:0]  modulation_q_d6;
+  logic [15:0] error_i_d7;
+  logic [15:0] error_q_d7;
 
   (* keep *)
   always_ff @(posedge clk) begin
-    modulation_i_d8 <= modulation_d7;
+    modulation_i_d6 <= modulation_d5;
   end
 
   (* keep *)
   always_ff @(posedge clk) begin
-    modulation_q_d8 <= modulation_d7;
+    modulation_q_d6 <= modulation_d5;
   end
 
   always_ff @(posedge clk) begin
-    error_i_d9 <= slice_error(shifted_i_d8, borrow_i_d8, low_borrow_i_d8, above_i_d8, below_i_d8, modulation_i_d8);
-    error_q_d9 <= slice_error(shifted_q_d8, borrow_q_d8, low_borrow_q_d8, above_q_d8, below_q_d8, modulation_q_d8);
+    error_i_d7 <= slice_error(shifted_i_d6, borrow_i_d6, low_borrow_i_d6, above_i_d6, below_i_d6, modulation_i_d6);
+    error_q_d7 <= slice_error(shifted_q_d6, borrow_q_d6, low_borrow_q_d6, above_q_d6, below_q_d6, modulation_q_d6);
   end
 
-  // Error power: square rows to nine, to two, then the sum
+  // Error power: square rows to nine, then to two
   logic [8:0][31:0] error_rows;
-  logic [8:0][31:0] error_rows_d10;
+  logic [8:0][31:0] error_rows_d8;
   logic [1:0][31:0] error_pair;
-  logic [1:0][31:0] error_pair_d11;
-  logic [31:0]      error_d12;
 
   rfha_square_sum #(.OUTPUTS(9)) u_error_square (
-    .first    (error_i_d9),
-    .second   (error_q_d9),
-    .constant (error_constant_d9),
+    .first    (error_i_d7),
+    .second   (error_q_d7),
+    .constant (error_constant_d7),
     .reduced  (error_rows)
   );
 
   always_ff @(posedge clk) begin
-    error_rows_d10 <= error_rows;
+    error_rows_d8 <= error_rows;
   end
 
   rfha_compressor #(.WIDTH(32), .INPUTS(9), .OUTPUTS(2)) u_error_pair (
-    .rows    (error_rows_d10),
+    .rows    (error_rows_d8),
     .reduced (error_pair)
   );
 
-  always_ff @(posedge clk) begin
-    error_pair_d11 <= error_pair;
-  end
+  // Add the pair in two halves a cycle apart
+  // The low 16 bits and their carry are added in d9 behind the last
+  // carry-save levels, the high 16 bits in d10 in front of the scaling.
+  logic [16:0]      error_low_total;
+  logic [15:0]      error_low_d9;
+  logic             error_carry_d9;
+  logic [1:0][15:0] error_high_rows_d9;
+  logic [15:0]      error_high;
+
+  assign error_low_total = {1'b0, error_pair[0][15:0]} + {1'b0, error_pair[1][15:0]};
 
   always_ff @(posedge clk) begin
-    error_d12 <= error_pair_d11[0] + error_pair_d11[1];
+    error_low_d9 <= error_low_total[15:0];
+    error_carry_d9 <= error_low_total[16];
+    error_high_rows_d9[0] <= error_pair[0][31:16];
+    error_high_rows_d9[1] <= error_pair[1][31:16];
   end
+
+  assign error_high = error_high_rows_d9[0] + error_high_rows_d9[1] + 16'(error_carry_d9);
 
   // Scale the error power by the rounding shift
-  logic [11:0] error_select_low_d12;
-  logic [11:0] error_select_high_d12;
+  logic [11:0] error_select_low_d9;
+  logic [11:0] error_select_high_d9;
 
   (* keep *)
   always_ff @(posedge clk) begin
-    error_select_low_d12 <= error_select_d11;
+    error_select_low_d9 <= error_select_d8;
   end
 
   (* keep *)
   always_ff @(posedge clk) begin
-    error_select_high_d12 <= error_select_d11;
+    error_select_high_d9 <= error_select_d8;
   end
 
-  assign error_term_d12 = scale(error_d12, error_select_low_d12, error_select_high_d12);
+  assign error_term_d10 = scale({error_high, error_low_d9}, error_select_low_d9, error_select_high_d9);
 
 endmodule

@@ -1,29 +1,29 @@
 // Exponent shift of the equalizer product
 module rfha_lane_shift (
   input  logic        clk,
-  input  logic [29:0] product_d6,
-  input  logic [15:0] coarse_select_d6,
-  input  logic [3:0]  fine_select_d7,
-  input  logic        round_d7,
-  input  logic [2:0]  level_d7,
-  output logic [15:0] shifted_d8,
-  output logic        borrow_d8,
-  output logic        low_borrow_d8,
-  output logic        above_d8,
-  output logic        below_d8
+  input  logic [29:0] product_d5,
+  input  logic [15:0] coarse_select_d5,
+  input  logic [3:0]  fine_select_d5,
+  input  logic        round_d5,
+  input  logic [2:0]  level_d5,
+  output logic [15:0] shifted_d6,
+  output logic        borrow_d6,
+  output logic        low_borrow_d6,
+  output logic        above_d6,
+  output logic        below_d6
 );
 
   // The product already holds the rounding constant 2^(x-9), so the value
   // is the product times 2^8, shifted right by x with the sign filled in.
-  // A negative tie rounds one too high here. borrow_d8 marks it, and the
-  // slicer takes it off. The two further flags tell the slicer whether the
-  // borrow reaches bit 8 or bit 9 of the value, found here beside the fine
-  // step to keep the zero tests out of the slicer stage.
+  // A negative tie rounds one too high here. The borrow flag marks it, and
+  // the slicer takes it off. The low borrow flag tells the slicer whether
+  // the borrow reaches bit 8 of the value, and the grid flags whether the
+  // value lies above or below the grid of the level.
   logic [37:0] scaled;
   logic [78:0] extended;
 
-  assign scaled = {product_d6, 8'd0};
-  assign extended = {{41{product_d6[29]}}, scaled};
+  assign scaled = {product_d5, 8'd0};
+  assign extended = {{41{product_d5[29]}}, scaled};
 
   // Shift by x[5:2] in steps of four, keeping the 19 bits that the last step needs
   logic [18:0] coarse;
@@ -31,7 +31,7 @@ module rfha_lane_shift (
   always_comb begin
     coarse = '0;
     for (int step = 0; step < 16; step++) begin
-      coarse = coarse | ({19{coarse_select_d6[step]}} & extended[4*step +: 19]);
+      coarse = coarse | ({19{coarse_select_d5[step]}} & extended[4*step +: 19]);
     end
   end
 
@@ -42,32 +42,29 @@ module rfha_lane_shift (
 
   for (genvar step = 0; step < 16; step++) begin : steps
     if (10 + 4 * step <= 29) begin : upper_part
-      assign upper_steps[step] = &product_d6[29:10+4*step] | ~|product_d6[29:10+4*step];
+      assign upper_steps[step] = &product_d5[29:10+4*step] | ~|product_d5[29:10+4*step];
     end else begin : upper_none
       assign upper_steps[step] = 1'b1;
     end
     if (step < 3) begin : lower_none
       assign lower_steps[step] = 1'b1;
     end else if (4 * step - 9 <= 29) begin : lower_part
-      assign lower_steps[step] = ~|product_d6[4*step-9:0];
+      assign lower_steps[step] = ~|product_d5[4*step-9:0];
     end else begin : lower_all
-      assign lower_steps[step] = ~|product_d6;
+      assign lower_steps[step] = ~|product_d5;
     end
   end
 
-  logic [18:0] coarse_d7;
-  logic        sign_d7;
-  logic        upper_fits_d7;
-  logic        lower_zero_d7;
-  logic        product_zero_d7;
+  // Range flags of the coarse step, found from the product beside it
+  logic        sign;
+  logic        upper_fits;
+  logic        lower_zero;
+  logic        product_zero;
 
-  always_ff @(posedge clk) begin
-    coarse_d7 <= coarse;
-    sign_d7 <= product_d6[29];
-    upper_fits_d7 <= ~|(coarse_select_d6 & ~upper_steps);
-    lower_zero_d7 <= ~|(coarse_select_d6 & ~lower_steps);
-    product_zero_d7 <= ~|product_d6;
-  end
+  assign sign = product_d5[29];
+  assign upper_fits = ~|(coarse_select_d5 & ~upper_steps);
+  assign lower_zero = ~|(coarse_select_d5 & ~lower_steps);
+  assign product_zero = ~|product_d5;
 
   // Shift by x[1:0]
   logic [3:0][15:0] fine_steps;
@@ -75,12 +72,12 @@ module rfha_lane_shift (
   logic [3:0]       tail_steps;
 
   for (genvar step = 0; step < 4; step++) begin : fine
-    assign fine_steps[step] = {16{fine_select_d7[step]}} & coarse_d7[step +: 16];
-    assign top_steps[step] = fine_select_d7[step] & (&coarse_d7[18:15+step] | ~|coarse_d7[18:15+step]);
+    assign fine_steps[step] = {16{fine_select_d5[step]}} & coarse[step +: 16];
+    assign top_steps[step] = fine_select_d5[step] & (&coarse[18:15+step] | ~|coarse[18:15+step]);
     if (step == 0) begin : whole
-      assign tail_steps[step] = fine_select_d7[step];
+      assign tail_steps[step] = fine_select_d5[step];
     end else begin : part
-      assign tail_steps[step] = fine_select_d7[step] & ~|coarse_d7[step-1:0];
+      assign tail_steps[step] = fine_select_d5[step] & ~|coarse[step-1:0];
     end
   end
 
@@ -93,8 +90,8 @@ module rfha_lane_shift (
   logic [3:0] edge_zero_steps;
 
   for (genvar step = 0; step < 4; step++) begin : zero_tests
-    assign low_zero_steps[step] = fine_select_d7[step] & ~|coarse_d7[step +: 8];
-    assign edge_zero_steps[step] = fine_select_d7[step] & ~|coarse_d7[step +: 9];
+    assign low_zero_steps[step] = fine_select_d5[step] & ~|coarse[step +: 8];
+    assign edge_zero_steps[step] = fine_select_d5[step] & ~|coarse[step +: 9];
   end
 
   // Clamp to 16 bits and find the negative ties
@@ -106,9 +103,9 @@ module rfha_lane_shift (
   logic borrow;
   logic edge_borrow;
 
-  assign overflow = ~(upper_fits_d7 & |top_steps);
-  assign at_minimum = sign_d7 & (overflow | ~|shifted[14:0]);
-  assign tie = round_d7 & lower_zero_d7 & |tail_steps & (sign_d7 | product_zero_d7);
+  assign overflow = ~(upper_fits & |top_steps);
+  assign at_minimum = sign & (overflow | ~|shifted[14:0]);
+  assign tie = round_d5 & lower_zero & |tail_steps & (sign | product_zero);
   assign borrow = tie & ~at_minimum;
   assign edge_borrow = borrow & |edge_zero_steps;
 
@@ -121,20 +118,20 @@ module rfha_lane_shift (
   logic at_bound;
   logic below;
 
-  assign above = ~shifted[15] & (|shifted[14:12] | (~level_d7[2] & shifted[11]) | (~level_d7[1] & shifted[10])
-                                 | (~level_d7[0] & shifted[9]));
-  assign negative_inside = &shifted[14:12] & (level_d7[2] | shifted[11]) & (level_d7[1] | shifted[10])
-                         & (level_d7[0] | shifted[9]);
-  assign at_bound = shifted[15] & &shifted[14:12] & (shifted[11] ^ level_d7[2]) & (shifted[10] ^ level_d7[1])
-                  & (shifted[9] ^ level_d7[0]);
+  assign above = ~shifted[15] & (|shifted[14:12] | (~level_d5[2] & shifted[11]) | (~level_d5[1] & shifted[10])
+                                 | (~level_d5[0] & shifted[9]));
+  assign negative_inside = &shifted[14:12] & (level_d5[2] | shifted[11]) & (level_d5[1] | shifted[10])
+                         & (level_d5[0] | shifted[9]);
+  assign at_bound = shifted[15] & &shifted[14:12] & (shifted[11] ^ level_d5[2]) & (shifted[10] ^ level_d5[1])
+                  & (shifted[9] ^ level_d5[0]);
   assign below = (shifted[15] & ~negative_inside) | (edge_borrow & at_bound);
 
   always_ff @(posedge clk) begin
-    shifted_d8 <= overflow ? {sign_d7, {15{~sign_d7}}} : shifted;
-    borrow_d8 <= borrow;
-    low_borrow_d8 <= borrow & |low_zero_steps;
-    above_d8 <= overflow ? ~sign_d7 : above;
-    below_d8 <= overflow ? sign_d7 : below;
+    shifted_d6 <= overflow ? {sign, {15{~sign}}} : shifted;
+    borrow_d6 <= borrow;
+    low_borrow_d6 <= borrow & |low_zero_steps;
+    above_d6 <= overflow ? ~sign : above;
+    below_d6 <= overflow ? sign : below;
   end
 
 endmodule
