@@ -2,6 +2,7 @@
 module rfha_coef_store (
   input  logic                clk,
   input  logic                rst,
+  input  logic                scan_en,
   output logic                clear_done,
   input  rfha_pkg::beat_tag_t d0_tag,
   output logic [38:0]         coef_read_word,
@@ -165,10 +166,12 @@ module rfha_coef_store (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (old_read_d1) begin
-      old_coef <= {coef_read_word[38], coef_read_word[29:0]};
-    end
+  logic old_clock;
+
+  rfha_clock_gate u_gate_old (.clk(clk), .enable(old_read_d1), .test_enable(scan_en), .gated_clk(old_clock));
+
+  always_ff @(posedge old_clock) begin
+    old_coef <= {coef_read_word[38], coef_read_word[29:0]};
   end
 
   // Check that no read meets the clear

@@ -236,11 +236,13 @@ module rfha_correlator #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (valid_r4) begin
-      beat_re_r5 <= beat_re;
-      beat_im_r5 <= beat_im;
-    end
+  logic clock_r5;
+
+  rfha_clock_gate u_gate_r5 (.clk(clk), .enable(valid_r4), .test_enable(scan_en), .gated_clk(clock_r5));
+
+  always_ff @(posedge clock_r5) begin
+    beat_re_r5 <= beat_re;
+    beat_im_r5 <= beat_im;
   end
 
   // Sum the PRB
@@ -252,12 +254,14 @@ module rfha_correlator #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (valid_r5) begin
-      sum_re <= (control_r5.first ? 21'sd0 : sum_re) + 21'(beat_re_r5);
-      sum_im <= (control_r5.first ? 21'sd0 : sum_im) + 21'(beat_im_r5);
-      sum_index <= control_r5.index;
-    end
+  logic clock_sum;
+
+  rfha_clock_gate u_gate_sum (.clk(clk), .enable(valid_r5), .test_enable(scan_en), .gated_clk(clock_sum));
+
+  always_ff @(posedge clock_sum) begin
+    sum_re <= (control_r5.first ? 21'sd0 : sum_re) + 21'(beat_re_r5);
+    sum_im <= (control_r5.first ? 21'sd0 : sum_im) + 21'(beat_im_r5);
+    sum_index <= control_r5.index;
   end
 
 endmodule

@@ -78,11 +78,13 @@ module rfha_reciprocal #(
   assign magnitude_re = sum_re[20] ? 21'(-sum_re) : 21'(sum_re);
   assign magnitude_im = sum_im[20] ? 21'(-sum_im) : 21'(sum_im);
 
-  always_ff @(posedge clk) begin
-    if (sum_valid) begin
-      index_n1 <= sum_index;
-      magnitude_n1 <= magnitude_re | magnitude_im;
-    end
+  logic clock_n1;
+
+  rfha_clock_gate u_gate_n1 (.clk(clk), .enable(sum_valid), .test_enable(scan_en), .gated_clk(clock_n1));
+
+  always_ff @(posedge clock_n1) begin
+    index_n1 <= sum_index;
+    magnitude_n1 <= magnitude_re | magnitude_im;
   end
 
   // Find the leading one
@@ -125,14 +127,16 @@ module rfha_reciprocal #(
   assign wide_re = {estimate_re, 11'b0} >>> shift_n2;
   assign wide_im = {estimate_im, 11'b0} >>> shift_n2;
 
-  always_ff @(posedge clk) begin
-    if (valid_n2) begin
-      index_n3 <= index_n2;
-      zero_n3 <= zero_n2;
-      exponent_n3 <= exponent_n2;
-      a_re_n3 <= wide_re[12:0];
-      a_im_n3 <= wide_im[12:0];
-    end
+  logic clock_n3;
+
+  rfha_clock_gate u_gate_n3 (.clk(clk), .enable(valid_n2), .test_enable(scan_en), .gated_clk(clock_n3));
+
+  always_ff @(posedge clock_n3) begin
+    index_n3 <= index_n2;
+    zero_n3 <= zero_n2;
+    exponent_n3 <= exponent_n2;
+    a_re_n3 <= wide_re[12:0];
+    a_im_n3 <= wide_im[12:0];
   end
 
   // Take magnitudes and signs of the normalized value
@@ -144,16 +148,18 @@ module rfha_reciprocal #(
   logic                   negative_i_n4;
   logic                   negative_q_n4;
 
-  always_ff @(posedge clk) begin
-    if (valid_n3) begin
-      index_n4 <= index_n3;
-      zero_n4 <= zero_n3;
-      exponent_n4 <= exponent_n3;
-      magnitude_re_n4 <= a_re_n3[12] ? 13'(-a_re_n3) : 13'(a_re_n3);
-      magnitude_im_n4 <= a_im_n3[12] ? 13'(-a_im_n3) : 13'(a_im_n3);
-      negative_i_n4 <= a_re_n3[12];
-      negative_q_n4 <= !a_im_n3[12] && a_im_n3 != '0;
-    end
+  logic clock_n4;
+
+  rfha_clock_gate u_gate_n4 (.clk(clk), .enable(valid_n3), .test_enable(scan_en), .gated_clk(clock_n4));
+
+  always_ff @(posedge clock_n4) begin
+    index_n4 <= index_n3;
+    zero_n4 <= zero_n3;
+    exponent_n4 <= exponent_n3;
+    magnitude_re_n4 <= a_re_n3[12] ? 13'(-a_re_n3) : 13'(a_re_n3);
+    magnitude_im_n4 <= a_im_n3[12] ? 13'(-a_im_n3) : 13'(a_im_n3);
+    negative_i_n4 <= a_re_n3[12];
+    negative_q_n4 <= !a_im_n3[12] && a_im_n3 != '0;
   end
 
   // Form the Booth rows of both squares and reduce them to four
@@ -244,10 +250,12 @@ module rfha_reciprocal #(
     divisor_total = divisor_level2[0] + divisor_level2[1];
   end
 
-  always_ff @(posedge clk) begin
-    if (valid_n5) begin
-      divisor_n6 <= divisor_total[25:0];
-    end
+  logic clock_n6;
+
+  rfha_clock_gate u_gate_n6 (.clk(clk), .enable(valid_n5), .test_enable(scan_en), .gated_clk(clock_n6));
+
+  always_ff @(posedge clock_n6) begin
+    divisor_n6 <= divisor_total[25:0];
   end
 
   // Share one gain multiplier, I in the first cycle and Q in the second
@@ -387,10 +395,13 @@ module rfha_reciprocal #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (quotient_valid && quotient_second) begin
-      coef <= quotient_zero ? 31'd0 : {1'b1, quotient_exponent, q_value, q_i};
-    end
+  logic clock_word;
+
+  rfha_clock_gate u_gate_word (.clk(clk), .enable(quotient_valid && quotient_second), .test_enable(scan_en),
+                               .gated_clk(clock_word));
+
+  always_ff @(posedge clock_word) begin
+    coef <= quotient_zero ? 31'd0 : {1'b1, quotient_exponent, q_value, q_i};
   end
 
 endmodule

@@ -81,6 +81,7 @@ module rfha_reference #(
   rfha_coef_store u_store (
     .clk            (clk),
     .rst            (rst_store),
+    .scan_en        (scan_en),
     .clear_done     (clear_done),
     .d0_tag         (d0_tag),
     .coef_read_word (coef_read_word),
