@@ -52,53 +52,52 @@ module rfha_accumulator (
 
   // Add the low halves as the word leaves the bank
   // The add is split around the bank so that the read stage carries the
-  // low 16 bits and their carries, and the write stage only the high bits.
-  // The read stage also takes the high half of the power sum, so that the
-  // power hold needs to last only to this edge.
-  logic [16:0] error_low_total;
-  logic [16:0] power_low_total;
-  logic [15:0] error_low_d12;
-  logic [15:0] power_low_d12;
+  // low 18 bits and their carries, and the write stage the high 14 bits and
+  // the saturation. The read stage also takes the high half of the power
+  // sum, so that the power hold needs to last only to this edge.
+  logic [18:0] error_low_total;
+  logic [18:0] power_low_total;
+  logic [17:0] error_low_d12;
+  logic [17:0] power_low_d12;
   logic        error_low_carry_d12;
   logic        power_low_carry_d12;
-  logic [1:0]  error_middle_d12;
-  logic [15:0] error_read_high_d12;
-  logic [15:0] power_read_high_d12;
-  logic [18:0] power_high_d12;
+  logic [13:0] error_read_high_d12;
+  logic [13:0] power_read_high_d12;
+  logic [13:0] power_high_d12;
+  logic        power_over_d12;
 
-  assign error_low_total = {1'b0, read_word[47:32]} + {1'b0, error_low_d11[15:0]};
-  assign power_low_total = {1'b0, read_word[15:0]} + {1'b0, power_sum[15:0]};
+  assign error_low_total = {1'b0, read_word[49:32]} + {1'b0, error_low_d11};
+  assign power_low_total = {1'b0, read_word[17:0]} + {1'b0, power_sum[17:0]};
 
   always_ff @(posedge clk) begin
-    error_low_d12 <= error_low_total[15:0];
-    error_low_carry_d12 <= error_low_total[16];
-    power_low_d12 <= power_low_total[15:0];
-    power_low_carry_d12 <= power_low_total[16];
-    error_middle_d12 <= error_low_d11[17:16];
-    error_read_high_d12 <= read_word[63:48];
-    power_read_high_d12 <= read_word[31:16];
-    power_high_d12 <= power_sum[34:16];
+    error_low_d12 <= error_low_total[17:0];
+    error_low_carry_d12 <= error_low_total[18];
+    power_low_d12 <= power_low_total[17:0];
+    power_low_carry_d12 <= power_low_total[18];
+    error_read_high_d12 <= read_word[63:50];
+    power_read_high_d12 <= read_word[31:18];
+    power_high_d12 <= power_sum[31:18];
+    power_over_d12 <= |power_sum[34:32];
   end
 
   // Add the high halves and saturate, straight into the macro write data
   // The sums hold whatever the lanes last produced, so the result is forced
   // to zero outside a PRB write, which makes every clear write a zero.
   logic [3:0]  write_keep_d12;
-  logic [16:0] error_high_total;
-  logic [16:0] power_high_total;
+  logic [14:0] error_high_total;
+  logic [14:0] power_high_total;
   logic        error_saturate;
   logic        power_saturate;
   logic [31:0] error_result;
   logic [31:0] power_result;
   logic [63:0] write_data;
 
-  assign error_high_total = {1'b0, error_read_high_d12} + {1'b0, error_high_d12[13:0], error_middle_d12}
-                          + 17'(error_low_carry_d12);
-  assign power_high_total = {1'b0, power_read_high_d12} + {1'b0, power_high_d12[15:0]} + 17'(power_low_carry_d12);
-  assign error_saturate = error_high_total[16] | (|error_high_d12[16:14]);
-  assign power_saturate = power_high_total[16] | (|power_high_d12[18:16]);
-  assign error_result = {error_high_total[15:0], error_low_d12} | {32{error_saturate}};
-  assign power_result = {power_high_total[15:0], power_low_d12} | {32{power_saturate}};
+  assign error_high_total = {1'b0, error_read_high_d12} + {1'b0, error_high_d12[13:0]} + 15'(error_low_carry_d12);
+  assign power_high_total = {1'b0, power_read_high_d12} + {1'b0, power_high_d12} + 15'(power_low_carry_d12);
+  assign error_saturate = error_high_total[14] | (|error_high_d12[16:14]);
+  assign power_saturate = power_high_total[14] | power_over_d12;
+  assign error_result = {error_high_total[13:0], error_low_d12} | {32{error_saturate}};
+  assign power_result = {power_high_total[13:0], power_low_d12} | {32{power_saturate}};
   assign write_data = {error_result, power_result}
                     & {{16{write_keep_d12[3]}}, {16{write_keep_d12[2]}}, {16{write_keep_d12[1]}}, {16{write_keep_d12[0]}}};
 

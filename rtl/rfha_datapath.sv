@@ -159,7 +159,6 @@ module rfha_datapath #(
   logic [31:0] power_constant_d1;
   logic [4:0]  power_shift_d1;
   logic [11:0] power_select_d2;
-  logic [11:0] power_select_d3;
   logic [1:0]  modulation_d1;
   logic [1:0]  modulation_d2;
   logic [1:0]  modulation_d3;
@@ -190,7 +189,6 @@ module rfha_datapath #(
     power_constant_d1 <= square_constant(d0_tag.pwr_shift);
     power_shift_d1 <= d0_tag.pwr_shift;
     power_select_d2 <= shift_select(power_shift_d1);
-    power_select_d3 <= power_select_d2;
     modulation_d1 <= d0_tag.modulation;
     modulation_d2 <= modulation_d1;
     modulation_d3 <= modulation_d2;
@@ -231,13 +229,15 @@ module rfha_datapath #(
 
   // Take the coefficient word as it leaves the bank, once per data PRB
   // The word is the bank output in the cycle in which beat 0 is in d1. Its
-  // slot tag is checked before the register, and it is recoded behind the
-  // register on its way to the lanes.
+  // slot tag is checked and its parts recoded before the register, and the
+  // wire to the lanes has d3 to itself.
   logic             coefficient_load_d1;
   logic             coefficient_clk;
-  logic [11:0]      part_i_d2;
-  logic [11:0]      part_q_d2;
+  logic [5:0][2:0]  digits_i_d2;
+  logic [5:0][2:0]  digits_q_d2;
   logic [5:0]       exponent_d2;
+  logic             sign_i_d2;
+  logic             sign_q_d2;
   logic             coefficient_load_d2;
 
   assign coefficient_load_d1 = data_d1 & tag_d1.first;
@@ -252,9 +252,11 @@ module rfha_datapath #(
   always_ff @(posedge coefficient_clk) begin
     usable_d2 <= coefficient_word[38]
                & (coefficient_word[37:30] == slot_tag_d1 | coefficient_word[37:30] == previous_slot_tag_d1);
-    part_i_d2 <= coefficient_word[11:0];
-    part_q_d2 <= coefficient_word[23:12];
+    digits_i_d2 <= recode(coefficient_word[11:0]);
+    digits_q_d2 <= recode(coefficient_word[23:12]);
     exponent_d2 <= coefficient_word[29:24];
+    sign_i_d2 <= coefficient_word[11];
+    sign_q_d2 <= coefficient_word[23];
   end
 
   always_ff @(posedge clk) begin
@@ -274,15 +276,11 @@ module rfha_datapath #(
     return result;
   endfunction
 
-  logic [5:0][2:0]  digits_i;
-  logic [5:0][2:0]  digits_q;
   logic [11:0][2:0] coefficient_i_d2;
   logic [11:0][2:0] coefficient_q_d2;
 
-  assign digits_i = recode(part_i_d2);
-  assign digits_q = recode(part_q_d2);
-  assign coefficient_i_d2 = {negated(digits_q), digits_i};
-  assign coefficient_q_d2 = {digits_i, digits_q};
+  assign coefficient_i_d2 = {negated(digits_q_d2), digits_i_d2};
+  assign coefficient_q_d2 = {digits_i_d2, digits_q_d2};
 
   // Constant row of a product: sign extension of the Booth rows, the
   // negation of both last digits, and the rounding half 2^(x-9) of the
@@ -304,8 +302,8 @@ module rfha_datapath #(
   logic [29:0] product_constant_q_d3;
 
   always_ff @(posedge clk) begin
-    product_constant_i_d3 <= product_constant(exponent_d2, part_i_d2[11], ~part_q_d2[11]);
-    product_constant_q_d3 <= product_constant(exponent_d2, part_q_d2[11], part_i_d2[11]);
+    product_constant_i_d3 <= product_constant(exponent_d2, sign_i_d2, ~sign_q_d2);
+    product_constant_q_d3 <= product_constant(exponent_d2, sign_q_d2, sign_i_d2);
   end
 
   // Exponent selects for the shift
@@ -331,7 +329,7 @@ module rfha_datapath #(
       .scan_en               (scan_en),
       .sample_d0             (d0_samples[lane]),
       .power_constant_d1     (power_constant_d1),
-      .power_select_d3       (power_select_d3),
+      .power_select_d2       (power_select_d2),
       .coefficient_load_d2   (coefficient_load_d2),
       .coefficient_i_d2      (coefficient_i_d2),
       .coefficient_q_d2      (coefficient_q_d2),
@@ -349,53 +347,65 @@ module rfha_datapath #(
   end
 
   // Sum the received power over the lanes, then over the beats
+  // The lanes' terms are reduced to three rows in d4 (no level at 3 lanes,
+  // one at 4), so that d5 has one carry-save level and the add at either
+  // lane count.
   logic [LANES-1:0][33:0] power_rows;
+  logic [2:0][33:0]       power_triple;
+  logic [2:0][33:0]       power_lanes_rows_d4;
   logic [1:0][33:0]       power_pair;
-  logic [1:0][33:0]       power_lanes_pair_d5;
-  logic [33:0]            power_lanes_d6;
-  logic                   power_continue_low_d6;
-  logic                   power_continue_high_d6;
+  logic [33:0]            power_lanes_d5;
+  logic                   power_continue_low_d5;
+  logic                   power_continue_high_d5;
   logic [34:0]            power_prb_sum;
-  logic [34:0]            power_prb_d7;
+  logic [34:0]            power_prb_d6;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : power_lanes
     assign power_rows[lane] = 34'(power_terms_d4[lane]);
   end
 
-  rfha_compressor #(.WIDTH(34), .INPUTS(LANES), .OUTPUTS(2)) u_power_lanes (
+  rfha_compressor #(.WIDTH(34), .INPUTS(LANES), .OUTPUTS(3)) u_power_lanes (
     .rows    (power_rows),
+    .reduced (power_triple)
+  );
+
+  always_ff @(posedge clk) begin
+    power_lanes_rows_d4 <= power_triple;
+  end
+
+  rfha_compressor #(.WIDTH(34), .INPUTS(3), .OUTPUTS(2)) u_power_pair (
+    .rows    (power_lanes_rows_d4),
     .reduced (power_pair)
   );
 
-  assign power_prb_sum = power_prb_d7 + 35'(power_lanes_d6);
+  assign power_prb_sum = power_prb_d6 + 35'(power_lanes_d5);
 
   always_ff @(posedge clk) begin
-    power_lanes_pair_d5 <= power_pair;
-    power_lanes_d6 <= power_lanes_pair_d5[0] + power_lanes_pair_d5[1];
-    power_prb_d7[17:0] <= power_continue_low_d6 ? power_prb_sum[17:0] : power_lanes_d6[17:0];
-    power_prb_d7[34:18] <= power_continue_high_d6 ? power_prb_sum[34:18] : 17'(power_lanes_d6[33:18]);
+    power_lanes_d5 <= power_pair[0] + power_pair[1];
+    power_prb_d6[17:0] <= power_continue_low_d5 ? power_prb_sum[17:0] : power_lanes_d5[17:0];
+    power_prb_d6[34:18] <= power_continue_high_d5 ? power_prb_sum[34:18] : 17'(power_lanes_d5[33:18]);
   end
 
   // Restart the PRB sum on a first beat, one flag for each half
   (* keep *)
   always_ff @(posedge clk) begin
-    power_continue_low_d6 <= ~tag_d5.first;
+    power_continue_low_d5 <= ~tag_d4.first;
   end
 
   (* keep *)
   always_ff @(posedge clk) begin
-    power_continue_high_d6 <= ~tag_d5.first;
+    power_continue_high_d5 <= ~tag_d4.first;
   end
 
   // Hold each PRB's power until the accumulator takes it
-  // The PRB sum is complete in d7 for one cycle only. Hold register k takes
+  // The PRB sum is complete in d6 for one cycle only. Hold register k takes
   // it from the one before when the PRB's last beat reaches stage
-  // 7 + k * BEATS, and keeps it for at least BEATS cycles because PRBs are
+  // 6 + k * BEATS, and keeps it for at least BEATS cycles because PRBs are
   // that far apart. The last one is loaded at an edge between 12 - BEATS and
   // 11, so it holds the sum when the accumulator's read stage takes both its
-  // halves at the d12 edge. That costs one or two 35-bit registers instead
-  // of a line of five.
-  localparam int HOLDS = 3 / BEATS + 1;
+  // halves at the d12 edge. That costs two 35-bit registers instead of a
+  // line of six.
+  localparam int HOLDS = 4 / BEATS + 1;
 
   path_tag_t   tags [12];
   logic [34:0] power_hold [HOLDS];
@@ -408,55 +418,69 @@ module rfha_datapath #(
 
     rfha_clock_gate u_gate (
       .clk         (clk),
-      .enable      (tags[7+hold*BEATS].measure & tags[7+hold*BEATS].last),
+      .enable      (tags[6+hold*BEATS].measure & tags[6+hold*BEATS].last),
       .test_enable (scan_en),
       .gated_clk   (hold_clk)
     );
 
     always_ff @(posedge hold_clk) begin
-      held <= hold == 0 ? power_prb_d7 : power_hold[hold == 0 ? 0 : hold - 1];
+      held <= hold == 0 ? power_prb_d6 : power_hold[hold == 0 ? 0 : hold - 1];
     end
 
     assign power_hold[hold] = held;
   end
 
   // Sum the error power over the lanes
-  // The rows are 35 bits wide, so that their sum stays exact modulo 2^35
-  // when the PRB sum takes them in carry-save form.
+  // The lanes' terms are reduced to three rows in d10 (no level at 3 lanes,
+  // one at 4), and the PRB sum takes them with its running sum. The rows
+  // are 35 bits wide, so that their sum stays exact modulo 2^35 in
+  // carry-save form.
   logic [LANES-1:0][34:0] error_rows;
-  logic [1:0][34:0]       error_pair;
-  logic [1:0][34:0]       error_lanes_pair_d10;
+  logic [2:0][34:0]       error_triple;
+  logic [2:0][34:0]       error_lanes_rows_d10;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : error_lanes
     assign error_rows[lane] = 35'(error_terms_d10[lane]);
   end
 
-  rfha_compressor #(.WIDTH(35), .INPUTS(LANES), .OUTPUTS(2)) u_error_lanes (
+  rfha_compressor #(.WIDTH(35), .INPUTS(LANES), .OUTPUTS(3)) u_error_lanes (
     .rows    (error_rows),
-    .reduced (error_pair)
+    .reduced (error_triple)
   );
 
   always_ff @(posedge clk) begin
-    error_lanes_pair_d10 <= error_pair;
+    error_lanes_rows_d10 <= error_triple;
   end
 
   // Sum the error power over the beats, the low half a cycle ahead
-  // The low 18 bits of the PRB sum are formed in d11 and the high 17 bits in
-  // d12, each with the carries of the half below, so that the accumulator
-  // can add the halves in its read and its write stage.
+  // The three rows and the running sum are reduced by two carry-save levels
+  // and added, the low 18 bits in d11 and the high 17 bits in d12. The two
+  // level carries and the add carry out of bit 17 go to the high half. They
+  // share one register with the low bits, the running low half, which the
+  // latency check then reads as one stage with its own feedback.
+  function automatic logic [17:0] majority_low(input logic [17:0] a, input logic [17:0] b, input logic [17:0] c);
+    return (a & b) | (a & c) | (b & c);
+  endfunction
+
+  function automatic logic [16:0] majority_high(input logic [16:0] a, input logic [16:0] b, input logic [16:0] c);
+    return (a & b) | (a & c) | (b & c);
+  endfunction
+
   logic             error_continue_low_d10;
   logic             error_continue_high_d11;
   logic [17:0]      error_running_low;
-  logic [17:0]      error_save_low;
-  logic [17:0]      error_carry_low;
+  logic [17:0]      error_first_save_low;
+  logic [17:0]      error_first_carry_low;
+  logic [17:0]      error_second_save_low;
+  logic [17:0]      error_second_carry_low;
   logic [18:0]      error_total_low;
-  logic [17:0]      error_low_d11;
-  logic             error_low_carry_d11;
-  logic             error_save_carry_d11;
-  logic [1:0][16:0] error_pair_high_d11;
+  logic [20:0]      error_low_d11;
+  logic [2:0][16:0] error_rows_high_d11;
   logic [16:0]      error_running_high;
-  logic [16:0]      error_save_high;
-  logic [16:0]      error_carry_high;
+  logic [16:0]      error_first_save_high;
+  logic [16:0]      error_first_carry_high;
+  logic [16:0]      error_second_save_high;
+  logic [16:0]      error_second_carry_high;
   logic [16:0]      error_high_d12;
 
   // Restart the PRB sum on a first beat
@@ -465,29 +489,37 @@ module rfha_datapath #(
     error_continue_high_d11 <= ~tag_d10.first;
   end
 
-  assign error_running_low = error_continue_low_d10 ? error_low_d11 : 18'd0;
-  assign error_save_low = error_lanes_pair_d10[0][17:0] ^ error_lanes_pair_d10[1][17:0] ^ error_running_low;
-  assign error_carry_low = (error_lanes_pair_d10[0][17:0] & error_lanes_pair_d10[1][17:0])
-                         | (error_lanes_pair_d10[0][17:0] & error_running_low)
-                         | (error_lanes_pair_d10[1][17:0] & error_running_low);
-  assign error_total_low = {1'b0, error_save_low} + {error_carry_low[16:0], 1'b0};
+  assign error_running_low = error_continue_low_d10 ? error_low_d11[17:0] : 18'd0;
+  assign error_first_save_low = error_lanes_rows_d10[0][17:0] ^ error_lanes_rows_d10[1][17:0]
+                              ^ error_lanes_rows_d10[2][17:0];
+  assign error_first_carry_low = majority_low(error_lanes_rows_d10[0][17:0], error_lanes_rows_d10[1][17:0],
+                                              error_lanes_rows_d10[2][17:0]);
+  assign error_second_save_low = error_first_save_low ^ {error_first_carry_low[16:0], 1'b0} ^ error_running_low;
+  assign error_second_carry_low = majority_low(error_first_save_low, {error_first_carry_low[16:0], 1'b0},
+                                               error_running_low);
+  assign error_total_low = {1'b0, error_second_save_low} + {error_second_carry_low[16:0], 1'b0};
 
   always_ff @(posedge clk) begin
-    error_low_d11 <= error_total_low[17:0];
-    error_low_carry_d11 <= error_total_low[18];
-    error_save_carry_d11 <= error_carry_low[17];
-    error_pair_high_d11[0] <= error_lanes_pair_d10[0][34:18];
-    error_pair_high_d11[1] <= error_lanes_pair_d10[1][34:18];
+    error_low_d11 <= {error_total_low[18], error_second_carry_low[17], error_first_carry_low[17],
+                      error_total_low[17:0]};
+    for (int row = 0; row < 3; row++) begin
+      error_rows_high_d11[row] <= error_lanes_rows_d10[row][34:18];
+    end
   end
 
   assign error_running_high = error_continue_high_d11 ? error_high_d12 : 17'd0;
-  assign error_save_high = error_pair_high_d11[0] ^ error_pair_high_d11[1] ^ error_running_high;
-  assign error_carry_high = (error_pair_high_d11[0] & error_pair_high_d11[1])
-                          | (error_pair_high_d11[0] & error_running_high)
-                          | (error_pair_high_d11[1] & error_running_high);
+  assign error_first_save_high = error_rows_high_d11[0] ^ error_rows_high_d11[1] ^ error_rows_high_d11[2];
+  assign error_first_carry_high = majority_high(error_rows_high_d11[0], error_rows_high_d11[1],
+                                                error_rows_high_d11[2]);
+  assign error_second_save_high = error_first_save_high ^ {error_first_carry_high[15:0], error_low_d11[18]}
+                                ^ error_running_high;
+  assign error_second_carry_high = majority_high(error_first_save_high,
+                                                 {error_first_carry_high[15:0], error_low_d11[18]},
+                                                 error_running_high);
 
   always_ff @(posedge clk) begin
-    error_high_d12 <= error_save_high + {error_carry_high[15:0], error_save_carry_d11} + 17'(error_low_carry_d11);
+    error_high_d12 <= error_second_save_high + {error_second_carry_high[15:0], error_low_d11[19]}
+                    + 17'(error_low_d11[20]);
   end
 
   // Accumulator
@@ -505,7 +537,7 @@ module rfha_datapath #(
     .read_prb_d9        (tag_d9.prb),
     .write_request_d11  (tag_d11.measure & tag_d11.last),
     .write_prb_d11      (tag_d11.prb),
-    .error_low_d11      (error_low_d11),
+    .error_low_d11      (error_low_d11[17:0]),
     .error_high_d12     (error_high_d12),
     .power_sum          (power_hold[HOLDS-1]),
     .pipeline_busy      (pipeline_busy),

@@ -4,7 +4,7 @@ module rfha_lane (
   input  logic             scan_en,
   input  logic [31:0]      sample_d0,
   input  logic [31:0]      power_constant_d1,
-  input  logic [11:0]      power_select_d3,
+  input  logic [11:0]      power_select_d2,
   input  logic             coefficient_load_d2,
   input  logic [11:0][2:0] coefficient_i_d2,
   input  logic [11:0][2:0] coefficient_q_d2,
@@ -106,12 +106,15 @@ module rfha_lane (
     sample_product_q_d3 <= sample_d2;
   end
 
-  // Received power: square rows, then the pair, then the sum
+  // Received power: square rows, then the pair and the low half of the sum
   logic [5:0][31:0] power_rows;
   logic [5:0][31:0] power_rows_d2;
   logic [1:0][31:0] power_pair;
-  logic [1:0][31:0] power_pair_d3;
-  logic [31:0]      power_d4;
+  logic [16:0]      power_low_total;
+  logic [15:0]      power_low_d3;
+  logic             power_carry_d3;
+  logic [1:0][15:0] power_high_rows_d3;
+  logic [15:0]      power_high;
 
   rfha_square_sum #(.OUTPUTS(6)) u_power_square (
     .first    (power_sample_d1[31:16]),
@@ -129,29 +132,32 @@ module rfha_lane (
     .reduced (power_pair)
   );
 
-  always_ff @(posedge clk) begin
-    power_pair_d3 <= power_pair;
-  end
+  assign power_low_total = {1'b0, power_pair[0][15:0]} + {1'b0, power_pair[1][15:0]};
 
   always_ff @(posedge clk) begin
-    power_d4 <= power_pair_d3[0] + power_pair_d3[1];
+    power_low_d3 <= power_low_total[15:0];
+    power_carry_d3 <= power_low_total[16];
+    power_high_rows_d3[0] <= power_pair[0][31:16];
+    power_high_rows_d3[1] <= power_pair[1][31:16];
   end
+
+  assign power_high = power_high_rows_d3[0] + power_high_rows_d3[1] + 16'(power_carry_d3);
 
   // Scale the power by the rounding shift
-  logic [11:0] power_select_low_d4;
-  logic [11:0] power_select_high_d4;
+  logic [11:0] power_select_low_d3;
+  logic [11:0] power_select_high_d3;
 
   (* keep *)
   always_ff @(posedge clk) begin
-    power_select_low_d4 <= power_select_d3;
+    power_select_low_d3 <= power_select_d2;
   end
 
   (* keep *)
   always_ff @(posedge clk) begin
-    power_select_high_d4 <= power_select_d3;
+    power_select_high_d3 <= power_select_d2;
   end
 
-  assign power_term_d4 = scale(power_d4, power_select_low_d4, power_select_high_d4);
+  assign power_term_d4 = scale({power_high, power_low_d3}, power_select_low_d3, power_select_high_d3);
 
   // Recoded coefficient registers, one copy per product
   logic             coefficient_clk;
@@ -259,79 +265,81 @@ module rfha_lane (
   logic        above_q_d6;
   logic        below_i_d6;
   logic        below_q_d6;
+  logic [7:0]  upper_above_i_d6;
+  logic [7:0]  upper_above_q_d6;
+  logic [7:0]  upper_below_i_d6;
+  logic [7:0]  upper_below_q_d6;
+  logic [7:0]  upper_below_borrow_i_d6;
+  logic [7:0]  upper_below_borrow_q_d6;
 
   rfha_lane_shift u_shift_i (
-    .clk              (clk),
-    .product_d5       (product_i_d5),
-    .coarse_select_d5 (coarse_select_i_d5),
-    .fine_select_d5   (fine_select_i_d5),
-    .round_d5         (round_i_d5),
-    .level_d5         (modulation_d5),
-    .shifted_d6       (shifted_i_d6),
-    .borrow_d6        (borrow_i_d6),
-    .low_borrow_d6    (low_borrow_i_d6),
-    .above_d6         (above_i_d6),
-    .below_d6         (below_i_d6)
+    .clk                   (clk),
+    .product_d5            (product_i_d5),
+    .coarse_select_d5      (coarse_select_i_d5),
+    .fine_select_d5        (fine_select_i_d5),
+    .round_d5              (round_i_d5),
+    .level_d5              (modulation_d5),
+    .shifted_d6            (shifted_i_d6),
+    .borrow_d6             (borrow_i_d6),
+    .low_borrow_d6         (low_borrow_i_d6),
+    .above_d6              (above_i_d6),
+    .below_d6              (below_i_d6),
+    .upper_above_d6        (upper_above_i_d6),
+    .upper_below_d6        (upper_below_i_d6),
+    .upper_below_borrow_d6 (upper_below_borrow_i_d6)
   );
 
   rfha_lane_shift u_shift_q (
-    .clk              (clk),
-    .product_d5       (product_q_d5),
-    .coarse_select_d5 (coarse_select_q_d5),
-    .fine_select_d5   (fine_select_q_d5),
-    .round_d5         (round_q_d5),
-    .level_d5         (modulation_d5),
-    .shifted_d6       (shifted_q_d6),
-    .borrow_d6        (borrow_q_d6),
-    .low_borrow_d6    (low_borrow_q_d6),
-    .above_d6         (above_q_d6),
-    .below_d6         (below_q_d6)
+    .clk                   (clk),
+    .product_d5            (product_q_d5),
+    .coarse_select_d5      (coarse_select_q_d5),
+    .fine_select_d5        (fine_select_q_d5),
+    .round_d5              (round_q_d5),
+    .level_d5              (modulation_d5),
+    .shifted_d6            (shifted_q_d6),
+    .borrow_d6             (borrow_q_d6),
+    .low_borrow_d6         (low_borrow_q_d6),
+    .above_d6              (above_q_d6),
+    .below_d6              (below_q_d6),
+    .upper_above_d6        (upper_above_q_d6),
+    .upper_below_d6        (upper_below_q_d6),
+    .upper_below_borrow_d6 (upper_below_borrow_q_d6)
   );
 
   // Slice to the constellation grid and form the error
   // The slicer works on the shifted value less the tie borrow, which it
   // takes off in its own subtractions so that no increment stage is needed.
-  // Whether the value lies above or below the grid is found in the shift
-  // stage. The modulation arrives as a thermometer {at least 3, 2, 1}.
+  // The shift stage places the value against the grid and forms the upper
+  // byte for a value above the grid and for one below it, with and without
+  // the low borrow, so this stage only chooses. The modulation arrives as a
+  // thermometer {at least 3, 2, 1}.
   function automatic logic [15:0] slice_error(input logic [15:0] value, input logic borrow,
                                               input logic low_borrow, input logic above, input logic below,
-                                              input logic [2:0] level);
+                                              input logic [7:0] upper_above, input logic [7:0] upper_below,
+                                              input logic [7:0] upper_below_borrow);
     logic [7:0] low;
     logic       ninth;
-    logic [7:0] bound;
     logic [7:0] upper;
     low = value[7:0] - 8'(borrow);
     ninth = value[8] ^ low_borrow;
-    bound = {4'd0, level, 1'b1};
     if (above) begin
-      upper = value[15:8] - bound;
+      upper = upper_above;
     end else if (below) begin
-      upper = value[15:8] + {4'd0, level, ~low_borrow};
+      upper = low_borrow ? upper_below_borrow : upper_below;
     end else begin
       upper = {8{~ninth}};
     end
     return {upper, low};
   endfunction
 
-  // Modulation copies, one for each component
-  logic [2:0]  modulation_i_d6;
-  logic [2:0]  modulation_q_d6;
   logic [15:0] error_i_d7;
   logic [15:0] error_q_d7;
 
-  (* keep *)
   always_ff @(posedge clk) begin
-    modulation_i_d6 <= modulation_d5;
-  end
-
-  (* keep *)
-  always_ff @(posedge clk) begin
-    modulation_q_d6 <= modulation_d5;
-  end
-
-  always_ff @(posedge clk) begin
-    error_i_d7 <= slice_error(shifted_i_d6, borrow_i_d6, low_borrow_i_d6, above_i_d6, below_i_d6, modulation_i_d6);
-    error_q_d7 <= slice_error(shifted_q_d6, borrow_q_d6, low_borrow_q_d6, above_q_d6, below_q_d6, modulation_q_d6);
+    error_i_d7 <= slice_error(shifted_i_d6, borrow_i_d6, low_borrow_i_d6, above_i_d6, below_i_d6,
+                              upper_above_i_d6, upper_below_i_d6, upper_below_borrow_i_d6);
+    error_q_d7 <= slice_error(shifted_q_d6, borrow_q_d6, low_borrow_q_d6, above_q_d6, below_q_d6,
+                              upper_above_q_d6, upper_below_q_d6, upper_below_borrow_q_d6);
   end
 
   // Error power: square rows to nine, then to two

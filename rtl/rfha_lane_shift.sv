@@ -10,7 +10,10 @@ module rfha_lane_shift (
   output logic        borrow_d6,
   output logic        low_borrow_d6,
   output logic        above_d6,
-  output logic        below_d6
+  output logic        below_d6,
+  output logic [7:0]  upper_above_d6,
+  output logic [7:0]  upper_below_d6,
+  output logic [7:0]  upper_below_borrow_d6
 );
 
   // The product already holds the rounding constant 2^(x-9), so the value
@@ -18,7 +21,8 @@ module rfha_lane_shift (
   // A negative tie rounds one too high here. The borrow flag marks it, and
   // the slicer takes it off. The low borrow flag tells the slicer whether
   // the borrow reaches bit 8 of the value, and the grid flags whether the
-  // value lies above or below the grid of the level.
+  // value lies above or below the grid of the level. The slicer's upper
+  // byte is also formed here for each case.
   logic [37:0] scaled;
   logic [78:0] extended;
 
@@ -125,6 +129,26 @@ module rfha_lane_shift (
   assign at_bound = shifted[15] & &shifted[14:12] & (shifted[11] ^ level_d5[2]) & (shifted[10] ^ level_d5[1])
                   & (shifted[9] ^ level_d5[0]);
   assign below = (shifted[15] & ~negative_inside) | (edge_borrow & at_bound);
+
+  // Form the upper byte of the error above and below the grid
+  // The sums are taken on the unclamped value beside the clamp. A clamped
+  // value has no borrow, and its upper byte is 8'h7f above the grid or
+  // 8'h80 below it.
+  logic [7:0] bound;
+  logic [7:0] upper_above;
+  logic [7:0] upper_below;
+  logic [7:0] upper_below_borrow;
+
+  assign bound = {4'd0, level_d5, 1'b1};
+  assign upper_above = overflow ? 8'h7f - bound : shifted[15:8] - bound;
+  assign upper_below = overflow ? 8'h80 + bound : shifted[15:8] + bound;
+  assign upper_below_borrow = shifted[15:8] + {4'd0, level_d5, 1'b0};
+
+  always_ff @(posedge clk) begin
+    upper_above_d6 <= upper_above;
+    upper_below_d6 <= upper_below;
+    upper_below_borrow_d6 <= upper_below_borrow;
+  end
 
   always_ff @(posedge clk) begin
     shifted_d6 <= overflow ? {sign, {15{~sign}}} : shifted;
