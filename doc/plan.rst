@@ -151,9 +151,9 @@ Timing budgets
 Fixed-latency path
 ------------------
 
-From the d0 register to the accumulator write the latency is fixed at 16 cycles, the most allowed, counted as clock edges from the edge that loads d0 to the edge that writes the accumulator bank (``scripts/check_latency.tcl``). Pipeline registers carry their stage in the name, and ``scripts/check_stage_balance.tcl`` groups them by it. A stage's delay is its longest path into a register or memory pin of that stage at the slow corner with ideal clocks, counted from the clock edge and including the clock-to-output and the setup time. A macro read is a stage of its own as well, from the macro's clock pin to the first register. The specification requires these delays to lie within 162.8 ps of each other on the routed database.
+A PRB's last beat reaches the accumulator write 13 cycles after it leaves d0, counted as clock edges from the edge that loads d0 to the edge that writes the accumulator bank (``scripts/check_latency.tcl``). A PRB's beat k of B therefore takes 13 + (B - 1 - k) cycles, so its first beat takes 16 cycles at 3 lanes and 15 at 4 lanes, within the specification's 16. Nothing after d0 waits, so these figures are fixed. Pipeline registers carry their stage in the name, and ``scripts/check_stage_balance.tcl`` groups them by it. A stage's delay is its longest path into a register or memory pin of that stage at the slow corner with ideal clocks, counted from the clock edge and including the clock-to-output and the setup time. A macro read is a stage of its own as well, from the macro's clock pin to the first register. The specification requires these delays to lie within 162.8 ps of each other on the routed database.
 
-The schedule is planned from the placement of run R08 on the frozen outline, at 3 lanes. These figures of that placement set it:
+Synthesis maps every path only to fit the period, and timing repair leaves every path with positive slack alone, so a stage ends up anywhere between the delay of its logic and 788.8 ps (the period less the setup uncertainty). Stages are therefore planned full, at 600 to 720 ps at placement. The wires and the macros fix the lower end: the coefficient bank's address crosses about 200 um from d0, a macro's clock-to-output is 240 ps and its setup 50 ps, and the PRB sums need a carry-propagate add behind two carry-save levels. Placement and routing moved single stages by up to 58 ps in run R08, so the placed spread should stay near 105 ps. These figures of R08's placement set the plan:
 
 .. list-table::
    :header-rows: 1
@@ -169,74 +169,81 @@ The schedule is planned from the placement of run R08 on the frozen outline, at 
      - 110 to 160 ps together
    * - One carry-save level of a lane, with its fan-out
      - about 90 ps
-   * - 32-bit carry-propagate add
-     - about 350 ps
+   * - 16-bit carry-propagate add
+     - about 250 ps
    * - Wire with the buffers that repair adds
      - about 100 ps for each 100 um
 
-The macros fix the lower end. A read stage that carried only the bank select would stay near 360 ps, as R08's accumulator read did (358.9 ps routed), so every macro stage carries logic after the read or before the write. The window is planned at 470 to 600 ps at placement. That leaves about 30 ps of the 162.8 ps for the change between placement and routing, which moved single stages by up to 58 ps in R08.
+The table gives each stage's work on the product and error path and on the power path at 3 lanes, and the stage delay that the placement of run R11 measured (attempt 3).
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 70 20
+   :widths: 8 46 32 14
 
    * - Stage
-     - Work at 3 lanes
-     - Planned (ps)
+     - Product and error
+     - Power
+     - Placed (ps)
    * - d1
-     - The d0 tag drives the coefficient bank pins through the read and write select, so the bank reads at the d1 edge. Samples into the lane copies, the power square constant, tags.
-     - 520
+     - d0 drives the coefficient bank pins through the read select, and the bank reads at the d1 edge
+     - Samples into the lane copies, square constant
+     - 717.1
    * - d2
-     - Coefficient bank read, bank select, the two product constants and the slot-tag check. Power square rows, 19 to 6.
-     - 550
+     - Bank read, bank select, slot-tag check, Booth recode
+     - Square rows, 19 to 6
+     - 659.7
    * - d3
-     - Coefficient word to the lanes and Booth recode into each lane's copies. Power rows 6 to 2.
-     - 560
+     - Digits to each lane's copies, product constants
+     - Rows 6 to 2, add of the low 16 bits
+     - 681.2
    * - d4
-     - Booth product rows and one carry-save level, 13 to 9. Power add.
-     - 470
+     - Booth rows and three carry-save levels, 13 to 4
+     - Add of the high 16 bits, scaling, lane terms to three rows
+     - 753.9
    * - d5
-     - Product rows 9 to 2. Power scaling and the carry-save sum over the lanes.
-     - 525
+     - Rows 4 to 2 and the product add
+     - Three rows to two and the add
+     - 666.2
    * - d6
-     - Product add, 30 bits. Power add over the lanes.
-     - 540
+     - Exponent shift, clamp, round borrow, grid flags and the slicer's upper byte for each case
+     - PRB sum, then held
+     - 760.4
    * - d7
-     - Exponent shift by steps of 4 and the range flags. Power sum of the PRB.
-     - 510
+     - Slicer choice and the error
+     -
+     - 745.0
    * - d8
-     - Fine shift, clamp, the round borrow flags and the slicer's decision flags (above, inside and below the grid).
-     - 560
-   * - d9
-     - Slicer subtraction and the error
-     - 500
-   * - d10
      - Error square rows, 19 to 9
-     - 570
+     -
+     - 617.4
+   * - d9
+     - Rows 9 to 2, add of the low 16 bits
+     - 
+     - 646.4
+   * - d10
+     - Add of the high 16 bits, scaling, lane terms to three rows. Accumulator read address.
+     -
+     - 649.8
    * - d11
-     - Error square rows, 9 to 2
-     - 565
+     - Low 18 bits of the PRB sum: two carry-save levels with the running sum, and the add
+     -
+     - 667.4
    * - d12
-     - Error square add, 32 bits
-     - 490
+     - High 17 bits of the PRB sum. Accumulator bank read, bank select, and the low 18 bits of both accumulator adds.
+     - Both halves taken from the hold
+     - 656.9
    * - d13
-     - Error scaling and the carry-save sum over the lanes. Accumulator read address.
-     - 550
-   * - d14
-     - Low 18 bits of the PRB error sum, with their carry
-     - 480
-   * - d15
-     - High 17 bits of the PRB error sum. Accumulator bank read, bank select, and the low 16 bits of both accumulator adds with their carries.
-     - 560
-   * - d16
-     - High 16 bits of both accumulator adds, saturation and the bank write
-     - 560
+     - High 14 bits of both accumulator adds, saturation and the bank write
+     -
+     - 737.5
 
-Compared with the schedule of R08, the coefficient bank reads one cycle earlier, because its address comes straight from d0 instead of from a register of its own. R08's d1 (764.6 ps routed) came from the coefficient write address, which passed the scoreboard's field select. The write side now starts from registers, and the cycle that the address register took goes to the read, whose path to the lanes (742.1 ps in R08) is cut in two. The PRB error sum is split into a low and a high half one cycle apart, so that the accumulator add can be split around the bank: the low halves are added in the read stage and the high halves in the write stage. The old lane add and PRB sum (R08's d14 and d15) become these two halves. R08's product constant (d4) is formed in d2, and the slicer's decision flags move from d9 to d8.
+The macro reads placed at 603.8 ps (accumulator) and 605.9 ps (coefficient), so R11's placed spread is 156.6 ps. That is within the 162.8 ps, but above the 105 ps that would leave room for routing, so the routed stage balance must be checked again before sign-off.
 
-The accumulator timing is unchanged. A PRB's last beat addresses its bank from d12, the bank reads at the d14 edge, and the sum is written at the d16 edge. Because PRBs are at least 3 cycles apart, the next PRB's read is at the d17 edge or later, after the write, so a PRB that hits the same word as the one before it reads the sum just written. The assertion in ``rfha_accumulator`` checks that two reads are at least 3 cycles apart. Each PRB's power sum is complete in d7 and held until the write stage.
+The accumulator splits its read-modify-write around the bank. A PRB's last beat addresses its bank from d9, the bank reads at the d11 edge, the read stage adds the low halves, and the write stage adds the high halves and writes at the d13 edge. The write follows the read by two cycles and PRBs are at least 3 cycles apart, so the next PRB's read is at the d14 edge or later, after the write, and a PRB that hits the same word as the one before it reads the sum just written. The assertion in ``rfha_accumulator`` checks that two reads are at least 3 cycles apart.
 
-At 4 lanes the sum over the lanes needs two carry-save levels in d5 and d13, so those two stages are about 90 ps longer. The specification's window is judged at 3 lanes, which is the lane count that is built.
+Each PRB's power sum is complete in d6 for one cycle and passes through two hold registers, the first loaded when the PRB's last beat leaves d6 and the second when it leaves stage 6 + B. The second holds the sum from an edge between 12 - B and 11 until B cycles later, so it is stable at the d12 edge at which the read stage takes both halves, and the next PRB's sum cannot reach it before. The datapath unit bench sends back-to-back PRBs of different power at 3 and 4 lanes.
+
+At 4 lanes the lane terms need one carry-save level more. It is taken in the stages that reduce the lane terms to three rows (d4 and d10), so the PRB sums keep the same two levels at either lane count. The specification's window is judged at 3 lanes, the lane count that is built, and the 4-lane build has not been placed.
 
 Floorplan
 ---------
