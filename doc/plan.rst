@@ -275,42 +275,99 @@ Timing budgets
 Fixed-latency path
 ------------------
 
-From the d0 register to the accumulator write the latency is fixed at 16 cycles, the most allowed, counted as clock edges from the edge that loads d0 to the edge that writes the accumulator bank (scripts/check_latency.tcl, run R02). Pipeline registers carry their stage in the name, so the stage-balance script groups them. The macro reads that join the path set the window: a macro's clock-to-output is about 240 ps after the derate and its setup about 55 ps, so the accumulator read stage comes to about 300 ps and the add-and-write stage to about 430 ps, and every other stage is planned at 280 to 440 ps.
+A PRB's last beat reaches the accumulator write 13 cycles after it leaves d0, counted as clock edges from the edge that loads d0 to the edge that writes the accumulator bank (``scripts/check_latency.tcl``). A PRB's beat k of B therefore takes 13 + (B - 1 - k) cycles, so its first beat takes 16 cycles at 3 lanes and 15 at 4 lanes, within the specification's 16. Nothing after d0 waits, so these figures are fixed. Pipeline registers carry their stage in the name, and ``scripts/check_stage_balance.tcl`` groups them by it. A stage's delay is its longest path into a register or memory pin of that stage at the slow corner with ideal clocks, counted from the clock edge and including the clock-to-output and the setup time. A macro read is a stage of its own as well, from the macro's clock pin to the first register. The specification requires these delays to lie within 162.8 ps of each other on the routed database.
+
+Synthesis maps every path only to fit the period, and timing repair leaves every path with positive slack alone, so a stage ends up anywhere between the delay of its logic and 788.8 ps (the period less the setup uncertainty). Stages are therefore planned full, at 600 to 720 ps at placement. The wires and the macros fix the lower end: the coefficient bank's address crosses about 200 um from d0, a macro's clock-to-output is 240 ps and its setup 50 ps, and the PRB sums need a carry-propagate add behind two carry-save levels. Placement and routing moved single stages by up to 58 ps in run R08, so the placed spread should stay near 105 ps. These figures of R08's placement set the plan:
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 88
+   :widths: 60 40
+
+   * - Item
+     - Delay
+   * - Macro clock-to-output, derated
+     - 240 ps
+   * - Macro setup
+     - 50 ps
+   * - Scan flop clock-to-output and setup
+     - 110 to 160 ps together
+   * - One carry-save level of a lane, with its fan-out
+     - about 90 ps
+   * - 16-bit carry-propagate add
+     - about 250 ps
+   * - Wire with the buffers that repair adds
+     - about 100 ps for each 100 um
+
+The table gives each stage's work on the product and error path and on the power path at 3 lanes, and the stage delay that the placement of run R11 measured (attempt 3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 32 14
 
    * - Stage
-     - Work at 3 lanes
+     - Product and error
+     - Power
+     - Placed (ps)
    * - d1
-     - Samples into lane-local registers, tags, coefficient address to the banks
+     - d0 drives the coefficient bank pins through the read select, and the bank reads at the d1 edge
+     - Samples into the lane copies, square constant
+     - 717.1
    * - d2
-     - Coefficient bank read; square rows of \|y\|\ :sup:`2` (19 to 6 rows)
+     - Bank read, bank select, slot-tag check, Booth recode
+     - Square rows, 19 to 6
+     - 659.7
    * - d3
-     - Bank select and Booth recode into each lane's coefficient copies; power rows 6 to 2
+     - Digits to each lane's copies, product constants
+     - Rows 6 to 2, add of the low 16 bits
+     - 681.2
    * - d4
-     - Booth product rows and one carry-save level; power add
+     - Booth rows and three carry-save levels, 13 to 4
+     - Add of the high 16 bits, scaling, lane terms to three rows
+     - 753.9
    * - d5
-     - Product rows 9 to 2; power scaling and lane carry-save sum
+     - Rows 4 to 2 and the product add
+     - Three rows to two and the add
+     - 666.2
    * - d6
-     - Product add (30 bits); power lane sum
+     - Exponent shift, clamp, round borrow, grid flags and the slicer's upper byte for each case
+     - PRB sum, then held
+     - 760.4
    * - d7
-     - Exponent shift by 4-bit steps; PRB power sum complete
+     - Slicer choice and the error
+     -
+     - 745.0
    * - d8
-     - Fine shift, clamp and round borrow flags
+     - Error square rows, 19 to 9
+     -
+     - 617.4
    * - d9
-     - Slicer and error
-   * - d10 to d12
-     - \|e\|\ :sup:`2` rows and add
-   * - d13, d14
-     - Error scaling and lane sum
-   * - d15
-     - PRB error sum over the beats; accumulator read data registered with the bank select
-   * - d16
-     - Saturating add into the accumulator write
+     - Rows 9 to 2, add of the low 16 bits
+     - 
+     - 646.4
+   * - d10
+     - Add of the high 16 bits, scaling, lane terms to three rows. Accumulator read address.
+     -
+     - 649.8
+   * - d11
+     - Low 18 bits of the PRB sum: two carry-save levels with the running sum, and the add
+     -
+     - 667.4
+   * - d12
+     - High 17 bits of the PRB sum. Accumulator bank read, bank select, and the low 18 bits of both accumulator adds.
+     - Both halves taken from the hold
+     - 656.9
+   * - d13
+     - High 14 bits of both accumulator adds, saturation and the bank write
+     -
+     - 737.5
 
-The power path runs beside the coefficient read and is held per PRB until the error sum is ready. Measured on the placed design of run R02 (before this schedule and before timing repair) the worst stage delays ranged from 405 to 1,120 ps, so the stage balance is open.
+The macro reads placed at 603.8 ps (accumulator) and 605.9 ps (coefficient), so R11's placed spread is 156.6 ps. That is within the 162.8 ps, but above the 105 ps that would leave room for routing, so the routed stage balance must be checked again before sign-off.
+
+The accumulator splits its read-modify-write around the bank. A PRB's last beat addresses its bank from d9, the bank reads at the d11 edge, the read stage adds the low halves, and the write stage adds the high halves and writes at the d13 edge. The write follows the read by two cycles and PRBs are at least 3 cycles apart, so the next PRB's read is at the d14 edge or later, after the write, and a PRB that hits the same word as the one before it reads the sum just written. The assertion in ``rfha_accumulator`` checks that two reads are at least 3 cycles apart.
+
+Each PRB's power sum is complete in d6 for one cycle and passes through two hold registers, the first loaded when the PRB's last beat leaves d6 and the second when it leaves stage 6 + B. The second holds the sum from an edge between 12 - B and 11 until B cycles later, so it is stable at the d12 edge at which the read stage takes both halves, and the next PRB's sum cannot reach it before. The datapath unit bench sends back-to-back PRBs of different power at 3 and 4 lanes.
+
+At 4 lanes the lane terms need one carry-save level more. It is taken in the stages that reduce the lane terms to three rows (d4 and d10), so the PRB sums keep the same two levels at either lane count. The specification's window is judged at 3 lanes, the lane count that is built, and the 4-lane build has not been placed.
 
 Floorplan
 ---------

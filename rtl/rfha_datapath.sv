@@ -96,14 +96,9 @@ module rfha_datapath #(
   path_tag_t  tag_d9;
   path_tag_t  tag_d10;
   path_tag_t  tag_d11;
-  path_tag_t  tag_d12;
-  path_tag_t  tag_d13;
-  path_tag_t  tag_d14;
-  path_tag_t  checked_d3;
-  logic       usable;
+  path_tag_t  checked_d2;
   logic       data_d1;
   logic       data_d2;
-  logic       data_d3;
 
   always_comb begin
     tag_d0.valid = d0_tag.valid;
@@ -115,29 +110,29 @@ module rfha_datapath #(
   end
 
   // Mark the beats that reach the accumulator
+  logic usable_d2;
+
   always_comb begin
-    checked_d3 = tag_d3;
-    checked_d3.measure = usable;
-    checked_d3.stale = data_d3 & ~usable;
+    checked_d2 = tag_d2;
+    checked_d2.measure = data_d2 & usable_d2;
+    checked_d2.stale = data_d2 & ~usable_d2;
   end
 
   always_ff @(posedge clk) begin
     if (rst_local) begin
       data_d1 <= 1'b0;
       data_d2 <= 1'b0;
-      data_d3 <= 1'b0;
     end else begin
       data_d1 <= d0_tag.valid & ~d0_tag.reference;
       data_d2 <= data_d1;
-      data_d3 <= data_d2;
     end
   end
 
   always_ff @(posedge clk) begin
     tag_d1 <= tag_d0;
     tag_d2 <= tag_d1;
-    tag_d3 <= tag_d2;
-    tag_d4 <= checked_d3;
+    tag_d3 <= checked_d2;
+    tag_d4 <= tag_d3;
     tag_d5 <= tag_d4;
     tag_d6 <= tag_d5;
     tag_d7 <= tag_d6;
@@ -145,9 +140,6 @@ module rfha_datapath #(
     tag_d9 <= tag_d8;
     tag_d10 <= tag_d9;
     tag_d11 <= tag_d10;
-    tag_d12 <= tag_d11;
-    tag_d13 <= tag_d12;
-    tag_d14 <= tag_d13;
     if (rst_local) begin
       {tag_d1.valid, tag_d1.measure, tag_d1.stale} <= '0;
       {tag_d2.valid, tag_d2.measure, tag_d2.stale} <= '0;
@@ -160,34 +152,27 @@ module rfha_datapath #(
       {tag_d9.valid, tag_d9.measure, tag_d9.stale} <= '0;
       {tag_d10.valid, tag_d10.measure, tag_d10.stale} <= '0;
       {tag_d11.valid, tag_d11.measure, tag_d11.stale} <= '0;
-      {tag_d12.valid, tag_d12.measure, tag_d12.stale} <= '0;
-      {tag_d13.valid, tag_d13.measure, tag_d13.stale} <= '0;
-      {tag_d14.valid, tag_d14.measure, tag_d14.stale} <= '0;
     end
   end
 
   // Settings that the lanes take at later stages
+  logic [31:0] power_constant_d1;
   logic [4:0]  power_shift_d1;
   logic [11:0] power_select_d2;
-  logic [11:0] power_select_d3;
   logic [1:0]  modulation_d1;
   logic [1:0]  modulation_d2;
   logic [1:0]  modulation_d3;
   logic [1:0]  modulation_d4;
-  logic [1:0]  modulation_d5;
-  logic [1:0]  modulation_d6;
-  logic [2:0]  modulation_d7;
+  logic [2:0]  modulation_d5;
   logic [4:0]  error_shift_d1;
   logic [4:0]  error_shift_d2;
   logic [4:0]  error_shift_d3;
   logic [4:0]  error_shift_d4;
   logic [4:0]  error_shift_d5;
   logic [4:0]  error_shift_d6;
+  logic [31:0] error_constant_d7;
   logic [4:0]  error_shift_d7;
-  logic [4:0]  error_shift_d8;
-  logic [4:0]  error_shift_d9;
-  logic [4:0]  error_shift_d10;
-  logic [11:0] error_select_d11;
+  logic [11:0] error_select_d8;
 
   // Constant row of a sum of squares: the squarer's own 2^17 and the
   // rounding half of the shift
@@ -201,96 +186,101 @@ module rfha_datapath #(
   endfunction
 
   always_ff @(posedge clk) begin
+    power_constant_d1 <= square_constant(d0_tag.pwr_shift);
     power_shift_d1 <= d0_tag.pwr_shift;
     power_select_d2 <= shift_select(power_shift_d1);
-    power_select_d3 <= power_select_d2;
     modulation_d1 <= d0_tag.modulation;
     modulation_d2 <= modulation_d1;
     modulation_d3 <= modulation_d2;
     modulation_d4 <= modulation_d3;
-    modulation_d5 <= modulation_d4;
-    modulation_d6 <= modulation_d5;
-    modulation_d7 <= {modulation_d6 == 2'd3, modulation_d6[1], |modulation_d6};
+    modulation_d5 <= {modulation_d4 == 2'd3, modulation_d4[1], |modulation_d4};
     error_shift_d1 <= d0_tag.err_shift;
     error_shift_d2 <= error_shift_d1;
     error_shift_d3 <= error_shift_d2;
     error_shift_d4 <= error_shift_d3;
     error_shift_d5 <= error_shift_d4;
     error_shift_d6 <= error_shift_d5;
+    error_constant_d7 <= square_constant(error_shift_d6);
     error_shift_d7 <= error_shift_d6;
-    error_shift_d8 <= error_shift_d7;
-    error_shift_d9 <= error_shift_d8;
-    error_shift_d10 <= error_shift_d9;
-    error_select_d11 <= shift_select(error_shift_d10);
+    error_select_d8 <= shift_select(error_shift_d7);
   end
 
-  // Coefficient check, once per data PRB
-  logic       coefficient_load_d2;
-  logic       coefficient_valid_d3;
-  logic [7:0] coefficient_tag_d3;
-  logic [5:0] exponent_d3;
-  logic [5:0] exponent_q_d3;
-  logic       sign_i_d3;
-  logic       sign_q_d3;
+  // Slot tags that a coefficient word may carry
   logic [7:0] slot_tag_d1;
   logic [7:0] previous_slot_tag_d1;
-  logic [7:0] slot_tag_d2;
-  logic [7:0] previous_slot_tag_d2;
-  logic [7:0] slot_tag_d3;
-  logic [7:0] previous_slot_tag_d3;
-
-  // The word is the macro output in the cycle in which beat 0 is in d2
-  assign coefficient_load_d2 = data_d2 & tag_d2.first;
-
-  always_ff @(posedge clk) begin
-    if (coefficient_load_d2) begin
-      coefficient_valid_d3 <= coefficient_word[38];
-      coefficient_tag_d3 <= coefficient_word[37:30];
-      exponent_d3 <= coefficient_word[29:24];
-      sign_i_d3 <= coefficient_word[11];
-      sign_q_d3 <= coefficient_word[23];
-    end
-  end
-
-  // Exponent copy for the second constant row
-  (* keep *)
-  always_ff @(posedge clk) begin
-    if (coefficient_load_d2) begin
-      exponent_q_d3 <= coefficient_word[29:24];
-    end
-  end
 
   always_ff @(posedge clk) begin
     slot_tag_d1 <= d0_tag.slot_key[7:0];
     previous_slot_tag_d1 <= d0_tag.slot_key[7:0] - 8'd1;
-    slot_tag_d2 <= slot_tag_d1;
-    previous_slot_tag_d2 <= previous_slot_tag_d1;
-    slot_tag_d3 <= slot_tag_d2;
-    previous_slot_tag_d3 <= previous_slot_tag_d2;
   end
 
-  assign usable = data_d3 & coefficient_valid_d3
-                & (coefficient_tag_d3 == slot_tag_d3 | coefficient_tag_d3 == previous_slot_tag_d3);
-
   // Booth radix-4 digits {negate, two, one} of a 12-bit coefficient part
-  function automatic logic [5:0][2:0] recode(input logic [11:0] value, input logic invert);
+  function automatic logic [5:0][2:0] recode(input logic [11:0] value);
     logic [5:0][2:0] digits;
     logic [2:0]      window;
     for (int digit = 0; digit < 6; digit++) begin
       window = {value[2*digit+1], value[2*digit], digit > 0 ? value[2*digit-1] : 1'b0};
       digits[digit][0] = window[1] ^ window[0];
       digits[digit][1] = (window[2] & ~window[1] & ~window[0]) | (~window[2] & window[1] & window[0]);
-      digits[digit][2] = window[2] ^ invert;
+      digits[digit][2] = window[2];
     end
     return digits;
   endfunction
 
-  // Recode as the word leaves the macro, in the order each product takes
+  // Take the coefficient word as it leaves the bank, once per data PRB
+  // The word is the bank output in the cycle in which beat 0 is in d1. Its
+  // slot tag is checked and its parts recoded before the register, and the
+  // wire to the lanes has d3 to itself.
+  logic             coefficient_load_d1;
+  logic             coefficient_clk;
+  logic [5:0][2:0]  digits_i_d2;
+  logic [5:0][2:0]  digits_q_d2;
+  logic [5:0]       exponent_d2;
+  logic             sign_i_d2;
+  logic             sign_q_d2;
+  logic             coefficient_load_d2;
+
+  assign coefficient_load_d1 = data_d1 & tag_d1.first;
+
+  rfha_clock_gate u_coefficient_gate (
+    .clk         (clk),
+    .enable      (coefficient_load_d1),
+    .test_enable (scan_en),
+    .gated_clk   (coefficient_clk)
+  );
+
+  always_ff @(posedge coefficient_clk) begin
+    usable_d2 <= coefficient_word[38]
+               & (coefficient_word[37:30] == slot_tag_d1 | coefficient_word[37:30] == previous_slot_tag_d1);
+    digits_i_d2 <= recode(coefficient_word[11:0]);
+    digits_q_d2 <= recode(coefficient_word[23:12]);
+    exponent_d2 <= coefficient_word[29:24];
+    sign_i_d2 <= coefficient_word[11];
+    sign_q_d2 <= coefficient_word[23];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_local) begin
+      coefficient_load_d2 <= 1'b0;
+    end else begin
+      coefficient_load_d2 <= coefficient_load_d1;
+    end
+  end
+
+  // Digits in the order each product takes them; P_I negates q_Q
+  function automatic logic [5:0][2:0] negated(input logic [5:0][2:0] digits);
+    logic [5:0][2:0] result;
+    for (int digit = 0; digit < 6; digit++) begin
+      result[digit] = {~digits[digit][2], digits[digit][1:0]};
+    end
+    return result;
+  endfunction
+
   logic [11:0][2:0] coefficient_i_d2;
   logic [11:0][2:0] coefficient_q_d2;
 
-  assign coefficient_i_d2 = {recode(coefficient_word[23:12], 1'b1), recode(coefficient_word[11:0], 1'b0)};
-  assign coefficient_q_d2 = {recode(coefficient_word[11:0], 1'b0), recode(coefficient_word[23:12], 1'b0)};
+  assign coefficient_i_d2 = {negated(digits_q_d2), digits_i_d2};
+  assign coefficient_q_d2 = {digits_i_d2, digits_q_d2};
 
   // Constant row of a product: sign extension of the Booth rows, the
   // negation of both last digits, and the rounding half 2^(x-9) of the
@@ -311,104 +301,116 @@ module rfha_datapath #(
   logic [29:0] product_constant_i_d3;
   logic [29:0] product_constant_q_d3;
 
-  assign product_constant_i_d3 = product_constant(exponent_d3, sign_i_d3, ~sign_q_d3);
-  assign product_constant_q_d3 = product_constant(exponent_q_d3, sign_q_d3, sign_i_d3);
+  always_ff @(posedge clk) begin
+    product_constant_i_d3 <= product_constant(exponent_d2, sign_i_d2, ~sign_q_d2);
+    product_constant_q_d3 <= product_constant(exponent_d2, sign_q_d2, sign_i_d2);
+  end
 
-  // Exponent selects for the two shift steps
-  logic [5:0]  exponent_d4;
-  logic [5:0]  exponent_d5;
-  logic [15:0] coarse_select_d5;
-  logic [3:0]  fine_select_d6;
-  logic        round_d6;
+  // Exponent selects for the shift
+  logic [5:0]  exponent_d3;
+  logic [15:0] coarse_select_d4;
+  logic [3:0]  fine_select_d4;
+  logic        round_d4;
 
   always_ff @(posedge clk) begin
-    exponent_d4 <= exponent_d3;
-    exponent_d5 <= exponent_d4;
-    coarse_select_d5 <= 16'(1) << exponent_d4[5:2];
-    fine_select_d6 <= 4'(1) << exponent_d5[1:0];
-    round_d6 <= exponent_d5 >= 6'd9;
+    exponent_d3 <= exponent_d2;
+    coarse_select_d4 <= 16'(1) << exponent_d3[5:2];
+    fine_select_d4 <= 4'(1) << exponent_d3[1:0];
+    round_d4 <= exponent_d3 >= 6'd9;
   end
 
   // Lanes
   logic [LANES-1:0][31:0] power_terms_d4;
-  logic [LANES-1:0][31:0] error_terms_d12;
+  logic [LANES-1:0][31:0] error_terms_d10;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : lanes
     rfha_lane u_lane (
       .clk                   (clk),
       .scan_en               (scan_en),
       .sample_d0             (d0_samples[lane]),
-      .power_constant_d1     (square_constant(power_shift_d1)),
-      .power_select_d3       (power_select_d3),
+      .power_constant_d1     (power_constant_d1),
+      .power_select_d2       (power_select_d2),
       .coefficient_load_d2   (coefficient_load_d2),
       .coefficient_i_d2      (coefficient_i_d2),
       .coefficient_q_d2      (coefficient_q_d2),
       .product_constant_i_d3 (product_constant_i_d3),
       .product_constant_q_d3 (product_constant_q_d3),
-      .coarse_select_d5      (coarse_select_d5),
-      .fine_select_d6        (fine_select_d6),
-      .round_d6              (round_d6),
-      .modulation_d7         (modulation_d7),
-      .error_constant_d9     (square_constant(error_shift_d9)),
-      .error_select_d11      (error_select_d11),
+      .coarse_select_d4      (coarse_select_d4),
+      .fine_select_d4        (fine_select_d4),
+      .round_d4              (round_d4),
+      .modulation_d5         (modulation_d5),
+      .error_constant_d7     (error_constant_d7),
+      .error_select_d8       (error_select_d8),
       .power_term_d4         (power_terms_d4[lane]),
-      .error_term_d12        (error_terms_d12[lane])
+      .error_term_d10        (error_terms_d10[lane])
     );
   end
 
   // Sum the received power over the lanes, then over the beats
+  // The lanes' terms are reduced to three rows in d4 (no level at 3 lanes,
+  // one at 4), so that d5 has one carry-save level and the add at either
+  // lane count.
   logic [LANES-1:0][33:0] power_rows;
+  logic [2:0][33:0]       power_triple;
+  logic [2:0][33:0]       power_lanes_rows_d4;
   logic [1:0][33:0]       power_pair;
-  logic [1:0][33:0]       power_lanes_pair_d5;
-  logic [33:0]            power_lanes_d6;
-  logic                   power_continue_low_d6;
-  logic                   power_continue_high_d6;
+  logic [33:0]            power_lanes_d5;
+  logic                   power_continue_low_d5;
+  logic                   power_continue_high_d5;
   logic [34:0]            power_prb_sum;
-  logic [34:0]            power_prb_d7;
+  logic [34:0]            power_prb_d6;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : power_lanes
     assign power_rows[lane] = 34'(power_terms_d4[lane]);
   end
 
-  rfha_compressor #(.WIDTH(34), .INPUTS(LANES), .OUTPUTS(2)) u_power_lanes (
+  rfha_compressor #(.WIDTH(34), .INPUTS(LANES), .OUTPUTS(3)) u_power_lanes (
     .rows    (power_rows),
+    .reduced (power_triple)
+  );
+
+  always_ff @(posedge clk) begin
+    power_lanes_rows_d4 <= power_triple;
+  end
+
+  rfha_compressor #(.WIDTH(34), .INPUTS(3), .OUTPUTS(2)) u_power_pair (
+    .rows    (power_lanes_rows_d4),
     .reduced (power_pair)
   );
 
-  assign power_prb_sum = power_prb_d7 + 35'(power_lanes_d6);
+  assign power_prb_sum = power_prb_d6 + 35'(power_lanes_d5);
 
   always_ff @(posedge clk) begin
-    power_lanes_pair_d5 <= power_pair;
-    power_lanes_d6 <= power_lanes_pair_d5[0] + power_lanes_pair_d5[1];
-    power_prb_d7[17:0] <= power_continue_low_d6 ? power_prb_sum[17:0] : power_lanes_d6[17:0];
-    power_prb_d7[34:18] <= power_continue_high_d6 ? power_prb_sum[34:18] : 17'(power_lanes_d6[33:18]);
+    power_lanes_d5 <= power_pair[0] + power_pair[1];
+    power_prb_d6[17:0] <= power_continue_low_d5 ? power_prb_sum[17:0] : power_lanes_d5[17:0];
+    power_prb_d6[34:18] <= power_continue_high_d5 ? power_prb_sum[34:18] : 17'(power_lanes_d5[33:18]);
   end
 
   // Restart the PRB sum on a first beat, one flag for each half
   (* keep *)
   always_ff @(posedge clk) begin
-    power_continue_low_d6 <= ~tag_d5.first;
+    power_continue_low_d5 <= ~tag_d4.first;
   end
 
   (* keep *)
   always_ff @(posedge clk) begin
-    power_continue_high_d6 <= ~tag_d5.first;
+    power_continue_high_d5 <= ~tag_d4.first;
   end
 
-  // Hold each PRB's power until its error sum is ready
-  // The PRB sum is complete in d7 for one cycle only. Hold register k takes
+  // Hold each PRB's power until the accumulator takes it
+  // The PRB sum is complete in d6 for one cycle only. Hold register k takes
   // it from the one before when the PRB's last beat reaches stage
-  // 7 + k * BEATS, and keeps it for at least BEATS cycles because PRBs are
-  // that far apart. The last one is loaded between stages 15 - BEATS and 14,
-  // so it holds the sum when the error sum reaches d15. That costs two or
-  // three 35-bit registers instead of a line of eight.
-  localparam int HOLDS = 7 / BEATS + 1;
+  // 6 + k * BEATS, and keeps it for at least BEATS cycles because PRBs are
+  // that far apart. The last one is loaded at an edge between 12 - BEATS and
+  // 11, so it holds the sum when the accumulator's read stage takes both its
+  // halves at the d12 edge. That costs two 35-bit registers instead of a
+  // line of six.
+  localparam int HOLDS = 4 / BEATS + 1;
 
-  path_tag_t   tags [15];
+  path_tag_t   tags [12];
   logic [34:0] power_hold [HOLDS];
 
-  assign tags = '{tag_d0, tag_d1, tag_d2, tag_d3, tag_d4, tag_d5, tag_d6, tag_d7, tag_d8, tag_d9, tag_d10,
-                  tag_d11, tag_d12, tag_d13, tag_d14};
+  assign tags = '{tag_d0, tag_d1, tag_d2, tag_d3, tag_d4, tag_d5, tag_d6, tag_d7, tag_d8, tag_d9, tag_d10, tag_d11};
 
   for (genvar hold = 0; hold < HOLDS; hold++) begin : holds
     logic        hold_clk;
@@ -416,55 +418,108 @@ module rfha_datapath #(
 
     rfha_clock_gate u_gate (
       .clk         (clk),
-      .enable      (tags[7+hold*BEATS].measure & tags[7+hold*BEATS].last),
+      .enable      (tags[6+hold*BEATS].measure & tags[6+hold*BEATS].last),
       .test_enable (scan_en),
       .gated_clk   (hold_clk)
     );
 
     always_ff @(posedge hold_clk) begin
-      held <= hold == 0 ? power_prb_d7 : power_hold[hold == 0 ? 0 : hold - 1];
+      held <= hold == 0 ? power_prb_d6 : power_hold[hold == 0 ? 0 : hold - 1];
     end
 
     assign power_hold[hold] = held;
   end
 
-  // Sum the error power over the lanes, then over the beats
-  logic [LANES-1:0][33:0] error_rows;
-  logic [1:0][33:0]       error_pair;
-  logic [1:0][33:0]       error_lanes_pair_d13;
-  logic [33:0]            error_lanes_d14;
-  logic                   error_continue_low_d14;
-  logic                   error_continue_high_d14;
-  logic [34:0]            error_prb_sum;
-  logic [34:0]            error_prb_d15;
+  // Sum the error power over the lanes
+  // The lanes' terms are reduced to three rows in d10 (no level at 3 lanes,
+  // one at 4), and the PRB sum takes them with its running sum. The rows
+  // are 35 bits wide, so that their sum stays exact modulo 2^35 in
+  // carry-save form.
+  logic [LANES-1:0][34:0] error_rows;
+  logic [2:0][34:0]       error_triple;
+  logic [2:0][34:0]       error_lanes_rows_d10;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : error_lanes
-    assign error_rows[lane] = 34'(error_terms_d12[lane]);
+    assign error_rows[lane] = 35'(error_terms_d10[lane]);
   end
 
-  rfha_compressor #(.WIDTH(34), .INPUTS(LANES), .OUTPUTS(2)) u_error_lanes (
+  rfha_compressor #(.WIDTH(35), .INPUTS(LANES), .OUTPUTS(3)) u_error_lanes (
     .rows    (error_rows),
-    .reduced (error_pair)
+    .reduced (error_triple)
   );
 
-  assign error_prb_sum = error_prb_d15 + 35'(error_lanes_d14);
-
   always_ff @(posedge clk) begin
-    error_lanes_pair_d13 <= error_pair;
-    error_lanes_d14 <= error_lanes_pair_d13[0] + error_lanes_pair_d13[1];
-    error_prb_d15[17:0] <= error_continue_low_d14 ? error_prb_sum[17:0] : error_lanes_d14[17:0];
-    error_prb_d15[34:18] <= error_continue_high_d14 ? error_prb_sum[34:18] : 17'(error_lanes_d14[33:18]);
+    error_lanes_rows_d10 <= error_triple;
   end
 
-  // Restart the PRB sum on a first beat, one flag for each half
-  (* keep *)
+  // Sum the error power over the beats, the low half a cycle ahead
+  // The three rows and the running sum are reduced by two carry-save levels
+  // and added, the low 18 bits in d11 and the high 17 bits in d12. The two
+  // level carries and the add carry out of bit 17 go to the high half. They
+  // share one register with the low bits, the running low half, which the
+  // latency check then reads as one stage with its own feedback.
+  function automatic logic [17:0] majority_low(input logic [17:0] a, input logic [17:0] b, input logic [17:0] c);
+    return (a & b) | (a & c) | (b & c);
+  endfunction
+
+  function automatic logic [16:0] majority_high(input logic [16:0] a, input logic [16:0] b, input logic [16:0] c);
+    return (a & b) | (a & c) | (b & c);
+  endfunction
+
+  logic             error_continue_low_d10;
+  logic             error_continue_high_d11;
+  logic [17:0]      error_running_low;
+  logic [17:0]      error_first_save_low;
+  logic [17:0]      error_first_carry_low;
+  logic [17:0]      error_second_save_low;
+  logic [17:0]      error_second_carry_low;
+  logic [18:0]      error_total_low;
+  logic [20:0]      error_low_d11;
+  logic [2:0][16:0] error_rows_high_d11;
+  logic [16:0]      error_running_high;
+  logic [16:0]      error_first_save_high;
+  logic [16:0]      error_first_carry_high;
+  logic [16:0]      error_second_save_high;
+  logic [16:0]      error_second_carry_high;
+  logic [16:0]      error_high_d12;
+
+  // Restart the PRB sum on a first beat
   always_ff @(posedge clk) begin
-    error_continue_low_d14 <= ~tag_d13.first;
+    error_continue_low_d10 <= ~tag_d9.first;
+    error_continue_high_d11 <= ~tag_d10.first;
   end
 
-  (* keep *)
+  assign error_running_low = error_continue_low_d10 ? error_low_d11[17:0] : 18'd0;
+  assign error_first_save_low = error_lanes_rows_d10[0][17:0] ^ error_lanes_rows_d10[1][17:0]
+                              ^ error_lanes_rows_d10[2][17:0];
+  assign error_first_carry_low = majority_low(error_lanes_rows_d10[0][17:0], error_lanes_rows_d10[1][17:0],
+                                              error_lanes_rows_d10[2][17:0]);
+  assign error_second_save_low = error_first_save_low ^ {error_first_carry_low[16:0], 1'b0} ^ error_running_low;
+  assign error_second_carry_low = majority_low(error_first_save_low, {error_first_carry_low[16:0], 1'b0},
+                                               error_running_low);
+  assign error_total_low = {1'b0, error_second_save_low} + {error_second_carry_low[16:0], 1'b0};
+
   always_ff @(posedge clk) begin
-    error_continue_high_d14 <= ~tag_d13.first;
+    error_low_d11 <= {error_total_low[18], error_second_carry_low[17], error_first_carry_low[17],
+                      error_total_low[17:0]};
+    for (int row = 0; row < 3; row++) begin
+      error_rows_high_d11[row] <= error_lanes_rows_d10[row][34:18];
+    end
+  end
+
+  assign error_running_high = error_continue_high_d11 ? error_high_d12 : 17'd0;
+  assign error_first_save_high = error_rows_high_d11[0] ^ error_rows_high_d11[1] ^ error_rows_high_d11[2];
+  assign error_first_carry_high = majority_high(error_rows_high_d11[0], error_rows_high_d11[1],
+                                                error_rows_high_d11[2]);
+  assign error_second_save_high = error_first_save_high ^ {error_first_carry_high[15:0], error_low_d11[18]}
+                                ^ error_running_high;
+  assign error_second_carry_high = majority_high(error_first_save_high,
+                                                 {error_first_carry_high[15:0], error_low_d11[18]},
+                                                 error_running_high);
+
+  always_ff @(posedge clk) begin
+    error_high_d12 <= error_second_save_high + {error_second_carry_high[15:0], error_low_d11[19]}
+                    + 17'(error_low_d11[20]);
   end
 
   // Accumulator
@@ -473,16 +528,17 @@ module rfha_datapath #(
 
   assign pipeline_busy = d0_tag.valid | tag_d1.valid | tag_d2.valid | tag_d3.valid | tag_d4.valid | tag_d5.valid
                        | tag_d6.valid | tag_d7.valid | tag_d8.valid | tag_d9.valid | tag_d10.valid
-                       | tag_d11.valid | tag_d12.valid | tag_d13.valid | tag_d14.valid;
+                       | tag_d11.valid;
 
   rfha_accumulator u_accumulator (
     .clk                (clk),
     .rst                (rst_accumulator),
-    .read_request_d12   (tag_d12.measure & tag_d12.last),
-    .read_prb_d12       (tag_d12.prb),
-    .write_request_d14  (tag_d14.measure & tag_d14.last),
-    .write_prb_d14      (tag_d14.prb),
-    .error_sum_d15      (error_prb_d15),
+    .read_request_d9    (tag_d9.measure & tag_d9.last),
+    .read_prb_d9        (tag_d9.prb),
+    .write_request_d11  (tag_d11.measure & tag_d11.last),
+    .write_prb_d11      (tag_d11.prb),
+    .error_low_d11      (error_low_d11[17:0]),
+    .error_high_d12     (error_high_d12),
     .power_sum          (power_hold[HOLDS-1]),
     .pipeline_busy      (pipeline_busy),
     .sweep_request      (sweep_request),
@@ -504,8 +560,8 @@ module rfha_datapath #(
       count_measured_prbs <= 1'b0;
       count_stale_coefficient_prbs <= 1'b0;
     end else begin
-      count_measured_prbs <= tag_d14.measure & tag_d14.first;
-      count_stale_coefficient_prbs <= tag_d14.stale & tag_d14.first;
+      count_measured_prbs <= tag_d11.measure & tag_d11.first;
+      count_stale_coefficient_prbs <= tag_d11.stale & tag_d11.first;
     end
   end
 

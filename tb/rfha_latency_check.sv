@@ -54,7 +54,7 @@ module rfha_latency_check #(
   // Clock edges from the edge that loads a PRB's last beat into d0 to the
   // edge that writes its accumulator word
   // Beat k of a PRB is written LATENCY + BEATS - 1 - k edges after it leaves.
-  localparam int LATENCY = 16;
+  localparam int LATENCY = 13;
   localparam int BEATS = 12 / LANES;
 
   typedef struct {
