@@ -125,6 +125,7 @@ set block [ord::get_db_block]
 # The path starts at the decompressor output register, which is d0, so a d0
 # register anywhere else in the issue unit is an error.
 set sources {}
+set sample_bits 0
 set misplaced {}
 set stage_nodes {}
 set memories {}
@@ -134,6 +135,7 @@ foreach inst [$block getInsts] {
     if {[in_unit $name $issue_unit] && [is_flop $inst] && [lsearch -glob [name_levels $name] d0_*] >= 0} {
         if {[lsearch -exact [name_levels $name] $decompressor_unit] >= 0} {
             dict set sources [node_of $inst] 1
+            if {[lsearch -glob [name_levels $name] d0_samples*] >= 0} { incr sample_bits }
         } else {
             dict set misplaced [node_of $inst] 1
         }
@@ -250,20 +252,31 @@ if {[llength $unreached] > 0} {
     puts "latency: [llength $unreached] stage registers not reached from d0 [lrange $unreached 0 4]"
 }
 
+# Count from the first beat as well
+# A PRB leaves d0 as 12/LANES beats on consecutive cycles and is written
+# once, so its first beat waits for the others.
+if {$sample_bits == 0 || $sample_bits % 32 != 0 || 12 % ($sample_bits / 32) != 0} {
+    stop "cannot find the lane count from $sample_bits d0_samples bits"
+}
+set beats [expr {12 / ($sample_bits / 32)}]
+set first_beat [expr {[llength $latencies] ? [lindex $latencies end] + $beats - 1 : -1}]
+puts "latency: [expr {$sample_bits / 32}] lanes, $beats beats a PRB, first beat written $first_beat cycles after it leaves d0"
+
 # Judge
 puts "FIGURE latency_cycles [expr {[llength $latencies] ? [lindex $latencies end] : -1}]"
+puts "FIGURE latency_first_beat_cycles $first_beat"
 puts "FIGURE latency_stage_name_mismatches [llength $mismatches]"
 set failures {}
 if {[llength $latencies] == 0} { lappend failures "the accumulator write data is not reached from d0" }
 if {[llength $latencies] > 1} { lappend failures "the latency is not fixed, the write data arrives after [join $latencies { and }] stages" }
-if {[llength $latencies] && [lindex $latencies end] > $latency_limit} {
-    lappend failures "latency [lindex $latencies end] over the $latency_limit cycle limit"
+if {[llength $latencies] && $first_beat > $latency_limit} {
+    lappend failures "latency $first_beat from the first beat over the $latency_limit cycle limit"
 }
 if {[llength $mismatches] > 0} { lappend failures "[llength $mismatches] stage registers sit at another depth than their name" }
 if {[llength $failures] > 0} {
     puts "FAIL latency: [join $failures {, }]"
     exit 1
 }
-puts "PASS latency: fixed at [lindex $latencies 0] cycles from the decompressor output register (d0) to the accumulator write,\
-    limit $latency_limit"
+puts "PASS latency: fixed at [lindex $latencies 0] cycles from a PRB's last beat and $first_beat from its first beat,\
+    from the decompressor output register (d0) to the accumulator write, limit $latency_limit"
 exit 0
