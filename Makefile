@@ -37,7 +37,7 @@ define run_stage
 	echo "== $(1) done in $$seconds s"
 endef
 
-.PHONY: ci synth floorplan place cts global_route route finish gds own-checks signoff bumps ci-place check-global check-floorplan early picture clean-flow FORCE
+.PHONY: ci synth floorplan place cts global_route route eco finish gds own-checks signoff bumps ci-place check-global check-floorplan early picture clean-flow FORCE
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -71,8 +71,12 @@ $(STAMPS)/detail_route.sha: FORCE $(BUILD_DIR)/5_1_grt.odb
 $(STAMPS)/eco.sha: FORCE $(BUILD_DIR)/5_route.odb
 	@flow/stamp.sh $@ $(BUILD_DIR)/5_route.odb $(FLOW_COMMON) flow/eco.tcl flow/eco_vt.tcl
 
-$(STAMPS)/finish.sha: FORCE $(BUILD_DIR)/5_route.odb $(BUILD_DIR)/5_2_eco_swaps.txt
-	@flow/stamp.sh $@ $(BUILD_DIR)/5_route.odb $(BUILD_DIR)/5_2_eco_swaps.txt $(FLOW_COMMON) flow/finish.tcl
+$(STAMPS)/eco_route.sha: FORCE $(BUILD_DIR)/5_route.odb $(BUILD_DIR)/5_2_eco_swaps.txt
+	@flow/stamp.sh $@ $(BUILD_DIR)/5_route.odb $(BUILD_DIR)/5_route.spef $(BUILD_DIR)/5_2_eco_swaps.txt \
+	    $(FLOW_COMMON) flow/eco_route.tcl
+
+$(STAMPS)/finish.sha: FORCE $(BUILD_DIR)/5_3_eco.odb
+	@flow/stamp.sh $@ $(BUILD_DIR)/5_3_eco.odb $(FLOW_COMMON) flow/finish.tcl
 
 $(STAMPS)/gds.sha: FORCE $(BUILD_DIR)/6_final.odb
 	@flow/stamp.sh $@ $(BUILD_DIR)/6_final.def flow/gds.sh
@@ -102,6 +106,9 @@ $(BUILD_DIR)/5_route.odb: $(STAMPS)/detail_route.sha
 $(BUILD_DIR)/5_2_eco_swaps.txt: $(STAMPS)/eco.sha
 	$(call run_stage,5_2_eco,$(OPENROAD) flow/eco.tcl)
 
+$(BUILD_DIR)/5_3_eco.odb: $(STAMPS)/eco_route.sha
+	$(call run_stage,5_3_eco,$(OPENROAD) flow/eco_route.tcl)
+
 $(BUILD_DIR)/6_final.odb: $(STAMPS)/finish.sha
 	$(call run_stage,6_final,$(OPENROAD) flow/finish.tcl)
 
@@ -111,6 +118,7 @@ $(BUILD_DIR)/6_final.gds: $(STAMPS)/gds.sha
 cts: $(BUILD_DIR)/4_cts.odb
 global_route: $(BUILD_DIR)/5_1_grt.odb
 route: $(BUILD_DIR)/5_route.odb
+eco: $(BUILD_DIR)/5_3_eco.odb
 finish: $(BUILD_DIR)/6_final.odb
 gds: $(BUILD_DIR)/6_final.gds
 

@@ -237,3 +237,23 @@ Hold is repaired in this order, because the scan paths would otherwise take thei
 #. On the global routes, the SI pins and the memory inputs get the same treatment again. A memory input is delayed only while its setup slack is at least 30 ps.
 
 On the global routes, leaf buffers whose registers see edges slower than 70 ps at the slow corner take the next larger buffer, to hold the clock pins under 60 ps at the typical corner. ``scan_en`` is left out of the flow's hold repair, since sign-off holds it constant in both modes and a tester changes it only with the clocks stopped.
+
+Routed ECO
+~~~~~~~~~~
+
+The routed database still misses hold and slew by a few picoseconds where the extracted wires differ from the estimates that the repairs before routing used. The ``5_3_eco`` stage mends these misses on the routed database and reroutes only the nets that it changes. It applies the threshold swaps of ``5_2_eco`` and reads the SPEF that ``5_2_eco`` extracted, because extracting and then saving in one session reorders the routed wires, which breaks DRC and LVS. Inside an incremental global route it makes three kinds of change:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Change
+     - Rule
+   * - Hold
+     - Every register or memory input whose hold slack at either corner is under 3 ps gets a ``BUFx2_ASAP7_75t_R`` in front of it, on a net of its own, unless its setup slack is under 40 ps. Two rounds are run.
+   * - Tie nets
+     - A tie net with a load edge over 288 ps gets a new tie cell beside each load that lies more than 10 um from the old one. The timer holds a tie net constant, so ``repair_design`` never buffers it.
+   * - Slew and capacitance
+     - ``repair_design`` with a 10% margin, on the extracted wires.
+
+Only the new and resized cells are legalized, with every other cell locked. The wires of each net whose cells or connections changed are removed, and the incremental global route and the detailed route then route those nets alone. The finish stage fills the rows and extracts the result in a session of its own.

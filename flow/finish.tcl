@@ -1,24 +1,7 @@
 # Rajah-FHA finishing
 
 source $::env(FLOW_DIR)/setup.tcl
-load_stage $out_dir/5_route.odb 1
-
-# Apply the ECO's threshold swaps
-# The masters share footprint and pins, so no wire changes.
-set block [ord::get_db_block]
-set swaps 0
-set list [open $out_dir/5_2_eco_swaps.txt]
-foreach line [split [read $list] "\n"] {
-    if {$line eq "" || [string index $line 0] eq "#"} continue
-    lassign $line name master_name
-    set inst [$block findInst $name]
-    set master [[ord::get_db] findMaster $master_name]
-    if {$inst eq "NULL" || $master eq "NULL"} { error "finish: cannot swap $name to $master_name" }
-    $inst swapMaster $master
-    incr swaps
-}
-close $list
-puts "finish: $swaps threshold swaps applied"
+load_stage $out_dir/5_3_eco.odb 1
 
 # Fill the rows
 # Decap cells are left out, because after routing they can break spacing to wires.
