@@ -241,19 +241,17 @@ On the global routes, leaf buffers whose registers see edges slower than 70 ps a
 Routed ECO
 ~~~~~~~~~~
 
-The routed database still misses hold and slew by a few picoseconds where the extracted wires differ from the estimates that the repairs before routing used. The ``5_3_eco`` stage mends these misses on the routed database and reroutes only the nets that it changes. It applies the threshold swaps of ``5_2_eco`` and reads the SPEF that ``5_2_eco`` extracted, because extracting and then saving in one session reorders the routed wires, which breaks DRC and LVS. Inside an incremental global route it makes three kinds of change:
+The routed database can still miss hold and slew by a few picoseconds where the extracted wires differ from the estimates that the repairs before routing used. The ``5_3_eco`` stage mends these misses by swapping cells for other threshold flavours of the same footprint, so that no wire changes and the routes stay as they are. It applies the swaps of ``5_2_eco`` and reads the SPEF that ``5_2_eco`` extracted in its own session, because extracting and then saving in one session reorders the routed wires, which breaks DRC and LVS.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 18 82
 
-   * - Change
-     - Rule
+   * - Miss
+     - Swap
    * - Hold
-     - Every register or memory input whose hold slack at either corner is under 3 ps gets a ``BUFx2_ASAP7_75t_R`` in front of it, on a net of its own, unless its setup slack is under 40 ps. Two rounds are run.
-   * - Tie nets
-     - A tie net with a load edge over 288 ps gets a new tie cell beside each load that lies more than 10 um from the old one. The timer holds a tie net constant, so ``repair_design`` never buffers it.
-   * - Slew and capacitance
-     - ``repair_design`` with a 10% margin, on the extracted wires.
+     - For each endpoint with less than 3 ps of hold slack at either corner, the first cell of its worst hold path that is not yet RVT takes the RVT flavour, the launching register included, unless that cell's outputs have less than 40 ps of setup slack. The endpoint's own cell is never changed. Up to four rounds are run, and a round that leaves worse hold is taken back.
+   * - Slew
+     - The driver of each pin over the slew limit takes the SLVT flavour, unless its outputs have less than 10 ps of hold slack. The SLVT share stays under the specification's 28%.
 
-Only the new and resized cells are legalized, with every other cell locked. The wires of each net whose cells or connections changed are removed, and the incremental global route and the detailed route then route those nets alone. The finish stage fills the rows and extracts the result in a session of its own.
+Clock-tree cells, clock gates and latches keep their flavour. A net driven by a tie cell has no driver arc, so no swap reaches it. The finish stage fills the rows and extracts the result in a session of its own.

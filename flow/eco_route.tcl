@@ -8,10 +8,8 @@ set block [ord::get_db_block]
 # Settings
 set eco_hold_margin_ps 3.0
 set eco_hold_setup_guard_ps 40.0
-set eco_hold_rounds 2
-set eco_hold_buffer BUFx2_ASAP7_75t_R
-set eco_slew_margin 10
-set eco_tie_distance_um 10.0
+set eco_hold_rounds 4
+set eco_slew_hold_guard_ps 10.0
 
 # Apply the threshold swaps of the 5_2_eco stage
 # The flavours share footprint and pins, so the routes stay as they are.
@@ -30,8 +28,10 @@ close $list
 puts "eco: $swaps threshold swaps applied"
 
 # Read the wires that the 5_2_eco stage extracted
-# Extraction and a saved database never share a session here, because the
-# extractor reorders the routed wires and the DEF then fails DRC and LVS.
+# Every change below swaps a cell for another flavour of the same
+# footprint, so the routes and this extraction stay valid. Extraction and
+# a saved database never share a session here, because the extractor
+# reorders the routed wires and the DEF then fails DRC and LVS.
 read_spef $out_dir/5_route.spef
 
 # Count the misses
@@ -46,201 +46,187 @@ proc report_misses {label} {
     }
 }
 
-# Give each far load of a tie net its own tie cell
-# The timer holds a tie net constant, so repair_design passes over it. On
-# R08 one tie cell at the north edge fed 84 pins over 114 um, and its wire
-# alone slowed their edges to 421 ps. Loads whose outputs drive nothing
-# stay on the old tie cell.
-proc split_tie_nets {limit_ps distance_um} {
-    set block [ord::get_db_block]
-    set scenes [list [sta::find_scene slow] [sta::find_scene fast]]
-    set split 0
-    foreach tie [$block getInsts] {
-        if {![string match TIE* [[$tie getMaster] getName]]} continue
-        set output ""
-        foreach iterm [$tie getITerms] {
-            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set output $iterm }
-        }
-        if {$output eq ""} continue
-        set net [$output getNet]
-        set slow 0
-        foreach iterm [$net getITerms] {
-            if {$iterm eq $output} continue
-            set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-            if {[llength $pin] != 1} continue
-            foreach edge {rise fall} {
-                set text [string trim [[lindex [$pin vertices] 0] slew_scenes_string $edge $scenes max 0 3]]
-                if {[string is double -strict $text] && $text * [sta::unit_scale time] * 1e12 > $limit_ps} { set slow 1 }
-            }
-        }
-        if {!$slow} continue
-        lassign [$tie getLocation] tie_x tie_y
-        set index 0
-        foreach iterm [$net getITerms] {
-            if {$iterm eq $output} continue
-            set load [$iterm getInst]
-            set driving 0
-            foreach other [$load getITerms] {
-                if {[$other isOutputSignal] && [$other getNet] ne "NULL"} { set driving 1 }
-            }
-            if {!$driving} continue
-            lassign [$load getLocation] x y
-            if {[microns [expr {abs($x - $tie_x) + abs($y - $tie_y)}]] <= $distance_um} continue
-            incr index
-            set name "eco_tie_${index}_[$tie getName]"
-            set new_tie [odb::dbInst_create $block [$tie getMaster] $name]
-            $new_tie setLocation $x $y
-            $new_tie setPlacementStatus PLACED
-            set new_net [odb::dbNet_create $block "eco_tie_net_${index}_[$net getName]"]
-            [$new_tie findITerm [[$output getMTerm] getName]] connect $new_net
-            $iterm disconnect
-            $iterm connect $new_net
-            incr split
-        }
-        puts "eco: tie net [$net getName] split, $index loads on tie cells of their own"
+# Worst slack at a cell's outputs in ps, or "" if none is timed
+# The pin property is used because a path that vertex_worst_slack_path
+# returns after a min search can carry no required time.
+proc output_slack {inst min_max} {
+    set worst ""
+    set scale [expr {[sta::unit_scale time] * 1e12}]
+    foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+        set text [get_property $pin slack_$min_max]
+        if {![string is double -strict $text] || abs($text) > 1e6} continue
+        set slack [expr {$text * $scale}]
+        if {$worst eq "" || $slack < $worst} { set worst $slack }
     }
-    return $split
+    return $worst
 }
 
-# Delay the endpoints that miss hold
-# Each round puts one delay buffer in front of every register or memory
-# input whose hold slack at either corner is under the margin, on a net
-# of its own, unless its setup slack is under the guard. The new nets have
-# no extracted wires until the next extraction, so the rounds read them
-# as short.
-proc repair_endpoint_hold {margin_ps guard_ps buffer max_rounds} {
-    suppress_message RSZ 69
-    set added 0
+# A cell that the swaps may change, with its stem and flavour, or ""
+# Clock gates, latches and the cells of the clock trees keep their flavour.
+proc swappable {inst} {
+    set master [get_property $inst ref_name]
+    if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> stem flavour]} { return "" }
+    if {[regexp {^(ICG|DHL|DLL|TIE)} $master]} { return "" }
+    set db_inst [sta::sta_to_db_inst $inst]
+    if {$db_inst eq "NULL" || $db_inst eq ""} { return "" }
+    foreach iterm [$db_inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK" && ![string match SDF* $master]} { return "" }
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { return "" }
+    }
+    return [list $stem $flavour]
+}
+
+# Slow the cells of short hold paths to the regular threshold
+# Each round takes the worst hold path to every endpoint under the margin
+# at either corner, and gives the first cell on it that is not yet of the
+# regular flavour, launching register included, that flavour, unless the
+# cell's outputs have less setup slack than the guard. The endpoint's own
+# cell keeps its flavour. A register goes from LVT to RVT for about 7 ps
+# more clock-to-output at FF. A round that leaves worse hold is taken back.
+proc slow_hold_paths {margin_ps guard_ps max_rounds} {
     set unit [sta::unit_scale time]
+    set swapped {}
     for {set round 1} {$round <= $max_rounds} {incr round} {
-        # Read the endpoints before any other query, which frees the path ends
-        set candidates {}
+        # Read the paths before any other query, which frees them
+        set paths {}
         foreach path_end [find_timing_paths -path_delay min -slack_max [expr {$margin_ps * 1e-12 / $unit}] \
                               -group_path_count 100000 -endpoint_path_count 1] {
-            dict set candidates [get_full_name [$path_end pin]] [expr {[$path_end slack] * 1e12}]
-        }
-        sta::worst_slack -max
-        set short {}
-        set kept 0
-        dict for {name hold_ps} $candidates {
-            if {[llength [get_ports -quiet $name]]} {
-                puts "eco hold: port $name left, hold [format %.1f $hold_ps] ps"
-                incr kept
-                continue
+            set endpoint [$path_end pin]
+            set endpoint_cell [get_full_name [$endpoint instance]]
+            set cells {}
+            foreach pin [[$path_end path] pins] {
+                set inst [$pin instance]
+                if {$inst eq "NULL" || $inst eq ""} continue
+                set name [get_full_name $inst]
+                if {$name eq "" || $name eq $endpoint_cell || [dict exists $cells $name]} continue
+                dict set cells $name $inst
             }
-            set pin [get_pins $name]
-            set setup_path [sta::vertex_worst_slack_path [lindex [$pin vertices] 0] max]
-            if {$setup_path ne "NULL" && $setup_path ne "" && [$setup_path slack] * 1e12 < $guard_ps} {
-                puts "eco hold: $name kept for setup, hold [format %.1f $hold_ps] ps,\
-                    setup [format %.1f [expr {[$setup_path slack] * 1e12}]] ps"
-                incr kept
-                continue
+            lappend paths $cells
+        }
+        set hold_before [sta::worst_slack -min]
+        set chosen {}
+        set stuck 0
+        foreach cells $paths {
+            set found ""
+            dict for {name inst} $cells {
+                set kind [swappable $inst]
+                if {$kind eq ""} continue
+                lassign $kind stem flavour
+                if {$flavour eq "R"} continue
+                if {[dict exists $chosen $name]} { set found $name; break }
+                set setup [output_slack $inst max]
+                if {$setup ne "" && $setup < $guard_ps} continue
+                dict set chosen $name [list $inst [get_property $inst ref_name] ${stem}R]
+                set found $name
+                break
             }
-            dict set short $name $pin
+            if {$found eq ""} { incr stuck }
         }
-        puts "eco hold: round $round, worst hold slack [format %.1f [sta::worst_slack -min]] ps,\
-            [dict size $short] endpoints delayed, $kept left"
-        if {![dict size $short]} break
-        dict for {name pin} $short {
-            set iterm [sta::sta_to_db_pin $pin]
-            lassign [$iterm getAvgXY] found x y
-            regsub -all {[^A-Za-z0-9_]} "[[$iterm getInst] getName]_[[$iterm getMTerm] getName]" _ base
-            insert_buffer -buffer_cell $buffer -net [get_nets -of_objects $pin] \
-                -load_pins [list $pin] -location [list [microns $x] [microns $y]] \
-                -buffer_name eco_hold_${round}_$base -net_name eco_hold_net_${round}_$base
+        puts "eco hold: round $round, worst hold slack [format %.1f $hold_before] ps,\
+            [llength $paths] endpoints under [format %.1f $margin_ps] ps, [dict size $chosen] cells to slow,\
+            $stuck endpoints without a cell to slow"
+        if {![dict size $chosen]} break
+        dict for {name change} $chosen {
+            replace_cell [lindex $change 0] [lindex $change 2]
         }
-        incr added [dict size $short]
+
+        # Take the round back if it costs hold
+        set hold_after [sta::worst_slack -min]
+        if {$hold_after < $hold_before - 0.5} {
+            dict for {name change} $chosen {
+                replace_cell [lindex $change 0] [lindex $change 1]
+            }
+            puts "eco hold: round $round taken back, worst hold slack [format %.1f $hold_after] ps"
+            break
+        }
+        dict for {name change} $chosen {
+            dict set swapped [[sta::sta_to_db_inst [lindex $change 0]] getName] [lindex $change 2]
+        }
     }
-    puts "eco hold: $added delay buffers"
-    return $added
+    puts "eco hold: [dict size $swapped] cells slowed, worst hold slack [format %.1f [sta::worst_slack -min]] ps,\
+        worst setup slack [format %.1f [sta::worst_slack -max]] ps"
+    return $swapped
+}
+
+# Give the drivers of slow edges the fastest threshold
+# The pins over the slew limit are read from the timer's report. A
+# driver of the regular or low flavour takes the super-low one, which
+# sharpens an x1 cell's edge at 23 fF by about 30% at SS, unless its
+# outputs have less hold slack than the guard. Nets driven by tie cells
+# have no driver arc and are left.
+proc sharpen_slow_edges {hold_guard_ps slvt_limit report} {
+    set block [ord::get_db_block]
+    set drivers {}
+    set left {}
+    foreach corner {slow fast} {
+        report_check_types -scenes [sta::find_scene $corner] -max_slew -violators > $report
+        set file [open $report]
+        foreach line [split [read $file] "\n"] {
+            if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+            set pin [get_pins -quiet $name]
+            if {[llength $pin] != 1} { set pin [get_ports -quiet $name] }
+            if {[llength $pin] != 1} { error "sharpen_slow_edges: unread pin $name" }
+            set driver ""
+            foreach candidate [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+                set driver $candidate
+            }
+            if {$driver eq ""} { dict set left $name "no driver pin"; continue }
+            dict set drivers [get_full_name [$driver instance]] [list [$driver instance] $name]
+        }
+        close $file
+    }
+    set chosen {}
+    dict for {name entry} $drivers {
+        lassign $entry inst pin_name
+        set kind [swappable $inst]
+        if {$kind eq ""} { dict set left $pin_name "driver $name kept"; continue }
+        lassign $kind stem flavour
+        if {$flavour eq "SL"} { dict set left $pin_name "driver $name is SLVT"; continue }
+        set hold [output_slack $inst min]
+        if {$hold ne "" && $hold < $hold_guard_ps} { dict set left $pin_name "driver $name kept for hold"; continue }
+        dict set chosen [[sta::sta_to_db_inst $inst] getName] ${stem}SL
+        replace_cell $inst ${stem}SL
+    }
+    dict for {name reason} $left {
+        puts "eco slew: $name left, $reason"
+    }
+
+    # Stop short of the SLVT limit
+    set cells 0
+    set slvt 0
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[[$inst getMaster] isBlock] || ![string match *_ASAP7_75t_* $master]} continue
+        if {[regexp {^(TAPCELL|FILLER)} $master]} continue
+        incr cells
+        if {[string match *_SL $master]} { incr slvt }
+    }
+    set share [expr {double($slvt) / $cells}]
+    puts "eco slew: [dict size $chosen] drivers sharpened, SLVT share [format %.1f [expr {100 * $share}]]%"
+    if {$share > $slvt_limit} { error "eco slew: SLVT share [format %.3f $share] over $slvt_limit" }
+    return $chosen
 }
 
 report_misses "routed, extracted"
 
-# Note every cell's master, place, status and nets before the changes
-proc cell_state {inst} {
-    set nets {}
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [[$iterm getMTerm] getName] [$net getName] }
-    }
-    return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus] $nets]
-}
+# Make the swaps
+set slowed [slow_hold_paths $eco_hold_margin_ps $eco_hold_setup_guard_ps $eco_hold_rounds]
+set sharpened [sharpen_slow_edges $eco_slew_hold_guard_ps $slvt_share_limit $report_dir/5_3_eco_slew.rpt]
 
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [cell_state $inst]
-}
+# Read the extraction again before the count
+# After the driver swaps this session timed some nets wrongly: R13 read
+# -483.2 ps of setup at SS here, and +6.5 ps from the same database and
+# SPEF in a new session.
+read_spef $out_dir/5_route.spef
+report_misses "after the swaps"
 
-# Change the netlist inside an incremental global route
-global_route -start_incremental
-set limit_ps [expr {320.0 * (100 - $eco_slew_margin) / 100.0}]
-repair_endpoint_hold $eco_hold_margin_ps $eco_hold_setup_guard_ps $eco_hold_buffer $eco_hold_rounds
-split_tie_nets $limit_ps $eco_tie_distance_um
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
-
-# Legalize the new and resized cells alone
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name]} continue
-    lassign [dict get $before $name] master location status
-    if {$master ne [[$inst getMaster] getName] || $status ne "PLACED"} continue
-    $inst setPlacementStatus LOCKED
+# Write the swaps of this stage beside the database
+set list [open $report_dir/5_3_eco_swaps.txt w]
+puts $list "# Generated by flow/eco_route.tcl: instance and its new master"
+dict for {name master} [dict merge $slowed $sharpened] {
+    puts $list "$name $master"
 }
-detailed_placement
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name]} continue
-    $inst setPlacementStatus [lindex [dict get $before $name] 2]
-}
-check_placement -verbose
-global_connect
-
-# Take the wires off every net that gained or lost a pin or whose pins moved
-# A net that only lost a load is among them, since its old wire still
-# reaches that pin. The other nets of a cell that only changed one
-# connection keep their wires, clock and scan enable nets among them.
-set touched {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set state [cell_state $inst]
-    set nets [lindex $state 3]
-    if {![dict exists $before $name]} {
-        foreach net_name [dict values $nets] { dict set touched $net_name 1 }
-        continue
-    }
-    set old [dict get $before $name]
-    set old_nets [lindex $old 3]
-    if {[lindex $old 0] ne [lindex $state 0] || [lindex $old 1] ne [lindex $state 1]} {
-        foreach net_name [concat [dict values $old_nets] [dict values $nets]] { dict set touched $net_name 1 }
-        continue
-    }
-    foreach pin_name [lsort -unique [concat [dict keys $old_nets] [dict keys $nets]]] {
-        set old_net [expr {[dict exists $old_nets $pin_name] ? [dict get $old_nets $pin_name] : ""}]
-        set new_net [expr {[dict exists $nets $pin_name] ? [dict get $nets $pin_name] : ""}]
-        if {$old_net eq $new_net} continue
-        foreach net_name [list $old_net $new_net] {
-            if {$net_name ne ""} { dict set touched $net_name 1 }
-        }
-    }
-}
-set unwired 0
-foreach net_name [dict keys $touched] {
-    set net [$block findNet $net_name]
-    if {$net eq "NULL"} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr unwired
-    }
-}
-puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added,\
-    [dict size $touched] nets touched, $unwired wires taken off"
-global_route -end_incremental -congestion_report_file $report_dir/5_3_eco_congestion.rpt
-
-# Route the touched nets in detail
-detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -drc_report_iter_step 5 -verbose 1
-check_antennas -report_file $report_dir/5_3_eco_antennas.rpt
+close $list
 
 # Save
 save_stage 5_3_eco
