@@ -250,7 +250,7 @@ The routed database can still miss hold and slew by a few picoseconds where the 
    * - Miss
      - Swap
    * - Hold
-     - For each endpoint with less than 3 ps of hold slack at either corner, the first cell of its worst hold path that is not yet RVT takes the RVT flavour, the launching register included, unless that cell's outputs have less than 40 ps of setup slack. The endpoint's own cell is never changed. Up to four rounds are run, and a round that leaves worse hold is taken back.
+     - For each endpoint with less than 3 ps of hold slack at either corner, the cell nearest the endpoint on its worst hold path that is not yet RVT takes the RVT flavour, the launching register included, unless that cell's outputs have less than 40 ps of setup slack. The endpoint's own cell is never changed. Up to four rounds are run, and a round that leaves worse hold is taken back.
    * - Slew
      - The driver of each pin over the slew limit takes the SLVT flavour, unless its outputs have less than 10 ps of hold slack. The SLVT share stays under the specification's 28%.
 

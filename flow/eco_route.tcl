@@ -78,9 +78,9 @@ proc swappable {inst} {
 
 # Slow the cells of short hold paths to the regular threshold
 # Each round takes the worst hold path to every endpoint under the margin
-# at either corner, and gives the first cell on it that is not yet of the
-# regular flavour, launching register included, that flavour, unless the
-# cell's outputs have less setup slack than the guard. The endpoint's own
+# at either corner, and gives the cell nearest the endpoint that is not
+# yet of the regular flavour, launching register included, that flavour,
+# unless the cell's outputs have less setup slack than the guard. The endpoint's own
 # cell keeps its flavour. A register goes from LVT to RVT for about 7 ps
 # more clock-to-output at FF. A round that leaves worse hold is taken back.
 proc slow_hold_paths {margin_ps guard_ps max_rounds} {

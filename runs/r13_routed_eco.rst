@@ -1,7 +1,7 @@
 R13: hold and slew mended on the routed database
 =================================================
 
-R13 takes R09's routed database (R08's routes and 97 SLVT swaps, flow files of 29bc561) through the new ``5_3_eco`` stage (``flow/eco_route.tcl``) and the finish stage, with 4 threads in a separate worktree. The stages were run by hand with the commands that ``make eco finish`` runs, because the worktree held R09's databases and not the earlier stages' inputs. On R08 the whole sign-off run had failed hold at FF by 3.8 ps on 29 endpoints and slew at 89 pins at SS, 31 at TT and 32 at FF.
+R13 takes R09's routed database (R08's routes and 97 SLVT swaps, flow files of 29bc561) through the new ``5_3_eco`` stage (``flow/eco_route.tcl``) and the finish stage, with 4 threads in a separate worktree. The stages were first run by hand with the commands that make runs, and then by ``make finish`` at ac04405 on R09's databases, which redid only these two stages and gave the same 213 swaps and the same figures. On R08 the whole sign-off run had failed hold at FF by 3.8 ps on 29 endpoints and slew at 89 pins at SS, 31 at TT and 32 at FF.
 
 Why the slew misses stayed
 --------------------------
