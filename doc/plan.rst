@@ -418,3 +418,21 @@ Hold is repaired in this order, because the scan paths would otherwise take thei
 #. On the global routes, the SI pins and the memory inputs get the same treatment again. A memory input is delayed only while its setup slack is at least 30 ps.
 
 On the global routes, leaf buffers whose registers see edges slower than 70 ps at the slow corner take the next larger buffer, to hold the clock pins under 60 ps at the typical corner. ``scan_en`` is left out of the flow's hold repair, since sign-off holds it constant in both modes and a tester changes it only with the clocks stopped.
+
+Routed ECO
+~~~~~~~~~~
+
+The routed database can still miss hold and slew by a few picoseconds where the extracted wires differ from the estimates that the repairs before routing used. The ``5_3_eco`` stage mends these misses by swapping cells for other threshold flavours of the same footprint, so that no wire changes and the routes stay as they are. It applies the swaps of ``5_2_eco`` and reads the SPEF that ``5_2_eco`` extracted in its own session, because extracting and then saving in one session reorders the routed wires, which breaks DRC and LVS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Miss
+     - Swap
+   * - Hold
+     - For each endpoint with less than 3 ps of hold slack at either corner, the cell nearest the endpoint on its worst hold path that is not yet RVT takes the RVT flavour, the launching register included, unless that cell's outputs have less than 40 ps of setup slack. The endpoint's own cell is never changed. Up to four rounds are run, and a round that leaves worse hold is taken back.
+   * - Slew
+     - The driver of each pin over the slew limit takes the SLVT flavour, unless its outputs have less than 10 ps of hold slack. The SLVT share stays under the specification's 28%.
+
+Clock-tree cells, clock gates and latches keep their flavour. A net driven by a tie cell has no driver arc, so no swap reaches it. The finish stage fills the rows and extracts the result in a session of its own.
