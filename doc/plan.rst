@@ -237,7 +237,7 @@ The table gives each stage's work on the product and error path and on the power
      -
      - 737.5
 
-The macro reads placed at 603.8 ps (accumulator) and 605.9 ps (coefficient), so R11's placed spread is 156.6 ps. That is within the 162.8 ps, but above the 105 ps that would leave room for routing, so the routed stage balance must be checked again before sign-off.
+The macro reads placed at 603.8 ps (accumulator) and 605.9 ps (coefficient), so R11's placed spread is 156.6 ps. That is within the 162.8 ps, but above the 105 ps that would leave room for later stages. On R11's global routes the hold buffers on the accumulator write data lengthen d13 to 795.8 ps and the spread to 190.7 ps, so the stage balance is open.
 
 The accumulator splits its read-modify-write around the bank. A PRB's last beat addresses its bank from d9, the bank reads at the d11 edge, the read stage adds the low halves, and the write stage adds the high halves and writes at the d13 edge. The write follows the read by two cycles and PRBs are at least 3 cycles apart, so the next PRB's read is at the d14 edge or later, after the write, and a PRB that hits the same word as the one before it reads the sum just written. The assertion in ``rfha_accumulator`` checks that two reads are at least 3 cycles apart.
 

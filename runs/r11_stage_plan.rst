@@ -1,7 +1,7 @@
 R11: stage plan of the fixed-latency path
 ==========================================
 
-R08 met setup but missed the stage balance by 250.9 ps: its stages spread over 413.7 ps on the routed database against the specification's 162.8 ps. This record gives R08's stage table, the cause, and three placements of new schedules. The third (RTL of 6204d14) places within the window at 156.6 ps and is the schedule in the plan's section "Fixed-latency path". It has not been routed.
+R08 met setup but missed the stage balance by 250.9 ps: its stages spread over 413.7 ps on the routed database against the specification's 162.8 ps. This record gives R08's stage table, the cause, and three placements of new schedules. The third (RTL of 6204d14) places within the window at 156.6 ps and is the schedule in the plan's section "Fixed-latency path". On its global routes the spread is 190.7 ps again, and it has not been routed in detail.
 
 R08's stages
 ------------
@@ -265,6 +265,54 @@ Attempt 3 (6204d14) moved the recode back in front of the d2 register and filled
 
 ``scripts/check_latency.tcl`` on the synthesized netlist of 6204d14 reports ``PASS latency: fixed at 13 cycles from d0 to the accumulator write, limit 16``. It failed once on the first form of attempt 3, where the carries of the running low PRB sum had a register of their own and read as stages 11 and 12 (``the write data arrives after 13 and 14 stages``). The carries now share the running sum's register, which the check reads as one stage with its own feedback. The power hold registers carry no stage name, so the check lists ``power_high_d12`` and ``power_over_d12`` as not reached from d0, as it did for the hold before.
 
+Clock tree and global routes of attempt 3
+-----------------------------------------
+
+To see how later stages move the figures, the clock tree (``flow/cts.tcl``) and the global routes with their repairs (``flow/global_route.tcl``) were built on attempt 3's placement with 4 threads, and the check was run on ``5_1_grt.odb``. The check estimates wires from the placement there too, so these figures carry the repairs and the inserted buffers but not the routed wires. Global routing ended without overflow, at a setup WNS of -73.0 ps (TNS -0.44 ns) and a hold WNS of -10.6 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Stage
+     - Placed (ps)
+     - Global routes (ps)
+   * - d1
+     - 717.1
+     - 685.9
+   * - d4
+     - 753.9
+     - 738.7
+   * - d6
+     - 760.4
+     - 742.1
+   * - d7
+     - 745.0
+     - 710.0
+   * - d13 (bank write)
+     - 737.5
+     - 795.8
+   * - Accumulator read
+     - 603.8
+     - 605.0
+   * - Coefficient read
+     - 605.9
+     - 656.5
+   * - Spread
+     - 156.6
+     - 190.7
+
+The check fails at 190.7 ps. Every stage but the bank write kept its figure within 50 ps or fell, and the bank write grew by 58.3 ps because the hold repair put two buffers on its write data:
+
+.. code-block:: text
+
+    583.4 ^ u_accumulator/_3104_/Y (AOI21x1_ASAP7_75t_SL)
+    661.0 ^ u_accumulator/hold24222/Y (BUFx2_ASAP7_75t_R)
+    744.3 ^ u_accumulator/macro_hold_1_u_datapath_u_accumulator_banks__0___u_bank_u_macro_wd_in_44_27470/Y (BUFx2_ASAP7_75t_R)
+    745.8 ^ u_accumulator/banks[0].u_bank.u_macro/wd_in[44] (fakeram_256x64)
+
+The macro's hold at its write data thus takes about 160 ps out of the write stage after placement. The schedule should leave that room: splitting the accumulator adds higher (at bit 20 or 22) moves add from the write stage into the read stage, which is the shortest stage at 605 ps. That is a fourth attempt, which was not made.
+
 Size and timing
 ---------------
 
@@ -298,6 +346,6 @@ R08's figures are those of the placement in ``flowrun5`` that step 1 read (its s
 Open
 ----
 
-- The placed spread of 156.6 ps leaves 6.2 ps for routing, where R08 moved single stages by up to 58 ps. Routing was not run, so the routed stage balance, which is the specification's figure, is not known.
+- The placed spread of 156.6 ps leaves 6.2 ps for later stages, and on the global routes of attempt 3 the spread is 190.7 ps, set by hold buffers on the accumulator write data. Detailed routing was not run, so the routed stage balance, which is the specification's figure, is not known, and the stage balance stays open.
 - The 4-lane build was not synthesized or placed. Its stage balance is unchecked.
 - The stage-balance check times ideal clocks, so clock skew between stages is not in these figures.
