@@ -191,7 +191,9 @@ The power path runs beside the coefficient read and is held per PRB until the er
 Floorplan
 ---------
 
-Utilization in this project is the standard-cell area at global placement (the scan netlist with taps and ties) over the core area less the macro footprints. It is not the figure of OpenROAD's ``initialize_floorplan -utilization`` or of sign-off's ``utilisation_pct``, which both count the macros. The floorplan script therefore sizes the core itself from the synthesized cell area (with the measured growth from the scan swap) for 52% and a height of 1.4 times the width. The 2048x39 coefficient macros are 166.6 um tall, which sets the aspect. With the cell area of run R02 (23,445 um2 at global placement) the core is 196.8 um wide and 275.7 um tall. The outline is fixed at RTL freeze, not before.
+The outline was fixed at RTL freeze: a core of 192.024 x 268.920 um inside a die of 196.344 x 273.240 um (53,649 um2), with a 2.16 um margin. It gives the frozen netlist 52% utilization at a height of 1.4 times the width. The 2048x39 coefficient macros are 166.6 um tall, which sets the aspect. The floorplan script builds exactly this outline and never sizes it again, so cells added later (clones, hold and repair buffers) raise the utilization inside it.
+
+Utilization in this project is the standard-cell area at global placement (the scan netlist with taps and ties) over the core area less the macro footprints. It is not the figure of OpenROAD's ``initialize_floorplan -utilization`` or of sign-off's ``utilisation_pct``, which both count the macros. The floorplan script reports it against the 52% fixed at freeze (51.99% for the frozen netlist, run R12).
 
 .. list-table::
    :header-rows: 1
@@ -202,9 +204,9 @@ Utilization in this project is the standard-cell area at global placement (the s
    * - Coefficient banks
      - One flush with the west core edge, mirrored (MY) so its pins face east, one flush with the east edge (R0), both centred vertically
    * - Arrival bitmap
-     - Flush with the south edge beside the ingest pins, pins east
+     - Flush with the south edge below the west bank, east of the pass-through column and west of the ingest pins, mirrored (MY) so its pins face east
    * - Pattern RAM
-     - Mid-height beside the west bank, pins east
+     - In the north-west corner above the west bank, flush with the west core edge and level with the accumulator banks, mirrored (MY) so its pins face east
    * - Accumulator banks
      - Back to back at the north edge, pins facing outward
    * - Keep-outs
@@ -215,6 +217,8 @@ Utilization in this project is the standard-cell area at global placement (the s
      - M5 at a 0.48 um pitch, from the west: scan, record, ring
    * - South pins
      - M5: ``ingest_tdata``, ``ingest_tkeep``, ``ingest_tlast``, ``ingest_tuser``, ``ingest_tvalid``, ``ingest_tready``, ``core_rst_n``, ``core_clk``
+
+No macro other than the coefficient banks stands in the band of the pass-through pins, which spans the height of the banks, so the rows just inside the west bank are free for the first-stage registers and the bank's pins face open rows. The floorplan script finds the pattern RAM by the word "pattern" in its instance name and stops with an error when no 256x64 RAM carries it, rather than place an accumulator bank there.
 
 Signals route on M2 to M7. The grid has M1 and M2 rails, M5 and M6 straps (M5 also over the macros, whose supply pins are on M4), and M7, M8 and M9 straps, with the block's supply pins on M9. The IR-drop analysis takes the chip's assumed bump pads (16 um, each rail on a 50 um pitch) as sources, at each of the four copies' offsets.
 

@@ -12,7 +12,7 @@ set block [ord::get_db_block]
 # Swap every flop for its scan flop
 swap_scan_flops
 
-# Measure what the core must hold
+# Measure the cells and memories
 set macro_area 0
 foreach inst [block_insts] {
     set master [$inst getMaster]
@@ -34,6 +34,8 @@ if {[llength $coef_banks] != 2 || [llength $word_rams] != 3 || $bitmap eq ""} {
 }
 
 # Tell the pattern RAM from the accumulator banks by the word on its name
+# Stop when none carries it, because an accumulator bank put in its
+# place would leave the pattern RAM at the north edge between the banks.
 set pattern_ram ""
 set accumulators {}
 foreach inst [lsort -command by_name $word_rams] {
@@ -44,18 +46,12 @@ foreach inst [lsort -command by_name $word_rams] {
     }
 }
 if {$pattern_ram eq ""} {
-    set pattern_ram [lindex $accumulators 0]
-    set accumulators [lrange $accumulators 1 end]
-    puts "floorplan: no RAM is named as the pattern RAM, taking [$pattern_ram getName]"
+    error "floorplan: no fakeram_256x64 is named as the pattern RAM: [lmap inst $word_rams { $inst getName }]"
 }
 
 # Round a length to a grid
 proc snap {value grid} {
     return [expr {round($value / $grid) * $grid}]
-}
-
-proc snap_up {value grid} {
-    return [expr {ceil($value / $grid - 1e-9) * $grid}]
 }
 
 # Place a memory with its lower left corner at x y
@@ -66,66 +62,58 @@ proc place_memory {inst x y orient} {
     $inst setPlacementStatus FIRM
 }
 
-# Lay out rows, memories and taps for a core of the given size
-proc build_core {width height} {
-    global core_margin site_name platform_dir coef_banks pattern_ram accumulators bitmap
-    global macro_halo macro_pin_channel pass_column_width tap_master tap_distance site_width row_height core
-    global memory_grid
-    set llx $core_margin
-    set lly $core_margin
-    set urx [expr {$llx + $width}]
-    set ury [expr {$lly + $height}]
-    set core [list $llx $lly $urx $ury]
-    initialize_floorplan -site $site_name \
-        -die_area [list 0 0 [expr {$urx + $core_margin}] [expr {$ury + $core_margin}]] \
-        -core_area $core
-    source $platform_dir/openRoad/make_tracks.tcl
+# Lay out the outline fixed at RTL freeze
+set llx $core_margin
+set lly $core_margin
+set urx [expr {$llx + $core_width}]
+set ury [expr {$lly + $core_height}]
+set core [list $llx $lly $urx $ury]
+initialize_floorplan -site $site_name \
+    -die_area [list 0 0 [expr {$urx + $core_margin}] [expr {$ury + $core_margin}]] \
+    -core_area $core
+source $platform_dir/openRoad/make_tracks.tcl
 
-    # Put the coefficient banks flush with the west and east edges, pins inward
-    set coef_width [microns [[[lindex $coef_banks 0] getMaster] getWidth]]
-    set coef_height [microns [[[lindex $coef_banks 0] getMaster] getHeight]]
-    set coef_y [expr {$lly + [snap [expr {($height - $coef_height) / 2}] $memory_grid]}]
-    place_memory [lindex $coef_banks 0] $llx $coef_y MY
-    place_memory [lindex $coef_banks 1] [expr {$urx - $coef_width}] $coef_y R0
+# Put the coefficient banks flush with the west and east edges, pins inward
+set coef_width [microns [[[lindex $coef_banks 0] getMaster] getWidth]]
+set coef_height [microns [[[lindex $coef_banks 0] getMaster] getHeight]]
+set coef_y [expr {$lly + [snap [expr {($core_height - $coef_height) / 2}] $memory_grid]}]
+place_memory [lindex $coef_banks 0] $llx $coef_y MY
+place_memory [lindex $coef_banks 1] [expr {$urx - $coef_width}] $coef_y R0
 
-    # Put the bitmap in the south third and the pattern RAM in the middle, pins east,
-    # leaving room for the pass-through column between them and the west bank
-    set keepout [expr {$macro_halo + $macro_pin_channel}]
-    set channel_x [expr {$llx + $coef_width + 2 * $keepout + $pass_column_width}]
-    place_memory $bitmap [snap $channel_x $site_width] $lly MY
-    set pattern_height [microns [[$pattern_ram getMaster] getHeight]]
-    set pattern_y [expr {$lly + [snap [expr {($height - $pattern_height) / 2}] $memory_grid]}]
-    place_memory $pattern_ram [snap $channel_x $site_width] $pattern_y MY
+# Put the bitmap at the south edge, east of the pass-through column, pins east
+set keepout [expr {$macro_halo + $macro_pin_channel}]
+set channel_x [expr {$llx + $coef_width + 2 * $keepout + $pass_column_width}]
+place_memory $bitmap [snap $channel_x $site_width] $lly MY
 
-    # Put the accumulator banks back to back at the north edge, pins outward
-    set word_width [microns [[[lindex $accumulators 0] getMaster] getWidth]]
-    set word_height [microns [[[lindex $accumulators 0] getMaster] getHeight]]
-    set middle [expr {($llx + $urx) / 2}]
-    set top [expr {$lly + floor(($height - $word_height) / $memory_grid) * $memory_grid}]
-    place_memory [lindex $accumulators 0] [snap [expr {$middle - $macro_halo - $word_width}] $site_width] $top R0
-    place_memory [lindex $accumulators 1] [snap [expr {$middle + $macro_halo}] $site_width] $top MY
-
-    # Cut rows around the memories, wider at the sides for pin access, and insert taps
-    tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
-        -halo_width_x [expr {$macro_halo + $macro_pin_channel}] -halo_width_y $macro_halo
+# Put the pattern RAM in the north-west corner above the west bank, pins east
+# Below the top of the bank it would stand in the rows of the
+# first-stage pass-through registers.
+set pattern_height [microns [[$pattern_ram getMaster] getHeight]]
+set pattern_y [expr {$lly + floor(($core_height - $pattern_height) / $memory_grid) * $memory_grid}]
+if {$pattern_y - $macro_halo < $coef_y + $coef_height + $macro_halo} {
+    error "floorplan: no room for the pattern RAM above the west bank"
 }
+place_memory $pattern_ram $llx $pattern_y MY
 
-# Size the core, then size it again with the taps that the first try needed
-set tap_area 0
-foreach attempt {1 2} {
-    set free_area [expr {($cell_area + $tap_area) / $target_utilization}]
-    set width [snap [expr {sqrt(($free_area + $macro_area) / $target_aspect)}] $site_width]
-    set height [snap_up [expr {$width * $target_aspect}] $row_height]
-    if {$attempt == 2} {
-        foreach inst [insts_of_master $tap_master] { odb::dbInst_destroy $inst }
-    }
-    build_core $width $height
-    set tap_area [expr {[llength [insts_of_master $tap_master]] * \
-        [microns [[[lindex [insts_of_master $tap_master] 0] getMaster] getWidth]] * $row_height}]
-    puts "floorplan: try $attempt core [format %.3f $width] x [format %.3f $height] um, taps [format %.1f $tap_area] um2"
-}
-set utilization [expr {($cell_area + $tap_area) / ($width * $height - $macro_area)}]
-puts "floorplan: utilization [format %.2f [expr {100 * $utilization}]]% of the core less the memories"
+# Put the accumulator banks back to back at the north edge, pins outward
+set word_width [microns [[[lindex $accumulators 0] getMaster] getWidth]]
+set word_height [microns [[[lindex $accumulators 0] getMaster] getHeight]]
+set middle [expr {($llx + $urx) / 2}]
+set top [expr {$lly + floor(($core_height - $word_height) / $memory_grid) * $memory_grid}]
+place_memory [lindex $accumulators 0] [snap [expr {$middle - $macro_halo - $word_width}] $site_width] $top R0
+place_memory [lindex $accumulators 1] [snap [expr {$middle + $macro_halo}] $site_width] $top MY
+
+# Cut rows around the memories, wider at the sides for pin access, and insert taps
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+    -halo_width_x [expr {$macro_halo + $macro_pin_channel}] -halo_width_y $macro_halo
+
+# Report the utilization against the figure fixed at freeze
+set tap_area [expr {[llength [insts_of_master $tap_master]] * \
+    [microns [[[ord::get_db] findMaster $tap_master] getWidth]] * $row_height}]
+set utilization [expr {($cell_area + $tap_area) / ($core_width * $core_height - $macro_area)}]
+puts "floorplan: core [format %.3f $core_width] x [format %.3f $core_height] um, taps [format %.1f $tap_area] um2"
+puts "floorplan: utilization [format %.2f [expr {100 * $utilization}]]% of the core less the memories,\
+    against [format %.0f [expr {100 * $target_utilization}]]% at freeze"
 
 # Place the pins
 source $::env(FLOW_DIR)/pins.tcl

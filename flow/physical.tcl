@@ -8,6 +8,11 @@ set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
 # Floorplan
+# The outline was fixed at RTL freeze from 52% utilization of that
+# netlist (die 196.344 x 273.240 um). Later cells raise the utilization
+# inside it.
+set core_width 192.024
+set core_height 268.920
 set target_utilization 0.52
 set target_aspect 1.4
 set aspect_tolerance 0.01
