@@ -1,6 +1,8 @@
 # Rajah-FHA clock tree
 
 source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/scan.tcl
+source $::env(FLOW_DIR)/scan_order.tcl
 load_stage $out_dir/3_place.odb
 set block [ord::get_db_block]
 
@@ -70,24 +72,44 @@ proc leaf_buffers {net} {
     return $leaves
 }
 
-# Hang each memory on the nearest leaf of its clock's tree
+# Hang each memory on a buffer of its own beside the nearest leaf
+# The new buffer copies the leaf and shares its input, so the memory is
+# clocked with that leaf's registers without loading the leaf. On R08 the
+# bitmap's two clock pins and an accumulator bank's joined full leaves,
+# whose registers then saw edges of 86 and 81 ps at the slow corner.
+set leaves {}
+foreach pair $macro_clocks {
+    set net_name [lindex $pair 1]
+    if {![dict exists $leaves $net_name]} {
+        dict set leaves $net_name [leaf_buffers [$block findNet $net_name]]
+    }
+}
+set macro_leaves 0
 foreach pair $macro_clocks {
     lassign $pair iterm net_name
-    set net [$block findNet $net_name]
-    set leaves [leaf_buffers $net]
-    set target $net
+    set nearest ""
     set best -1
     lassign [$iterm getAvgXY] found x y
-    foreach leaf $leaves {
+    foreach leaf [dict get $leaves $net_name] {
         lassign [$leaf getLocation] leaf_x leaf_y
         set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
         if {$best < 0 || $distance < $best} {
             set best $distance
-            set target [output_net $leaf]
+            set nearest $leaf
         }
     }
+    if {$nearest eq ""} { error "cts: no leaf buffer below $net_name for [[$iterm getInst] getName]" }
+    incr macro_leaves
+    set buffer [odb::dbInst_create $block [$nearest getMaster] clkbuf_macro_$macro_leaves]
+    $buffer setLocation {*}[$nearest getLocation]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+    set target [odb::dbNet_create $block clknet_macro_$macro_leaves]
+    $target setSigType CLOCK
+    [$buffer findITerm Y] connect $target
     $iterm connect $target
-    puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$target getName], [format %.1f [microns [expr {max($best, 0)}]]] um from its buffer"
+    puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$buffer getName] beside [$nearest getName],\
+        [format %.1f [microns $best]] um from the pin"
 }
 
 # Read the constraints again, so that port budgets follow the tree
@@ -98,22 +120,29 @@ set_propagated_clock [all_clocks]
 
 # Bring the gated branches to the register tree's arrival
 source $::env(FLOW_DIR)/tree_repair.tcl
-balance_gated_branches slow $gate_delay_buffer $gate_balance_tolerance_ps $gate_balance_rounds placement
+balance_gated_branches slow $gate_delay_buffer $gate_balance_tolerance_ps $gate_hoist_setup_guard_ps \
+    $gate_balance_rounds placement
 estimate_parasitics -placement
 report_clock_skew -digits 1
 report_stage 4_1_tree
+
+# Stitch the scan chains again, leaf net by leaf net
+restitch_scan_chains
+
+# Enlarge slow clock leaves before any hold repair
+repair_clock_leaf_slew $clock_leaf_slew_ps $clock_buffers placement
 
 # Legalize the tree's buffers
 detailed_placement
 estimate_parasitics -placement
 
-# Repair setup, then hold at both corners
+# Repair setup, then hold at both corners to the global routes' margin
 # The scan inputs come first, each behind buffers of its own, and the
 # stock repair may then not spend setup slack. Left to it with
 # -allow_setup_violations, the SI misses got buffers at a shared register
 # output that cost a reciprocal path 95 ps of setup (-67.1 ps, R07).
 repair_timing -setup -setup_margin 0 -max_passes 10 -max_iterations 600
-repair_scan_hold $scan_hold_margin_ps $hold_delay_buffer $scan_hold_rounds placement
+repair_scan_hold $hold_margin $hold_delay_buffer $scan_hold_rounds placement
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 repair_design -slew_margin 10 -cap_margin 10
 detailed_placement

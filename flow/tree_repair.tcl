@@ -1,8 +1,9 @@
 # Rajah-FHA: repairs that follow the clock trees
 #
-# Two steps: the gated branches are balanced against the register tree,
-# and the hold misses at scan inputs are mended by delay buffers in front
-# of the SI pins alone. Sourced by the clock tree and global route stages.
+# Three steps: the gated branches are balanced against the register tree,
+# the hold misses at scan inputs are mended by delay buffers in front of
+# the SI pins alone, and slow clock leaves are enlarged. Sourced by the
+# clock tree and global route stages.
 #
 # Balance of the gated branches
 #
@@ -18,14 +19,23 @@
 # are read again. A mean balance leaves pairs of registers apart: on R06's
 # tree it moved 53 gates and took the estimated hold from -79.2 to
 # -60.1 ps, which the scan hold step below then mends.
+#
+# A gate whose registers are late by more than the tolerance moves one
+# level up its tree, onto the input net of the buffer that drives it,
+# unless its enable has less setup slack than the guard. On R08 the
+# commit crossing's hold gate, below three levels of its own, clocked its
+# ring_clk port registers 42.1 ps after the ring mean.
 
 # Settings
 set gate_delay_buffer BUFx2_ASAP7_75t_L
 set gate_balance_tolerance_ps 15.0
+set gate_hoist_setup_guard_ps 50.0
 set gate_balance_rounds 8
 set hold_delay_buffer BUFx2_ASAP7_75t_R
-set scan_hold_margin_ps 10.0
 set scan_hold_rounds 8
+# The clock leaf limit is at the slow corner, where edges are about 1.45
+# times as slow as at the typical corner that the 60 ps limit is set for.
+set clock_leaf_slew_ps 70.0
 
 # Late rising clock arrival at a pin in ps at one corner, or "" if none
 proc gate_balance_arrival {pin corner} {
@@ -76,7 +86,7 @@ proc gate_balance_mean {values} {
     return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-proc balance_gated_branches {corner buffer tolerance_ps max_rounds parasitics} {
+proc balance_gated_branches {corner buffer tolerance_ps hoist_guard_ps max_rounds parasitics} {
     set block [ord::get_db_block]
     set gates {}
     foreach inst [$block getInsts] {
@@ -114,7 +124,10 @@ proc balance_gated_branches {corner buffer tolerance_ps max_rounds parasitics} {
 
         # Delay each gate that is early by more than the tolerance
         set moved 0
+        set late_gates {}
+        set held 0
         set worst 0.0
+        set latest 0.0
         foreach gate $gates {
             set clock_pin [$gate findITerm CLK]
             set clock_net [$clock_pin getNet]
@@ -135,6 +148,17 @@ proc balance_gated_branches {corner buffer tolerance_ps max_rounds parasitics} {
             if {![llength $values]} continue
             set early [expr {[dict get $reference $clock_name] - [gate_balance_mean $values]}]
             set worst [expr {max($worst, $early)}]
+            set latest [expr {max($latest, -$early)}]
+            if {$early < -$tolerance_ps} {
+                # Hoisting clocks the gate earlier, which its enable pays for in setup
+                set enable [sta::vertex_worst_slack_path [lindex [[get_pins [$gate getName]/ENA] vertices] 0] max]
+                if {$enable eq "NULL" || $enable eq "" || [$enable slack] * 1e12 >= $hoist_guard_ps} {
+                    lappend late_gates $gate
+                } else {
+                    incr held
+                }
+                continue
+            }
             if {$early <= $tolerance_ps} continue
             lassign [$gate getLocation] x y
             set name [$gate getName]
@@ -144,12 +168,42 @@ proc balance_gated_branches {corner buffer tolerance_ps max_rounds parasitics} {
                 -buffer_name gate_delay_${round}_$base -net_name gate_delay_net_${round}_$base
             incr moved
         }
-        puts "balance: round $round, [llength $gates] gates, worst gate [format %.1f $worst] ps early, $moved delayed"
+
+        # Hang each late gate one level higher in its tree
+        # The moves come last, because a pin moved ahead of an insertion
+        # leaves the parasitics stale (EST-0104).
+        set hoisted 0
+        foreach gate $late_gates {
+            incr hoisted [hoist_gate $gate]
+        }
+        puts "balance: round $round, [llength $gates] gates, worst gate [format %.1f $worst] ps early\
+            and [format %.1f $latest] ps late, $moved delayed, $hoisted hoisted, $held held for enable setup"
         incr added $moved
-        if {$moved == 0} break
+        if {$moved == 0 && $hoisted == 0} break
     }
     puts "balance: $added delay buffers in front of clock gates"
     return $added
+}
+
+# Move a gate's clock pin to the input net of the buffer that drives it
+# A buffer left without a load is removed. Returns 1 if the gate moved.
+proc hoist_gate {gate} {
+    set clock_pin [$gate findITerm CLK]
+    set net [$clock_pin getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return 0 }
+    set upper [[$driver findITerm A] getNet]
+    if {$upper eq "NULL"} { return 0 }
+    $clock_pin disconnect
+    $clock_pin connect $upper
+    if {[llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+    }
+    return 1
 }
 
 # Whether a pin has a rising arrival of a given clock at a corner
@@ -211,4 +265,51 @@ proc repair_scan_hold {margin_ps buffer max_rounds parasitics} {
     }
     puts "scan hold: $added delay buffers in front of SI pins"
     return $added
+}
+
+# Strengthen the clock leaves with slow edges
+# On R07's tree, with clusters of up to 20 registers over up to 30 um, 23
+# register clock pins had edges over the 60 ps limit at the typical corner
+# (80.4 ps at worst). Each leaf buffer whose worst sink slew at the slow
+# corner is over the limit takes the next larger buffer of the tree's
+# list. On R07's tree (placement parasitics) one pass enlarged 6 leaf
+# buffers and took the worst leaf edge at the slow corner from 116.6 to
+# 83.5 ps, on a leaf that already has the largest buffer. The step runs in the clock tree stage ahead of hold
+# repair, and again on the global routes ahead of the hold steps there,
+# because a larger leaf clocks its registers earlier and takes hold margin
+# from the paths that they launch.
+proc repair_clock_leaf_slew {limit_ps sizes parasitics} {
+    set block [ord::get_db_block]
+    estimate_parasitics -$parasitics
+    sta::worst_slack -max
+    set scene [sta::find_scene slow]
+    set resized 0
+    set worst 0.0
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        set size [lsearch -exact $sizes $master]
+        if {$size < 0} continue
+        set output [$inst findITerm Y]
+        set net [$output getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+        set leaf_slew 0.0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {[regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} continue
+            set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            if {[llength $pin] != 1} continue
+            set vertex [lindex [$pin vertices] 0]
+            foreach edge {rise fall} {
+                set text [string trim [$vertex slew_scenes_string $edge [list $scene] max 0 3]]
+                if {![string is double -strict $text]} { error "repair_clock_leaf_slew: unread slew '$text'" }
+                set leaf_slew [expr {max($leaf_slew, $text * [sta::unit_scale time] * 1e12)}]
+            }
+        }
+        set worst [expr {max($worst, $leaf_slew)}]
+        if {$leaf_slew <= $limit_ps || $size == [llength $sizes] - 1} continue
+        replace_cell [get_cells [$inst getName]] [lindex $sizes [expr {$size + 1}]]
+        incr resized
+    }
+    puts "clock slew: worst leaf sink slew [format %.1f $worst] ps at slow, $resized leaf buffers enlarged"
+    return $resized
 }
