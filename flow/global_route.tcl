@@ -10,9 +10,7 @@ global_route -congestion_iterations $congestion_iterations \
     -congestion_report_file $report_dir/5_1_congestion.rpt -verbose
 
 # Repair slew, capacitance and setup on the global routes
-# The stock hold repair is left to the clock tree stage: on the global
-# routes its repair of 4,714 endpoints made no step in 12 minutes. R06
-# ended with 256 pins over the slew limit (up to 599 ps) and 5 over the
+# R06 ended with 256 pins over the slew limit (up to 599 ps) and 5 over the
 # capacitance limit, on nets that no stage after placement had repaired.
 source $::env(FLOW_DIR)/tree_repair.tcl
 source $::env(FLOW_DIR)/route_repair.tcl
@@ -20,16 +18,7 @@ estimate_parasitics -global_routing
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -max_passes 5 -max_iterations 400
 
-# Mend hold, legalize the repairs and route the nets they moved
-# The new cells come inside the incremental window, so that their nets are
-# routed with the moved ones.
-global_route -start_incremental
-repair_scan_hold $scan_hold_margin_ps $hold_delay_buffer $scan_hold_rounds global_routing
-repair_macro_hold $macro_hold_margin_ps $macro_hold_setup_guard_ps $hold_delay_buffer $macro_hold_rounds global_routing
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_repair.rpt
-
-# Enlarge slow clock leaves in a window of their own
+# Enlarge slow clock leaves in a window of their own, before the hold steps
 # An estimate of the global-route parasitics after a cell is replaced
 # inside the window stops with EST-0104, so nothing is estimated after
 # the swaps until the window is closed.
@@ -37,6 +26,14 @@ global_route -start_incremental
 repair_clock_leaf_slew $clock_leaf_slew_ps $clock_buffers global_routing
 detailed_placement
 global_route -end_incremental
+
+# Mend hold to the margin, legalize the repairs and route the nets they moved
+# The new cells come inside the incremental window, so that their nets are
+# routed with the moved ones.
+global_route -start_incremental
+repair_endpoint_hold $hold_margin $route_hold_setup_guard_ps $hold_delay_buffer $route_hold_rounds global_routing
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_repair.rpt
 
 # Repair antennas
 repair_antennas

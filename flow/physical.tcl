@@ -57,7 +57,13 @@ set clock_wire_layer M5
 set clock_cluster_size 20
 set clock_cluster_diameter 30
 set macro_clock_pins {clk wclk rclk}
-set hold_margin 10
+
+# Hold margin of the clock tree and global route repairs
+# On R08 the flow's extraction read up to 12.9 ps less hold slack than the
+# global-route estimate at 99% of the endpoints within 40 ps of hold slack,
+# and 53 of the 58 endpoints that failed after extraction had less than
+# 15 ps on the global routes.
+set hold_margin 15
 
 # Routing and finishing
 set congestion_iterations 50
