@@ -77,12 +77,22 @@ proc leaf_buffers {net} {
 # clocked with that leaf's registers without loading the leaf. On R08 the
 # bitmap's two clock pins and an accumulator bank's joined full leaves,
 # whose registers then saw edges of 86 and 81 ps at the slow corner.
+# Only leaves that clock registers count, because the leaves of the upper
+# tree clock the gates, over 100 ps ahead of the registers.
 set leaves {}
 foreach pair $macro_clocks {
     set net_name [lindex $pair 1]
-    if {![dict exists $leaves $net_name]} {
-        dict set leaves $net_name [leaf_buffers [$block findNet $net_name]]
+    if {[dict exists $leaves $net_name]} continue
+    set register_leaves {}
+    foreach leaf [leaf_buffers [$block findNet $net_name]] {
+        foreach iterm [[output_net $leaf] getITerms] {
+            if {[$iterm isInputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+                lappend register_leaves $leaf
+                break
+            }
+        }
     }
+    dict set leaves $net_name $register_leaves
 }
 set macro_leaves 0
 foreach pair $macro_clocks {
