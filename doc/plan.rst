@@ -225,19 +225,28 @@ Signals route on M2 to M7. The grid has M1 and M2 rails, M5 and M6 straps (M5 al
 Scan
 ----
 
-Scan flops replace the plain flops after the floorplan, and 16 chains are stitched by location after global placement. Chain 15 holds the ``ring_clk`` flops (992) and chains 0 to 14 the ``core_clk`` flops (1,749 or 1,750 each), so no chain mixes clock domains and no lockup latch is needed. The ring chain cannot be balanced with the others without mixing domains, which is an open item. ASAP7's scan flop has only an inverted output, so the chains invert at each flop. Clock gates open in shift mode through their test enable, which is ``scan_en``.
+Scan flops replace the plain flops after the floorplan. The 16 chains are stitched by location after global placement, so that placement and its checks see whole chains, and stitched again once the clock tree is built. The second stitch takes each domain's leaf buffers in serpentine strips and chains the flops of each leaf in turn, starting from the flop nearest to the previous one. Only the hop from one leaf to the next then sees the skew between two leaf buffers, and the hops inside a leaf need no hold buffer.
+
+Chain 15 holds the ``ring_clk`` flops (994) and chains 0 to 14 the ``core_clk`` flops (26,244), so no chain mixes clock domains and no lockup latch is needed. The core chains differ by one flop at most (1,749 or 1,750). The chains must follow two rules:
+
+- Every chain keeps to one clock domain.
+- The longest chain holds at most 5% more flops than an even split of all scan flops over the 16 chains. With 27,238 scan flops the split is 1,702.4 and the limit 1,787, against 1,750.
+
+ASAP7's scan flop has only an inverted output, so the chains invert at each flop. Clock gates open in shift mode through their test enable, which is ``scan_en``. A chain never ends on the first stage of a synchronizer.
 
 Clock tree and hold
 -------------------
 
-Both trees are built from the placed registers, with wires estimated on M5 and buffers of 4 to 12 drive strengths, clusters of up to 20 sinks within 30 um, and a BUFx12 root. The memories' clock pins are taken off the nets before the tree is built and hung on the nearest leaf afterwards, so that they are clocked with the registers and not ahead of them. The constraints are then read again, so that port budgets count from the built tree.
+Both trees are built from the placed registers, with wires estimated on M5 and buffers of 4 to 12 drive strengths, clusters of up to 20 sinks within 30 um, and a BUFx12 root. The memories' clock pins are taken off the nets before the tree is built. Afterwards each memory clock pin gets a buffer of its own, a copy of the nearest leaf buffer that clocks registers, driven from that leaf's input. The memory is then clocked with that leaf's registers, and no full leaf carries a memory's clock pin as well.
 
-The builder hangs each clock gate on the register tree like a register, so the registers behind a gate tend to be clocked early. Delay buffers in front of a gate's clock pin bring the mean arrival at its registers to within 15 ps of the ungated registers' mean.
+The builder hangs each clock gate on the register tree like a register, so the registers behind a gate tend to be clocked early. Delay buffers in front of a gate's clock pin bring the mean arrival at its registers to within 15 ps of the ungated registers' mean. A gate whose registers are more than 15 ps late moves one level up its tree, onto the input net of the buffer that drives it, unless its enable has less than 50 ps of setup slack, because the enable path pays for every picosecond by which the gate is clocked earlier. The constraints are then read again with the wires estimated, so that port budgets count from a register at the built tree's mean arrival, and once more on the global routes.
 
-Hold is repaired in this order, because the scan paths would otherwise take their delay at register outputs that also start setup paths:
+Once the gates are balanced, the scan chains are stitched again by leaf (see Scan), and every leaf buffer whose registers see edges slower than 70 ps at the slow corner takes the next larger buffer, to hold the clock pins under 60 ps at the typical corner. Leaves are sized before any hold repair, in the clock tree stage and again on the global routes, because a larger leaf clocks its registers earlier and takes hold margin from the paths that they launch.
 
-#. Every SI pin that misses hold by less than a 10 ps margin gets a delay buffer on a net of its own, in rounds until none is left.
+Hold is repaired to a margin of 15 ps in this order, because the scan paths would otherwise take their delay at register outputs that also start setup paths:
+
+#. Every SI pin under the margin gets a delay buffer on a net of its own, in rounds until none is left.
 #. The stock repair then mends the remaining hold misses without spending setup slack.
-#. On the global routes, the SI pins and the memory inputs get the same treatment again. A memory input is delayed only while its setup slack is at least 30 ps.
+#. On the global routes, after the leaf sizing, every register or memory input under the margin gets a delay buffer on a net of its own, unless its setup slack is under 30 ps.
 
-On the global routes, leaf buffers whose registers see edges slower than 70 ps at the slow corner take the next larger buffer, to hold the clock pins under 60 ps at the typical corner. ``scan_en`` is left out of the flow's hold repair, since sign-off holds it constant in both modes and a tester changes it only with the clocks stopped.
+The margin covers the extraction's shortfall against the global-route estimate. On R08's routes the flow's extraction read less hold slack than the global-route estimate by 1.8 ps at the median, 12.9 ps at the 99th percentile and 24.5 ps at worst, over the 38,316 endpoints within 40 ps, and 53 of the 58 endpoints that failed after extraction had less than 15 ps on the global routes. What the margin leaves is for the ECO stage on the routed database. ``scan_en`` is left out of the flow's hold repair, since sign-off holds it constant in both modes and a tester changes it only with the clocks stopped.
