@@ -122,16 +122,19 @@ foreach pair $macro_clocks {
         [format %.1f [microns $best]] um from the pin"
 }
 
-# Read the constraints again, so that port budgets follow the tree
-set ::clock_tree_built 1
-read_sdc $sdc_file
-read_sdc $flow_sdc_file
-set_propagated_clock [all_clocks]
-
 # Bring the gated branches to the register tree's arrival
 source $::env(FLOW_DIR)/tree_repair.tcl
 balance_gated_branches slow $gate_delay_buffer $gate_balance_tolerance_ps $gate_hoist_setup_guard_ps \
     $gate_balance_rounds placement
+
+# Read the constraints again, so that port budgets follow the tree
+# The budgets count from a register picked at the mean arrival when they
+# are read, so they are read once the gates are balanced and the wires
+# estimated.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+read_sdc $flow_sdc_file
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew -digits 1
 report_stage 4_1_tree

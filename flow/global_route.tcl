@@ -15,6 +15,15 @@ global_route -congestion_iterations $congestion_iterations \
 source $::env(FLOW_DIR)/tree_repair.tcl
 source $::env(FLOW_DIR)/route_repair.tcl
 estimate_parasitics -global_routing
+
+# Read the constraints again with the routed wires
+# Port budgets count from a register picked at the mean arrival when they
+# are read. Read before any wire was estimated, the pick on R12's global
+# routes sat 61 ps after the mean.
+read_sdc $sdc_file
+read_sdc $flow_sdc_file
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -max_passes 5 -max_iterations 400
 
@@ -38,6 +47,9 @@ global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion
 # Repair antennas
 repair_antennas
 check_antennas -report_file $report_dir/5_1_antennas.rpt
+
+# Connect the supplies of the repair cells
+global_connect
 
 # Report and save
 report_stage 5_1_grt global_routing

@@ -255,3 +255,4 @@ Not run or not met
 - The stock hold repair put in more buffers than R08's (4,789 against 3,341), because the margin rose from 10 to 15 ps.
 - The chains are stitched at the tree stage, so the floorplan check's chain items on the placed database see the chains of global placement, not the final ones. The final chains were traced by the scan flush.
 - The figures of the hold margin rest on a fresh global route of R08's database, not on the estimate of R08's own stage.
+- The floorplan check on R12's global-routed database (``CHECK_STAGE=placed``) fails two items. Its pass-through trace finds none of the first-stage registers behind the input buffer and the hold buffers, as on R08. The global-route stage had never connected the supplies of its repair cells, so 806 supply pins of 403 new cells were off VDD and VSS (R08's stage had the same gap, which the finish stage's ``global_connect`` closed). The stage now connects them before it saves, and ``global_connect`` on R12's database left none loose.
