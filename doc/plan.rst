@@ -372,7 +372,9 @@ At 4 lanes the lane terms need one carry-save level more. It is taken in the sta
 Floorplan
 ---------
 
-Utilization in this project is the standard-cell area at global placement (the scan netlist with taps and ties) over the core area less the macro footprints. It is not the figure of OpenROAD's ``initialize_floorplan -utilization`` or of sign-off's ``utilisation_pct``, which both count the macros. The floorplan script therefore sizes the core itself from the synthesized cell area (with the measured growth from the scan swap) for 52% and a height of 1.4 times the width. The 2048x39 coefficient macros are 166.6 um tall, which sets the aspect. With the cell area of run R02 (23,445 um2 at global placement) the core is 196.8 um wide and 275.7 um tall. The outline is fixed at RTL freeze, not before.
+The outline was fixed at RTL freeze: a core of 192.024 x 268.920 um inside a die of 196.344 x 273.240 um (53,649 um2), with a 2.16 um margin. It gives the frozen netlist 52% utilization at a height of 1.4 times the width. The 2048x39 coefficient macros are 166.6 um tall, which sets the aspect. The floorplan script builds exactly this outline and never sizes it again, so cells added later (clones, hold and repair buffers) raise the utilization inside it.
+
+Utilization in this project is the standard-cell area at global placement (the scan netlist with taps and ties) over the core area less the macro footprints. It is not the figure of OpenROAD's ``initialize_floorplan -utilization`` or of sign-off's ``utilisation_pct``, which both count the macros. The floorplan script reports it against the 52% fixed at freeze (51.99% for the frozen netlist, run R12).
 
 .. list-table::
    :header-rows: 1
@@ -383,9 +385,9 @@ Utilization in this project is the standard-cell area at global placement (the s
    * - Coefficient banks
      - One flush with the west core edge, mirrored (MY) so its pins face east, one flush with the east edge (R0), both centred vertically
    * - Arrival bitmap
-     - Flush with the south edge beside the ingest pins, pins east
+     - Flush with the south edge below the west bank, east of the pass-through column and west of the ingest pins, mirrored (MY) so its pins face east
    * - Pattern RAM
-     - Mid-height beside the west bank, pins east
+     - In the north-west corner above the west bank, flush with the west core edge and level with the accumulator banks, mirrored (MY) so its pins face east
    * - Accumulator banks
      - Back to back at the north edge, pins facing outward
    * - Keep-outs
@@ -397,27 +399,38 @@ Utilization in this project is the standard-cell area at global placement (the s
    * - South pins
      - M5: ``ingest_tdata``, ``ingest_tkeep``, ``ingest_tlast``, ``ingest_tuser``, ``ingest_tvalid``, ``ingest_tready``, ``core_rst_n``, ``core_clk``
 
+No macro other than the coefficient banks stands in the band of the pass-through pins, which spans the height of the banks, so the rows just inside the west bank are free for the first-stage registers and the bank's pins face open rows. The floorplan script finds the pattern RAM by the word "pattern" in its instance name and stops with an error when no 256x64 RAM carries it, rather than place an accumulator bank there.
+
 Signals route on M2 to M7. The grid has M1 and M2 rails, M5 and M6 straps (M5 also over the macros, whose supply pins are on M4), and M7, M8 and M9 straps, with the block's supply pins on M9. The IR-drop analysis takes the chip's assumed bump pads (16 um, each rail on a 50 um pitch) as sources, at each of the four copies' offsets.
 
 Scan
 ----
 
-Scan flops replace the plain flops after the floorplan, and 16 chains are stitched by location after global placement. Chain 15 holds the ``ring_clk`` flops (992) and chains 0 to 14 the ``core_clk`` flops (1,749 or 1,750 each), so no chain mixes clock domains and no lockup latch is needed. The ring chain cannot be balanced with the others without mixing domains, which is an open item. ASAP7's scan flop has only an inverted output, so the chains invert at each flop. Clock gates open in shift mode through their test enable, which is ``scan_en``.
+Scan flops replace the plain flops after the floorplan. The 16 chains are stitched by location after global placement, so that placement and its checks see whole chains, and stitched again once the clock tree is built. The second stitch takes each domain's leaf buffers in serpentine strips and chains the flops of each leaf in turn, starting from the flop nearest to the previous one. Only the hop from one leaf to the next then sees the skew between two leaf buffers, and the hops inside a leaf need no hold buffer.
+
+Chain 15 holds the ``ring_clk`` flops (994) and chains 0 to 14 the ``core_clk`` flops (26,244), so no chain mixes clock domains and no lockup latch is needed. The core chains differ by one flop at most (1,749 or 1,750). The chains must follow two rules:
+
+- Every chain keeps to one clock domain.
+- The longest chain holds at most 5% more flops than an even split of all scan flops over the 16 chains. With 27,238 scan flops the split is 1,702.4 and the limit 1,787, against 1,750.
+
+ASAP7's scan flop has only an inverted output, so the chains invert at each flop. Clock gates open in shift mode through their test enable, which is ``scan_en``. A chain never ends on the first stage of a synchronizer.
 
 Clock tree and hold
 -------------------
 
-Both trees are built from the placed registers, with wires estimated on M5 and buffers of 4 to 12 drive strengths, clusters of up to 20 sinks within 30 um, and a BUFx12 root. The memories' clock pins are taken off the nets before the tree is built and hung on the nearest leaf afterwards, so that they are clocked with the registers and not ahead of them. The constraints are then read again, so that port budgets count from the built tree.
+Both trees are built from the placed registers, with wires estimated on M5 and buffers of 4 to 12 drive strengths, clusters of up to 20 sinks within 30 um, and a BUFx12 root. The memories' clock pins are taken off the nets before the tree is built. Afterwards each memory clock pin gets a buffer of its own, a copy of the nearest leaf buffer that clocks registers, driven from that leaf's input. The memory is then clocked with that leaf's registers, and no full leaf carries a memory's clock pin as well.
 
-The builder hangs each clock gate on the register tree like a register, so the registers behind a gate tend to be clocked early. Delay buffers in front of a gate's clock pin bring the mean arrival at its registers to within 15 ps of the ungated registers' mean.
+The builder hangs each clock gate on the register tree like a register, so the registers behind a gate tend to be clocked early. Delay buffers in front of a gate's clock pin bring the mean arrival at its registers to within 15 ps of the ungated registers' mean. A gate whose registers are more than 15 ps late moves one level up its tree, onto the input net of the buffer that drives it, unless its enable has less than 50 ps of setup slack, because the enable path pays for every picosecond by which the gate is clocked earlier. The constraints are then read again with the wires estimated, so that port budgets count from a register at the built tree's mean arrival, and once more on the global routes.
 
-Hold is repaired in this order, because the scan paths would otherwise take their delay at register outputs that also start setup paths:
+Once the gates are balanced, the scan chains are stitched again by leaf (see Scan), and every leaf buffer whose registers see edges slower than 70 ps at the slow corner takes the next larger buffer, to hold the clock pins under 60 ps at the typical corner. Leaves are sized before any hold repair, in the clock tree stage and again on the global routes, because a larger leaf clocks its registers earlier and takes hold margin from the paths that they launch.
 
-#. Every SI pin that misses hold by less than a 10 ps margin gets a delay buffer on a net of its own, in rounds until none is left.
+Hold is repaired to a margin of 15 ps in this order, because the scan paths would otherwise take their delay at register outputs that also start setup paths:
+
+#. Every SI pin under the margin gets a delay buffer on a net of its own, in rounds until none is left.
 #. The stock repair then mends the remaining hold misses without spending setup slack.
-#. On the global routes, the SI pins and the memory inputs get the same treatment again. A memory input is delayed only while its setup slack is at least 30 ps.
+#. On the global routes, after the leaf sizing, every register or memory input under the margin gets a delay buffer on a net of its own, unless its setup slack is under 30 ps.
 
-On the global routes, leaf buffers whose registers see edges slower than 70 ps at the slow corner take the next larger buffer, to hold the clock pins under 60 ps at the typical corner. ``scan_en`` is left out of the flow's hold repair, since sign-off holds it constant in both modes and a tester changes it only with the clocks stopped.
+The margin covers the extraction's shortfall against the global-route estimate. On R08's routes the flow's extraction read less hold slack than the global-route estimate by 1.8 ps at the median, 12.9 ps at the 99th percentile and 24.5 ps at worst, over the 38,316 endpoints within 40 ps, and 53 of the 58 endpoints that failed after extraction had less than 15 ps on the global routes. What the margin leaves is for the ECO stage on the routed database. ``scan_en`` is left out of the flow's hold repair, since sign-off holds it constant in both modes and a tester changes it only with the clocks stopped.
 
 Routed ECO
 ~~~~~~~~~~

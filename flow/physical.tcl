@@ -8,6 +8,11 @@ set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
 # Floorplan
+# The outline was fixed at RTL freeze from 52% utilization of that
+# netlist (die 196.344 x 273.240 um). Later cells raise the utilization
+# inside it.
+set core_width 192.024
+set core_height 268.920
 set target_utilization 0.52
 set target_aspect 1.4
 set aspect_tolerance 0.01
@@ -52,7 +57,13 @@ set clock_wire_layer M5
 set clock_cluster_size 20
 set clock_cluster_diameter 30
 set macro_clock_pins {clk wclk rclk}
-set hold_margin 10
+
+# Hold margin of the clock tree and global route repairs
+# On R08 the flow's extraction read up to 12.9 ps less hold slack than the
+# global-route estimate at 99% of the endpoints within 40 ps of hold slack,
+# and 53 of the 58 endpoints that failed after extraction had less than
+# 15 ps on the global routes.
+set hold_margin 15
 
 # Routing and finishing
 set congestion_iterations 50

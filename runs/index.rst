@@ -277,6 +277,36 @@ One row for each run that decided something. Timing is at the slow corner (SS, 0
      - 
      - 24,841
      - 
+   * - R12
+     - f0db7dc
+     - detailed placement after repair_timing, frozen outline
+     - -2.7
+     - -0.005
+     - -9.6
+     - 
+     - 
+     - 22,563
+     - 150,280
+   * - R12
+     - 033874e
+     - clock tree after repair, chains stitched by leaf
+     - -75.6
+     - -0.97
+     - +1.6
+     - 
+     - 
+     - 23,791
+     - 161,172
+   * - R12
+     - 033874e
+     - global routes after repair, 15 ps hold margin
+     - -43.8
+     - -0.40
+     - +13.1
+     - 0
+     - 
+     - 23,824
+     - 161,569
    * - R13
      - ac04405
      - R09's routes, threshold ECO (213 swaps), filled; own extraction
@@ -303,4 +333,5 @@ Records
 - `R08 <r08_grid_and_hold.rst>`_: denser top grid, hold repaired by pin, SLVT swaps after routing, the whole sign-off run, and R09
 - `R10 <r10_whole_run_on_r09.rst>`_: the first whole sign-off run in which every check reported
 - `R11 <r11_stage_plan.rst>`_: stage plan of the fixed-latency path, three placements
+- `R12 <r12_tree_and_scan_order.rst>`_: frozen outline, pattern RAM above the west bank, scan chains by leaf, a 15 ps hold margin, to global routing
 - `R13 <r13_routed_eco.rst>`_: hold and slew mended on R09's routes by threshold swaps, after a routed ECO that rerouted the whole die
