@@ -5,12 +5,13 @@ HANDOFF_CORNERS = SS FF
 HANDOFF_SCRIPTS = flow/settings.tcl flow/physical.tcl flow/setup.tcl flow/handoff.tcl
 HANDOFF_FILES = $(addprefix $(HANDOFF)/rajah_fha,.gds .lef $(HANDOFF_CORNERS:%=_%.lib) .v .spef _func.sdc _shift.sdc)
 HANDOFF_REPORTS = $(HANDOFF)/rajah_fha_clones.rpt $(HANDOFF)/rajah_fha_stage_balance.rpt
+HANDOFF_CHECKS = $(HANDOFF)/rajah_fha_abstract.chk $(HANDOFF_CORNERS:%=$(HANDOFF)/rajah_fha_%_model.chk)
 
-.PHONY: handoff handoff-reports
+.PHONY: handoff handoff-reports handoff-checks
 
-handoff: $(HANDOFF_FILES) $(HANDOFF_REPORTS)
-	@echo "== hand-off views and reports in $(HANDOFF)"
-	@ls -l $(HANDOFF_FILES) $(HANDOFF_REPORTS)
+handoff: $(HANDOFF_FILES) $(HANDOFF_REPORTS) $(HANDOFF_CHECKS)
+	@echo "== hand-off views, reports and checks in $(HANDOFF)"
+	@ls -l $(HANDOFF_FILES) $(HANDOFF_REPORTS) $(HANDOFF_CHECKS)
 
 # Stamps follow the content of each view's inputs
 $(STAMPS)/handoff_lef.sha: FORCE $(BUILD_DIR)/6_final.odb
@@ -81,3 +82,44 @@ $(HANDOFF)/rajah_fha_stage_balance.rpt: $(STAMPS)/handoff_stage_balance.sha
 	    $(OPENROAD) $(STAGE_BALANCE_SCRIPT))
 
 handoff-reports: $(HANDOFF_REPORTS)
+
+
+# Checks of the views
+# A check keeps its result only when it passes, so that a failed or broken
+# check runs again and stops make handoff every time.
+define handoff_check
+	@mkdir -p $(@D) $(LOGS)
+	@rm -f $@
+	@echo "== $(1) check started at $$(date +%T)"
+	@if ! $(2) > $(LOGS)/handoff_$(1).log 2>&1 || ! grep -q -E '^PASS ' $(LOGS)/handoff_$(1).log; then \
+	    grep -E '^(FIGURE|PASS|FAIL|[a-z_]+: )' $(LOGS)/handoff_$(1).log | tail -n 30; \
+	    echo "== $(1) check failed, see $(LOGS)/handoff_$(1).log"; exit 1; \
+	fi
+	@grep -E '^(FIGURE|PASS|FAIL|[a-z_]+: )' $(LOGS)/handoff_$(1).log > $@.tmp
+	@mv $@.tmp $@
+	@grep -E '^PASS ' $@
+endef
+
+ABSTRACT_CHECK_SCRIPT = scripts/check_abstract.tcl
+MODEL_CHECK_SCRIPT = scripts/check_timing_model.tcl
+
+$(STAMPS)/handoff_abstract_check.sha: FORCE $(HANDOFF)/rajah_fha.lef
+	@flow/stamp.sh $@ $(BUILD_DIR)/6_final.odb $(HANDOFF)/rajah_fha.lef $(ABSTRACT_CHECK_SCRIPT)
+
+$(HANDOFF)/rajah_fha_abstract.chk: $(STAMPS)/handoff_abstract_check.sha
+	$(call handoff_check,abstract,CHECK_DB=$(BUILD_DIR)/6_final.odb CHECK_LEF=$(HANDOFF)/rajah_fha.lef \
+	    $(OPENROAD) $(ABSTRACT_CHECK_SCRIPT))
+
+# Each model is timed against the netlist and parasitics that are handed
+# off, with the constraints that wrote it, in a session of its own.
+$(HANDOFF_CORNERS:%=$(STAMPS)/handoff_%_model_check.sha): $(STAMPS)/handoff_%_model_check.sha: FORCE \
+    $(HANDOFF)/rajah_fha_%.lib $(HANDOFF)/rajah_fha.v $(HANDOFF)/rajah_fha.spef
+	@flow/stamp.sh $@ $(HANDOFF)/rajah_fha_$*.lib $(HANDOFF)/rajah_fha.v $(HANDOFF)/rajah_fha.spef \
+	    $(BUILD_DIR)/handoff_$*.sdc flow/settings.tcl $(MODEL_CHECK_SCRIPT)
+
+$(HANDOFF_CORNERS:%=$(HANDOFF)/rajah_fha_%_model.chk): $(HANDOFF)/rajah_fha_%_model.chk: $(STAMPS)/handoff_%_model_check.sha
+	$(call handoff_check,model_$*,CHECK_CORNER=$(if $(filter SS,$*),slow,fast) CHECK_MODEL=$(HANDOFF)/rajah_fha_$*.lib \
+	    CHECK_NETLIST=$(HANDOFF)/rajah_fha.v CHECK_SPEF=$(HANDOFF)/rajah_fha.spef CHECK_SDC=$(BUILD_DIR)/handoff_$*.sdc \
+	    CHECK_REPORT=$(REPORTS)/handoff_model_$*_arcs.txt sta -no_splash -threads $(NUM_CORES) -exit $(MODEL_CHECK_SCRIPT))
+
+handoff-checks: $(HANDOFF_CHECKS)
