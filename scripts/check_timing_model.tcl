@@ -191,7 +191,7 @@ read_spef $spef
 
 # Check that every loaded net has parasitics
 # A driver without a load, such as a tree's dummy load or an open output,
-# has no wire to extract.
+# has no wire to extract. An output port counts as a load.
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 if {![regexp {Found ([0-9]+) unannotated} $annotation -> listed]} { stop "no parasitic annotation report" }
 set missing 0
@@ -207,7 +207,10 @@ foreach line [split $annotation "\n"] {
     if {[llength $pin] != 1} { stop "unread driver '$name' in the annotation report" }
     set net [get_nets -quiet -of_objects $pin]
     set loads {}
-    if {[llength $net] == 1} { set loads [get_pins -quiet -of_objects $net -filter "direction == input"] }
+    if {[llength $net] == 1} {
+        set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
+            [get_ports -quiet -of_objects $net -filter "direction == output"]]
+    }
     if {[llength $loads] == 0} {
         incr loadless
     } else {
