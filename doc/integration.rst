@@ -154,7 +154,7 @@ Each copy has 16 scan chains, with ``scan_in[15:0]``, ``scan_out[15:0]`` and ``s
 Hand-off views
 --------------
 
-You get the views of the routed block from ``make handoff``, which runs the flow to GDS where needed and collects the views in ``build/rajah_fha/handoff/``. A view is rebuilt only when the content of its inputs changes. The abstract and each timing view are written by ``flow/handoff.tcl``, each in an OpenROAD session of its own, from the final database and its extracted parasitics.
+You get the views of the routed block from ``make handoff``, which runs the flow to GDS where needed and collects the views in ``build/rajah_fha/handoff/``. A view is rebuilt only when the content of its inputs changes. The abstract and each timing view are written by ``flow/handoff.tcl``, each in an OpenROAD session of its own, from the final database and its extracted parasitics. ``make handoff`` then checks the abstract and both timing models, and it fails when a check fails or cannot run.
 
 .. list-table::
    :header-rows: 1
@@ -182,11 +182,104 @@ You get the views of the routed block from ``make handoff``, which runs the flow
      - Constraints of the functional and scan shift modes, as the block is signed off. They need the block's own netlist and clock tree, so use them for flat timing and not with the abstract.
      - copied from ``constraints/``
 
-Each timing model holds setup and hold arcs from every input to its clock, a clock-to-output arc for every output, and the insertion delay of each clock tree as its minimum and maximum clock tree path. No input reaches an output without a register, so there is no combinational arc. The arcs count from the clock ports through the block's propagated tree, so balance the chip's tree against the insertion delay that the model gives. The models contain no derate and no clock uncertainty, and they assume an ideal driver at every input. Apply the chip's own OCV, uncertainty and drivers at the chip level. ``scan_en`` is held at 0 and has no arc. Time scan shift from the netlist, the SPEF and ``rajah_fha_shift.sdc``.
+Each timing model holds setup and hold arcs from every input to its clock, a clock-to-output arc for every output, and the insertion delay of each clock tree as its minimum and maximum clock tree path. No input reaches an output without a register, so there is no combinational arc. The arcs count from the clock ports through the block's propagated tree, so balance the chip's tree against the insertion delay that the model gives. ``scan_en`` is held at 0 and has no arc. Time scan shift from the netlist, the SPEF and ``rajah_fha_shift.sdc``.
+
+The models contain no derate, no clock uncertainty and no output load, and they assume an ideal driver at every input. Apply the chip's own OCV, uncertainty and drivers at the chip level. A clock-to-output table is indexed by the load on the chip's net. At the capacitance that the model gives for the output pin, the table equals the block's timing without an external load.
+
+Each model holds one clock-to-output value for each edge, and it is the latest path to the output. A hold check at the chip level that uses the FF model therefore sees each output later than its earliest path. In R16 the earliest arrival lay up to 24.8 ps before the model's value at FF (``ingest_tready``, falling). Check hold into the next copy and into the chip's registers with flat timing, or allow that margin.
 
 Each model is written with one corner loaded and from the functional constraints without their driving cell. With both corners in one session, the fast model takes the slow corner's clock-to-output, and the driving cell of the clock port is added to every arc. Both would hide hold misses at the chip level.
 
-On the routed database of R06, the abstract read back into OpenROAD with 792 pins, as many as the database's block terminals, and every signal pin had the shape and position of the routed DEF's pin. Both models read back into OpenSTA and Yosys, with arcs at every port except ``scan_en``. The clock-to-output of ``pass_out_data`` was 305 to 361 ps at FF and 507 to 628 ps at SS. The GDS, netlist and SPEF copies equal the flow's files. No chip-level run has read these views yet.
+Checks of the views
+~~~~~~~~~~~~~~~~~~~
+
+The views that you get now were built from R08's final database. R16 ran the checks of ``make handoff`` on them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 30 44
+
+   * - View
+     - Built in
+     - Checked by
+     - Result
+   * - GDS
+     - R08
+     - the sign-off command's drc and lvs checks
+     - Fails on R08 (35,255 V1.M2.EN.2 markers, 22 wires missing from the GDS), because R08's finish stage reordered the wires, so R08's GDS is not fit to hand off. R09 finished the same routes again, and its GDS passes drc and lvs, also in the whole run R10. No view of this table has been built from R09's database yet.
+   * - LEF
+     - R08
+     - the abstract read-back (``scripts/check_abstract.tcl``)
+     - Passes in R16
+   * - Liberty, SS and FF
+     - R08
+     - the model comparison (``scripts/check_timing_model.tcl``)
+     - Passes in R16 at both corners, 2,376 arc values each
+   * - Netlist
+     - R08
+     - the model comparison, which links it and times it with the SPEF
+     - Linked, and timed to the models' values at every port in R16. No check compares it gate by gate with the database. The sign-off logic checks read their own netlist from the database.
+   * - SPEF
+     - R08
+     - the model comparison, for annotation
+     - Every driver with a load is annotated in R16 (1,045 drivers without a load have none). Its timing is not compared with the sign-off command's own extraction.
+   * - SDC
+     - copies
+     - the sign-off command's sdc, constrained and exceptions checks, on the files in ``constraints/``
+     - Pass in R10. The copies equal the committed files.
+
+The sign-off command's lef check judges the LEF of a cell library against its layout and does not apply to a block. The abstract is therefore read back into OpenROAD beside the final database. The read-back fails unless the outline equals the die, every block terminal has a pin with the same direction, use and shapes (and no pin is extra), each signal pin touches exactly one edge on that edge's layer (M4 west and east, M5 north and south), the supply pins lie on M9, and M1 to M7 are closed by obstructions everywhere outside the pins. On R08 it read 792 pins for 792 terminals, 288 on the west edge, 288 on the east, 78 on the south and 136 on the north, with no open area on M1 to M9.
+
+The model comparison times each model against OpenSTA on the handed-off netlist and SPEF, with the constraints that wrote the model and the same corner alone in the session. Each setup value is the data path from the input port less the capture clock latency plus the register's setup time, each hold value the latency less the data path plus the hold time, each clock-to-output value the latest arrival at the output from the clock edge, and each insertion value the earliest or latest arrival of the clock at its registers and memories. The comparison first takes each value as sign-off times it, with the clock uncertainty, the derates and the output load of the constraints. It then removes those three reasons one at a time, records what each changed, and requires that what is left agrees with the model within 1% (or 0.5 ps, whichever is larger). It also fails when sign-off times an arc that the model lacks, the model holds an arc that sign-off does not time, a port has no arc (``scan_en`` aside), a driver with a load has no parasitics, or a line of the model is not read. The parts and the residual of every arc are written to ``build/rajah_fha/reports/handoff_model_SS_arcs.txt`` and ``handoff_model_FF_arcs.txt``.
+
+.. list-table:: Model against sign-off timing in R16, the worst arc of each kind in each column
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Arc
+     - SS residual (ps)
+     - SS model less sign-off (ps)
+     - SS derate part (ps)
+     - FF residual (ps)
+     - FF model less sign-off (ps)
+     - FF derate part (ps)
+   * - Setup
+     - 0.001
+     - -58.9
+     - 33.9
+     - -0.001
+     - -46.4
+     - 21.4
+   * - Hold
+     - 0.000
+     - -38.5
+     - 30.5
+     - 0.000
+     - -28.2
+     - 20.2
+   * - Clock to output
+     - 0.000
+     - -65.2
+     - 38.8
+     - 0.000
+     - -37.1
+     - 24.2
+   * - Minimum insertion
+     - 0.000
+     - +14.4
+     - -14.4
+     - 0.000
+     - +9.9
+     - -9.9
+   * - Maximum insertion
+     - 0.000
+     - -21.4
+     - 21.4
+     - 0.000
+     - -14.2
+     - 14.2
+
+Every difference between a model and sign-off timing is explained by the three reasons. The uncertainty accounts for 25.0 ps of each setup value and 8.0 ps of each hold value, except at the two reset inputs. Sign-off bounds those by a maximum delay, so their setup values are compared without a share for the uncertainty. The 10 fF output load adds up to 30.1 ps to a clock-to-output value at SS and 17.0 ps at FF. The derates account for the rest. No arc starts or ends on a memory, so no model figure rests on the memories' typical-only timing, except that their clock pins load the tree. No chip-level run has read these views yet.
 
 Accepting the abstract
 ----------------------
