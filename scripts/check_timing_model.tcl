@@ -535,7 +535,7 @@ dict for {key entry} $plain_insertion {
     compare $key $signoff [list 0.0 [expr {$signoff - $value}] 0.0] $value $memory
 }
 
-# Arcs that the model holds and sign-off does not time
+# Find the arcs that the model holds and sign-off does not time
 dict for {key value} $model_arcs {
     lappend failures "the model has [lindex $key 2] [lindex $key 0] to [lindex $key 1] ([lindex $key 3]), which sign-off does not time"
 }
