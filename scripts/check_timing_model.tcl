@@ -253,7 +253,7 @@ proc group_values {ports endpoints} {
         foreach endpoint [dict get $endpoints $port] { dict set owners $endpoint $port }
         incr count [llength [dict get $endpoints $port]]
     }
-    set shared {}
+    set overlapping {}
     foreach transition {rise fall} {
         set ends [find_timing_paths -${transition}_from [get_ports $ports] -path_delay min_max \
             -group_path_count [expr {$count + 10}] -endpoint_path_count 1]
@@ -267,8 +267,8 @@ proc group_values {ports endpoints} {
             set endpoint [get_full_name [$end pin]]
             if {![dict exists $values $port]} { stop "a path from $port was found among the inputs [lrange $ports 0 2]" }
             if {[llength $ports] > 1 && (![dict exists $owners $endpoint] || [dict get $owners $endpoint] ne $port)} {
-                lappend shared $port
-                if {[dict exists $owners $endpoint]} { lappend shared [dict get $owners $endpoint] }
+                lappend overlapping $port
+                if {[dict exists $owners $endpoint]} { lappend overlapping [dict get $owners $endpoint] }
                 continue
             }
             set arc [dict get {max setup min hold} [$end min_max]]
@@ -292,7 +292,7 @@ proc group_values {ports endpoints} {
             }
         }
     }
-    return [list $values [lsort -unique $shared]]
+    return [list $values [lsort -unique $overlapping]]
 }
 
 # Time every input, in groups of inputs without a common endpoint
@@ -300,12 +300,12 @@ proc input_values {ports endpoints groups} {
     set values {}
     set alone {}
     foreach group $groups {
-        lassign [group_values $group $endpoints] found shared
+        lassign [group_values $group $endpoints] found overlapping
         set values [dict merge $values $found]
-        lappend alone {*}$shared
+        lappend alone {*}$overlapping
     }
     foreach port [lsort -unique $alone] {
-        lassign [group_values [list $port] [dict create $port [dict get $endpoints $port]]] found shared
+        lassign [group_values [list $port] [dict create $port [dict get $endpoints $port]]] found overlapping
         set values [dict merge $values $found]
     }
     puts "timing_model: [llength $ports] inputs in [llength $groups] groups, [llength [lsort -unique $alone]] timed again alone"
