@@ -317,6 +317,16 @@ One row for each run that decided something. Timing is at the slow corner (SS, 0
      - not run
      - 24,791
      - 176,144
+   * - R16
+     - 51d7303
+     - hand-off view checks on R08
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records
 -------
@@ -335,3 +345,4 @@ Records
 - `R11 <r11_stage_plan.rst>`_: stage plan of the fixed-latency path, three placements
 - `R12 <r12_tree_and_scan_order.rst>`_: frozen outline, pattern RAM above the west bank, scan chains by leaf, a 15 ps hold margin, to global routing
 - `R13 <r13_routed_eco.rst>`_: hold and slew mended on R09's routes by threshold swaps, after a routed ECO that rerouted the whole die
+- `R16 <r16_view_checks.rst>`_: the abstract read-back and the timing-model comparison on R08's hand-off views
