@@ -57,7 +57,7 @@ $(STAMPS)/global_place.sha: FORCE $(BUILD_DIR)/2_floorplan.odb
 
 $(STAMPS)/place.sha: FORCE $(BUILD_DIR)/3_1_global.odb
 	@flow/stamp.sh $@ $(BUILD_DIR)/3_1_global.odb flow/settings.tcl flow/physical.tcl flow/setup.tcl \
-	    flow/place.tcl flow/scan.tcl constraints/func.sdc constraints/flow_scan.sdc
+	    flow/place.tcl flow/scan.tcl flow/clone.tcl constraints/func.sdc constraints/flow_scan.sdc
 
 $(STAMPS)/cts.sha: FORCE $(BUILD_DIR)/3_place.odb
 	@flow/stamp.sh $@ $(BUILD_DIR)/3_place.odb $(FLOW_COMMON) flow/cts.tcl flow/tree_repair.tcl

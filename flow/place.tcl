@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/scan.tcl
+source $::env(FLOW_DIR)/clone.tcl
 load_stage $out_dir/3_1_global.odb
 
 # Estimate wires from the global placement
@@ -25,6 +26,17 @@ foreach registers [list $first_stage $second_stage] {
 }
 
 # Repair slew, capacitance and fanout
+repair_design
+
+# Clone the wide datapath registers
+# The repaired nets give the load slacks that place each copy.
+clone_wide_registers
+
+# Stitch the chains again with the copies
+clone_stitch_chains
+
+# Buffer the copies' nets
+estimate_parasitics -placement
 repair_design
 
 # Repair setup on the placed netlist
