@@ -1,4 +1,4 @@
-# Rajah-FHA register fanout and repair clones
+# Rajah-FHA register clones
 
 # Report any Tcl error as a failure of the check
 if {![info exists checking]} {
@@ -66,6 +66,123 @@ if {$over > [llength $through_buffers]} { puts "  (the worst [llength $through_b
 if {[catch {read_db $database} message]} { stop "cannot read $database: $message" }
 set block [ord::get_db_block]
 if {$block eq "NULL" || $block eq ""} { stop "$database holds no block" }
+source $project_dir/flow/scan.tcl
+
+# Loads reached through buffers and inverters
+proc logical_loads {net depth} {
+    set loads 0
+    foreach sink [$net getITerms] {
+        if {![$sink isInputSignal]} continue
+        set inst [$sink getInst]
+        set output [$inst getFirstOutput]
+        if {$depth < 32 && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+            incr loads [logical_loads [$output getNet] [expr {$depth + 1}]]
+        } else {
+            incr loads
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] in {OUTPUT INOUT}} { incr loads }
+    }
+    return $loads
+}
+
+# Driver of a data pin behind buffers and inverters, with the inversions
+proc data_driver {iterm} {
+    set net [$iterm getNet]
+    set inversions 0
+    for {set depth 0} {$depth < 32} {incr depth} {
+        if {$net eq "NULL" || $net eq ""} { return "none" }
+        foreach bterm [$net getBTerms] { return "port [$bterm getName] [expr {$inversions % 2}]" }
+        set driver [driver_of $net]
+        if {$driver eq ""} { return "none" }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(BUF|INV|HB)} $master]} {
+            # A copy of a cloned register stands for its register
+            set name [$inst getName]
+            if {[string match SDFH* $master]} { regsub {_clone[0-9]+$} $name {} name }
+            return "$name/[[$driver getMTerm] getName] [expr {$inversions % 2}]"
+        }
+        if {[string match INV* $master]} { incr inversions }
+        set net [[$inst findITerm A] getNet]
+    }
+    return "none"
+}
+
+proc property_value {inst name} {
+    set property [odb::dbIntProperty_find $inst $name]
+    if {$property eq "NULL"} { return "" }
+    return [$property getValue]
+}
+
+# Find each cloned register and its copies
+# The clone stage names a copy after its register with _cloneN, and notes
+# the register's placed fanout and its number of copies on the register.
+set copies {}
+foreach inst [$block getInsts] {
+    if {![regexp {^(.*)_clone([0-9]+)$} [$inst getName] -> original number]} continue
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    dict lappend copies $original [list $number $inst]
+}
+set faults {}
+set rows {}
+set total_copies 0
+dict for {original numbered} $copies {
+    set register [$block findInst $original]
+    if {$register eq "NULL"} {
+        lappend faults "copies of [string map {\\ ""} $original] without the register"
+        continue
+    }
+    set members [concat [list $register] [lmap entry [lsort -integer -index 0 $numbered] { lindex $entry 1 }]]
+    set before [property_value $register clone_fanout_before]
+    set planned [property_value $register clone_copies]
+    set name [string map {\\ ""} $original]
+    if {$planned ne "" && $planned != [llength $numbered]} {
+        lappend faults "$name has [llength $numbered] copies, the clone stage made $planned"
+    }
+
+    # Compare each copy's clock and data source with its register's
+    set clock [clock_root [$register findITerm CLK]]
+    set data [data_driver [$register findITerm D]]
+    set fanouts {}
+    foreach member $members {
+        lappend fanouts [logical_loads [[$member findITerm QN] getNet] 0]
+        if {$member eq $register} continue
+        if {[clock_root [$member findITerm CLK]] ne $clock} {
+            lappend faults "[string map {\\ ""} [$member getName]] is clocked apart from its register"
+        }
+        if {[data_driver [$member findITerm D]] ne $data} {
+            lappend faults "[string map {\\ ""} [$member getName]] has another D source ([data_driver [$member findITerm D]], register $data)"
+        }
+    }
+    incr total_copies [llength $numbered]
+    lappend rows [list $name [expr {$before eq "" ? "-" : $before}] [llength $numbered] [tcl::mathfunc::max {*}$fanouts] $fanouts]
+}
+set rows [lsort -decreasing -integer -index 2 $rows]
+puts "clones: [llength $rows] registers cloned into $total_copies copies"
+foreach row [lrange $rows 0 9] {
+    lassign $row name before count worst
+    puts [format "  %-64s before %5s  copies %3d  worst %3d" $name $before $count $worst]
+}
+
+# Write the clone report
+if {[info exists ::env(CLONE_REPORT)]} {
+    set report_file [file normalize $::env(CLONE_REPORT)]
+    set report [open $report_file.tmp w]
+    puts $report "# Register clones of [file tail $database]"
+    puts $report "# Written by scripts/check_clones.tcl from $database."
+    puts $report "# Fanout counts loads through buffers and inverters, the scan input included."
+    puts $report "# before: placed fanout before cloning; fanouts: the register, then its copies _clone1 and on."
+    puts $report [format "%-72s %7s %7s %6s  %s" register before copies worst fanouts]
+    foreach row $rows {
+        lassign $row name before count worst fanouts
+        puts $report [format "%-72s %7s %7d %6d  %s" $name $before $count $worst $fanouts]
+    }
+    close $report
+    file rename -force $report_file.tmp $report_file
+    puts "clones: report of [llength $rows] registers written to $report_file"
+}
 
 # Count the resizer's copies by kind and unit
 set units {}
@@ -82,7 +199,7 @@ foreach inst [$block getInsts] {
 }
 set units [lsort [dict keys $units]]
 set totals {}
-puts "clones: instances made by timing repair"
+puts "clones: gate copies and splits made by timing repair"
 puts [format "  %-9s %6s  %s" kind total [join [lmap unit $units { format %14s $unit }] ""]]
 foreach kind $clone_kinds {
     set total [expr {[dict exists $clones "$kind total"] ? [dict get $clones "$kind total"] : 0}]
@@ -103,17 +220,22 @@ foreach kind $clone_kinds {
 }
 
 dict for {kind total} $totals { puts "FIGURE clones_$kind $total" }
+puts "FIGURE clones_registers [llength $rows]"
+puts "FIGURE clones_copies $total_copies"
 puts "FIGURE fanout_over_limit_through_buffers $over"
 puts "FIGURE fanout_worst_through_buffers [dict get $fanout_figures fanout_worst_through_buffers]"
 
 # Give the verdict
-# A datapath register above the limit through buffers has not been cloned.
 set worst [dict get $fanout_figures fanout_worst_through_buffers]
+foreach fault [lrange $faults 0 9] { puts "  $fault" }
+if {[llength $faults]} {
+    stop "[llength $faults] faults in the register copies: [lindex $faults 0]"
+}
 if {$fanout_failed || [string match FAIL* $fanout_verdict]} {
     stop "the fanout check failed: $fanout_verdict"
 }
 if {$over > 0} {
     stop "$over datapath flops drive more than $fanout_limit loads through buffers and inverters, worst $worst"
 }
-puts "PASS clones: no datapath flop drives more than $fanout_limit loads through buffers and inverters, worst $worst"
+puts "PASS clones: $total_copies copies of [llength $rows] registers, no datapath flop over $fanout_limit loads through buffers and inverters, worst $worst"
 exit 0

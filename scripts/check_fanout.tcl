@@ -22,9 +22,10 @@ proc stop {message} {
     exit 1
 }
 
-# Register name without its hierarchy, bit index or flop suffix
+# Register name without its hierarchy, bit index, flop suffix or copy number
 proc register_name {inst_name} {
     set name [string map {\\ ""} $inst_name]
+    regsub {_clone[0-9]+$} $name {} name
     regsub {\$_[A-Z0-9_]+_$} $name {} name
     while {[regsub {\[[0-9]+\]$} $name {} name]} {}
     return [lindex [split $name /.] end]
@@ -41,7 +42,7 @@ proc logical_loads {net depth} {
     foreach sink [$net getITerms] {
         if {![$sink isInputSignal]} continue
         set inst [$sink getInst]
-        if {$depth < 8 && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        if {$depth < 32 && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                     incr loads [logical_loads [$output getNet] [expr {$depth + 1}]]
@@ -125,8 +126,8 @@ foreach entry $counts {
 }
 
 # Count through buffer trees as well
-# Synthesis and repair put buffers and inverters after most flops, which
-# hides their logical fanout, so it is reported too, without a verdict.
+# Buffering is not cloning, so the loads behind buffers and inverters are
+# the figure that the limit applies to.
 set logical {}
 foreach entry $datapath {
     lassign $entry inst outputs
@@ -140,24 +141,24 @@ foreach entry $logical {
     if {[lindex $entry 1] > $fanout_limit} { incr logical_over }
 }
 
-# Report the worst ten
-puts "fanout: worst datapath flops"
+# Report the worst twenty
+puts "fanout: worst datapath flops at their own net"
 foreach entry [lrange $counts 0 9] {
     puts [format "  %4d  %s" [lindex $entry 1] [lindex $entry 0]]
 }
 puts "fanout: worst datapath flops through buffers and inverters"
-foreach entry [lrange $logical 0 9] {
+foreach entry [lrange $logical 0 19] {
     puts [format "  %4d  %s" [lindex $entry 1] [lindex $entry 0]]
 }
-set worst [lindex $counts 0 1]
-puts "FIGURE fanout_worst $worst"
+set worst [lindex $logical 0 1]
+puts "FIGURE fanout_worst [lindex $counts 0 1]"
 puts "FIGURE fanout_over_limit $over"
 puts "FIGURE fanout_datapath_flops [llength $counts]"
-puts "FIGURE fanout_worst_through_buffers [lindex $logical 0 1]"
+puts "FIGURE fanout_worst_through_buffers $worst"
 puts "FIGURE fanout_over_limit_through_buffers $logical_over"
-if {$over > 0} {
-    puts "FAIL fanout: $over datapath flops drive more than $fanout_limit loads, worst $worst"
+if {$logical_over > 0} {
+    puts "FAIL fanout: $logical_over datapath flops drive more than $fanout_limit loads through buffers and inverters, worst $worst"
     exit 1
 }
-puts "PASS fanout: worst $worst loads on [llength $counts] datapath flops, limit $fanout_limit"
+puts "PASS fanout: worst $worst loads through buffers and inverters on [llength $counts] datapath flops, limit $fanout_limit"
 exit 0
