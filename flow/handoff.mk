@@ -3,9 +3,9 @@
 HANDOFF = $(BUILD_DIR)/handoff
 HANDOFF_CORNERS = SS FF
 HANDOFF_SCRIPTS = flow/settings.tcl flow/physical.tcl flow/setup.tcl flow/handoff.tcl
-HANDOFF_FILES = $(addprefix $(HANDOFF)/rajah_fha,.gds .lef $(HANDOFF_CORNERS:%=_%.lib) .v .spef _func.sdc _shift.sdc)
+HANDOFF_FILES = $(addprefix $(HANDOFF)/rajah_fha,.gds .lef $(HANDOFF_CORNERS:%=_%.lib) .v .spef _func.sdc _shift.sdc _clones.txt)
 
-.PHONY: handoff
+.PHONY: handoff clone-report
 
 handoff: $(HANDOFF_FILES)
 	@echo "== hand-off views in $(HANDOFF)"
@@ -42,6 +42,21 @@ $(HANDOFF)/rajah_fha.v: $(STAMPS)/handoff_netlist.sha
 $(HANDOFF)/rajah_fha.spef: $(STAMPS)/handoff_netlist.sha
 	@mkdir -p $(@D)
 	cp $(BUILD_DIR)/6_final.spef $@.tmp && mv $@.tmp $@
+
+# Clone report of the final database
+# The own check writes the report before its verdict, so the report is
+# kept when the check fails, and only a missing report stops make.
+$(STAMPS)/handoff_clones.sha: FORCE $(BUILD_DIR)/6_final.odb
+	@flow/stamp.sh $@ $(BUILD_DIR)/6_final.odb scripts/check_clones.tcl scripts/check_fanout.tcl flow/scan.tcl
+
+$(HANDOFF)/rajah_fha_clones.txt: $(STAMPS)/handoff_clones.sha
+	@mkdir -p $(@D) $(LOGS)
+	@rm -f $@
+	-CLONE_REPORT=$@ CHECK_DB=$(BUILD_DIR)/6_final.odb $(OPENROAD) scripts/check_clones.tcl > $(LOGS)/handoff_clones.log 2>&1
+	@grep -E '^(PASS|FAIL) clones' $(LOGS)/handoff_clones.log
+	@test -s $@
+
+clone-report: $(HANDOFF)/rajah_fha_clones.txt
 
 $(HANDOFF)/rajah_fha_%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
