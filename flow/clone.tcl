@@ -37,6 +37,18 @@ proc clone_is_datapath {inst} {
     return [expr {$unit in $clone_datapath_units || [regexp {_d[0-9]+(_|\.|$)} $register]}]
 }
 
+# A register whose D comes from a tie cell holds a constant
+# Its copies could not be matched to it by the equivalence check, so such
+# a register is reported and left alone. It belongs out of the RTL.
+proc clone_is_constant {inst} {
+    set net [[$inst findITerm D] getNet]
+    if {$net eq "NULL"} { return 1 }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} { return 1 }
+    }
+    return 0
+}
+
 proc clone_is_tree_cell {inst} {
     return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
 }
@@ -304,15 +316,23 @@ proc clone_wide_registers {} {
 
         # Find the registers over the limit
         set wide {}
+        set constant {}
         foreach inst [$block getInsts] {
             if {[string match *_clone\[0-9\]* [$inst getName]]} continue
             if {![clone_is_datapath $inst]} continue
             foreach member [clone_family $inst] {
                 if {[clone_fanout $member] > $clone_fanout_limit} {
-                    lappend wide $inst
+                    if {[clone_is_constant $inst]} {
+                        lappend constant $inst
+                    } else {
+                        lappend wide $inst
+                    }
                     break
                 }
             }
+        }
+        foreach inst $constant {
+            puts "clone: [string map {\\ ""} [$inst getName]] holds a constant, left with [clone_fanout $inst] loads"
         }
         puts "clone: pass $pass, [llength $wide] registers over $clone_fanout_limit loads"
         if {[llength $wide] == 0} break
