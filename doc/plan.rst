@@ -221,7 +221,53 @@ Signals route on M2 to M7. The grid has M1 and M2 rails, M5 and M6 straps (M5 al
 Scan
 ----
 
-Scan flops replace the plain flops after the floorplan, and 16 chains are stitched by location after global placement. Chain 15 holds the ``ring_clk`` flops (992) and chains 0 to 14 the ``core_clk`` flops (1,749 or 1,750 each), so no chain mixes clock domains and no lockup latch is needed. The ring chain cannot be balanced with the others without mixing domains, which is an open item. ASAP7's scan flop has only an inverted output, so the chains invert at each flop. Clock gates open in shift mode through their test enable, which is ``scan_en``.
+Scan flops replace the plain flops after the floorplan, and 16 chains are stitched by location after global placement and again once the placement stage has made the register copies. Chain 15 holds the ``ring_clk`` flops (992) and chains 0 to 14 the ``core_clk`` flops (1,749 or 1,750 each in R08, 1,870 or 1,871 with the copies of R14), so no chain mixes clock domains and no lockup latch is needed. The ring chain cannot be balanced with the others without mixing domains, which is an open item. ASAP7's scan flop has only an inverted output, so the chains invert at each flop. Clock gates open in shift mode through their test enable, which is ``scan_en``.
+
+Register clones
+---------------
+
+The specification allows a datapath register at most 24 loads. A datapath register is a flop of ``rfha_front``, ``rfha_issue``, ``rfha_datapath``, ``rfha_record_out`` or ``rfha_pass_through``, or any register whose name carries its stage (``_dN``), except reset registers and flops that drive a clock pin. Its loads are the input pins and output ports that its output reaches through buffers and inverters, the scan input of the next flop in its chain included, because a buffer tree does not shorten a wide select.
+
+The placement stage clones the wide registers after its first design repair, when the loads are placed and their slacks are known. For each datapath register with more than 23 loads, ``flow/clone.tcl`` does the following:
+
+#. It removes the register's buffer tree and any copies that an earlier pass made.
+#. It splits the loads by location into groups of at most 22, cutting the loads' box across its longer side again and again.
+#. It keeps the group with the worst slack on the register itself and gives every other group a copy of the flop, with the same master, clock, D and scan enable.
+#. It places each copy at the centre of its loads and of its D driver, where a load with less than 50 ps of slack counts up to eight times, so that the copy lands beside its critical loads. Loads that were reached through an odd number of inverters get one inverter at each copy.
+
+Note that the limits sit one load below the specification's at each step. With its scan hop a copy drives 23 loads, and so does every register that is left alone, so a gate clone of later timing repair cannot take a register over 24.
+
+A register whose D input comes from a tie cell holds a constant, and the stage leaves it alone and reports it, because the equivalence check cannot match a copy of it. R14 found one, ``multiple_s1[59]`` in the sample unpacker (bit 14 of seven times an 11-bit scale), with 31 loads. It fails the fan-out check until the constant bit leaves the RTL.
+
+A copy is named after its register with ``_cloneN`` (``read_set[0]$_DFF_P__clone12``), and the register keeps its placed fan-out and number of copies as database properties. Every copy's D pin is a new load on the flop that drives it, so the stage repeats its search until no register is over the limit. The copies of a downstream register are then driven by the copies of the upstream one. The chains are stitched again by location with the copies in them, and a second design repair buffers the new nets before setup repair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Placed database
+     - R08
+     - R14
+   * - Registers cloned
+     - none
+     - 787
+   * - Copies
+     - none
+     - 1,813
+   * - Datapath flops over 24 loads
+     - 770
+     - 1
+   * - Worst datapath fan-out through buffers
+     - 2,086
+     - 31 (the constant register)
+   * - Setup WNS and TNS at placement
+     - -7.4 ps, -0.01 ns
+     - +1.0 ps, 0
+   * - Standard-cell area at placement
+     - 22,616 um\ :sup:`2`
+     - 23,007 um\ :sup:`2`
+
+``make clone-report`` (also part of ``make handoff``) writes the clone report from the final database. It lists each cloned register with its placed fan-out before cloning, its number of copies and the fan-out of the register and of each copy. ``scripts/check_clones.tcl`` fails when any datapath flop drives more than 24 loads through buffers and inverters, when a copy is clocked from another port or fed from another D source than its register, and when a register has fewer copies than the stage made.
 
 Clock tree and hold
 -------------------

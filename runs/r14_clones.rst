@@ -1,0 +1,187 @@
+R14: register clones at placement
+=================================
+
+R14 takes R08's global placement (``3_1_global.odb``, RTL of 1d04107) through the placement stage of commit 455c9cc, which adds the clone stage of the plan's section "Register clones". It ran with 3 threads in a separate worktree and stopped at the placed database. The clock tree and routing are left to the whole run, so every figure here is a placement figure.
+
+Cause
+-----
+
+The specification allows a datapath register 24 loads, counted through buffers and inverters. On R08's final database 770 datapath flops had more, the worst 2,086, while no flop's own net had more than 15 loads, because synthesis and the placement repair had built a buffer tree behind every wide register. The fan-out check of R08 judged the flop's own net and passed, and the clone check failed. The worst twenty on R08 are selects of wide multiplexers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Loads
+     - Register
+     - Signal
+   * - 2,086
+     - ``u_datapath/u_reference.u_sums/read_set[0]``
+     - Buffer bit of the set whose symbol sums are read into the record, a select over 16 sets of 128 bits
+   * - 1,046
+     - ``u_reference.u_sums/read_set[1]``
+     - Stream bit 0 of the same select
+   * - 798
+     - ``u_record_out/symbol_read_pointer[0]``
+     - Head select of the symbol record FIFO (192-bit entries)
+   * - 762
+     - ``u_reference.u_reciprocal/coef_index[0]``
+     - Scoreboard entry of a finished coefficient, which selects that entry's fields
+   * - 755
+     - ``u_front.u_decompressor/u_unpack/carry_s2[2]``
+     - Modulation-compression bit of the PRB format in unpack stage 2, which picks the path of all 24 samples
+   * - 654
+     - ``u_reference.u_sums/read_pointer[1]``
+     - Read pointer of the FIFO of closed record fields
+   * - 642
+     - ``u_unpack/carry_s2[15]``
+     - Slot bit 1 of the PRB in unpack stage 2, which selects its section tag
+   * - 639
+     - ``u_front.u_word_fifo/read_pointer[2]``
+     - Head select of the 16-word ingest FIFO (69-bit words)
+   * - 592
+     - ``u_word_fifo/read_pointer[1]``
+     - The same select
+   * - 557
+     - ``u_word_fifo/read_pointer[0]``
+     - The same select
+   * - 549
+     - ``u_unpack/carry_s1[2]``
+     - Modulation-compression bit in unpack stage 1, which picks the multiple or the shifted sample
+   * - 526
+     - ``u_reference.u_sums/read_set[2]``
+     - Stream bit 1 of the sums select
+   * - 518
+     - ``u_record_out/slot_read_pointer[1]``
+     - Head select of the slot record FIFO
+   * - 436
+     - ``u_reference.u_sums/read_pointer[0]``
+     - Read pointer of the closed record fields
+   * - 381
+     - ``u_reference.u_reciprocal/coef_index[1]``
+     - Scoreboard entry of a finished coefficient
+   * - 379
+     - ``u_front.u_parser/stream[1]``
+     - Stream of the section being parsed, which selects its settings
+   * - 346
+     - ``u_reference.u_sums/stream_q[0]``
+     - Stream whose coefficient is forming, which selects its previous coefficient
+   * - 340
+     - ``u_reference.u_reciprocal/index_n2[0]``
+     - Scoreboard entry at reciprocal stage 2, which selects its sums
+   * - 333
+     - ``u_record_out/symbol_read_pointer[1]``
+     - Head select of the symbol record FIFO
+   * - 322
+     - ``u_unpack/carry_s2[14]``
+     - Slot bit 0 of the PRB in unpack stage 2
+
+Fix
+---
+
+The placement stage now clones every datapath register above 23 loads after its first design repair, stitches the chains again and repairs the new nets before setup repair. The fan-out check now judges the count through buffers and inverters, and the clone check also compares each copy's clock port and D source with its register's. The stage printed:
+
+.. code-block:: text
+
+   clone: u_front.u_decompressor/u_unpack/multiple_s1[59]$_DFF_P_ holds a constant, left with 31 loads
+   clone: pass 1, 784 registers over 23 loads
+   clone: pass 1, 1808 copies of 784 registers
+   clone: pass 2, 4 registers over 23 loads
+   clone: pass 2, 29 copies of 4 registers
+   clone: pass 3, 0 registers over 23 loads
+   clone: chains stitched again, 80 buffers left without a load removed
+
+The second pass took registers whose D pins had gained copies of their loads, and made them again with those loads. The second design repair inserted 213 buffers in 105 nets. Setup repair started from the same worst path as R08 (-224.9 ps, accumulator skid buffer) with 634 violating endpoints against R08's 519, and ended at +1.8 ps with 72 resized cells and no gate clone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Placed database (3_place.odb)
+     - R08
+     - R14
+   * - Datapath flops over 24 loads through buffers
+     - 770
+     - 1
+   * - Worst datapath fan-out through buffers
+     - 2,086
+     - 31 (23 without the constant register)
+   * - Registers cloned, copies, copy inverters
+     - none
+     - 787, 1,813, 2,098
+   * - Buffers and inverters
+     - 31,915
+     - 28,750
+   * - Setup WNS, TNS (slow corner)
+     - -7.4 ps, -0.01 ns
+     - +1.0 ps, 0
+   * - Hold WNS, TNS (before the clock tree)
+     - -9.3 ps, -0.18 ns
+     - -9.3 ps, -0.20 ns
+   * - Standard-cell area
+     - 22,616 um\ :sup:`2`
+     - 23,007 um\ :sup:`2`
+   * - Instances (cells without taps and memories)
+     - 155,908 (150,494)
+     - 154,556 (149,142)
+   * - Stage run time
+     - 861 s (7 threads)
+     - 1,326 s (3 threads)
+
+The worst placed path of R14 is the west coefficient bank's read into ``coefficient_q_d3[10]`` of lane 0 (+1.0 ps), and R08's was the scan hop to ``scan_out[11]`` (-7.4 ps). The copies replace more buffers than they add cells, so the instance count fell, and the area grew by 1.7%.
+
+Clone report
+------------
+
+``make clone-report`` wrote the report from R14's placed database, linked in place of the final database:
+
+.. code-block:: text
+
+   register                                              before  copies  worst  fanouts
+   u_datapath/u_reference.u_sums/read_set[0]$_DFF_P_       2086      94     23  23 23 23 23 23 23 23 23 ...
+   u_datapath/u_reference.u_sums/read_set[1]$_DFF_P_       1046      47     23  23 23 23 23 23 22 23 23 ...
+   u_record_out/symbol_read_pointer[0]$_SDFFE_PP0P_         798      36     23  23 23 23 23 22 22 22 23 ...
+   u_front.u_word_fifo/read_pointer[2]$_SDFFE_PP0P_         639      28     23  23 23 23 23 23 23 23 23 ...
+   u_datapath/u_reference.u_store.queue_valid$_SDFF_PP0_    109       4     23  22 23 23 22 23
+
+Checks
+------
+
+On R14's placed database the floorplan check at the placed stage passes every item, with 15 core chains of 1,870 or 1,871 flops and all 29,051 scan flops on a chain. The fan-out and clone checks fail on one register:
+
+.. code-block:: text
+
+   FAIL fanout: 1 datapath flops drive more than 24 loads through buffers and inverters, worst 31
+       31  u_front.u_decompressor/u_unpack/multiple_s1[59]$_DFF_P_
+   clones: 787 registers cloned into 1813 copies
+
+``multiple_s1[59]`` is bit 14 of ``multiple_s1[3]``, seven times the 11-bit modulation scale, which never reaches 2\ :sup:`14`. Synthesis ties its D input low but keeps the flop, which has no reset. A trial of the stage (the flow before 455c9cc) cloned it, and ``signoff run --only equiv,structure`` on that placement passed structure and failed equiv:
+
+.. code-block:: text
+
+   FAIL  equiv        5 of 6 items passed, 683 s
+           fail registers: 13 of 29444 registers' next states differ from the synthesised netlist:
+           u_front.u_decompressor.u_unpack.value_s2[110], ... value_s2[14] ... and 8 more
+   undecided registers u_front.u_decompressor.u_unpack.multiple_s1[59]$_DFF_P__clone1
+
+The 13 registers are bit 14 of 13 samples, each fed from the copy. The other 1,813 copies were matched. The stage now leaves a register with a tied D input alone and reports it, so this register stays at 31 loads until the constant bit leaves the RTL. On R14's placement, with its 1,813 copies, both checks pass:
+
+.. code-block:: text
+
+   PASS  structure    6 of 6 items passed, 66 s
+   PASS  equiv        6 of 6 items passed, 205 s
+           note: compared only with scan_en = 0
+
+Both checks were seen to fail on bad inputs. On R08's final database the fan-out check fails with 770 flops (worst 2,086), and so does the clone check. On a copy of R14's placement in which copy 1 of ``read_set[0]`` was merged back into its register and copy 2 was fed from ``read_set[1]``'s D net, the clone check failed with all three faults:
+
+.. code-block:: text
+
+   clones: 1 datapath flops drive more than 24 loads through buffers and inverters
+        46  u_datapath/u_reference.u_sums/read_set[0]$_DFF_P_
+     u_datapath/u_reference.u_sums/read_set[0]$_DFF_P_ has 93 copies, the clone stage made 94
+     u_datapath/u_reference.u_sums/read_set[0]$_DFF_P__clone2 has another D source (...)
+
+Not run
+-------
+
+The clock tree, routing and ``gatesim`` were not run on R14, so the routed fan-out, the routed timing and the copies in the gate-level bench are not measured. After placement only a gate clone of timing repair can add a load to a register, and each register has one load to spare for it.
