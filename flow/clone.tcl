@@ -265,7 +265,6 @@ proc clone_register {inst slacks} {
     # Make one copy a group, chained behind the register
     set master [$inst getMaster]
     set scan_net [[$inst findITerm QN] getNet]
-    set members {}
     set number 0
     foreach group $groups {
         if {$number == 0} {
@@ -310,7 +309,7 @@ proc clone_register {inst slacks} {
 # Copies add loads at the flops that drive their D pins, so the search
 # repeats until no register is over.
 proc clone_wide_registers {} {
-    global clone_fanout_limit clone_passes report_dir
+    global clone_fanout_limit clone_passes
     set block [ord::get_db_block]
     for {set pass 1} {$pass <= $clone_passes} {incr pass} {
 
