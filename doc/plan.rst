@@ -267,6 +267,8 @@ A copy is named after its register with ``_cloneN`` (``read_set[0]$_DFF_P__clone
      - 22,616 um\ :sup:`2`
      - 23,007 um\ :sup:`2`
 
+The equivalence check of sign-off matches the copies with their registers, and passes on R14's placement. Its comparison of the final netlist with the RTL does not yet pass with the copies (R14 record), so the clones are an open item of sign-off.
+
 ``make clone-report`` (also part of ``make handoff``) writes the clone report from the final database. It lists each cloned register with its placed fan-out before cloning, its number of copies and the fan-out of the register and of each copy. ``scripts/check_clones.tcl`` fails when any datapath flop drives more than 24 loads through buffers and inverters, when a copy is clocked from another port or fed from another D source than its register, and when a register has fewer copies than the stage made.
 
 Clock tree and hold

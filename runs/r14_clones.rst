@@ -147,7 +147,7 @@ Clone report
 Checks
 ------
 
-On R14's placed database the floorplan check at the placed stage passes every item, with 15 core chains of 1,870 or 1,871 flops and all 29,051 scan flops on a chain. The fan-out and clone checks fail on one register:
+On R14's placed database the floorplan check at the placed stage passes every item, with 15 core chains of 1,870 or 1,871 flops and all 29,051 scan flops on a chain, and the scan flush (``scripts/scan_flush.sh``) shifts its pattern through all 16 chains in 293 s. The fan-out and clone checks fail on one register:
 
 .. code-block:: text
 
@@ -180,6 +180,43 @@ Both checks were seen to fail on bad inputs. On R08's final database the fan-out
         46  u_datapath/u_reference.u_sums/read_set[0]$_DFF_P_
      u_datapath/u_reference.u_sums/read_set[0]$_DFF_P_ has 93 copies, the clone stage made 94
      u_datapath/u_reference.u_sums/read_set[0]$_DFF_P__clone2 has another D source (...)
+
+RTL comparison
+--------------
+
+``signoff run --only rtl`` fails on R14's placement:
+
+.. code-block:: text
+
+   FAIL  rtl          3 of 6 items passed, 1282 s
+           fail outputs: 1 of 372 outputs differ from the RTL: ingest_tready
+           fail registers: 13601 of 29243 registers' next states differ from the RTL: ...
+           fail macros: 128 of 477 macro inputs differ from the RTL: u_issue.u_check.u_bitmap.u_macro/wdata_in[0], ...
+           note: 323 registers of the RTL have no partner: u_control.u_commit_crossing.core_state[1], ...
+           note: 1641 registers of the final netlist have no partner: ...
+
+The same check passes on R08's placement, which has no copies (7 of 7 items, 1,027 s, with 32 points resting on random cycles), so the copies cause the failure. Of the unmatched registers of the final netlist, 1,351 are copies, and 353 copies in the sample unpacker are undecided. The placements below were compared in the same way, to find which copies the comparison cannot match. Each was made from R08's placement by the clone stage alone, without the later repair, or from R14's by renaming the copies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Copies in the placement
+     - rtl
+   * - All 1,813 of R14
+     - fails, 13,601 registers
+   * - All, named without the flop suffix (``carry_s1[2]_clone1``)
+     - fails, 13,601 registers
+   * - The 395 of the sample unpacker alone
+     - passes, 7 of 7 items
+   * - The 1,418 outside the sample unpacker
+     - fails, 13,486 registers
+   * - All 1,906, with every load in front of the register's own D pins kept on the register
+     - fails, 14,186 registers
+   * - All, named with the copy number before the bit index (``carry_s1_clone1[2]$_DFF_P_``)
+     - RENAMED2
+
+The equivalence check with the synthesized netlist passed in every case where it ran. The copies in the sample unpacker are plain pipeline flops behind the stage clock gates. Outside it the copies include enable flops, FIFO pointers and valid flags, and the comparison then loses registers that were not cloned too (``core_state``, ``slot_write_pointer``). The cause is not found, so the copies of R14 do not pass ``rtl``, and the stage is not fit for sign-off until they do. The feedback variant was not kept in the flow, because it did not change the result.
 
 Not run
 -------
