@@ -7,7 +7,7 @@ HANDOFF_FILES = $(addprefix $(HANDOFF)/rajah_fha,.gds .lef $(HANDOFF_CORNERS:%=_
 HANDOFF_REPORTS = $(HANDOFF)/rajah_fha_clones.rpt $(HANDOFF)/rajah_fha_stage_balance.rpt
 HANDOFF_CHECKS = $(HANDOFF)/rajah_fha_abstract.chk $(HANDOFF_CORNERS:%=$(HANDOFF)/rajah_fha_%_model.chk)
 
-.PHONY: handoff handoff-reports handoff-checks
+.PHONY: handoff handoff-reports handoff-checks clone-report
 
 handoff: $(HANDOFF_FILES) $(HANDOFF_REPORTS) $(HANDOFF_CHECKS)
 	@echo "== hand-off views, reports and checks in $(HANDOFF)"
@@ -44,6 +44,7 @@ $(HANDOFF)/rajah_fha.v: $(STAMPS)/handoff_netlist.sha
 $(HANDOFF)/rajah_fha.spef: $(STAMPS)/handoff_netlist.sha
 	@mkdir -p $(@D)
 	cp $(BUILD_DIR)/6_final.spef $@.tmp && mv $@.tmp $@
+
 
 $(HANDOFF)/rajah_fha_%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
@@ -82,6 +83,8 @@ $(HANDOFF)/rajah_fha_stage_balance.rpt: $(STAMPS)/handoff_stage_balance.sha
 	    $(OPENROAD) $(STAGE_BALANCE_SCRIPT))
 
 handoff-reports: $(HANDOFF_REPORTS)
+
+clone-report: $(HANDOFF)/rajah_fha_clones.rpt
 
 
 # Checks of the views

@@ -327,6 +327,16 @@ One row for each run that decided something. Timing is at the slow corner (SS, 0
      - 
      - 
      - 
+   * - R14
+     - 455c9cc
+     - R08's global placement, detailed placement with register clones
+     - +1.0
+     - 0
+     - -9.3
+     - 
+     - 
+     - 23,007
+     - 149,142
 
 Records
 -------
@@ -346,3 +356,4 @@ Records
 - `R12 <r12_tree_and_scan_order.rst>`_: frozen outline, pattern RAM above the west bank, scan chains by leaf, a 15 ps hold margin, to global routing
 - `R13 <r13_routed_eco.rst>`_: hold and slew mended on R09's routes by threshold swaps, after a routed ECO that rerouted the whole die
 - `R16 <r16_view_checks.rst>`_: the abstract read-back and the timing-model comparison on R08's hand-off views
+- `R14 <r14_clones.rst>`_: register clones in the placement stage
