@@ -24,7 +24,7 @@ read_sdc $sdc_file
 read_sdc $flow_sdc_file
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin $route_slew_margin -cap_margin 10
 repair_timing -setup -setup_margin 0 -max_passes 5 -max_iterations 400
 
 # Enlarge slow clock leaves in a window of their own, before the hold steps
@@ -43,6 +43,15 @@ global_route -start_incremental
 repair_endpoint_hold $hold_margin $route_hold_setup_guard_ps $hold_delay_buffer $route_hold_rounds global_routing
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_repair.rpt
+
+# Repair slew once more after the setup, leaf and hold changes
+# R13: the extraction read nets up to 39% slower than this estimate, and
+# two nets went over the limit after the first repair here.
+estimate_parasitics -global_routing
+repair_design -slew_margin $route_slew_margin -cap_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
 
 # Repair antennas
 repair_antennas

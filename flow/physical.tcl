@@ -65,6 +65,11 @@ set macro_clock_pins {clk wclk rclk}
 # 15 ps on the global routes.
 set hold_margin 15
 
+# Slew margin (percent) of the global-route repairs
+# R13: with 10%, the extraction read 58 logic pins over the limit that the
+# estimate had put at 242 to 345 ps, up to 39% slower.
+set route_slew_margin 25
+
 # Routing and finishing
 set congestion_iterations 50
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

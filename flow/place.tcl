@@ -25,19 +25,29 @@ foreach registers [list $first_stage $second_stage] {
     }
 }
 
+# Give each tie load a tie cell of its own
+# R13's single tie-low cell drove 84 pins over 114 um at up to 421 ps.
+foreach tie [list $tie_high $tie_low] {
+    lassign $tie cell port
+    set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+    repair_tie_fanout -separation $tie_separation $library/$cell/$port
+}
+
 # Repair slew, capacitance and fanout
 repair_design
 
-# Clone the wide datapath registers
+# Clone the wide datapath registers, where the settings ask for it
 # The repaired nets give the load slacks that place each copy.
-clone_wide_registers
+if {$clone_wide_registers} {
+    clone_wide_registers
 
-# Stitch the chains again with the copies
-clone_stitch_chains
+    # Stitch the chains again with the copies
+    clone_stitch_chains
 
-# Buffer the copies' nets
-estimate_parasitics -placement
-repair_design
+    # Buffer the copies' nets
+    estimate_parasitics -placement
+    repair_design
+}
 
 # Repair setup on the placed netlist
 # Hold is left to the clock tree stage, where the clocks are propagated.

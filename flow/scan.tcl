@@ -174,7 +174,10 @@ proc stitch_scan_chains {} {
     puts [exec cat $report_dir/scan_chains.txt]
 }
 
-# Remove a tie cell that drives nothing once a port has left its net
+# Remove a tie cell or buffer that drives nothing once a port has left its net
+# A buffer left without loads is removed too and its input net followed,
+# since buffer_ports puts one between a scan-out port and its tie (R13
+# found 16 such buffers on R09's routes).
 proc remove_dead_tie {net} {
     if {$net eq "NULL" || $net eq ""} return
     if {[llength [$net getBTerms]]} return
@@ -182,8 +185,21 @@ proc remove_dead_tie {net} {
     foreach iterm [$net getITerms] {
         if {$iterm ne $driver} return
     }
-    if {$driver ne "" && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
-        odb::dbInst_destroy [$driver getInst]
+    if {$driver ne "" && $driver ne "NULL"} {
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match TIE* $master]} {
+            odb::dbInst_destroy $inst
+        } elseif {[regexp {^(BUF|HB)} $master]} {
+            set input ""
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal]} { set input [$iterm getNet] }
+            }
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+            remove_dead_tie $input
+            return
+        }
     }
     odb::dbNet_destroy $net
 }

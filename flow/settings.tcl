@@ -51,3 +51,11 @@ set flatten_modules {rfha_compressor*}
 set tie_high {TIEHIx1_ASAP7_75t_L H}
 set tie_low {TIELOx1_ASAP7_75t_L L}
 
+# Placement
+# Each tie load gets a tie cell of its own within this distance (um), since
+# the timer holds a tie net constant and no slew repair reaches it (R13).
+set tie_separation 2
+# The register clone stage stays off in the sign-off flow: with its copies
+# outside the sample unpacker, sign-off's RTL comparison fails (R14).
+set clone_wide_registers 0
+
