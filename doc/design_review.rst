@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reading concrete cases through it. Each fault below was shown with a failing case, and the specification and the design carry its fix. DR-1 to DR-12 come from the first review of the plan. R2-1 to R2-6 come from a second review of the plan and the requirements.
+The plan was reviewed before any design work by reading concrete cases through it. Each fault below was shown with a failing case, and the specification and the design carry its fix. DR-1 to DR-12 come from the first review of the plan. R2-1 to R2-6 come from a second review of the plan and the requirements. RC-1 to RC-5 come from a third reading of the requirements against the plan, the units and the integration notes after the first routed layout, and V-1 to V-4 from a reading of the new stage plan by a reader who had no part in it and was given only the requirements and the plan.
 
 The column "Covered by" names the bench run (``+test=NAME``, see the verification plan) or the script that shows the case. A run that is listed but has not yet passed is reported as open in the README.
 
@@ -121,7 +121,65 @@ Second review
      - The close command also sweeps the current slot and sends its record.
      - ``slots``
 
+Third review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 7 32 30 24
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - RC-1
+     - high
+     - The fixed latency was counted from d0, but the specification counts it from the decompressor output register. A PRB that the issue queue held behind a forming coefficient or a slot sweep reached d0 two or more edges after that register, so its write came 18 edges after it or later.
+     - Every decision that can make a PRB wait is taken on its tag while its samples are still compressed in the assembly buffer, and each admitted beat is decompressed into d0, which is the decompressor output register (``u_issue/u_decompressor``). Nothing after d0 waits.
+     - ``scripts/check_latency.tcl`` on the synthesized netlist, which measures from d0 in the decompressor and fails on the netlist of the old front end, and the fixed-latency check of ``make bench`` and ``make bench-lanes4`` through holds and sweeps
+   * - RC-2
+     - high
+     - The stage window of 162.8 ps could not close with the old schedule: the macro stages planned at about 300 and 430 ps, and the longest placed stage was 772.6 ps, with no room for more stages within 16 cycles on the wider core.
+     - The path was planned again from the placed wire lengths of the frozen outline as 13 stages after the last beat, with logic after each macro read (bank select and recode) and the light stages filled (plan, Fixed-latency path).
+     - The stage-balance table of R11 (three placements) and the stage-balance check on the routed database
+   * - RC-3
+     - medium
+     - The integration notes said that the pass-through delays the bus by two cycles in every state, but its 576 flops are scan flops and load chain data while ``scan_en`` is high.
+     - Full scan is kept. The integration notes say that the bus carries chain data during shift and is two cycles late again from the second ``core_clk`` edge after ``scan_en`` falls, and that the trace memory must not take writes while any copy shifts.
+     - The scan shift simulation (``scripts/scan_flush.sh``), which observes ``pass_out`` during and after shift
+   * - RC-4
+     - medium
+     - The pattern RAM stood in the band of the 288 first-stage pass-through registers beside the west bank and pushed about 80 of them out of their pins' rows. The floorplan script took an accumulator bank when it found no RAM named as the pattern RAM.
+     - The pattern RAM stands in the strip above the west bank, toward the ring pins that load it, and the floorplan stops with an error when no RAM is named as the pattern RAM.
+     - R12: congestion by region and pass-through slack on the global routes, and the floorplan stopping on a netlist whose pattern RAM was renamed
+   * - RC-5
+     - medium
+     - Leaf buffers were enlarged on the global routes after the last hold steps, so a hold path launched at a larger leaf lost the delay that the leaf saved, and no later step repaired it.
+     - Slow leaves are sized in the clock-tree stage before any hold repair, and on the global routes before the hold steps there.
+     - Hold at FF on the routed database, in sign-off timing of the whole run
+   * - V-1
+     - high
+     - At 3 lanes the first beat of a PRB reached the accumulator write 19 cycles after it left d0, more than the 16 that the specification allows.
+     - 13 stages after the last beat, so the first beat of a PRB is written 16 cycles after d0 at 3 lanes and 15 at 4 lanes.
+     - The first-beat figure of ``scripts/check_latency.tcl``, which fails above 16 and was seen to fail on the 19-cycle netlist, and the fixed-latency check of the bench
+   * - V-2
+     - medium
+     - The stage plan was made at 3 lanes. At 4 lanes the lane stages carry a wider sum, and their spread was not known.
+     - None yet. The lane stages use the same number of carry-save levels at both settings, read from the RTL, but no 4-lane netlist has been placed.
+     - Open: a placement of the 4-lane build with the stage-balance check
+   * - V-3
+     - low
+     - A placed spread near the 162.8 ps window leaves nothing for the tree, the hold buffers and the routed wires, which R08 showed add about 60 ps.
+     - None yet. The placed spread of R11's attempt 3 is 156.6 ps and rose to 190.7 ps on its global routes.
+     - Open: the stage-balance check on the routed database
+   * - V-4
+     - low
+     - Each PRB's power sum passes through two hold registers while the next PRB's power forms. Too shallow a hold would give one PRB's power to the next, and only back-to-back PRBs of different power show it.
+     - The hold depth was worked through for both lane settings (plan, Fixed-latency path). The bench counts back-to-back summed PRBs of different power, and the slot records check both sums.
+     - The fixed-latency check's pair count in ``make bench`` and ``make bench-lanes4`` (for example 2,183 pairs in ``workload`` at 3 lanes)
+
 Changes since the review
 ------------------------
 
-The floorplan departs from the reviewed plan in ways that have not had the same review yet: the side keep-outs of the macros are 6.48 um for pin access, the pass-through registers sit in columns beside the coefficient banks, the pattern RAM and the bitmap sit beside the west bank, and the design is about three times the planned cell count, so the core is 196.8 um by 275.7 um instead of 128 um by 179 um. The close command also paces its symbol records, which the review did not cover. These stand as open review items.
+RC-4 covers the move of the pattern RAM, and the size is the corrected plan (plan, Size). The side keep-outs of the macros (6.48 um for pin access), the pass-through columns beside the coefficient banks and the pacing of the close command's symbol records have not had a case-by-case review and stand as open review items.

@@ -406,7 +406,6 @@ Signals route on M2 to M7. The grid has M1 and M2 rails, M5 and M6 straps (M5 al
 Scan
 ----
 
-<<<<<<< HEAD
 Scan flops replace the plain flops after the floorplan. The 16 chains are stitched by location after global placement, so that placement and its checks see whole chains, and stitched again once the clock tree is built. The second stitch takes each domain's leaf buffers in serpentine strips and chains the flops of each leaf in turn, starting from the flop nearest to the previous one. Only the hop from one leaf to the next then sees the skew between two leaf buffers, and the hops inside a leaf need no hold buffer.
 
 Chain 15 holds the ``ring_clk`` flops (994) and chains 0 to 14 the ``core_clk`` flops (26,244), so no chain mixes clock domains and no lockup latch is needed. The core chains differ by one flop at most (1,749 or 1,750). The chains must follow two rules:
@@ -415,8 +414,6 @@ Chain 15 holds the ``ring_clk`` flops (994) and chains 0 to 14 the ``core_clk`` 
 - The longest chain holds at most 5% more flops than an even split of all scan flops over the 16 chains. With 27,238 scan flops the split is 1,702.4 and the limit 1,787, against 1,750.
 
 ASAP7's scan flop has only an inverted output, so the chains invert at each flop. Clock gates open in shift mode through their test enable, which is ``scan_en``. A chain never ends on the first stage of a synchronizer.
-=======
-Scan flops replace the plain flops after the floorplan, and 16 chains are stitched by location after global placement and again once the placement stage has made the register copies. Chain 15 holds the ``ring_clk`` flops (992) and chains 0 to 14 the ``core_clk`` flops (1,749 or 1,750 each in R08, 1,870 or 1,871 with the copies of R14), so no chain mixes clock domains and no lockup latch is needed. The ring chain cannot be balanced with the others without mixing domains, which is an open item. ASAP7's scan flop has only an inverted output, so the chains invert at each flop. Clock gates open in shift mode through their test enable, which is ``scan_en``.
 
 Register clones
 ---------------
@@ -462,10 +459,9 @@ A copy is named after its register with ``_cloneN`` (``read_set[0]$_DFF_P__clone
      - 22,616 um\ :sup:`2`
      - 23,007 um\ :sup:`2`
 
-The equivalence check of sign-off matches the copies with their registers, and passes on R14's placement. Its comparison of the final netlist with the RTL does not yet pass with the copies (R14 record), so the clones are an open item of sign-off.
+The equivalence check of sign-off matches the copies with their registers, and passes on R14's placement. Its comparison of the final netlist with the RTL does not yet pass with the copies (R14 record), so the clones are an open item of sign-off. The stage is therefore switched off in the sign-off flow (``clone_wide_registers`` in ``flow/settings.tcl``), and the fan-out target is open.
 
 ``make clone-report`` (also part of ``make handoff``) writes the clone report from the final database. It lists each cloned register with its placed fan-out before cloning, its number of copies and the fan-out of the register and of each copy. ``scripts/check_clones.tcl`` fails when any datapath flop drives more than 24 loads through buffers and inverters, when a copy is clocked from another port or fed from another D source than its register, and when a register has fewer copies than the stage made.
->>>>>>> clones
 
 Clock tree and hold
 -------------------

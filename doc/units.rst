@@ -31,7 +31,7 @@ Every unit takes ``clk`` and ``rst``. ``rst`` is synchronous and active high. Th
 
 Every unit with a clock gate also takes ``scan_en`` and passes it to the gate's test enable. Wide register banks that load together (PRB buffers, coefficient registers, settings, counter snapshot) use a clock gate.
 
-Pipeline registers of the fixed-latency path carry their stage in the name (``_d0`` to ``_d16``), which the stage-balance script groups. The d0 register is the output register of the decompressor (``u_issue/u_decompressor``), so the fixed latency that the specification counts from the decompressor output register is counted from d0. No other register may carry the ``d0_`` prefix.
+Pipeline registers of the fixed-latency path carry their stage in the name (``_d0`` to ``_d12``), which the stage-balance script groups. The d0 register is the output register of the decompressor (``u_issue/u_decompressor``), so the fixed latency that the specification counts from the decompressor output register is counted from d0. No other register may carry the ``d0_`` prefix.
 
 Front end to issue
 ------------------
