@@ -230,15 +230,15 @@ Fixed-latency check
 ``make bench`` and ``make bench-lanes4`` also compile ``tb/rfha_latency_check.sv``. It is bound into ``rfha_datapath``, where it watches the d0 register (``d0_tag``), and into every ``rfha_sram_256x64`` wrapper under ``u_accumulator``, where it watches the bank writes. It checks two rules in every run:
 
 - The beats of a PRB leave d0 on consecutive cycles, beat 0 first, with ``last_beat`` on beat 12/``LANES`` - 1.
-- Every data PRB that the accumulator sums writes its word exactly 16 clock edges after the edge that loaded its last beat into d0, and beat *k* of its *B* = 12/``LANES`` beats exactly 16 + *B* - 1 - *k* edges after it left d0. The 16 is the figure of the design plan (Fixed-latency path), held in the localparam ``LATENCY`` of the check.
+- Every data PRB that the accumulator sums writes its word exactly 13 clock edges after the edge that loaded its last beat into d0, and beat *k* of its *B* = 12/``LANES`` beats exactly 13 + *B* - 1 - *k* edges after it left d0. The 13 is the figure of the design plan (Fixed-latency path), held in the localparam ``LATENCY`` of the check.
 
 A write one edge early or late is matched to its PRB and fails with the latency it measured. A data PRB without a usable coefficient writes nothing and is counted as not written. The check also counts the pairs of summed PRBs that left d0 back to back (*B* cycles apart) with different received power, because a power hold that is too shallow would give one PRB's power to the other, and the slot records check both sums. It prints its counts at the end of each run. The sign-off bench cannot hold this check, because it must not reach inside the design and it also runs on the netlists.
 
-Counted from the first beat, the path takes 19 cycles at 3 lanes and 18 at 4 lanes, more than the specification's 16. The plan counts the fixed latency from the beat that completes the PRB, so the first-beat figure stands as an open review finding.
+Counted from the first beat, the path takes 16 cycles at 3 lanes and 15 at 4 lanes, within the specification's 16.
 
-To see the check fail, run a bench run with ``+latency_edges=15`` or ``+latency_edges=17``. The ``slots`` run then stops at the write of its first PRB, for example with ``beat 0 of PRB 0 of stream 0 written 19 edges after it left d0, not 18``.
+To see the check fail, run a bench run with ``+latency_edges=12`` or ``+latency_edges=14``. The ``slots`` run then stops at the write of its first PRB, for example with ``beat 0 of PRB 0 of stream 0 written 16 edges after it left d0, not 15`` (commit a85d017).
 
-.. list-table:: Fixed-latency check, ``make bench`` and ``make bench-lanes4`` at commit 8d4d352 (RTL of 1d04107)
+.. list-table:: Fixed-latency check, ``make bench`` and ``make bench-lanes4`` at commit a85d017
    :header-rows: 1
    :widths: 40 30 30
 
@@ -248,12 +248,12 @@ To see the check fail, run a bench run with ``+latency_edges=15`` or ``+latency_
    * - Runs passed
      - 11 of 11
      - 11 of 11
-   * - Writes checked, at 16 edges after the last beat
+   * - Writes checked, at 13 edges after the last beat
      - 9,163
      - 9,163
    * - Latency after the first beat
-     - 19 edges
-     - 18 edges
+     - 16 edges
+     - 15 edges
    * - Data PRBs not written
      - 2,071
      - 2,071
@@ -261,7 +261,7 @@ To see the check fail, run a bench run with ``+latency_edges=15`` or ``+latency_
      - 2,183
      - 1,120
 
-Back-to-back pairs occur in ten of the eleven runs at both settings, all but ``ring``. In the seven runs without a core reset before their last snapshot, the writes and the PRBs not written equal the ``measured_prbs`` and ``stale_coefficient_prbs`` that the bench reads at the end (``slots``: 706 and 150). The bench and the check also pass unchanged at both settings on the RTL of the front-end change (0ba257a) merged with the new stage plan (3716eb5), with the same counts of writes and PRBs not written.
+Back-to-back pairs occur in ten of the eleven runs at both settings, all but ``ring``. In the seven runs without a core reset before their last snapshot, the writes and the PRBs not written equal the ``measured_prbs`` and ``stale_coefficient_prbs`` that the bench reads at the end (``slots``: 706 and 150). The counts of writes and of PRBs not written are the same as on the 16-stage RTL of 1d04107, whose check passed at 16 edges (commit 8d4d352).
 
 Scan shift simulation
 ---------------------
