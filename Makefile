@@ -10,6 +10,7 @@ BUILD_DIR ?= build/rajah_fha
 NUM_CORES ?= 8
 LANES ?=
 SIGNOFF_CONFIG ?= signoff/rajah_fha.toml
+SIGNOFF_ARGS ?=
 
 export FLOW_HOME ?= /opt/orfs/flow
 export FLOW_DIR := $(CURDIR)/flow
@@ -182,7 +183,7 @@ IR_COPIES = 0 1 3
 
 signoff: $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/bumps/copy0.toml
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	for copy in $(IR_COPIES); do \
 	    signoff run $(SIGNOFF_CONFIG) --only power,ir -D copy=$$copy -j $(NUM_CORES) \
 	        --out build/signoff/ir_copy$$copy || status=1; \
