@@ -71,7 +71,7 @@ The test command is `bash .ci/run`, which installs what it needs and runs `make 
 | `make bumps` | Bump-pad feed points of the four copies from the final grid |
 | `make own-checks` | The project's own checks on the final database |
 | `make handoff` | Hand-off views: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and SDC |
-| `make signoff` | The flow to GDS, then `signoff run` whole, IR drop at the other three copies, the hand-off views and the own checks |
+| `make signoff` | The flow to GDS, then `signoff run` whole (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), IR drop at the other three copies, the hand-off views and the own checks |
 | `signoff run signoff/rajah_fha.toml -D copy=N` | Sign-off with the IR drop fed at copy N's bump offset (0 to 3, default 2) |
 
 Keep `build/` as a link to a folder under `/var/cache`; nothing under it is committed. Run the flow from a checkout whose RTL nobody edits meanwhile, because every stage follows the content of its inputs.
