@@ -43,11 +43,7 @@ proc lef_files {} {
 # DFFHQx4 has no scan twin, and the slow, weak xp and x1p cells crowd the pins.
 set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*}
 set abc_script $::env(FLOW_HOME)/scripts/abc_speed.script
-# ABC's mapper recovers area on every path up to its longest unless it has
-# a delay target. R17's synthesis had none, and the final add of the Q
-# product rippled to 865 ps at placement. The target is the period less
-# the clock uncertainty, setup and clock-to-output (25, 22 and 58 ps).
-set abc_delay_target_ps 700
+set abc_period_ps 813.8
 set abc_driver BUFx2_ASAP7_75t_L
 set abc_load_ff 3.898
 set keep_hierarchy_min_cost 1000

@@ -47,20 +47,14 @@ dfflibmap -liberty $flop_lib {*}$dont_use_args
 opt
 setundef -zero
 
-# Map logic for the delay target
+# Map logic for the clock period
 set constraints [open $out_dir/abc.constr w]
 puts $constraints "set_driving_cell $abc_driver"
 puts $constraints "set_load $abc_load_ff"
 close $constraints
 set liberty_args {}
 foreach lib $slow_libs { lappend liberty_args -liberty $lib }
-set script_file [open $abc_script]
-set script [read $script_file]
-close $script_file
-set script_file [open $out_dir/abc.script w]
-puts -nonewline $script_file [regsub -all -line {^&nf$} $script "\\&nf -D $abc_delay_target_ps"]
-close $script_file
-abc -script $out_dir/abc.script {*}$liberty_args {*}$dont_use_args -constr $out_dir/abc.constr
+abc -script $abc_script {*}$liberty_args {*}$dont_use_args -constr $out_dir/abc.constr -D $abc_period_ps
 
 # Tidy the netlist
 splitnets
