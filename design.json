@@ -7,6 +7,7 @@
     "rtl/rfha_arrival_check.sv",
     "rtl/rfha_beat_sequencer.sv",
     "rtl/rfha_byte_packer.sv",
+    "rtl/rfha_carry_add.sv",
     "rtl/rfha_clock_gate.sv",
     "rtl/rfha_coef_store.sv",
     "rtl/rfha_commit_crossing.sv",

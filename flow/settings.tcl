@@ -44,14 +44,15 @@ proc lef_files {} {
 set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*}
 set abc_script $::env(FLOW_HOME)/scripts/abc_speed.script
 set abc_period_ps 813.8
-# ABC recovers area on each path up to the longest of its module, which is
-# 1,290 ps in its model for the symbol sums. Their Q product's final add
-# then rippled to 865 ps at placement (R17), so they are mapped for delay.
-set abc_delay_modules {rfha_symbol_sums*}
 set abc_driver BUFx2_ASAP7_75t_L
 set abc_load_ff 3.898
 set keep_hierarchy_min_cost 1000
 set flatten_modules {rfha_compressor*}
+# ABC recovers area on each path up to the longest of its module, which is
+# 1,290 ps in its model for the symbol sums, and their Q product's final add
+# then rippled to 865 ps at placement (R17). Their adders are kept as
+# modules of their own, so that each is mapped for its own delay.
+set keep_modules {rfha_carry_add*}
 set tie_high {TIEHIx1_ASAP7_75t_L H}
 set tie_low {TIELOx1_ASAP7_75t_L L}
 

@@ -28,6 +28,7 @@ keep_hierarchy -min_cost $keep_hierarchy_min_cost
 # remove the adders they feed (R03 placed 1,740 compressor inputs per lane
 # on one tie cell, with slews of up to 30 ns).
 setattr -mod -unset keep_hierarchy {*}$flatten_modules
+setattr -mod -set keep_hierarchy 1 {*}$keep_modules
 set synth_args [list -top $design_name -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
 synth -flatten -run coarse:fine {*}$synth_args
 synth -run fine: {*}$synth_args
@@ -47,22 +48,13 @@ dfflibmap -liberty $flop_lib {*}$dont_use_args
 opt
 setundef -zero
 
-# Map logic, some modules for delay alone
+# Map logic for the clock period
 set constraints [open $out_dir/abc.constr w]
 puts $constraints "set_driving_cell $abc_driver"
 puts $constraints "set_load $abc_load_ff"
 close $constraints
 set liberty_args {}
 foreach lib $slow_libs { lappend liberty_args -liberty $lib }
-set script_file [open $abc_script]
-set script [read $script_file]
-close $script_file
-set script_file [open $out_dir/abc_delay.script w]
-puts -nonewline $script_file [regsub -all -line {^&nf$} $script "\\&nf -F 0"]
-close $script_file
-foreach module $abc_delay_modules {
-    abc -script $out_dir/abc_delay.script {*}$liberty_args {*}$dont_use_args -constr $out_dir/abc.constr $module
-}
 abc -script $abc_script {*}$liberty_args {*}$dont_use_args -constr $out_dir/abc.constr -D $abc_period_ps
 
 # Tidy the netlist

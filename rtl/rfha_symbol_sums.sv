@@ -355,7 +355,12 @@ module rfha_symbol_sums #(
   logic [3:0]         left_amount_e2;
   logic [35:0]        below_half_e2;
   logic [5:0]         right_amount;
+  logic [34:0]        product_i;
+  logic [34:0]        product_q;
   logic               clock_e2;
+
+  rfha_carry_add #(.WIDTH(35)) u_product_i_add (.a(level5_i[0]), .b(level5_i[1]), .sum(product_i));
+  rfha_carry_add #(.WIDTH(35)) u_product_q_add (.a(level5_q[0]), .b(level5_q[1]), .sum(product_q));
 
   assign right_amount = exponent_e1 > 6'd42 ? 6'd34 : exponent_e1 - 6'd8;
 
@@ -363,8 +368,8 @@ module rfha_symbol_sums #(
 
   always_ff @(posedge clock_e2) begin
     control_e2 <= control_e1;
-    product_i_e2 <= level5_i[0] + level5_i[1];
-    product_q_e2 <= level5_q[0] + level5_q[1];
+    product_i_e2 <= product_i;
+    product_q_e2 <= product_q;
     shift_right_e2 <= exponent_e1 > 6'd8;
     right_amount_e2 <= right_amount;
     left_amount_e2 <= 4'(6'd8 - exponent_e1);
@@ -468,23 +473,26 @@ module rfha_symbol_sums #(
   end
 
   // Add a term with saturation
-  function automatic logic [31:0] add_saturate(input logic [31:0] sum, input logic [31:0] term);
-    logic [32:0] total;
-    total = {sum[31], sum} + {term[31], term};
+  function automatic logic [31:0] saturate_total(input logic [32:0] total);
     if (total[32] != total[31]) begin
       return {total[32], {31{!total[32]}}};
     end
     return total[31:0];
   endfunction
 
-  logic                         clock_e5;
+  logic [32:0] total_i;
+  logic [32:0] total_q;
+  logic        clock_e5;
+
+  rfha_carry_add #(.WIDTH(33)) u_total_i_add (.a({pair_q[63], pair_q[63:32]}), .b({term_i_e4[31], term_i_e4}), .sum(total_i));
+  rfha_carry_add #(.WIDTH(33)) u_total_q_add (.a({pair_q[31], pair_q[31:0]}), .b({term_q_e4[31], term_q_e4}), .sum(total_q));
 
   rfha_clock_gate u_gate_e5 (.clk(clk), .enable(valid_e4), .test_enable(scan_en), .gated_clk(clock_e5));
 
   always_ff @(posedge clock_e5) begin
     control_e5 <= control_e4;
-    total_e5 <= {add_saturate(pair_q[63:32], term_i_e4), add_saturate(pair_q[31:0], term_q_e4)};
-    total_copy_e5 <= {add_saturate(pair_q[63:32], term_i_e4), add_saturate(pair_q[31:0], term_q_e4)};
+    total_e5 <= {saturate_total(total_i), saturate_total(total_q)};
+    total_copy_e5 <= {saturate_total(total_i), saturate_total(total_q)};
   end
 
   // Write the sum back, one copy for the slope pairs and one for the drift pairs
