@@ -37,6 +37,23 @@ proc clone_is_datapath {inst} {
     return [expr {$unit in $clone_datapath_units || [regexp {_d[0-9]+(_|\.|$)} $register]}]
 }
 
+# A register clocked through a clock gate loads under an enable
+# Sign-off's comparison with the RTL matches copies of such registers, and
+# leaves a copy of a register that loads every cycle without a partner
+# (R14, attempt 2), so only gated registers are cloned.
+proc clone_is_gated {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+        set driver [driver_of $net]
+        if {$driver eq ""} { return 0 }
+        set master [[[$driver getInst] getMaster] getName]
+        if {[string match ICG* $master]} { return 1 }
+        if {![regexp {^(BUF|INV|HB)} $master]} { return 0 }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return 0
+}
+
 # A register whose D comes from a tie cell holds a constant
 # Its copies could not be matched to it by the equivalence check, so such
 # a register is reported and left alone. It belongs out of the RTL.
@@ -196,10 +213,154 @@ proc clone_set_property {inst name value} {
     }
 }
 
+# Register of a flop, a copy standing for the register it was made from
+proc clone_base_name {name} {
+    regsub {_clone[0-9]+$} $name {} name
+    return $name
+}
+
+# Families whose next state a net feeds, through logic and clock gates
+# Only the D and clock pins of a flop count, since the scan pins are held
+# in functional mode. A memory ends the search.
+proc clone_reach {net} {
+    global clone_reach_memo
+    set id [$net getId]
+    if {[info exists clone_reach_memo($id)]} { return $clone_reach_memo($id) }
+    set clone_reach_memo($id) {}
+    set reached {}
+    foreach sink [$net getITerms] {
+        if {[$sink isInputSignal]} { lappend reached {*}[clone_reach_pin $sink] }
+    }
+    set clone_reach_memo($id) [lsort -unique $reached]
+    return $clone_reach_memo($id)
+}
+
+proc clone_reach_pin {sink} {
+    global clone_reach_families
+    set inst [$sink getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} { return {} }
+    if {[regexp {^(SDF|DFF)} [$master getName]]} {
+        if {[[$sink getMTerm] getName] ni {D CLK}} { return {} }
+        set base [clone_base_name [$inst getName]]
+        if {[info exists clone_reach_families($base)]} { return [list $base] }
+        return {}
+    }
+    set reached {}
+    foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend reached {*}[clone_reach [$output getNet]]
+        }
+    }
+    return $reached
+}
+
+# Strongly connected families, by Tarjan's method
+proc clone_components {nodes edges} {
+    global clone_tarjan
+    array unset clone_tarjan
+    set clone_tarjan(index) 0
+    set clone_tarjan(stack) {}
+    set clone_tarjan(components) {}
+    foreach node $nodes {
+        if {![info exists clone_tarjan(order,$node)]} { clone_tarjan_visit $node $edges }
+    }
+    return $clone_tarjan(components)
+}
+
+proc clone_tarjan_visit {node edges} {
+    global clone_tarjan
+    set clone_tarjan(order,$node) $clone_tarjan(index)
+    set clone_tarjan(low,$node) $clone_tarjan(index)
+    incr clone_tarjan(index)
+    lappend clone_tarjan(stack) $node
+    set clone_tarjan(on,$node) 1
+    set next {}
+    if {[dict exists $edges $node]} { set next [dict get $edges $node] }
+    foreach target $next {
+        if {![info exists clone_tarjan(order,$target)]} {
+            clone_tarjan_visit $target $edges
+            set clone_tarjan(low,$node) [expr {min($clone_tarjan(low,$node), $clone_tarjan(low,$target))}]
+        } elseif {[info exists clone_tarjan(on,$target)]} {
+            set clone_tarjan(low,$node) [expr {min($clone_tarjan(low,$node), $clone_tarjan(order,$target))}]
+        }
+    }
+    if {$clone_tarjan(low,$node) == $clone_tarjan(order,$node)} {
+        set component {}
+        while {1} {
+            set member [lindex $clone_tarjan(stack) end]
+            set clone_tarjan(stack) [lrange $clone_tarjan(stack) 0 end-1]
+            unset clone_tarjan(on,$member)
+            lappend component $member
+            if {$member eq $node} break
+        }
+        lappend clone_tarjan(components) $component
+    }
+}
+
+# Loads that close a register loop among the cloned families
+# A copy has no partner in the RTL, so sign-off's comparison can cut a
+# register loop only at a register itself. Every load that feeds the D or
+# clock gate of a family in the same loop must stay on the register, so
+# that no loop runs through copies alone.
+proc clone_loop_loads {registers} {
+    global clone_reach_memo clone_reach_families
+    set block [ord::get_db_block]
+    array unset clone_reach_memo
+    array unset clone_reach_families
+    foreach inst $registers { set clone_reach_families([$inst getName]) $inst }
+    foreach inst [$block getInsts] {
+        if {![regexp {^(.*)_clone[0-9]+$} [$inst getName] -> base]} continue
+        set register [$block findInst $base]
+        if {$register ne "NULL"} { set clone_reach_families($base) $register }
+    }
+
+    # Find the families that each load feeds
+    set reach {}
+    set edges {}
+    foreach base [array names clone_reach_families] {
+        set targets {}
+        foreach member [clone_family $clone_reach_families($base)] {
+            set loads {}
+            set tree {}
+            clone_walk [[$member findITerm QN] getNet] 0 0 loads tree
+            foreach load $loads {
+                lassign $load kind object
+                if {$kind ne "pin"} continue
+                set reached [clone_reach_pin $object]
+                if {[llength $reached]} {
+                    dict set reach $object [list $base $reached]
+                    lappend targets {*}$reached
+                }
+            }
+        }
+        dict set edges $base [lsort -unique $targets]
+    }
+
+    # Keep the loads that reach a family of their own loop
+    set component_of {}
+    foreach component [clone_components [array names clone_reach_families] $edges] {
+        foreach base $component { dict set component_of $base $component }
+    }
+    set held {}
+    dict for {iterm entry} $reach {
+        lassign $entry base reached
+        set loop [dict get $component_of $base]
+        foreach target $reached {
+            if {$target in $loop} {
+                dict set held $iterm 1
+                break
+            }
+        }
+    }
+    return $held
+}
+
 # Split one register's loads over copies of its flop
-# The register keeps the group with the worst slack. Earlier copies of it
-# are taken down first, so that a register cloned again gets one new set.
-proc clone_register {inst slacks} {
+# The register keeps its loop loads, or else the group with the worst
+# slack. Earlier copies of it are taken down first, so that a register
+# cloned again gets one new set.
+proc clone_register {inst slacks held} {
     global clone_group_loads clone_inverter
     set block [ord::get_db_block]
     set family [clone_family $inst]
@@ -226,7 +387,8 @@ proc clone_register {inst slacks} {
         lassign [clone_location $kind $object] x y
         set slack ""
         if {$kind eq "pin" && [dict exists $slacks $object]} { set slack [dict get $slacks $object] }
-        lappend functional [list $kind $object $polarity $x $y $slack]
+        set looped [expr {$kind eq "pin" && [dict exists $held $object]}]
+        lappend functional [list $kind $object $polarity $x $y $slack $looped]
     }
     if {[odb::dbIntProperty_find $inst clone_fanout_before] eq "NULL"} {
         clone_set_property $inst clone_fanout_before [llength $loads]
@@ -251,11 +413,15 @@ proc clone_register {inst slacks} {
         }
     }
 
-    # Split the loads and put the register with its most critical group
-    set groups [clone_split $functional $clone_group_loads]
+    # Split the loads and put the register with its loop loads or its most critical group
+    set looped [lsearch -all -inline -index 6 $functional 1]
+    set open [lsearch -all -inline -index 6 $functional 0]
+    set groups {}
+    if {[llength $open]} { set groups [clone_split $open $clone_group_loads] }
     set groups [lsort -command {apply {{a b} {
         expr {[clone_worst_slack $a] < [clone_worst_slack $b] ? -1 : [clone_worst_slack $a] > [clone_worst_slack $b]}
     }}} $groups]
+    if {[llength $looped]} { set groups [linsert $groups 0 $looped] }
     set d_net [[$inst findITerm D] getNet]
     set d_points {}
     foreach iterm [$d_net getITerms] {
@@ -307,22 +473,28 @@ proc clone_register {inst slacks} {
 
 # Clone every datapath register above the limit
 # Copies add loads at the flops that drive their D pins, so the search
-# repeats until no register is over.
+# repeats until no register is over. A register with more loop loads than
+# a copy may take keeps them, and is reported and not cloned again.
 proc clone_wide_registers {} {
-    global clone_fanout_limit clone_passes
+    global clone_fanout_limit clone_group_loads clone_passes
     set block [ord::get_db_block]
+    set bound {}
     for {set pass 1} {$pass <= $clone_passes} {incr pass} {
 
         # Find the registers over the limit
         set wide {}
         set constant {}
+        set free 0
         foreach inst [$block getInsts] {
             if {[string match *_clone\[0-9\]* [$inst getName]]} continue
+            if {$inst in $bound} continue
             if {![clone_is_datapath $inst]} continue
             foreach member [clone_family $inst] {
                 if {[clone_fanout $member] > $clone_fanout_limit} {
                     if {[clone_is_constant $inst]} {
                         lappend constant $inst
+                    } elseif {![clone_is_gated $inst]} {
+                        incr free
                     } else {
                         lappend wide $inst
                     }
@@ -333,8 +505,13 @@ proc clone_wide_registers {} {
         foreach inst $constant {
             puts "clone: [string map {\\ ""} [$inst getName]] holds a constant, left with [clone_fanout $inst] loads"
         }
+        puts "clone: pass $pass, $free registers over $clone_fanout_limit loads on the free-running clock left alone"
         puts "clone: pass $pass, [llength $wide] registers over $clone_fanout_limit loads"
         if {[llength $wide] == 0} break
+
+        # Find the loads that close a loop
+        set held [clone_loop_loads $wide]
+        puts "clone: pass $pass, [dict size $held] loads close a register loop and stay on their register"
 
         # Take their load slacks before any change
         set slacks {}
@@ -352,10 +529,17 @@ proc clone_wide_registers {} {
 
         # Clone them
         set copies 0
-        foreach inst $wide { incr copies [clone_register $inst $slacks] }
+        foreach inst $wide {
+            incr copies [clone_register $inst $slacks $held]
+            if {[clone_fanout $inst] > $clone_fanout_limit} {
+                puts "clone: [string map {\\ ""} [$inst getName]] keeps [expr {[clone_fanout $inst] - 1}] loop loads"
+                lappend bound $inst
+            }
+        }
         puts "clone: pass $pass, $copies copies of [llength $wide] registers"
     }
     if {[llength $wide]} { error "clone: [llength $wide] registers still over $clone_fanout_limit loads after $clone_passes passes" }
+    if {[llength $bound]} { puts "clone: [llength $bound] registers left over $clone_fanout_limit loads by their loop loads" }
 }
 
 proc clone_dead_buffers {} {
