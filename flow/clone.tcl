@@ -54,6 +54,29 @@ proc clone_is_gated {inst} {
     return 0
 }
 
+# A register loaded through logic from a memory's read data
+# Copies of such a register differed from the RTL in the random runs of
+# sign-off's comparison from cycle 0 on (R14, attempt 3), so it is left alone.
+proc clone_reads_memory {inst} {
+    set stack [list [[$inst findITerm D] getNet]]
+    set seen {}
+    while {[llength $stack]} {
+        set net [lindex $stack end]
+        set stack [lrange $stack 0 end-1]
+        if {$net eq "NULL" || [dict exists $seen [$net getId]]} continue
+        dict set seen [$net getId] 1
+        set driver [driver_of $net]
+        if {$driver eq ""} continue
+        set master [[$driver getInst] getMaster]
+        if {[$master isBlock]} { return 1 }
+        if {[regexp {^(SDF|DFF)} [$master getName]]} continue
+        foreach iterm [[$driver getInst] getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend stack [$iterm getNet] }
+        }
+    }
+    return 0
+}
+
 # A register whose D comes from a tie cell holds a constant
 # Its copies could not be matched to it by the equivalence check, so such
 # a register is reported and left alone. It belongs out of the RTL.
@@ -485,6 +508,7 @@ proc clone_wide_registers {} {
         set wide {}
         set constant {}
         set free 0
+        set memory 0
         foreach inst [$block getInsts] {
             if {[string match *_clone\[0-9\]* [$inst getName]]} continue
             if {$inst in $bound} continue
@@ -495,6 +519,8 @@ proc clone_wide_registers {} {
                         lappend constant $inst
                     } elseif {![clone_is_gated $inst]} {
                         incr free
+                    } elseif {[clone_reads_memory $inst]} {
+                        incr memory
                     } else {
                         lappend wide $inst
                     }
@@ -506,6 +532,7 @@ proc clone_wide_registers {} {
             puts "clone: [string map {\\ ""} [$inst getName]] holds a constant, left with [clone_fanout $inst] loads"
         }
         puts "clone: pass $pass, $free registers over $clone_fanout_limit loads on the free-running clock left alone"
+        puts "clone: pass $pass, $memory registers over $clone_fanout_limit loads fed from memory read data left alone"
         puts "clone: pass $pass, [llength $wide] registers over $clone_fanout_limit loads"
         if {[llength $wide] == 0} break
 
