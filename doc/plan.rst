@@ -406,8 +406,7 @@ Signals route on M2 to M7. The grid has M1 and M2 rails, M5 and M6 straps (M5 al
 Scan
 ----
 
-<<<<<<< HEAD
-Scan flops replace the plain flops after the floorplan. The 16 chains are stitched by location after global placement, so that placement and its checks see whole chains, and stitched again once the clock tree is built. The second stitch takes each domain's leaf buffers in serpentine strips and chains the flops of each leaf in turn, starting from the flop nearest to the previous one. Only the hop from one leaf to the next then sees the skew between two leaf buffers, and the hops inside a leaf need no hold buffer.
+Scan flops replace the plain flops after the floorplan. The 16 chains are stitched by location after global placement, so that placement and its checks see whole chains, stitched again once the placement stage has made any register copies, and stitched again once the clock tree is built. The second stitch takes each domain's leaf buffers in serpentine strips and chains the flops of each leaf in turn, starting from the flop nearest to the previous one. Only the hop from one leaf to the next then sees the skew between two leaf buffers, and the hops inside a leaf need no hold buffer.
 
 Chain 15 holds the ``ring_clk`` flops (994) and chains 0 to 14 the ``core_clk`` flops (26,244), so no chain mixes clock domains and no lockup latch is needed. The core chains differ by one flop at most (1,749 or 1,750). The chains must follow two rules:
 
@@ -415,57 +414,55 @@ Chain 15 holds the ``ring_clk`` flops (994) and chains 0 to 14 the ``core_clk`` 
 - The longest chain holds at most 5% more flops than an even split of all scan flops over the 16 chains. With 27,238 scan flops the split is 1,702.4 and the limit 1,787, against 1,750.
 
 ASAP7's scan flop has only an inverted output, so the chains invert at each flop. Clock gates open in shift mode through their test enable, which is ``scan_en``. A chain never ends on the first stage of a synchronizer.
-=======
-Scan flops replace the plain flops after the floorplan, and 16 chains are stitched by location after global placement and again once the placement stage has made the register copies. Chain 15 holds the ``ring_clk`` flops (992) and chains 0 to 14 the ``core_clk`` flops (1,749 or 1,750 each in R08, 1,870 or 1,871 with the copies of R14), so no chain mixes clock domains and no lockup latch is needed. The ring chain cannot be balanced with the others without mixing domains, which is an open item. ASAP7's scan flop has only an inverted output, so the chains invert at each flop. Clock gates open in shift mode through their test enable, which is ``scan_en``.
 
 Register clones
 ---------------
 
 The specification allows a datapath register at most 24 loads. A datapath register is a flop of ``rfha_front``, ``rfha_issue``, ``rfha_datapath``, ``rfha_record_out`` or ``rfha_pass_through``, or any register whose name carries its stage (``_dN``), except reset registers and flops that drive a clock pin. Its loads are the input pins and output ports that its output reaches through buffers and inverters, the scan input of the next flop in its chain included, because a buffer tree does not shorten a wide select.
 
-The placement stage clones the wide registers after its first design repair, when the loads are placed and their slacks are known. For each datapath register with more than 23 loads, ``flow/clone.tcl`` does the following:
+The placement stage can clone the wide registers after its first design repair, when the loads are placed and their slacks are known. It does so when ``clone_wide_registers`` is 1 in ``flow/settings.tcl``, which it is not in the sign-off flow (see below). The stage takes a datapath register with more than 23 loads only if its clock comes from a clock gate, its D input is not tied and its D input is not fed from a memory's read data. For each such register, ``flow/clone.tcl`` does the following:
 
 #. It removes the register's buffer tree and any copies that an earlier pass made.
-#. It splits the loads by location into groups of at most 22, cutting the loads' box across its longer side again and again.
-#. It keeps the group with the worst slack on the register itself and gives every other group a copy of the flop, with the same master, clock, D and scan enable.
+#. It finds the loads that feed, through logic or a clock-gate enable, the D pin of a cloned register in the same register loop. These loads stay on the register.
+#. It splits the other loads by location into groups of at most 22, cutting the loads' box across its longer side again and again.
+#. It keeps the loop loads, or else the group with the worst slack, on the register itself and gives every other group a copy of the flop, with the same master, clock, D and scan enable.
 #. It places each copy at the centre of its loads and of its D driver, where a load with less than 50 ps of slack counts up to eight times, so that the copy lands beside its critical loads. Loads that were reached through an odd number of inverters get one inverter at each copy.
 
 Note that the limits sit one load below the specification's at each step. With its scan hop a copy drives 23 loads, and so does every register that is left alone, so a gate clone of later timing repair cannot take a register over 24.
 
-A register whose D input comes from a tie cell holds a constant, and the stage leaves it alone and reports it, because the equivalence check cannot match a copy of it. R14 found one, ``multiple_s1[59]`` in the sample unpacker (bit 14 of seven times an 11-bit scale), with 31 loads. It fails the fan-out check until the constant bit leaves the RTL.
+The three exclusions follow from sign-off's comparisons (R14). The equivalence check cannot match a copy of a register with a tied D input. The RTL comparison finds no partner for a copy of a register that loads every cycle, and every register fed from such a copy then fails. It matches the copies of gated registers, but in its random runs the copies of ``exponent_d2``, which is loaded from the coefficient banks' read word, started apart from their register. A loop is cut only where a name is the same in both designs, so no register loop may run through copies alone.
 
-A copy is named after its register with ``_cloneN`` (``read_set[0]$_DFF_P__clone12``), and the register keeps its placed fan-out and number of copies as database properties. Every copy's D pin is a new load on the flop that drives it, so the stage repeats its search until no register is over the limit. The copies of a downstream register are then driven by the copies of the upstream one. The chains are stitched again by location with the copies in them, and a second design repair buffers the new nets before setup repair.
+A copy is named after its register with ``_cloneN`` (``read_set[0]$_DFF_P__clone12``), and the register keeps its placed fan-out and number of copies as database properties. Every copy's D pin is a new load on the flop that drives it, so the stage repeats its search until no register that it may clone is over the limit. The chains are stitched again by location with the copies in them, and a second design repair buffers the new nets before setup repair.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 52 24 24
 
-   * - Placed database
-     - R08
-     - R14
+   * - Placed database (R14, attempts on the RTL of a85d017)
+     - Stage of R14
+     - Attempt 3
    * - Registers cloned
-     - none
-     - 787
+     - 606
+     - 283
    * - Copies
-     - none
-     - 1,813
-   * - Datapath flops over 24 loads
-     - 770
-     - 1
+     - 1,331
+     - 544
+   * - Datapath flops over 24 loads through buffers
+     - 0
+     - 307
    * - Worst datapath fan-out through buffers
+     - 23
      - 2,086
-     - 31 (the constant register)
+   * - Sign-off RTL comparison
+     - fails, 12,639 registers without a match
+     - fails, 26 of 64 random runs
    * - Setup WNS and TNS at placement
-     - -7.4 ps, -0.01 ns
-     - +1.0 ps, 0
-   * - Standard-cell area at placement
-     - 22,616 um\ :sup:`2`
-     - 23,007 um\ :sup:`2`
+     - -152.1 ps, -11.13 ns
+     - -148.4 ps, -11.15 ns
 
-The equivalence check of sign-off matches the copies with their registers, and passes on R14's placement. Its comparison of the final netlist with the RTL does not yet pass with the copies (R14 record), so the clones are an open item of sign-off.
+The registers that the stage may not clone are the open part of the fan-out target. Most are free-running selects of wide multiplexers (``read_set`` of the symbol sums with 2,086 loads, ``coef_index`` of the reciprocal, the read pointers of the symbol sums, ``stream`` of the parser), so they need replication in the RTL, as the ingest FIFO already does for its read pointer. Even the gated copies do not pass yet: in the random runs of the comparison, the copies of ``prb_tag`` in the PRB assembly also start apart from their register, so ``frame_slots`` of the section keys differ from cycle 0. Until both are solved ``clone_wide_registers`` stays 0 and the fan-out items stay in ``signoff/pending``.
 
 ``make clone-report`` (also part of ``make handoff``) writes the clone report from the final database. It lists each cloned register with its placed fan-out before cloning, its number of copies and the fan-out of the register and of each copy. ``scripts/check_clones.tcl`` fails when any datapath flop drives more than 24 loads through buffers and inverters, when a copy is clocked from another port or fed from another D source than its register, and when a register has fewer copies than the stage made.
->>>>>>> clones
 
 Clock tree and hold
 -------------------

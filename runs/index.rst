@@ -337,6 +337,36 @@ One row for each run that decided something. Timing is at the slow corner (SS, 0
      - 
      - 23,007
      - 149,142
+   * - R14 A1
+     - a85d017
+     - placement, stage of R14 on the RTL of a85d017
+     - -152.1
+     - -11.13
+     - -9.9
+     - 
+     - 
+     - 21,591
+     - 
+   * - R14 A2
+     - 149728d
+     - placement, gated registers cloned
+     - -148.4
+     - -11.15
+     - -9.6
+     - 
+     - 
+     - 21,400
+     - 
+   * - R14 A3
+     - 521a916
+     - placement, memory-fed registers left alone
+     - -148.4
+     - -11.15
+     - -9.6
+     - 
+     - 
+     - 21,399
+     - 
 
 Records
 -------
@@ -356,4 +386,4 @@ Records
 - `R12 <r12_tree_and_scan_order.rst>`_: frozen outline, pattern RAM above the west bank, scan chains by leaf, a 15 ps hold margin, to global routing
 - `R13 <r13_routed_eco.rst>`_: hold and slew mended on R09's routes by threshold swaps, after a routed ECO that rerouted the whole die
 - `R16 <r16_view_checks.rst>`_: the abstract read-back and the timing-model comparison on R08's hand-off views
-- `R14 <r14_clones.rst>`_: register clones in the placement stage
+- `R14 <r14_clones.rst>`_: register clones in the placement stage, and attempts 2 and 3 at copies that sign-off's RTL comparison matches
