@@ -55,7 +55,8 @@ set tie_low {TIELOx1_ASAP7_75t_L L}
 # Each tie load gets a tie cell of its own within this distance (um), since
 # the timer holds a tie net constant and no slew repair reaches it (R13).
 set tie_separation 2
-# The register clone stage stays off in the sign-off flow: with its copies
-# outside the sample unpacker, sign-off's RTL comparison fails (R14).
+# The register clone stage stays off in the sign-off flow. Even with only
+# gated registers cloned, the random runs of sign-off's RTL comparison
+# differ from cycle 0 at loads of the copies (R14, attempt 3).
 set clone_wide_registers 0
 
