@@ -142,7 +142,7 @@ report_stage 4_1_tree
 # Stitch the scan chains again, leaf net by leaf net
 restitch_scan_chains
 
-# Enlarge slow clock leaves before any hold repair
+# Enlarge or split slow clock leaves before any hold repair
 repair_clock_leaf_slew $clock_leaf_slew_ps $clock_buffers placement
 
 # Legalize the tree's buffers

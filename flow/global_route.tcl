@@ -27,7 +27,7 @@ estimate_parasitics -global_routing
 repair_design -slew_margin $route_slew_margin -cap_margin 10
 repair_timing -setup -setup_margin 0 -max_passes 5 -max_iterations 400
 
-# Enlarge slow clock leaves in a window of their own, before the hold steps
+# Enlarge or split slow clock leaves in a window of their own, before the hold steps
 # An estimate of the global-route parasitics after a cell is replaced
 # inside the window stops with EST-0104, so nothing is estimated after
 # the swaps until the window is closed.

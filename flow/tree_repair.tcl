@@ -278,12 +278,23 @@ proc repair_scan_hold {margin_ps buffer max_rounds parasitics} {
 # repair, and again on the global routes ahead of the hold steps there,
 # because a larger leaf clocks its registers earlier and takes hold margin
 # from the paths that they launch.
+#
+# A leaf that is still over the limit with the largest buffer has its
+# loads shared out among copies of that buffer on the same input net. The
+# gate balance piles hoisted gates onto upper nets: on R17 one BUFx12f
+# drove 24 gates over 54 um, with edges of 77.8 ps at the typical corner.
+# The loads are cut along the longer side of
+# their box into one group for each multiple of the limit, and each
+# buffer is placed at its group's centroid. A copy is clocked at about
+# the time of the buffer it copies, so the gates keep their balance.
 proc repair_clock_leaf_slew {limit_ps sizes parasitics} {
     set block [ord::get_db_block]
     estimate_parasitics -$parasitics
     sta::worst_slack -max
     set scene [sta::find_scene slow]
     set resized 0
+    set split 0
+    set copies 0
     set worst 0.0
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
@@ -306,10 +317,57 @@ proc repair_clock_leaf_slew {limit_ps sizes parasitics} {
             }
         }
         set worst [expr {max($worst, $leaf_slew)}]
-        if {$leaf_slew <= $limit_ps || $size == [llength $sizes] - 1} continue
-        replace_cell [get_cells [$inst getName]] [lindex $sizes [expr {$size + 1}]]
-        incr resized
+        if {$leaf_slew <= $limit_ps} continue
+        if {$size < [llength $sizes] - 1} {
+            replace_cell [get_cells [$inst getName]] [lindex $sizes [expr {$size + 1}]]
+            incr resized
+            continue
+        }
+
+        # Order the loads along the longer side of their box
+        set points {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lassign [$iterm getAvgXY] found x y
+            lappend points [list $iterm $x $y]
+        }
+        set groups [expr {min(int(ceil($leaf_slew / $limit_ps)), [llength $points])}]
+        if {$groups < 2} continue
+        set xs [lmap point $points { lindex $point 1 }]
+        set ys [lmap point $points { lindex $point 2 }]
+        set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        set points [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $points]
+
+        # Give each further group a copy of the buffer at its centroid
+        set input [[$inst findITerm A] getNet]
+        set count [llength $points]
+        for {set group 0} {$group < $groups} {incr group} {
+            set members [lrange $points [expr {$group * $count / $groups}] [expr {($group + 1) * $count / $groups - 1}]]
+            set x [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 1 }]] / [llength $members]}]
+            set y [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 2 }]] / [llength $members]}]
+            if {$group == 0} {
+                $inst setLocation $x $y
+                $inst setPlacementStatus PLACED
+                continue
+            }
+            incr copies
+            set copy [odb::dbInst_create $block [$inst getMaster] clkbuf_split_${parasitics}_$copies]
+            $copy setLocation $x $y
+            $copy setPlacementStatus PLACED
+            [$copy findITerm A] connect $input
+            set target [odb::dbNet_create $block clknet_split_${parasitics}_$copies]
+            $target setSigType CLOCK
+            [$copy findITerm Y] connect $target
+            foreach member $members {
+                set iterm [lindex $member 0]
+                $iterm disconnect
+                $iterm connect $target
+            }
+        }
+        incr split
     }
-    puts "clock slew: worst leaf sink slew [format %.1f $worst] ps at slow, $resized leaf buffers enlarged"
-    return $resized
+    puts "clock slew: worst leaf sink slew [format %.1f $worst] ps at slow, $resized leaf buffers enlarged,\
+        $split split with $copies copies"
+    return [expr {$resized + $copies}]
 }
