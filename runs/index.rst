@@ -337,6 +337,16 @@ One row for each run that decided something. Timing is at the slow corner (SS, 0
      - 
      - 23,007
      - 149,142
+   * - R18
+     - 53e1bd3
+     - R17's placement, clock tree and global routes
+     - -67.4
+     - -0.37
+     - +6.8
+     - 0
+     - 
+     - 22,695
+     - 
 
 Records
 -------
@@ -357,3 +367,4 @@ Records
 - `R13 <r13_routed_eco.rst>`_: hold and slew mended on R09's routes by threshold swaps, after a routed ECO that rerouted the whole die
 - `R16 <r16_view_checks.rst>`_: the abstract read-back and the timing-model comparison on R08's hand-off views
 - `R14 <r14_clones.rst>`_: register clones in the placement stage
+- `R18 <r18_clock_gate_slew.rst>`_: clock gate leaves split, to global routing
