@@ -317,16 +317,6 @@ One row for each run that decided something. Timing is at the slow corner (SS, 0
      - not run
      - 24,791
      - 176,144
-   * - R16
-     - 51d7303
-     - hand-off view checks on R08
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
    * - R14
      - 455c9cc
      - R08's global placement, detailed placement with register clones
@@ -366,6 +356,16 @@ One row for each run that decided something. Timing is at the slow corner (SS, 0
      - 
      - 
      - 21,399
+   * - R16
+     - 51d7303
+     - hand-off view checks on R08
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - R18
      - 53e1bd3
      - R17's placement, clock tree and global routes
@@ -394,7 +394,6 @@ Records
 - `R11 <r11_stage_plan.rst>`_: stage plan of the fixed-latency path, three placements
 - `R12 <r12_tree_and_scan_order.rst>`_: frozen outline, pattern RAM above the west bank, scan chains by leaf, a 15 ps hold margin, to global routing
 - `R13 <r13_routed_eco.rst>`_: hold and slew mended on R09's routes by threshold swaps, after a routed ECO that rerouted the whole die
-- `R16 <r16_view_checks.rst>`_: the abstract read-back and the timing-model comparison on R08's hand-off views
 - `R14 <r14_clones.rst>`_: register clones in the placement stage, and attempts 2 and 3 at copies that sign-off's RTL comparison matches
-- `R14 <r14_clones.rst>`_: register clones in the placement stage
+- `R16 <r16_view_checks.rst>`_: the abstract read-back and the timing-model comparison on R08's hand-off views
 - `R18 <r18_clock_gate_slew.rst>`_: clock gate leaves split, to global routing
