@@ -408,10 +408,10 @@ Scan
 
 Scan flops replace the plain flops after the floorplan. The 16 chains are stitched by location after global placement, so that placement and its checks see whole chains, stitched again once the placement stage has made any register copies, and stitched again once the clock tree is built. The second stitch takes each domain's leaf buffers in serpentine strips and chains the flops of each leaf in turn, starting from the flop nearest to the previous one. Only the hop from one leaf to the next then sees the skew between two leaf buffers, and the hops inside a leaf need no hold buffer.
 
-Chain 15 holds the ``ring_clk`` flops (994) and chains 0 to 14 the ``core_clk`` flops (26,244), so no chain mixes clock domains and no lockup latch is needed. The core chains differ by one flop at most (1,749 or 1,750). The chains must follow two rules:
+Chain 15 holds the ``ring_clk`` flops (994) and chains 0 to 14 the ``core_clk`` flops (25,127 in R17), so no chain mixes clock domains and no lockup latch is needed. The core chains differ by one flop at most (1,675 or 1,676 in R17). The chains must follow two rules:
 
 - Every chain keeps to one clock domain.
-- The longest chain holds at most 5% more flops than an even split of all scan flops over the 16 chains. With 27,238 scan flops the split is 1,702.4 and the limit 1,787, against 1,750.
+- The longest chain holds at most 5% more flops than an even split of all scan flops over the 16 chains. With R17's 26,121 scan flops the split is 1,632.6 and the limit 1,714, against 1,676.
 
 ASAP7's scan flop has only an inverted output, so the chains invert at each flop. Clock gates open in shift mode through their test enable, which is ``scan_en``. A chain never ends on the first stage of a synchronizer.
 
