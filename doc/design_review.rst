@@ -137,12 +137,12 @@ Third review
      - high
      - The fixed latency was counted from d0, but the specification counts it from the decompressor output register. A PRB that the issue queue held behind a forming coefficient or a slot sweep reached d0 two or more edges after that register, so its write came 18 edges after it or later.
      - Every decision that can make a PRB wait is taken on its tag while its samples are still compressed in the assembly buffer, and each admitted beat is decompressed into d0, which is the decompressor output register (``u_issue/u_decompressor``). Nothing after d0 waits.
-     - ``scripts/check_latency.tcl`` on the synthesized netlist, which measures from d0 in the decompressor and fails on the netlist of the old front end, and the fixed-latency check of ``make bench`` and ``make bench-lanes4`` through holds and sweeps
+     - ``scripts/check_latency.tcl`` on the synthesized netlist, which measures from d0 in the decompressor and fails on the netlist of the old front end (R17: 13 cycles from the last beat, 16 from the first), and the fixed-latency check of ``make bench`` and ``make bench-lanes4`` through holds and sweeps
    * - RC-2
      - high
      - The stage window of 162.8 ps could not close with the old schedule: the macro stages planned at about 300 and 430 ps, and the longest placed stage was 772.6 ps, with no room for more stages within 16 cycles on the wider core.
      - The path was planned again from the placed wire lengths of the frozen outline as 13 stages after the last beat, with logic after each macro read (bank select and recode) and the light stages filled (plan, Fixed-latency path).
-     - The stage-balance table of R11 (three placements) and the stage-balance check on the routed database
+     - The stage-balance table of R11 (three placements) and the stage-balance check on the routed database. Open: R17's routed spread is 237.1 ps, against R08's 413.7 ps
    * - RC-3
      - medium
      - The integration notes said that the pass-through delays the bus by two cycles in every state, but its 576 flops are scan flops and load chain data while ``scan_en`` is high.
@@ -157,7 +157,7 @@ Third review
      - medium
      - Leaf buffers were enlarged on the global routes after the last hold steps, so a hold path launched at a larger leaf lost the delay that the leaf saved, and no later step repaired it.
      - Slow leaves are sized in the clock-tree stage before any hold repair, and on the global routes before the hold steps there.
-     - Hold at FF on the routed database, in sign-off timing of the whole run
+     - Hold at FF on the routed database, in sign-off timing of the whole run (R17: +4.7 ps at FF in both modes)
    * - V-1
      - high
      - At 3 lanes the first beat of a PRB reached the accumulator write 19 cycles after it left d0, more than the 16 that the specification allows.
@@ -166,13 +166,13 @@ Third review
    * - V-2
      - medium
      - The stage plan was made at 3 lanes. At 4 lanes the lane stages carry a wider sum, and their spread was not known.
-     - None yet. The lane stages use the same number of carry-save levels at both settings, read from the RTL, but no 4-lane netlist has been placed.
-     - Open: a placement of the 4-lane build with the stage-balance check
+     - None yet. The lane stages use the same number of carry-save levels at both settings, read from the RTL.
+     - The 4-lane build of R17's commit placed with a spread of 240.7 ps (longest d4 and d10 at 790 ps, shortest d7 at 549.7 ps, placed WNS -1.6 ps), about as wide as the 3-lane build's routed 237.1 ps. Open with the stage balance
    * - V-3
      - low
      - A placed spread near the 162.8 ps window leaves nothing for the tree, the hold buffers and the routed wires, which R08 showed add about 60 ps.
      - None yet. The placed spread of R11's attempt 3 is 156.6 ps and rose to 190.7 ps on its global routes.
-     - Open: the stage-balance check on the routed database
+     - Open: the routed spread of R17 is 237.1 ps, 80.5 ps over the placed spread of R11's attempt 3
    * - V-4
      - low
      - Each PRB's power sum passes through two hold registers while the next PRB's power forms. Too shallow a hold would give one PRB's power to the next, and only back-to-back PRBs of different power show it.

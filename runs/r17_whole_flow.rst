@@ -106,3 +106,167 @@ The setup repair on the global routes reached +0.2 ps. The hold step that follow
    -37.3  slack (VIOLATED)
 
 The own clock-tree check on the global routes (wires estimated from placement) passes the port skew (core_clk 25.6 ps at SS, ring_clk 15.7 ps) and the memory offsets (at most 25.4 ps), and fails the clock-pin slew: 26 pins over 60 ps at TT, worst 77.8 ps. All 26 are clock pins of clock gates. The gate balancing hoists a late gate one level up its tree in each round, and in R17 it hoisted in all eight rounds (65, 52, 50, 37, 39, 19, 21 and 10 gates), so 24 gates ended on the net of one upper-level buffer (``delaybuf_38_core_clk``, a BUFx12f) and others on ``clkbuf_2_1_0_core_clk``. That net's wire sets the slew: the SLVT flavour of the same buffer, tried on the global-route database, took only 4 to 5 ps off (77.8 to 73.6 ps), so the threshold ECO cannot mend it.
+
+Detailed routing and the routed ECO
+-----------------------------------
+
+Detailed routing took 3,797 s with 8 threads and at most 25.4 GB, and ended after five iterations without a violation (44,367, 6,560, 4,558, 188, 2, then 0), with 933,164 um of wire and 1,592,791 vias.
+
+On the extracted routes, setup missed by 19.8 ps (TNS -0.043 ns) on the accumulator write data behind the hold buffers of the global routes, which routed 17.5 ps better than their estimate. The ECO stages needed only threshold swaps:
+
+.. code-block:: text
+
+   vt swap: round 1, worst setup slack -19.8 ps, 12 cells to swap, 0 kept for hold
+   vt swap: 12 cells swapped, worst setup slack 8.9 ps, worst hold slack 1.8 ps
+   eco hold: round 1, worst hold slack 1.8 ps, 2 endpoints under 3.0 ps, 2 cells to slow, 0 endpoints without a cell to slow
+   eco slew: 2 drivers sharpened, SLVT share 17.7%
+   eco: after the swaps, slow: setup 8.9 ps, hold 21.0 ps on 0 endpoints
+   eco: after the swaps, fast: setup 209.0 ps, hold 4.3 ps on 0 endpoints
+
+Before the swaps, six pins on two nets in ``u_datapath`` were over the 320 ps slew limit at SS (worst 333.3 ps at ``u_datapath/_4450_/B``), and none at FF. Their drivers (``AO21x1``) took the SLVT flavour, and no pin was over the limit afterwards at SS or FF. The tie net of R13 is gone: placement gave each of the 101 tie loads a cell of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Flow's own extraction
+     - R13 (R08's routes)
+     - R17
+   * - Setup WNS at SS after the ECO
+     - +6.5 ps
+     - +8.9 ps
+   * - Hold WNS at FF after the ECO
+     - +3.0 ps
+     - +4.3 ps
+   * - Pins over 320 ps at SS, FF after the ECO
+     - 32, 31
+     - 0, 0
+   * - Threshold swaps (setup, hold, slew)
+     - 97, 200, 13
+     - 12, 2, 2
+   * - SLVT share
+     - 19.3%
+     - 17.7%
+
+Own checks on the final database
+--------------------------------
+
+Each check ran on ``6_final.odb`` with ``6_final.spef`` of R17, outside the whole run:
+
+.. code-block:: text
+
+   PASS cells: 140293 placed cells, 0.932 times the plan of 150500 (at most 1.10); routed 153379 with 8690 hold and 1777 repair buffers; SLVT 17.70% within 28%
+   FAIL stage_balance: spread 237.1 ps over the 162.8 ps limit
+   FAIL fanout: 592 datapath flops drive more than 24 loads through buffers and inverters, worst 2086
+   FAIL clock_tree: 1 limits broken, first: 29 clock pins over 60 ps of slew at typical, worst 84.8 ps
+
+.. list-table:: Stage balance at SS on R17's extraction, worst path of each stage
+   :header-rows: 1
+   :widths: 12 12 76
+
+   * - Stage
+     - Delay (ps)
+     - Worst path
+   * - d1
+     - 709.5
+     - ``u_reciprocal/coef[30]`` to the coefficient bank's write data
+   * - d2
+     - 567.6
+     - coefficient bank read data to ``usable_d2``
+   * - d3
+     - 668.4
+     - ``power_rows_d2`` to ``power_low_d3`` (lane 2)
+   * - d4
+     - 685.7
+     - ``power_high_rows_d3`` to ``power_lanes_rows_d4``
+   * - d5
+     - 681.0
+     - ``product_q_rows_d4`` to ``product_q_d5`` (lane 1)
+   * - d6
+     - 572.3
+     - ``product_q_d5`` to the shifter's ``upper_below_d6``
+   * - d7
+     - 523.2
+     - the shifter's ``borrow_d6`` to ``error_i_d7``
+   * - d8
+     - 593.0
+     - ``error_i_d7`` to ``error_rows_d8``
+   * - d9
+     - 682.2
+     - ``error_rows_d8`` to ``error_low_d9`` (lane 2)
+   * - d10
+     - 670.9
+     - ``error_high_rows_d9`` to ``error_lanes_rows_d10``
+   * - d11
+     - 528.5
+     - ``error_continue_low_d10`` to ``error_low_d11``
+   * - d12
+     - 672.7
+     - accumulator bank read data to ``error_low_d12``
+   * - d13
+     - 760.3
+     - ``error_high_d12`` to the accumulator bank's write data, behind two hold buffers
+
+The spread is 237.1 ps against R08's 413.7 ps. The longest stage is the accumulator write, whose data pins need hold buffers against the bank's 50 ps hold time, and the shortest are d7 and d11, which R11's plan filled less at placement than the others. The placement of R11's attempt 3 had 156.6 ps.
+
+The clock tree check finds port skew within its limits (core_clk 29.5 ps at SS, worst port register 20.7 ps from the mean, ring_clk 11.2 ps) and fails the clock-pin slew on the pins of the hoisted clock gates, as on the global routes (29 pins, worst 84.8 ps at TT). R18 (branch ``clock-slew``, merged after R17) splits such leaves and met the limit on its global routes; it has not been routed.
+
+Whole sign-off runs
+-------------------
+
+The first whole run (``make signoff NUM_CORES=14 SIGNOFF_ARGS=--record`` at commit 5edf948, 16:48 to 17:53 on a quiet machine, 3,742 s for its longest check) passed every check on its items. Its verdict is FAIL only because the pending list held a row for ``clocks``, which was written from the own clock-tree check before the run. The sign-off check counts register clock pins (26,121) and not the clock pins of the clock gates, so nothing failed under the row:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 1682 s
+   PASS  electrical   13 of 13 items passed, 1671 s
+   FAIL  clocks       16 of 17 items passed, 2850 s
+           fail pending/*: nothing fails under the pending row rajah_fha:clocks: remove the row
+   PASS  rtl          7 of 7 items passed, 1725 s
+   PASS  drc          3 of 3 items passed, 1275 s
+   PASS  lvs          7 of 7 items passed, 1782 s
+   PASS  ir           2 of 2 items passed, 2934 s
+   PASS  routing      6 of 6 items passed, 3742 s
+   PASS  goals        2 of 2 items passed, 0 s
+   figures: ... die_area_um2=53649 ... power_mw=90.951 period_ns=0.8138 setup_slack_ns=0.008901 hold_slack_ns=0.00473 ...
+   SIGNOFF FAIL rajah_fha (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - R10 (R09's layout)
+     - R17, first whole run
+   * - Setup WNS at SS
+     - +6.5 ps
+     - +8.9 ps
+   * - Hold WNS at FF, TT
+     - -3.8 ps, met
+     - +4.7 ps, +14.5 ps
+   * - Pins over the slew limit (SS, TT, FF)
+     - 89, 31, 32
+     - 0, 0, 0
+   * - Clock-pin slew at TT (register pins)
+     - 68.9 ps, 17 pins over 60 ps
+     - 56.7 ps, none over
+   * - core_clk port skew at SS
+     - 22.9 ps
+     - 20.7 ps (limit 40.7 ps)
+   * - Die
+     - 53,664 um2
+     - 53,649 um2 (goal at most 53,650)
+   * - IR drop at copy 2, VDD and VSS
+     - 1.49%, 1.33%
+     - 1.47%, 1.32%
+   * - Power at TT on the workload
+     - 94.6 mW
+     - 91.0 mW
+   * - rtl
+     - fell back to the optimised reading and failed
+     - 7 of 7 items
+   * - Run time
+     - 7,447 s, loaded machine
+     - 3,742 s
+
+``--record`` wrote the run's 16 figures to ``runs/signoff.csv``. The row was removed (6673da2) and the run was started again whole, without ``--record``, so that its record check compares with the first run.
