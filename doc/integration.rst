@@ -119,32 +119,32 @@ Signals route on M1 to M7. M8 and M9 carry the supply from the chip's bumps, and
    :widths: 16 20 16 16 32
 
    * - Copy
-     - Array offset in x on R08's die
+     - Array offset in x on R17's die
      - VDD drop
      - VSS drop
      - Run
    * - 0
      - 0
-     - 1.46%
-     - 1.36%
-     - R08
-   * - 1
-     - 46.398 um
-     - 1.42%
-     - 1.27%
-     - R08
-   * - 2
-     - 42.796 um
-     - 1.49%
-     - 1.33%
-     - R10 (R09's layout, whose grid is R08's)
-   * - 3
-     - 39.194 um
      - 1.45%
+     - 1.36%
+     - R17
+   * - 1
+     - 46.344 um
+     - 1.41%
      - 1.26%
-     - R08
+     - R17
+   * - 2
+     - 42.688 um
+     - 1.47%
+     - 1.32%
+     - R17 (first whole run)
+   * - 3
+     - 39.032 um
+     - 1.45%
+     - 1.25%
+     - R17
 
-These figures take the bump points as ideal supplies, so they are the block's own share of the drop. The drops of the chip's grid and package, from the supply to the bump, add to them. At the worst copy the chip may therefore drop at most 0.51% of the supply on VDD and 0.64% on VSS (3.6 mV and 4.5 mV at the typical 0.7 V) for the sum to stay within 2% per rail. If the chip's bumps lie elsewhere than the array above, the block's drop must be computed again with the chip's bump positions. The figures rest on the typical-only memory power and are estimates.
+These figures take the bump points as ideal supplies, so they are the block's own share of the drop. The drops of the chip's grid and package, from the supply to the bump, add to them. At the worst copy the chip may therefore drop at most 0.53% of the supply on VDD and 0.64% on VSS (3.7 mV and 4.5 mV at the typical 0.7 V) for the sum to stay within 2% per rail (R17). If the chip's bumps lie elsewhere than the array above, the block's drop must be computed again with the chip's bump positions. The figures rest on the typical-only memory power and are estimates.
 
 Scan
 ----
@@ -186,14 +186,14 @@ Each timing model holds setup and hold arcs from every input to its clock, a clo
 
 The models contain no derate, no clock uncertainty and no output load, and they assume an ideal driver at every input. Apply the chip's own OCV, uncertainty and drivers at the chip level. A clock-to-output table is indexed by the load on the chip's net. At the capacitance that the model gives for the output pin, the table equals the block's timing without an external load.
 
-Each model holds one clock-to-output value for each edge, and it is the latest path to the output. A hold check at the chip level that uses the FF model therefore sees each output later than its earliest path. In R16 the earliest arrival lay up to 24.8 ps before the model's value at FF (``ingest_tready``, falling). Check hold into the next copy and into the chip's registers with flat timing, or allow that margin.
+Each model holds one clock-to-output value for each edge, and it is the latest path to the output. A hold check at the chip level that uses the FF model therefore sees each output later than its earliest path. In R16 (R08's views) the earliest arrival lay up to 24.8 ps before the model's value at FF (``ingest_tready``, falling). In R17 the outputs' spread between earliest and latest arrival is up to 54.8 ps at SS and 29.8 ps at FF. Check hold into the next copy and into the chip's registers with flat timing, or allow that margin.
 
 Each model is written with one corner loaded and from the functional constraints without their driving cell. With both corners in one session, the fast model takes the slow corner's clock-to-output, and the driving cell of the clock port is added to every arc. Both would hide hold misses at the chip level.
 
 Checks of the views
 ~~~~~~~~~~~~~~~~~~~
 
-The views that you get now were built from R08's final database. R16 ran the checks of ``make handoff`` on them.
+The views that you get now are built by ``make handoff`` from R17's final database (flow and RTL of commit b9aee94), the layout of the whole sign-off runs on R17, and ``make handoff`` ran its checks on them.
 
 .. list-table::
    :header-rows: 1
@@ -204,82 +204,74 @@ The views that you get now were built from R08's final database. R16 ran the che
      - Checked by
      - Result
    * - GDS
-     - R08
-     - the sign-off command's drc and lvs checks
-     - Fails on R08 (35,255 V1.M2.EN.2 markers, 22 wires missing from the GDS), because R08's finish stage reordered the wires, so R08's GDS is not fit to hand off. R09 finished the same routes again, and its GDS passes drc and lvs, also in the whole run R10. No view of this table has been built from R09's database yet.
+     - R17
+     - the sign-off command's drc and lvs checks, on the same GDS
+     - Passes in R17's whole runs (drc 3 of 3 items, lvs 7 of 7, no wire of the database missing from the GDS)
    * - LEF
-     - R08
+     - R17
      - the abstract read-back (``scripts/check_abstract.tcl``)
-     - Passes in R16
+     - Passes in R17
    * - Liberty, SS and FF
-     - R08
+     - R17
      - the model comparison (``scripts/check_timing_model.tcl``)
-     - Passes in R16 at both corners, 2,376 arc values each
+     - Passes in R17 at both corners, 2,376 arc values each
    * - Netlist
-     - R08
+     - R17
      - the model comparison, which links it and times it with the SPEF
-     - Linked, and timed to the models' values at every port in R16. No check compares it gate by gate with the database. The sign-off logic checks read their own netlist from the database.
+     - Linked, and timed to the models' values at every port in R17. No check compares it gate by gate with the database. The sign-off logic checks read their own netlist from the database.
    * - SPEF
-     - R08
+     - R17
      - the model comparison, for annotation
-     - Every driver with a load is annotated in R16 (1,045 drivers without a load have none). Its timing is not compared with the sign-off command's own extraction.
+     - Every driver with a load is annotated in R17 (1,111 drivers without a load have none). Its timing is not compared with the sign-off command's own extraction.
    * - SDC
      - copies
      - the sign-off command's sdc, constrained and exceptions checks, on the files in ``constraints/``
-     - Pass in R10. The copies equal the committed files.
+     - Pass in R17's whole runs. The copies equal the committed files.
+   * - Clone and stage-balance reports
+     - R17
+     - the own fan-out and stage-balance checks that write them
+     - Written; both checks fail on R17 (592 flops over 24 loads, no clones; spread 237.1 ps), see the README
 
-The sign-off command's lef check judges the LEF of a cell library against its layout and does not apply to a block. The abstract is therefore read back into OpenROAD beside the final database. The read-back fails unless the outline equals the die, every block terminal has a pin with the same direction, use and shapes (and no pin is extra), each signal pin touches exactly one edge on that edge's layer (M4 west and east, M5 north and south), the supply pins lie on M9, and M1 to M7 are closed by obstructions everywhere outside the pins. On R08 it read 792 pins for 792 terminals, 288 on the west edge, 288 on the east, 78 on the south and 136 on the north, with no open area on M1 to M9.
+The sign-off command's lef check judges the LEF of a cell library against its layout and does not apply to a block. The abstract is therefore read back into OpenROAD beside the final database. The read-back fails unless the outline equals the die, every block terminal has a pin with the same direction, use and shapes (and no pin is extra), each signal pin touches exactly one edge on that edge's layer (M4 west and east, M5 north and south), the supply pins lie on M9, and M1 to M7 are closed by obstructions everywhere outside the pins. On R17 it read 792 pins for 792 terminals, 288 on the west edge, 288 on the east, 78 on the south and 136 on the north, with no open area on M1 to M9.
 
 The model comparison times each model against OpenSTA on the handed-off netlist and SPEF, with the constraints that wrote the model and the same corner alone in the session. Each setup value is the data path from the input port less the capture clock latency plus the register's setup time, each hold value the latency less the data path plus the hold time, each clock-to-output value the latest arrival at the output from the clock edge, and each insertion value the earliest or latest arrival of the clock at its registers and memories. The comparison first takes each value as sign-off times it, with the clock uncertainty, the derates and the output load of the constraints. It then removes those three reasons one at a time, records what each changed, and requires that what is left agrees with the model within 1% (or 0.5 ps, whichever is larger). It also fails when sign-off times an arc that the model lacks, the model holds an arc that sign-off does not time, a port has no arc (``scan_en`` aside), a driver with a load has no parasitics, or a line of the model is not read. The parts and the residual of every arc are written to ``build/rajah_fha/reports/handoff_model_SS_arcs.txt`` and ``handoff_model_FF_arcs.txt``.
 
-.. list-table:: Model against sign-off timing in R16, the worst arc of each kind in each column
+.. list-table:: Model against sign-off timing in R17, the worst arc of each kind
    :header-rows: 1
-   :widths: 22 13 13 13 13 13 13
+   :widths: 28 18 18 18 18
 
    * - Arc
      - SS residual (ps)
      - SS model less sign-off (ps)
-     - SS derate part (ps)
      - FF residual (ps)
      - FF model less sign-off (ps)
-     - FF derate part (ps)
    * - Setup
      - 0.001
-     - -58.9
-     - 33.9
-     - -0.001
-     - -46.4
-     - 21.4
+     - -52.6
+     - 0.001
+     - -45.6
    * - Hold
      - 0.000
-     - -38.5
-     - 30.5
+     - -34.2
      - 0.000
-     - -28.2
-     - 20.2
+     - -23.8
    * - Clock to output
      - 0.000
-     - -65.2
-     - 38.8
+     - -63.0
      - 0.000
-     - -37.1
-     - 24.2
+     - -33.4
    * - Minimum insertion
      - 0.000
-     - +14.4
-     - -14.4
+     - +13.9
      - 0.000
-     - +9.9
-     - -9.9
+     - +8.8
    * - Maximum insertion
      - 0.000
-     - -21.4
-     - 21.4
+     - -21.2
      - 0.000
-     - -14.2
-     - 14.2
+     - -13.5
 
-Every difference between a model and sign-off timing is explained by the three reasons. The uncertainty accounts for 25.0 ps of each setup value and 8.0 ps of each hold value, except at the two reset inputs. Sign-off bounds those by a maximum delay, so their setup values are compared without a share for the uncertainty. The 10 fF output load adds up to 30.1 ps to a clock-to-output value at SS and 17.0 ps at FF. The derates account for the rest. No arc starts or ends on a memory, so no model figure rests on the memories' typical-only timing, except that their clock pins load the tree. No chip-level run has read these views yet.
+Every difference between a model and sign-off timing is explained by the three reasons. The uncertainty accounts for 25.0 ps of each setup value and 8.0 ps of each hold value, except at the two reset inputs. Sign-off bounds those by a maximum delay, so their setup values are compared without a share for the uncertainty. The 10 fF output load adds up to 30.8 ps to a clock-to-output value at SS (R17). The derates account for the rest. No arc starts or ends on a memory, so no model figure rests on the memories' typical-only timing, except that their clock pins load the tree. No chip-level run has read these views yet.
 
 Accepting the abstract
 ----------------------
