@@ -275,3 +275,67 @@ Four lanes
 ----------
 
 The 4-lane build of the same commit (``make place LANES=4``, 4 threads, in a checkout of its own) synthesizes to 150,774 cells, fills the frozen core to 53.51% and places with a setup WNS of -1.6 ps. The stage-balance check on its placement gives a spread of 240.7 ps: d4 (790.4 ps, ``power_high_rows_d3`` to ``power_lanes_rows_d4``) and d10 (790.3 ps, the lane error sums into ``error_lanes_rows_d10``) are the longest, where the fourth lane's rows join the sum, and d7 (549.7 ps) the shortest. The build was not taken past placement.
+
+The second whole run (``make signoff NUM_CORES=12`` at commit 6673da2, 17:53 to 18:57) passed every check:
+
+.. code-block:: text
+
+   PASS  clocks       16 of 16 items passed, 2427 s
+   PASS  rtl          7 of 7 items passed, 1575 s
+   PASS  routing      6 of 6 items passed, 3523 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS rajah_fha: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The rest of ``make signoff`` was run beside it as separate commands on the same database, so that it ended within the session: ``signoff run --only power,ir -D copy=N`` for copies 0, 1 and 3 (each in its own folder, paused while the whole run's rtl check ran), ``make handoff``, and the own checks. The make that had started the whole run was stopped after the run had begun, so that it would not start the copies again over the running ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Result
+     - Figure
+   * - IR drop, copies 0, 1, 3
+     - pass
+     - VDD 1.45%, 1.41%, 1.45%; VSS 1.36%, 1.26%, 1.25%
+   * - Abstract read-back
+     - pass
+     - 792 pins for 792 terminals, M1 to M7 closed outside the pins
+   * - Timing models, SS and FF
+     - pass
+     - 2,376 arcs each within 1% once uncertainty, derates and load are removed
+   * - Floorplan check on the final database
+     - pass
+     - every item, the pass-through registers found through up to 6 buffers and inverters
+   * - Scan flush
+     - pass
+     - 16 chains, 26,121 flops, pass_out carries chain data in shift and pass_in two cycles late after it, 474 s
+   * - Four-state reset simulation
+     - pass
+     - 
+   * - Latency
+     - pass
+     - 13 cycles from the last beat, 16 from the first
+   * - Cells
+     - pass
+     - 140,293 placed, 0.93 of the plan
+   * - Stage balance, fan-out, clones, clock tree
+     - fail
+     - 237.1 ps; 592 flops over 24 loads; no copies; 29 clock-gate pins over 60 ps at TT
+
+Hand-off report excerpts
+------------------------
+
+From ``rajah_fha_stage_balance.rpt`` and ``rajah_fha_clones.rpt`` of ``make handoff`` on R17:
+
+.. code-block:: text
+
+   d13 memory write                 148      760.3  u_datapath/error_high_d12[0]$_DFF_P_/QN -> u_datapath/u_accumulator/banks[0].u_bank.u_macro/wd_in[48]
+   FAIL stage_balance: spread 237.1 ps over the 162.8 ps limit
+   FAIL clones: the fanout check failed: FAIL fanout: 592 datapath flops drive more than 24 loads through buffers and inverters, worst 2086
+
+What was not run
+----------------
+
+- The flow on ``main`` after R17 (R18's leaf split and the clone attempts, which stay switched off) was not run to GDS.
+- The 4-lane build was not taken past placement.
