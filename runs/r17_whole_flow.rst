@@ -312,7 +312,7 @@ The rest of ``make signoff`` was run beside it as separate commands on the same 
      - 16 chains, 26,121 flops, pass_out carries chain data in shift and pass_in two cycles late after it, 474 s
    * - Four-state reset simulation
      - pass
-     - 
+     - no control output unknown after either reset (``scripts/xcheck.sh``)
    * - Latency
      - pass
      - 13 cycles from the last beat, 16 from the first
