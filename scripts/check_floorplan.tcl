@@ -60,10 +60,11 @@ if {$stage eq "global"} {
     # Utilization by the project's definition
     set cell_area [stdcell_area]
     set utilization [expr {$cell_area / ($core_width * $core_height - $macro_area)}]
-    result [within $utilization $target_utilization $utilization_tolerance] utilization \
-        [format "%.2f%% of the core less the memories, %.1f um2 of cells in %.1f um2, target %.0f +- %.0f%%" \
+    # The outline was frozen at the target, so later netlists may fill it less but not more
+    result [expr {$utilization <= $target_utilization + $utilization_tolerance}] utilization \
+        [format "%.2f%% of the core less the memories, %.1f um2 of cells in %.1f um2, at most %.0f%% in the outline frozen at %.0f%%" \
             [expr {100 * $utilization}] $cell_area [expr {$core_width * $core_height - $macro_area}] \
-            [expr {100 * $target_utilization}] [expr {100 * $utilization_tolerance}]]
+            [expr {100 * ($target_utilization + $utilization_tolerance)}] [expr {100 * $target_utilization}]]
 } else {
     # Report the utilization that later cells give inside the frozen outline
     set cell_area 0.0
