@@ -374,7 +374,7 @@ Floorplan
 
 The outline was fixed at RTL freeze: a core of 192.024 x 268.920 um inside a die of 196.344 x 273.240 um (53,649 um2), with a 2.16 um margin. It gives the frozen netlist 52% utilization at a height of 1.4 times the width. The 2048x39 coefficient macros are 166.6 um tall, which sets the aspect. The floorplan script builds exactly this outline and never sizes it again, so cells added later (clones, hold and repair buffers) raise the utilization inside it.
 
-Utilization in this project is the standard-cell area at global placement (the scan netlist with taps and ties) over the core area less the macro footprints. It is not the figure of OpenROAD's ``initialize_floorplan -utilization`` or of sign-off's ``utilisation_pct``, which both count the macros. The floorplan script reports it against the 52% fixed at freeze (51.99% for the frozen netlist, run R12).
+Utilization in this project is the standard-cell area at global placement (the scan netlist with taps and ties) over the core area less the macro footprints. It is not the figure of OpenROAD's ``initialize_floorplan -utilization`` or of sign-off's ``utilisation_pct``, which both count the macros. The floorplan script reports it against the 52% fixed at freeze (51.99% for the frozen netlist, run R12). The RTL changes since freeze made the netlist smaller, so R17 fills the frozen core to 49.05%. The floorplan check at global placement fails above 53%, which the 4-lane build (53.50%) exceeds.
 
 .. list-table::
    :header-rows: 1
