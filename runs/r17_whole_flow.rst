@@ -274,7 +274,7 @@ The first whole run (``make signoff NUM_CORES=14 SIGNOFF_ARGS=--record`` at comm
 Four lanes
 ----------
 
-The 4-lane build of the same commit (``make place LANES=4``, 4 threads, in a checkout of its own) synthesizes to 150,774 cells, fills the frozen core to 53.51% and places with a setup WNS of -1.6 ps. The stage-balance check on its placement gives a spread of 240.7 ps: d4 (790.4 ps, ``power_high_rows_d3`` to ``power_lanes_rows_d4``) and d10 (790.3 ps, the lane error sums into ``error_lanes_rows_d10``) are the longest, where the fourth lane's rows join the sum, and d7 (549.7 ps) the shortest. The build was not taken past placement.
+The 4-lane build of the same commit (``make place LANES=4``, 4 threads, in a checkout of its own) synthesizes to 150,774 cells, fills the frozen core to 53.51% (53.50% in the floorplan check, which fails it against its 53% ceiling since 05a76d5) and places with a setup WNS of -1.6 ps. The stage-balance check on its placement gives a spread of 240.7 ps: d4 (790.4 ps, ``power_high_rows_d3`` to ``power_lanes_rows_d4``) and d10 (790.3 ps, the lane error sums into ``error_lanes_rows_d10``) are the longest, where the fourth lane's rows join the sum, and d7 (549.7 ps) the shortest. The build was not taken past placement.
 
 The second whole run (``make signoff NUM_CORES=12`` at commit 6673da2, 17:53 to 18:57) passed every check:
 
