@@ -214,7 +214,7 @@ The same check passes on R08's placement, which has no copies (7 of 7 items, 1,0
    * - All 1,906, with every load in front of the register's own D pins kept on the register
      - fails, 14,186 registers
    * - All, named with the copy number before the bit index (``carry_s1_clone1[2]$_DFF_P_``)
-     - RENAMED2
+     - not known: the run was cut off by the end of its session and gave no result
 
 The equivalence check with the synthesized netlist passed in every case where it ran. The copies in the sample unpacker are plain pipeline flops behind the stage clock gates. Outside it the copies include enable flops, FIFO pointers and valid flags, and the comparison then loses registers that were not cloned too (``core_state``, ``slot_write_pointer``). The cause is not found, so the copies of R14 do not pass ``rtl``, and the stage is not fit for sign-off until they do. The feedback variant was not kept in the flow, because it did not change the result.
 
