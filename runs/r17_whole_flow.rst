@@ -323,6 +323,16 @@ The rest of ``make signoff`` was run beside it as separate commands on the same 
      - fail
      - 237.1 ps; 592 flops over 24 loads; no copies; 29 clock-gate pins over 60 ps at TT
 
+``signoff run signoff/rajah_fha.toml --release -j 10`` on the same database at 6673da2 (18:45 to 19:37) applied the release bars and passed as well:
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 3108 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS rajah_fha: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Its report marks the run as a release run. The release bars do not count the project's own rows in ``signoff/pending`` (stage balance, fan-out, clones, clock tree and the abstract).
+
 Hand-off report excerpts
 ------------------------
 
