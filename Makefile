@@ -159,7 +159,7 @@ own-checks:
 	@mkdir -p $(OWN); rm -f $(OWN)/summary.txt
 	$(call own_check,floorplan,CHECK_STAGE=placed CHECK_DB=$(OWN_DB) $(OPENROAD) scripts/check_floorplan.tcl)
 	$(call own_check,cells,CHECK_DB=$(OWN_DB) $(OPENROAD) scripts/check_cells.tcl)
-	$(call own_check,fanout,CHECK_DB=$(OWN_DB) $(OPENROAD) scripts/check_fanout.tcl)
+	$(call own_check,fanout,CHECK_DB=$(OWN_DB) FANOUT_LIST=$(OWN)/fanout_list.txt $(OPENROAD) scripts/check_fanout.tcl)
 	$(call own_check,clones,CHECK_DB=$(OWN_DB) $(OPENROAD) scripts/check_clones.tcl)
 	$(call own_check,stage_balance,CHECK_DB=$(OWN_DB) CHECK_SPEF=$(OWN_SPEF) $(OPENROAD) scripts/check_stage_balance.tcl)
 	$(call own_check,clock_tree,CHECK_DB=$(OWN_DB) CHECK_SPEF=$(OWN_SPEF) $(OPENROAD) scripts/check_clock_tree.tcl)

@@ -150,6 +150,17 @@ puts "fanout: worst datapath flops through buffers and inverters"
 foreach entry [lrange $logical 0 19] {
     puts [format "  %4d  %s" [lindex $entry 1] [lindex $entry 0]]
 }
+# Every datapath flop over the limit, for the clone and RTL-copy work
+if {[info exists ::env(FANOUT_LIST)]} {
+    set list_file [open $::env(FANOUT_LIST) w]
+    puts $list_file "# loads_through_buffers flop (written by scripts/check_fanout.tcl from $database)"
+    foreach entry $logical {
+        if {[lindex $entry 1] <= $fanout_limit} break
+        puts $list_file [format "%d %s" [lindex $entry 1] [lindex $entry 0]]
+    }
+    close $list_file
+    puts "fanout: flops over the limit listed in $::env(FANOUT_LIST)"
+}
 set worst [lindex $logical 0 1]
 puts "FIGURE fanout_worst [lindex $counts 0 1]"
 puts "FIGURE fanout_over_limit $over"
