@@ -62,7 +62,7 @@ $(STAMPS)/place.sha: FORCE $(BUILD_DIR)/3_1_global.odb
 
 $(STAMPS)/cts.sha: FORCE $(BUILD_DIR)/3_place.odb
 	@flow/stamp.sh $@ $(BUILD_DIR)/3_place.odb $(FLOW_COMMON) flow/cts.tcl flow/tree_repair.tcl flow/scan.tcl \
-	    flow/scan_order.tcl
+	    flow/scan_order.tcl flow/route_repair.tcl
 
 $(STAMPS)/global_route.sha: FORCE $(BUILD_DIR)/4_cts.odb
 	@flow/stamp.sh $@ $(BUILD_DIR)/4_cts.odb $(FLOW_COMMON) flow/global_route.tcl flow/tree_repair.tcl flow/route_repair.tcl

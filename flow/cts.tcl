@@ -3,6 +3,7 @@
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/scan.tcl
 source $::env(FLOW_DIR)/scan_order.tcl
+source $::env(FLOW_DIR)/route_repair.tcl
 load_stage $out_dir/3_place.odb
 set block [ord::get_db_block]
 
@@ -94,6 +95,12 @@ foreach pair $macro_clocks {
     }
     dict set leaves $net_name $register_leaves
 }
+
+# Clock each memory some levels above its leaf
+# The banks' inputs need 50 ps of hold at every corner. Clocked with their
+# leaf, R17's bank write data carried two hold buffers (140 ps at SS) that
+# also delay the long saturation path into the same pins.
+set macro_clock_lead_levels 1
 set macro_leaves 0
 foreach pair $macro_clocks {
     lassign $pair iterm net_name
@@ -109,17 +116,31 @@ foreach pair $macro_clocks {
         }
     }
     if {$nearest eq ""} { error "cts: no leaf buffer below $net_name for [[$iterm getInst] getName]" }
+
+    # Walk up the tree from the leaf's input net
+    set source [[$nearest findITerm A] getNet]
+    for {set level 0} {$level < $macro_clock_lead_levels} {incr level} {
+        set parent ""
+        foreach driver [$source getITerms] {
+            if {[$driver isOutputSignal] && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+                set parent [$driver getInst]
+            }
+        }
+        if {$parent eq ""} break
+        set source [[$parent findITerm A] getNet]
+    }
+
     incr macro_leaves
     set buffer [odb::dbInst_create $block [$nearest getMaster] clkbuf_macro_$macro_leaves]
     $buffer setLocation {*}[$nearest getLocation]
     $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+    [$buffer findITerm A] connect $source
     set target [odb::dbNet_create $block clknet_macro_$macro_leaves]
     $target setSigType CLOCK
     [$buffer findITerm Y] connect $target
     $iterm connect $target
     puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$buffer getName] beside [$nearest getName],\
-        [format %.1f [microns $best]] um from the pin"
+        [format %.1f [microns $best]] um from the pin, on [$source getName]"
 }
 
 # Bring the gated branches to the register tree's arrival
@@ -150,12 +171,15 @@ detailed_placement
 estimate_parasitics -placement
 
 # Repair setup, then hold at both corners to the global routes' margin
-# The scan inputs come first, each behind buffers of its own, and the
-# stock repair may then not spend setup slack. Left to it with
+# The scan inputs come first, each behind buffers of its own, then the
+# memory inputs on their short paths, and the stock repair may then not
+# spend setup slack. Left to it with
 # -allow_setup_violations, the SI misses got buffers at a shared register
 # output that cost a reciprocal path 95 ps of setup (-67.1 ps, R07).
 repair_timing -setup -setup_margin 0 -max_passes 10 -max_iterations 600
 repair_scan_hold $hold_margin $hold_delay_buffer $scan_hold_rounds placement
+repair_endpoint_hold $hold_margin $route_hold_setup_guard_ps $route_hold_buffer_cost_ps $hold_delay_buffer \
+    $route_hold_rounds placement memory
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 repair_design -slew_margin 10 -cap_margin 10
 detailed_placement

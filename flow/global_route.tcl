@@ -40,7 +40,8 @@ global_route -end_incremental
 # The new cells come inside the incremental window, so that their nets are
 # routed with the moved ones.
 global_route -start_incremental
-repair_endpoint_hold $hold_margin $route_hold_setup_guard_ps $hold_delay_buffer $route_hold_rounds global_routing
+repair_endpoint_hold $hold_margin $route_hold_setup_guard_ps $route_hold_buffer_cost_ps $hold_delay_buffer \
+    $route_hold_rounds global_routing
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_repair.rpt
 
