@@ -55,6 +55,8 @@ module rfha_arrival_check #(
 
   // probe stage: bitmap word arrives, duplicate test
   logic        probe_valid;
+  logic [1:0]  probe_valid_copy;
+  logic [7:0]  probe_close_copy;
   logic        probe_close;
   logic        probe_command;
   logic [2:0]  probe_stream;
@@ -145,6 +147,23 @@ module rfha_arrival_check #(
     else begin
       probe_valid <= lookup_valid;
     end
+  end
+
+  // Copy the valid flag once per eight stale flag rows and the close flag once per two
+  for (genvar g = 0; g < 2; g++) begin : g_probe_valid_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        probe_valid_copy[g] <= 1'b0;
+      end
+      else begin
+        probe_valid_copy[g] <= lookup_valid;
+      end
+    end
+  end
+
+  for (genvar g = 0; g < 8; g++) begin : g_probe_close_copy
+    (* keep *) always_ff @(posedge clk) probe_close_copy[g] <= lookup_close;
   end
 
   always_ff @(posedge clk) begin
@@ -342,13 +361,13 @@ module rfha_arrival_check #(
     if (rst) begin
       word_stale <= '0;
     end
-    else if (probe_valid) begin
+    else begin
       for (int i = 0; i < 16; i++) begin
         for (int w = 0; w < WORDS; w++) begin
-          if (probe_row[i] && probe_close) begin
+          if (probe_valid_copy[i / 8] && probe_row[i] && probe_close_copy[i / 2]) begin
             word_stale[i][w] <= 1'b1;
           end
-          else if (probe_row[i] && probe_word[w] && probe_stale) begin
+          else if (probe_valid_copy[i / 8] && probe_row[i] && probe_word[w] && probe_stale) begin
             word_stale[i][w] <= 1'b0;
           end
         end
@@ -380,6 +399,13 @@ module rfha_arrival_check #(
     tally_expected <= probe_expected;
   end
 
+  // Copy the close flag once per bit of the received count and once per half of the others
+  logic [12:0] close_copy;
+
+  for (genvar g = 0; g < 13; g++) begin : g_close_copy
+    (* keep *) always_ff @(posedge clk) close_copy[g] <= probe_close;
+  end
+
   // Count arrivals of each open symbol
   // The tally stage takes its symbol's counts from registers loaded one stage earlier,
   // with the update of the item ahead forwarded when both belong to the same symbol.
@@ -404,22 +430,22 @@ module rfha_arrival_check #(
     next_received = tally_received;
     next_duplicates = tally_duplicates;
     next_out_of_orders = tally_out_of_orders;
-    if (tally_close) begin
-      next_received = 9'd0;
-      next_duplicates = 9'd0;
-      next_out_of_orders = 9'd0;
+    if (!tally_duplicate) begin
+      next_received = tally_received + 9'd1;
     end
-    else begin
-      if (!tally_duplicate) begin
-        next_received = tally_received + 9'd1;
-      end
-      else if (tally_duplicates != 9'h1ff) begin
-        next_duplicates = tally_duplicates + 9'd1;
-      end
-      if (tally_out_of_order && tally_out_of_orders != 9'h1ff) begin
-        next_out_of_orders = tally_out_of_orders + 9'd1;
-      end
+    else if (tally_duplicates != 9'h1ff) begin
+      next_duplicates = tally_duplicates + 9'd1;
     end
+    if (tally_out_of_order && tally_out_of_orders != 9'h1ff) begin
+      next_out_of_orders = tally_out_of_orders + 9'd1;
+    end
+
+    // Clear the counts at a close, each half by its own copy
+    next_received = next_received & ~close_copy[8:0];
+    next_duplicates[4:0] = next_duplicates[4:0] & ~{5{close_copy[9]}};
+    next_duplicates[8:5] = next_duplicates[8:5] & ~{4{close_copy[10]}};
+    next_out_of_orders[4:0] = next_out_of_orders[4:0] & ~{5{close_copy[11]}};
+    next_out_of_orders[8:5] = next_out_of_orders[8:5] & ~{4{close_copy[12]}};
   end
 
   logic [8:0] probe_received;

@@ -152,6 +152,7 @@ module rfha_beat_sequencer #(
   // issue queue, entry 0 is the head
   // occupied is a thermometer code: entry i holds an item when bit i is set.
   logic [DEPTH-1:0]            occupied;
+  logic [1:0][DEPTH-1:0]       occupied_copy;
   logic [DEPTH-1:0]            entry_close;
   logic [DEPTH-1:0]            entry_command;
   logic [DEPTH-1:0][2:0]       entry_stream;
@@ -207,7 +208,7 @@ module rfha_beat_sequencer #(
       hold_query_stream = entry_stream[0];
       hold_query_prb = entry_prb[0];
     end
-    else if (occupied[1]) begin
+    else if (occupied_copy[1][1]) begin
       hold_query_stream = entry_stream[1];
       hold_query_prb = entry_prb[1];
     end
@@ -291,6 +292,28 @@ module rfha_beat_sequencer #(
     end
   end
 
+  // Copy the occupied code for the count fields of the queue entries and for the query
+  logic [1:0][DEPTH-1:0] copy_kept;
+  logic [1:0][DEPTH-1:0] copy_shifted;
+
+  for (genvar g = 0; g < 2; g++) begin : g_occupied_copy
+    assign copy_kept[g] = {DEPTH{push_valid}} & ~occupied_copy[g] & {occupied_copy[g][DEPTH-2:0], 1'b1};
+    assign copy_shifted[g] = {DEPTH{push_valid}} & occupied_copy[g] & ~{1'b0, occupied_copy[g][DEPTH-1:1]};
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        occupied_copy[g] <= '0;
+      end
+      else if (pop) begin
+        occupied_copy[g] <= {1'b0, occupied_copy[g][DEPTH-1:1]} | copy_shifted[g];
+      end
+      else begin
+        occupied_copy[g] <= occupied_copy[g] | copy_kept[g];
+      end
+    end
+  end
+
   // Shift the queue on a pop and append behind the last entry
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
@@ -303,10 +326,6 @@ module rfha_beat_sequencer #(
         entry_slot[i] <= push_slot_select;
         entry_prb[i] <= push_prb;
         entry_symbol_key[i] <= push_symbol_key;
-        entry_received[i] <= push_received;
-        entry_expected[i] <= push_expected;
-        entry_duplicates[i] <= push_duplicates;
-        entry_out_of_order[i] <= push_out_of_order;
       end
       else if (pop && i < DEPTH - 1) begin
         entry_close[i] <= entry_close[i + 1];
@@ -317,6 +336,14 @@ module rfha_beat_sequencer #(
         entry_slot[i] <= entry_slot[i + 1];
         entry_prb[i] <= entry_prb[i + 1];
         entry_symbol_key[i] <= entry_symbol_key[i + 1];
+      end
+      if (pop ? copy_shifted[0][i] : copy_kept[0][i]) begin
+        entry_received[i] <= push_received;
+        entry_expected[i] <= push_expected;
+        entry_duplicates[i] <= push_duplicates;
+        entry_out_of_order[i] <= push_out_of_order;
+      end
+      else if (pop && i < DEPTH - 1) begin
         entry_received[i] <= entry_received[i + 1];
         entry_expected[i] <= entry_expected[i + 1];
         entry_duplicates[i] <= entry_duplicates[i + 1];

@@ -9,7 +9,7 @@ module rfha_byte_packer (
   input  logic [3:0]  pack_a_count,
   input  logic        pack_a_end,
   input  logic        pack_b_load,
-  input  logic [2:0]  pack_b_lane,
+  input  logic [3:0][7:0]  pack_b_lane,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [3:0]  pack_b_count,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -21,6 +21,7 @@ module rfha_byte_packer (
 
   logic [7:0][7:0] funnel;
   logic [2:0]      fill;
+  logic [1:0][2:0] fill_copy;
   logic [7:0][7:0] beat;
   logic [7:0][7:0] rotated_a;
   logic [7:0][7:0] rotated_b;
@@ -32,14 +33,17 @@ module rfha_byte_packer (
 
   assign beat = pack_data;
   assign active = advance && pack_valid;
-  assign shift_a = pack_a_lane - fill;
+  assign shift_a = pack_a_lane - fill_copy[1];
 
   // Line the new bytes up behind the held ones
   always_comb begin
     for (int i = 0; i < 8; i++) begin
       rotated_a[i] = beat[3'(i) + shift_a];
-      rotated_b[i] = beat[3'(i) + pack_b_lane];
-      first_word[i] = 3'(i) < fill ? funnel[i] : rotated_a[i];
+      rotated_b[i] = '0;
+      for (int l = 0; l < 8; l++) begin
+        rotated_b[i] = rotated_b[i] | ({8{pack_b_lane[i / 2][l]}} & beat[3'(i + l)]);
+      end
+      first_word[i] = 3'(i) < fill_copy[0] ? funnel[i] : rotated_a[i];
     end
   end
 
@@ -65,6 +69,27 @@ module rfha_byte_packer (
       end
       else begin
         fill <= total[2:0];
+      end
+    end
+  end
+
+  // Copy the fill for the held-byte compare and for the rotation
+  for (genvar g = 0; g < 2; g++) begin : g_fill_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        fill_copy[g] <= '0;
+      end
+      else if (active) begin
+        if (pack_b_load) begin
+          fill_copy[g] <= pack_b_count[2:0];
+        end
+        else if (pack_a_end) begin
+          fill_copy[g] <= '0;
+        end
+        else begin
+          fill_copy[g] <= total[2:0];
+        end
       end
     end
   end

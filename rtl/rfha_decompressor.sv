@@ -27,8 +27,21 @@ module rfha_decompressor #(
   localparam int WIDTH [8] = '{16, 9, 12, 14, 1, 2, 3, 4};
   localparam int OFFSET [8] = '{0, 8, 8, 8, 0, 0, 0, 0};
 
-  // One slot select copy for every 24 payload bits
-  localparam int BYTE_GROUPS = 16;
+  // One slot select copy for every two payload bytes and one for each of bytes 44
+  // to 46. Byte 47 feeds the most candidates and takes three copies.
+  localparam int BYTE_GROUPS = 28;
+
+  function automatic int select_group(input int byte_index, input int bit_index);
+    if (byte_index < 44) begin
+      return byte_index / 2;
+    end
+    else if (byte_index < 47) begin
+      return byte_index - 22;
+    end
+    else begin
+      return bit_index < 4 ? 25 : (bit_index < 6 ? 26 : 27);
+    end
+  endfunction
 
   //--------------------------------------------------------------------------
   // Selects for the PRB that the issue stage sends
@@ -92,8 +105,10 @@ module rfha_decompressor #(
   always_comb begin
     for (int j = 0; j < 48; j++) begin
       chosen[j] = '0;
-      for (int k = 0; k < SLOTS; k++) begin
-        chosen[j] = chosen[j] | ({8{byte_select[j / 3][k]}} & slot_bytes[k][j]);
+      for (int b = 0; b < 8; b++) begin
+        for (int k = 0; k < SLOTS; k++) begin
+          chosen[j][b] = chosen[j][b] | (byte_select[select_group(j, b)][k] & slot_bytes[k][j][b]);
+        end
       end
     end
   end
@@ -159,14 +174,15 @@ module rfha_decompressor #(
   // Issue stage registers
   //--------------------------------------------------------------------------
 
-  logic                     issue_clk;
-  logic [SAMPLES-1:0][15:0] sample_s1;
-  logic [SAMPLES-1:0][3:0]  exponent_s1;
-  logic [SAMPLES-1:0][3:0]  limit_s1;
-  logic [SAMPLES-1:0]       sign_s1;
-  logic [SAMPLES-1:0]       clamp_sign_s1;
-  logic [SAMPLES-1:0]       plain_s1;
-  logic [SAMPLES-1:0]       float_s1;
+  logic                      issue_clk;
+  logic [SAMPLES-1:0][15:0]  sample_s1;
+  logic [SAMPLES-1:0][15:0]  shift_select_s1;
+  logic [SAMPLES-1:0][3:0]   limit_s1;
+  logic [SAMPLES-1:0]        clamp_sign_s1;
+  logic [SAMPLES-1:0][1:0]   plain_s1;
+  logic [SAMPLES-1:0][1:0]   float_s1;
+  logic [SAMPLES-1:0][7:0]   negative_select_s1;
+  logic [SAMPLES-1:0][7:0]   positive_select_s1;
   logic [7:0][14:0]         multiple_s1;
   logic [7:0][15:0]         negated_s1;
 
@@ -177,16 +193,33 @@ module rfha_decompressor #(
     .gated_clk   (issue_clk)
   );
 
-  // Copy the exponent, the sign and the format class per sample, to stay under 24 loads
+  // Decode the exponent and the modulation level per sample, so that each select
+  // line drives one gate per result bit rather than a mux tree
+  logic [15:0] shift_select;
+
+  assign shift_select = 16'd1 << chosen[0][3:0];
+
   for (genvar s = 0; s < SAMPLES; s++) begin : g_sample_s1
+    logic [2:0] magnitude;
+
+    assign magnitude = extracted[s][2:0] ^ {3{extracted[s][15]}};
+
     (* keep *)
     always_ff @(posedge issue_clk) begin
-      exponent_s1[s] <= chosen[0][3:0];
       limit_s1[s] <= chosen[0][3:0];
-      sign_s1[s] <= extracted[s][15];
       clamp_sign_s1[s] <= extracted[s][15];
-      plain_s1[s] <= format_hot[0];
-      float_s1[s] <= |format_hot[3:1];
+      shift_select_s1[s] <= shift_select;
+      negative_select_s1[s] <= extracted[s][15] ? 8'd1 << magnitude : 8'd0;
+      positive_select_s1[s] <= extracted[s][15] ? 8'd0 : 8'd1 << magnitude;
+    end
+
+    // Copy the format class once per result byte
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      (* keep *)
+      always_ff @(posedge issue_clk) begin
+        plain_s1[s][h] <= format_hot[0];
+        float_s1[s][h] <= |format_hot[3:1];
+      end
     end
   end
 
@@ -218,34 +251,46 @@ module rfha_decompressor #(
 
   always_comb begin
     for (int s = 0; s < SAMPLES; s++) begin
-      logic [15:0] shifted;
       logic [14:0] lost;
-      logic [2:0]  magnitude;
-
-      shifted = sample_s1[s] << exponent_s1[s];
+      logic [15:0] shifted;
+      logic [15:0] clamped;
+      logic [15:0] product;
 
       // Flag a shift that pushes a bit unlike the sign past bit 15
       for (int b = 0; b < 15; b++) begin
         lost[b] = (sample_s1[s][b] ^ sample_s1[s][15]) && limit_s1[s] >= 4'(15 - b);
       end
-      magnitude = sample_s1[s][2:0] ^ {3{sign_s1[s]}};
 
-      if (plain_s1[s]) begin
-        result[s] = sample_s1[s];
+      // Shift by the decoded exponent
+      shifted = '0;
+      for (int e = 0; e < 16; e++) begin
+        shifted = shifted | ({16{shift_select_s1[s][e]}} & (sample_s1[s] << e));
       end
-      else if (float_s1[s]) begin
-        if (|lost) begin
-          result[s] = clamp_sign_s1[s] ? 16'h8000 : 16'h7fff;
+      clamped = clamp_sign_s1[s] ? 16'h8000 : 16'h7fff;
+
+      // Pick the signed scaler multiple by the decoded level
+      product = '0;
+      for (int m = 0; m < 8; m++) begin
+        product = product | ({16{negative_select_s1[s][m]}} & negated_s1[m])
+                          | ({16{positive_select_s1[s][m]}} & {1'b0, multiple_s1[m]});
+      end
+
+      // Form each result byte under its own format copies
+      for (int h = 0; h < 2; h++) begin
+        if (plain_s1[s][h]) begin
+          result[s][8*h +: 8] = sample_s1[s][8*h +: 8];
+        end
+        else if (float_s1[s][h]) begin
+          if (|lost) begin
+            result[s][8*h +: 8] = clamped[8*h +: 8];
+          end
+          else begin
+            result[s][8*h +: 8] = shifted[8*h +: 8];
+          end
         end
         else begin
-          result[s] = shifted;
+          result[s][8*h +: 8] = product[8*h +: 8];
         end
-      end
-      else if (sign_s1[s]) begin
-        result[s] = negated_s1[magnitude];
-      end
-      else begin
-        result[s] = {1'b0, multiple_s1[magnitude]};
       end
     end
   end

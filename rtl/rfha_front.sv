@@ -134,7 +134,7 @@ module rfha_front #(
   logic [3:0]                     pack_a_count;
   logic                           pack_a_end;
   logic                           pack_b_load;
-  logic [2:0]                     pack_b_lane;
+  logic [3:0][7:0]                pack_b_lane;
   logic [3:0]                     pack_b_count;
   logic                           section_push;
   section_tag_t                   section_tag;

@@ -47,8 +47,10 @@ module rfha_ingest_fifo #(
 
     logic [WIDTH-1:0] value;
 
+    // Take the second port only when the first misses, so that a FIFO without a
+    // second writer loads the entry straight from its input.
     always_ff @(posedge entry_clk) begin
-      value <= first_hit ? push_data : push_second_data;
+      value <= (push_second && !first_hit) ? push_second_data : push_data;
     end
 
     assign entry[i] = value;

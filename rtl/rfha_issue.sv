@@ -60,6 +60,7 @@ module rfha_issue #(
   logic [13:0]      head_slot_distance;
   logic [7:0][16:0] newest_key;
   logic [12:0]      current_slot;
+  logic [2:0][7:0]  admit_select;
 
   logic        slot_available;
   logic [1:0]  free_slot;
@@ -115,7 +116,8 @@ module rfha_issue #(
     .symbol_key      (head_symbol_key),
     .slot_key        (head_slot_key),
     .symbol_distance (head_symbol_distance),
-    .slot_distance   (head_slot_distance)
+    .slot_distance   (head_slot_distance),
+    .admit_select    (admit_select)
   );
 
   rfha_tracker u_tracker (
@@ -132,6 +134,7 @@ module rfha_issue #(
     .tag_num_prbs             (prb_tag.num_prbs),
     .tag_expected_prbs        (prb_tag.expected_prbs),
     .tag_reference            (prb_tag.reference),
+    .admit_select             (admit_select),
     .head_symbol_key          (head_symbol_key),
     .head_slot_key            (head_slot_key),
     .head_symbol_distance     (head_symbol_distance),

@@ -20,7 +20,7 @@ module rfha_parser (
   output logic [3:0]                        pack_a_count,
   output logic                              pack_a_end,
   output logic                              pack_b_load,
-  output logic [2:0]                        pack_b_lane,
+  output logic [3:0][7:0]                   pack_b_lane,
   output logic [3:0]                        pack_b_count,
   output logic                              section_push,
   output rfha_pkg::section_tag_t            section_tag,
@@ -68,6 +68,7 @@ module rfha_parser (
   logic [63:0] data_d3;
   logic [63:0] data_d4;
   logic [14:0] length_d3;
+  logic [1:0][14:0] length_copy_d3;
   logic [16:0] room_d3;
   logic [17:0] header_room_d3;
   logic [16:0] last_base_d3;
@@ -104,6 +105,14 @@ module rfha_parser (
   logic        header_six;
   logic [16:0] payload_end;
   logic [16:0] payload_last;
+  logic        vlan_next;
+
+  // copies of the packet state for the byte masks and header decode
+  (* keep *) logic [13:0] beat_copy;
+  (* keep *) logic        header_six_copy;
+  (* keep *) logic [16:0] payload_end_copy;
+  logic [1:0][16:0] payload_start_copy;
+  logic [3:0]  fatal_copy;
 
   // section cursor
   logic [16:0] next_header;
@@ -209,8 +218,8 @@ module rfha_parser (
   assign field_sym_inc = header_byte[1][2];
   assign field_start = {header_byte[1][1:0], header_byte[2]};
   assign field_count = header_byte[3];
-  assign comp_width = header_six ? header_byte[4][7:4] : stream_width;
-  assign comp_method = header_six ? header_byte[4][3:0]
+  assign comp_width = header_six_copy ? header_byte[4][7:4] : stream_width;
+  assign comp_method = header_six_copy ? header_byte[4][3:0]
                                   : (stream_method == 2'd2 ? 4'd4 : {2'b00, stream_method});
 
   always_comb begin
@@ -289,7 +298,15 @@ module rfha_parser (
     end
   end
 
-  assign field_size = vlan ? {window[12], window[13]} : {window[8], window[9]};
+  // Copy the VLAN flag for the field and byte selects, which load it 16 bits at a time
+  logic [5:0] vlan_copy;
+
+  for (genvar g = 0; g < 6; g++) begin : g_vlan_copy
+    (* keep *) always_ff @(posedge clk) vlan_copy[g] <= rst_local ? 1'b0 : vlan_next;
+  end
+
+  assign field_size[15:8] = vlan_copy[0] ? window[12] : window[8];
+  assign field_size[7:0] = vlan_copy[1] ? window[13] : window[9];
 
   // Match both tag layouts and pick one late, off the VLAN flag fan-out
   logic [7:0] match_plain;
@@ -302,7 +319,7 @@ module rfha_parser (
       match_tagged[k] = selectors[k].enable
                         && (({window[14], window[15]} ^ selectors[k].eaxc_id) & selectors[k].eaxc_mask) == 16'h0000;
     end
-    match = vlan ? match_tagged : match_plain;
+    match = vlan_copy[2] ? match_tagged : match_plain;
     match_stream = 3'd0;
     for (int k = 7; k >= 0; k--) begin
       if (match[k]) begin
@@ -311,10 +328,10 @@ module rfha_parser (
     end
   end
 
-  assign byte_e10 = vlan ? window[10] : window[6];
-  assign byte_e11 = vlan ? window[11] : window[7];
-  assign byte_e12 = vlan ? window[12] : window[8];
-  assign byte_e13 = vlan ? window[13] : window[9];
+  assign byte_e10 = vlan_copy[2] ? window[10] : window[6];
+  assign byte_e11 = vlan_copy[3] ? window[11] : window[7];
+  assign byte_e12 = vlan_copy[4] ? window[12] : window[8];
+  assign byte_e13 = vlan_copy[5] ? window[13] : window[9];
 
   // Find the first failing field of this beat in byte order
   always_comb begin
@@ -431,13 +448,13 @@ module rfha_parser (
   logic [16:0] beat_stop;
   logic        truncated;
 
-  assign mask_a = {8{region_valid}} & lane_ok & below(region_end, beat_number);
-  assign mask_b = {8{header_here}} & lane_ok & ~below(payload_start, beat_number) & below(payload_end, beat_number);
+  assign mask_a = {8{region_valid}} & lane_ok & below(region_end, beat_copy);
+  assign mask_b = {8{header_here}} & lane_ok & ~below(payload_start_copy[0], beat_copy) & below(payload_end_copy, beat_copy);
   assign end_a = region_valid && (region_last[16:3] <= beat_number || last_pass);
   assign header_overrun = in_sections && header_known && next_header[16:3] == beat_number
-                          && next_header < payload_end && header_end >= payload_end;
+                          && next_header < payload_end_copy && header_end >= payload_end_copy;
   assign beat_stop = beat_base + {13'd0, current_bytes};
-  assign truncated = last_pass && beat_stop < payload_end;
+  assign truncated = last_pass && beat_stop < payload_end_copy;
 
   always_comb begin
     pass_next = '0;
@@ -494,6 +511,15 @@ module rfha_parser (
     end
   end
 
+  for (genvar g = 0; g < 4; g++) begin : g_fatal_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (pass_active && header_here) begin
+        fatal_copy[g] <= section_fatal;
+      end
+    end
+  end
+
   // Add in three 6-bit pieces, the upper two formed for both carries, to keep the carry chain short
   function automatic logic [18:0] split_sum(input logic [17:0] a, input logic [17:0] b, input logic carry_in);
     logic [6:0] low;
@@ -542,9 +568,9 @@ module rfha_parser (
   assign stop_payload_start = sum_payload_start[16:0];
 
   // Compare by the carry out of a subtraction: no carry means the length is below the room
-  assign sum_inside = split_sum({3'd0, length_d3}, ~{1'b0, room_d3}, 1'b1);
-  assign sum_header_inside = split_sum({3'd0, length_d3}, ~{1'b0, header_room_d3[16:0]}, 1'b1);
-  assign sum_overrun = split_sum({1'b0, room_d3}, ~{3'd0, length_d3}, 1'b1);
+  assign sum_inside = split_sum({3'd0, length_copy_d3[0]}, ~{1'b0, room_d3}, 1'b1);
+  assign sum_header_inside = split_sum({3'd0, length_copy_d3[0]}, ~{1'b0, header_room_d3[16:0]}, 1'b1);
+  assign sum_overrun = split_sum({1'b0, room_d3}, ~{3'd0, length_copy_d3[1]}, 1'b1);
   assign stop_inside = !sum_inside[18];
   assign stop_header_inside = !header_room_d3[17] && !sum_header_inside[18];
 
@@ -604,18 +630,14 @@ module rfha_parser (
     else begin
       if (cursor_update) begin
         header_known <= 1'b1;
-        if (section_fatal_held) begin
-          next_header <= payload_end;
-          region_end <= payload_end;
-          region_last <= payload_last;
-        end
-        else begin
-          next_header <= stop_position;
+        next_header[16:8] <= fatal_copy[0] ? payload_end[16:8] : stop_position[16:8];
+        next_header[7:0] <= fatal_copy[3] ? payload_end[7:0] : stop_position[7:0];
+        region_end <= (fatal_copy[1] || !stop_inside) ? payload_end : stop_position;
+        region_last <= (fatal_copy[2] || !stop_inside) ? payload_last : stop_last;
+        if (!section_fatal_held) begin
           header_end <= stop_header_end;
           header_inside <= stop_header_inside;
           payload_start <= stop_payload_start;
-          region_end <= stop_inside ? stop_position : payload_end;
-          region_last <= stop_inside ? stop_last : payload_last;
         end
       end
 
@@ -695,6 +717,52 @@ module rfha_parser (
 
   assign packet_boundary = beat_number == 14'd0;
 
+  // Follow the VLAN flag for its copies
+  always_comb begin
+    vlan_next = vlan;
+    if (pass_active && beat_number == 14'd1) begin
+      vlan_next = byte_8_15[4] == 8'h81 && byte_8_15[5] == 8'h00;
+    end
+    if (pass_active && !replay && current_last) begin
+      vlan_next = 1'b0;
+    end
+  end
+
+  // Copy the beat number and the payload bounds for the byte masks
+  always_ff @(posedge clk) begin
+    if (rst_local) begin
+      beat_copy <= '0;
+    end
+    else if (pass_active && !replay) begin
+      if (current_last) begin
+        beat_copy <= '0;
+      end
+      else if (beat_copy != 14'h3fff) begin
+        beat_copy <= beat_copy + 14'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_local && pass_active && beat_number == 14'd2) begin
+      header_six_copy <= stream_settings[match_stream].comp_hdr_present;
+      payload_end_copy <= (vlan ? 17'd22 : 17'd18) + {1'b0, field_size};
+    end
+  end
+
+  // Copy the payload start for the byte mask and for the stage 2 bases
+  for (genvar g = 0; g < 2; g++) begin : g_payload_start_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_local && cursor_update && !section_fatal_held) begin
+        payload_start_copy[g] <= stop_payload_start;
+      end
+      if (!rst_local && pass_active && beat_number == 14'd2) begin
+        payload_start_copy[g] <= (vlan ? 17'd34 : 17'd30) + (stream_settings[match_stream].comp_hdr_present ? 17'd2 : 17'd0);
+      end
+    end
+  end
+
   // Snapshot the settings that travel with the sections
   logic snapshot_clk;
 
@@ -705,17 +773,53 @@ module rfha_parser (
     .gated_clk   (snapshot_clk)
   );
 
+  // Decode the stream twice for the settings selects, about 17 loads a line
+  logic [1:0][7:0] stream_select;
+
+  for (genvar g = 0; g < 2; g++) begin : g_stream_select
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_local && pass_active && beat_number == 14'd2) begin
+        stream_select[g] <= 8'd1 << match_stream;
+      end
+    end
+  end
+
+  // Pick each stream's reference bit by symbol before the stream select
+  logic [7:0]  reference_bit;
+  logic [1:0]  modulation_pick;
+  logic        reference_pick;
+  logic [15:0] gain_mant_pick;
+  logic [3:0]  gain_exp_pick;
+  logic [10:0] mod_scale_pick;
+
+  always_comb begin
+    modulation_pick = '0;
+    reference_pick = 1'b0;
+    gain_mant_pick = '0;
+    gain_exp_pick = '0;
+    mod_scale_pick = '0;
+    for (int k = 0; k < 8; k++) begin
+      reference_bit[k] = stream_settings[k].ref_mask[byte_e13[3:0]];
+      reference_pick = reference_pick | (stream_select[0][k] & reference_bit[k]);
+      gain_mant_pick = gain_mant_pick | ({16{stream_select[0][k]}} & stream_settings[k].gain_mant);
+      modulation_pick = modulation_pick | ({2{stream_select[1][k]}} & stream_settings[k].modulation);
+      gain_exp_pick = gain_exp_pick | ({4{stream_select[1][k]}} & stream_settings[k].gain_exp);
+      mod_scale_pick = mod_scale_pick | ({11{stream_select[1][k]}} & stream_settings[k].mod_scale);
+    end
+  end
+
   always_ff @(posedge snapshot_clk) begin
     snap_stream <= stream;
     snap_frame <= byte_e11;
     snap_subframe <= byte_e12[7:4];
     snap_slot <= byte_e13[6];
     snap_symbol <= byte_e13[3:0];
-    snap_modulation <= stream_settings[stream].modulation;
-    snap_reference <= stream_settings[stream].ref_mask[byte_e13[3:0]];
-    snap_gain_mant <= stream_settings[stream].gain_mant;
-    snap_gain_exp <= stream_settings[stream].gain_exp;
-    snap_mod_scale <= stream_settings[stream].mod_scale;
+    snap_modulation <= modulation_pick;
+    snap_reference <= reference_pick;
+    snap_gain_mant <= gain_mant_pick;
+    snap_gain_exp <= gain_exp_pick;
+    snap_mod_scale <= mod_scale_pick;
     snap_global <= global_settings;
   end
 
@@ -740,14 +844,38 @@ module rfha_parser (
     end
   end
 
+  // Copy the replay flag once per data byte
+  logic [7:0] replay_copy_d2;
+
+  for (genvar g = 0; g < 8; g++) begin : g_replay_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_local && advance) begin
+        replay_copy_d2[g] <= pass_next.replay;
+      end
+    end
+  end
+
   // Take the stage 2 beat from the beat registers: it is the previous beat, or the
   // current one after a replay, and neither changes before stage 2 moves on.
   always_ff @(posedge clk) begin
     if (advance) begin
-      data_d3 <= pass_d2.replay ? current_data : previous_data;
+      for (int j = 0; j < 8; j++) begin
+        data_d3[8*j +: 8] <= replay_copy_d2[j] ? current_data[8*j +: 8] : previous_data[8*j +: 8];
+      end
       data_d4 <= data_d3;
       length_d3 <= length_d2;
       overrun_d4 <= !sum_overrun[18];
+    end
+  end
+
+  // Copy the length for the three compares
+  for (genvar g = 0; g < 2; g++) begin : g_length_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (advance) begin
+        length_copy_d3[g] <= length_d2;
+      end
     end
   end
 
@@ -774,8 +902,8 @@ module rfha_parser (
   assign sum_room = split_sum(gap_end, gap_start, 1'b1);
   assign sum_header_room = split_sum(gap_sum, gap_carry, 1'b0);
   assign sum_last_base = split_sum({1'b0, payload_start}, '1, 1'b0);
-  assign sum_header_base = split_sum({1'b0, payload_start}, header_six ? 18'd5 : 18'd3, 1'b0);
-  assign sum_payload_base = split_sum({1'b0, payload_start}, header_six ? 18'd6 : 18'd4, 1'b0);
+  assign sum_header_base = split_sum({1'b0, payload_start_copy[1]}, header_six ? 18'd5 : 18'd3, 1'b0);
+  assign sum_payload_base = split_sum({1'b0, payload_start_copy[1]}, header_six ? 18'd6 : 18'd4, 1'b0);
 
   always_ff @(posedge clk) begin
     if (advance) begin
@@ -873,6 +1001,16 @@ module rfha_parser (
     end
   end
 
+  // Send the second lane one-hot, one copy per two bytes of the packer funnel
+  for (genvar g = 0; g < 4; g++) begin : g_pack_b_lane
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (advance) begin
+        pack_b_lane[g] <= 8'd1 << first_lane(kept_b);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (advance) begin
       pack_data <= data_d4;
@@ -880,7 +1018,6 @@ module rfha_parser (
       pack_a_count <= lane_count(kept_a);
       pack_a_end <= pass_d4.valid && pass_d4.end_a && section_keep;
       pack_b_load <= pass_d4.valid && keep_b;
-      pack_b_lane <= first_lane(kept_b);
       pack_b_count <= lane_count(kept_b);
     end
     if (advance && keep_b) begin

@@ -25,9 +25,9 @@ module rfha_prb_assembly (
 
   import rfha_pkg::*;
 
-  // Launch select copies: 16 for the buffer bytes and three for the PRB fields
-  localparam int SELECT_GROUPS = 16;
-  localparam int FIELD_SELECTS = 3;
+  // Launch select copies: 24 for the buffer bytes and seven for the PRB fields
+  localparam int SELECT_GROUPS = 24;
+  localparam int FIELD_SELECTS = 7;
 
   // Bytes per PRB of each format code
   function automatic logic [5:0] format_bytes(input logic [2:0] format);
@@ -77,6 +77,11 @@ module rfha_prb_assembly (
 
   // assembly cursor
   logic [2:0]    lane;
+  logic [7:0][2:0] lane_copy;
+  logic [1:0][2:0] need_copy;
+  logic [1:0][5:0] fill_copy;
+  logic [1:0][3:0] available_copy;
+  (* keep *) logic       target_copy;
   logic [3:0]    available;
   logic [5:0]    fill;
   logic [5:0]    need;
@@ -88,6 +93,7 @@ module rfha_prb_assembly (
   logic [1:0][47:0][7:0] buffer;
   logic [1:0][2:0]       buffer_rotate;
   logic [1:0]            held;
+  logic [1:0][4:0]       held_copy;
   logic [1:0]            releasable;
   logic [1:0]            buffer_last;
   logic [1:0]            buffer_first;
@@ -112,10 +118,13 @@ module rfha_prb_assembly (
   logic            word_end;
   logic [3:0]      next_count;
 
+  // Copy the spare flag once per head byte and once for the end and count
+  logic [8:0] spare_copy;
+
   assign fifo_pop = fifo_valid && !(head_valid && spare_valid);
   assign word_bytes = head_word[63:0];
   assign word_end = head_word[64];
-  assign next_count = spare_valid ? spare_word[67:64] : fifo_head[67:64];
+  assign next_count = spare_copy[8] ? spare_word[67:64] : fifo_head[67:64];
 
   //--------------------------------------------------------------------------
   // Decide this cycle's moves
@@ -140,7 +149,6 @@ module rfha_prb_assembly (
   logic       stay;
   logic       section_done;
   logic       load_section;
-  logic [2:0] rotate_first;
   logic [2:0] rotate_second;
 
   // Compare the head word with the PRB from registers alone
@@ -169,7 +177,6 @@ module rfha_prb_assembly (
   assign stay = complete && !word_done;
   assign section_done = word_done && word_end;
   assign load_section = section_valid && (!section_active || section_done);
-  assign rotate_first = fill == 6'd0 ? lane : buffer_rotate[target];
   assign rotate_second = lane + need[2:0];
 
   //--------------------------------------------------------------------------
@@ -192,9 +199,24 @@ module rfha_prb_assembly (
     end
   end
 
+  for (genvar g = 0; g < 9; g++) begin : g_spare_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst_local) begin
+        spare_copy[g] <= 1'b0;
+      end
+      else begin
+        spare_copy[g] <= spare_copy[g] ? !word_done : spare_load;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (head_load) begin
-      head_word <= spare_valid ? {spare_word[68], spare_word[63:0]} : {fifo_head[68], fifo_head[63:0]};
+      for (int j = 0; j < 8; j++) begin
+        head_word[8*j +: 8] <= spare_copy[j] ? spare_word[8*j +: 8] : fifo_head[8*j +: 8];
+      end
+      head_word[64] <= spare_copy[8] ? spare_word[68] : fifo_head[68];
     end
     if (spare_load) begin
       spare_word <= fifo_head;
@@ -210,7 +232,7 @@ module rfha_prb_assembly (
 
   always_comb begin
     for (int j = 0; j < 48; j++) begin
-      fill_window[j] = 6'(j) >= fill && 7'(j) < {1'b0, fill} + 7'd8;
+      fill_window[j] = 6'(j) >= fill_copy[j / 24] && 7'(j) < {1'b0, fill_copy[j / 24]} + 7'd8;
     end
   end
 
@@ -219,12 +241,19 @@ module rfha_prb_assembly (
     logic            write_first;
     logic            write_second;
 
-    assign write_first = word_ok && target == 1'(b);
+    assign write_first = word_ok && target_copy == 1'(b);
     assign write_second = second_piece && other == 1'(b);
 
+    // Rotate each pair of bytes by its own lane copy
     always_comb begin
       for (int i = 0; i < 8; i++) begin
-        rotated[i] = word_bytes[3'(i) + (write_first ? rotate_first : rotate_second)];
+        logic [2:0] pair_lane;
+        logic [2:0] pair_first;
+        logic [2:0] pair_second;
+        pair_lane = lane_copy[4 * b + i / 2];
+        pair_first = fill == 6'd0 ? pair_lane : buffer_rotate[target_copy];
+        pair_second = pair_lane + need_copy[b];
+        rotated[i] = word_bytes[3'(i) + (write_first ? pair_first : pair_second)];
       end
     end
 
@@ -255,11 +284,21 @@ module rfha_prb_assembly (
 
     // Follow the section while the buffer is not held, so a held buffer keeps its own
     always_ff @(posedge clk) begin
-      if (!held[b]) begin
+      if (!held_copy[b][0]) begin
         buffer_slot[b] <= current_slot;
         buffer_format[b] <= current_format;
-        buffer_scale[b] <= current_scale;
-        buffer_triple[b] <= current_triple;
+      end
+      if (!held_copy[b][1]) begin
+        buffer_scale[b][5:0] <= current_scale[5:0];
+      end
+      if (!held_copy[b][2]) begin
+        buffer_scale[b][10:6] <= current_scale[10:6];
+      end
+      if (!held_copy[b][3]) begin
+        buffer_triple[b][6:0] <= current_triple[6:0];
+      end
+      if (!held_copy[b][4]) begin
+        buffer_triple[b][12:7] <= current_triple[12:7];
       end
     end
   end
@@ -319,6 +358,13 @@ module rfha_prb_assembly (
     end
   end
 
+  // Copy the held flags for the buffer field enables
+  for (genvar b = 0; b < 2; b++) begin : g_held_copy
+    for (genvar c = 0; c < 5; c++) begin : g_copy
+      (* keep *) always_ff @(posedge clk) held_copy[b][c] <= rst_local ? 1'b0 : held_next[b];
+    end
+  end
+
   // Copy the launch select once per group of buffer bytes, one-hot by buffer
   logic [SELECT_GROUPS-1:0][1:0] select_copy;
 
@@ -336,9 +382,37 @@ module rfha_prb_assembly (
   // Cursor and section
   //--------------------------------------------------------------------------
 
-  logic [5:0] load_bytes;
+  // Copy the load slot one-hot, once for the format and start and once for the scaler
+  logic [1:0][7:0] load_select;
+  logic [2:0]      load_format;
+  logic [8:0]      load_start;
+  logic [10:0]     load_scale;
+  logic [5:0]      load_bytes;
 
-  assign load_bytes = format_bytes(store_format[load_slot]);
+  for (genvar g = 0; g < 2; g++) begin : g_load_select
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst_local) begin
+        load_select[g] <= 8'd1;
+      end
+      else if (load_section) begin
+        load_select[g] <= {load_select[g][6:0], load_select[g][7]};
+      end
+    end
+  end
+
+  always_comb begin
+    load_format = '0;
+    load_start = '0;
+    load_scale = '0;
+    for (int e = 0; e < 8; e++) begin
+      load_format = load_format | ({3{load_select[0][e]}} & store_format[e]);
+      load_start = load_start | ({9{load_select[0][e]}} & store_tag[e].start_prb);
+      load_scale = load_scale | ({11{load_select[1][e]}} & store_scale[e]);
+    end
+  end
+
+  assign load_bytes = format_bytes(load_format);
 
   always_ff @(posedge clk) begin
     if (rst_local) begin
@@ -348,6 +422,7 @@ module rfha_prb_assembly (
       fill <= '0;
       need <= 6'd1;
       target <= 1'b0;
+      target_copy <= 1'b0;
       first <= 1'b1;
     end
     else begin
@@ -363,6 +438,7 @@ module rfha_prb_assembly (
       if (word_ok) begin
         if (complete) begin
           target <= other;
+          target_copy <= !target_copy;
           index <= index + 9'd1;
           first <= 1'b0;
           if (second_piece) begin
@@ -389,8 +465,71 @@ module rfha_prb_assembly (
         section_active <= 1'b1;
         fill <= '0;
         need <= load_bytes;
-        index <= store_tag[load_slot].start_prb;
+        index <= load_start;
         first <= 1'b1;
+      end
+    end
+  end
+
+  // Copy the lane once per buffer and byte pair of the rotators, and the low bits
+  // of the need once per buffer
+  for (genvar g = 0; g < 8; g++) begin : g_lane_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst_local || head_load) begin
+        lane_copy[g] <= '0;
+      end
+      else if (stay) begin
+        lane_copy[g] <= lane_copy[g] + need_copy[g / 4];
+      end
+    end
+  end
+
+  for (genvar g = 0; g < 2; g++) begin : g_need_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst_local) begin
+        need_copy[g] <= 3'd1;
+      end
+      else if (load_section) begin
+        need_copy[g] <= load_bytes[2:0];
+      end
+      else if (word_ok && complete) begin
+        need_copy[g] <= second_piece ? current_bytes[2:0] - rest[2:0] : current_bytes[2:0];
+      end
+      else if (word_ok) begin
+        need_copy[g] <= need_copy[g] - available_copy[0][2:0];
+      end
+    end
+  end
+
+  // Copy the fill once per half of the buffer bytes, and the word count for the copies' updates
+  for (genvar g = 0; g < 2; g++) begin : g_fill_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst_local || load_section || section_done) begin
+        fill_copy[g] <= '0;
+      end
+      else if (word_ok && complete) begin
+        fill_copy[g] <= second_piece ? {2'b00, rest} : 6'd0;
+      end
+      else if (word_ok) begin
+        fill_copy[g] <= fill_copy[g] + {2'b00, available_copy[1]};
+      end
+    end
+  end
+
+  for (genvar g = 0; g < 2; g++) begin : g_available_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst_local) begin
+        available_copy[g] <= '0;
+      end
+      else if (head_load) begin
+        available_copy[g] <= next_count;
+      end
+      else if (stay) begin
+        available_copy[g] <= rest;
       end
     end
   end
@@ -398,12 +537,12 @@ module rfha_prb_assembly (
   always_ff @(posedge clk) begin
     if (load_section) begin
       current_slot <= load_slot;
-      current_format <= store_format[load_slot];
-      current_scale <= store_scale[load_slot];
-      current_triple <= {store_scale[load_slot], 1'b0} + 12'(store_scale[load_slot]);
+      current_format <= load_format;
+      current_scale <= load_scale;
+      current_triple <= {load_scale, 1'b0} + 12'(load_scale);
       current_bytes <= load_bytes;
-      bytes_three <= store_format[load_slot] == 3'd4;
-      bytes_six <= store_format[load_slot] == 3'd5;
+      bytes_three <= load_format == 3'd4;
+      bytes_six <= load_format == 3'd5;
     end
   end
 
@@ -481,11 +620,11 @@ module rfha_prb_assembly (
 
   always_comb begin
     for (int j = 0; j < 48; j++) begin
-      launch_bytes[j] = ({8{select_copy[j / 3][0]}} & buffer[0][j]) | ({8{select_copy[j / 3][1]}} & buffer[1][j]);
+      launch_bytes[j] = ({8{select_copy[j / 2][0]}} & buffer[0][j]) | ({8{select_copy[j / 2][1]}} & buffer[1][j]);
     end
   end
 
-  assign launch_slot = field_select[2] ? buffer_slot[1] : buffer_slot[0];
+  assign launch_slot = field_select[4] ? buffer_slot[1] : buffer_slot[0];
 
   // Launch whenever the output register is empty or handing its PRB over
   logic       output_clk;
@@ -506,11 +645,13 @@ module rfha_prb_assembly (
   always_ff @(posedge output_clk) begin
     prb_bytes <= launch_bytes;
     prb_format <= field_select[0] ? buffer_format[1] : buffer_format[0];
-    prb_scale <= field_select[0] ? buffer_scale[1] : buffer_scale[0];
-    prb_triple <= field_select[1] ? buffer_triple[1] : buffer_triple[0];
-    prb_index <= field_select[2] ? buffer_index[1] : buffer_index[0];
-    prb_first <= field_select[2] ? buffer_first[1] : buffer_first[0];
-    prb_last <= field_select[2] ? buffer_last[1] : buffer_last[0];
+    prb_scale[4:0] <= field_select[0] ? buffer_scale[1][4:0] : buffer_scale[0][4:0];
+    prb_scale[10:5] <= field_select[1] ? buffer_scale[1][10:5] : buffer_scale[0][10:5];
+    prb_triple[6:0] <= field_select[2] ? buffer_triple[1][6:0] : buffer_triple[0][6:0];
+    prb_triple[12:7] <= field_select[3] ? buffer_triple[1][12:7] : buffer_triple[0][12:7];
+    prb_index <= field_select[5] ? buffer_index[1] : buffer_index[0];
+    prb_first <= field_select[6] ? buffer_first[1] : buffer_first[0];
+    prb_last <= field_select[6] ? buffer_last[1] : buffer_last[0];
     prb_tag <= store_tag[launch_slot];
     output_slot <= launch_slot;
   end

@@ -11,7 +11,8 @@ module rfha_section_keys (
   output logic [16:0]            symbol_key,
   output logic [12:0]            slot_key,
   output logic [17:0]            symbol_distance,
-  output logic [13:0]            slot_distance
+  output logic [13:0]            slot_distance,
+  output logic [2:0][7:0]        admit_select
 );
 
   logic [16:0] frame_symbols;
@@ -31,6 +32,11 @@ module rfha_section_keys (
     for (int k = 0; k < 8; k++) begin
       stream_select[k] <= tag_stream == 3'(k);
     end
+  end
+
+  // Decode the stream again for the tracker's reads of its stream tables
+  for (genvar g = 0; g < 3; g++) begin : g_admit_select
+    (* keep *) always_ff @(posedge clk) admit_select[g] <= 8'd1 << tag_stream;
   end
 
   // Pick the stream's newest symbol with the decoded stream

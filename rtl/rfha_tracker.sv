@@ -13,6 +13,7 @@ module rfha_tracker (
   input  logic [8:0]             tag_num_prbs,
   input  logic [8:0]             tag_expected_prbs,
   input  logic                   tag_reference,
+  input  logic [2:0][7:0]        admit_select,
   input  logic [16:0]            head_symbol_key,
   input  logic [12:0]            head_slot_key,
   input  logic [17:0]            head_symbol_distance,
@@ -68,6 +69,7 @@ module rfha_tracker (
 
   // section under decision
   logic [2:0]  admit_stream;
+  logic [1:0][2:0] admit_stream_copy;
   logic [1:0]  admit_slot;
   logic [8:0]  admit_prb;
   logic [8:0]  admit_start;
@@ -80,6 +82,7 @@ module rfha_tracker (
   logic [4:0]  admit_skipped;
   logic [1:0]  admit_count;
   logic        admit_newest;
+  logic [2:0]  admit_newest_copy;
   logic [16:0] admit_newest_key;
   logic [1:0]  admit_references;
   logic [8:0]  admit_end_newest;
@@ -122,6 +125,7 @@ module rfha_tracker (
   logic       slot_current;
   logic       command_active;
   logic [3:0] command_stream;
+  logic [1:0] command_count;
   logic       close_served;
   logic [8:0] last_expected;
 
@@ -144,8 +148,10 @@ module rfha_tracker (
   assign accept_first = accept & prb_first;
   assign accept_next = accept & ~prb_first & ~section_drop;
   assign store_enable = accept_first | accept_next;
-  assign store_symbol_key = prb_first ? head_symbol_key : section_symbol_key;
-  assign store_slot_key = prb_first ? head_slot_key : section_slot_key;
+  // Steer the stored keys by the accept, which matches the first flag whenever the
+  // slot stores, to keep the 30 key selects off the first flag.
+  assign store_symbol_key = accept_first ? head_symbol_key : section_symbol_key;
+  assign store_slot_key = accept_first ? head_slot_key : section_slot_key;
   assign section_end = (tag_num_prbs == 9'd0) ? 9'(rfha_pkg::PRBS) : tag_start_prb + tag_num_prbs;
 
   // Classify the head's distances before it is taken
@@ -248,7 +254,7 @@ module rfha_tracker (
     end
   end
 
-  assign scan_capture = (admit_state == SCAN) & ~command_stream[3] & (open_count[command_stream[2:0]] != 2'd0);
+  assign scan_capture = (admit_state == SCAN) & ~command_stream[3] & (command_count != 2'd0);
   assign state_change = (admit_state == DECIDE) | scan_capture | sweep_finished;
 
   // Drive items to the arrival check
@@ -287,7 +293,98 @@ module rfha_tracker (
     end
   end
 
+  // Read the stream tables for a section's first PRB with the decoded stream
+  // The key stage decodes the stream from the tag one cycle early. The tag holds
+  // still from then on, because a first PRB waits for its keys unaccepted.
+  logic [1:0]  admit_count_pick;
+  logic        admit_newest_pick;
+  logic [16:0] admit_newest_key_pick;
+  logic [1:0]  admit_references_pick;
+  logic [8:0]  admit_end_zero_pick;
+  logic [8:0]  admit_end_one_pick;
+
+  always_comb begin
+    admit_count_pick = '0;
+    admit_newest_pick = 1'b0;
+    admit_newest_key_pick = '0;
+    admit_references_pick = '0;
+    admit_end_zero_pick = '0;
+    admit_end_one_pick = '0;
+    for (int k = 0; k < 8; k++) begin
+      admit_newest_key_pick = admit_newest_key_pick | ({17{admit_select[0][k]}} & newest_key[k]);
+      admit_count_pick = admit_count_pick | ({2{admit_select[1][k]}} & open_count[k]);
+      admit_newest_pick = admit_newest_pick | (admit_select[1][k] & newest_buffer[k]);
+      admit_references_pick = admit_references_pick | ({2{admit_select[1][k]}} & buffer_reference[k]);
+      admit_end_zero_pick = admit_end_zero_pick | ({9{admit_select[1][k]}} & buffer_end[k][0]);
+      admit_end_one_pick = admit_end_one_pick | ({9{admit_select[2][k]}} & buffer_end[k][1]);
+    end
+  end
+
+  // Read the stream tables for a close command with the command's own one-hot copies
+  logic [1:0][7:0] command_select;
+  logic            command_start;
+  logic            command_step;
+  logic [16:0]     command_newest_key;
+  logic            command_newest;
+  logic [1:0]      command_references;
+
+  assign command_start = (admit_state == IDLE) && !accept_first && close_wanted && !in_section && !command_active;
+  assign command_step = (admit_state == SCAN) && !command_stream[3];
+
+  // Decode the next command stream, whose logic the counter shares
+  logic [2:0] command_stream_next;
+
+  assign command_stream_next = command_start ? 3'd0 : (command_step ? command_stream[2:0] + 3'd1 : command_stream[2:0]);
+
+  for (genvar g = 0; g < 2; g++) begin : g_command_select
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        command_select[g] <= 8'd1;
+      end
+      else begin
+        command_select[g] <= 8'd1 << command_stream_next;
+      end
+    end
+  end
+
+  always_comb begin
+    command_count = '0;
+    command_newest_key = '0;
+    command_newest = 1'b0;
+    command_references = '0;
+    for (int k = 0; k < 8; k++) begin
+      command_newest_key = command_newest_key | ({17{command_select[0][k]}} & newest_key[k]);
+      command_count = command_count | ({2{command_select[1][k]}} & open_count[k]);
+      command_newest = command_newest | (command_select[1][k] & newest_buffer[k]);
+      command_references = command_references | ({2{command_select[1][k]}} & buffer_reference[k]);
+    end
+  end
+
+  // Copy the stream and newest buffer of the decision for the table writes
+  for (genvar g = 0; g < 2; g++) begin : g_admit_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (accept_first) begin
+        admit_stream_copy[g] <= tag_stream;
+      end
+      else if (scan_capture) begin
+        admit_stream_copy[g] <= command_stream[2:0];
+      end
+    end
+  end
+
+  for (genvar g = 0; g < 3; g++) begin : g_newest_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (accept_first) begin
+        admit_newest_copy[g] <= admit_newest_pick;
+      end
+    end
+  end
+
   // Capture a section's first PRB
+
   always_ff @(posedge clk) begin
     if (accept_first) begin
       admit_stream <= tag_stream;
@@ -301,12 +398,12 @@ module rfha_tracker (
       admit_symbol_key <= head_symbol_key;
       admit_slot_key <= head_slot_key;
       admit_skipped <= head_symbol_distance[4:0] - 5'd1;
-      admit_count <= open_count[tag_stream];
-      admit_newest <= newest_buffer[tag_stream];
-      admit_newest_key <= newest_key[tag_stream];
-      admit_references <= buffer_reference[tag_stream];
-      admit_end_newest <= buffer_end[tag_stream][newest_buffer[tag_stream]];
-      admit_end_older <= buffer_end[tag_stream][~newest_buffer[tag_stream]];
+      admit_count <= admit_count_pick;
+      admit_newest <= admit_newest_pick;
+      admit_newest_key <= admit_newest_key_pick;
+      admit_references <= admit_references_pick;
+      admit_end_newest <= admit_newest_pick ? admit_end_one_pick : admit_end_zero_pick;
+      admit_end_older <= admit_newest_pick ? admit_end_zero_pick : admit_end_one_pick;
       slot_same <= head_slot_same;
       slot_behind <= head_slot_behind;
       symbol_same <= head_symbol_same;
@@ -337,9 +434,9 @@ module rfha_tracker (
       section_buffer <= decide_buffer;
     end
     else if (scan_capture) begin
-      closing_key <= newest_key[command_stream[2:0]];
-      closing_buffer <= newest_buffer[command_stream[2:0]];
-      closing_reference <= buffer_reference[command_stream[2:0]];
+      closing_key <= command_newest_key;
+      closing_buffer <= command_newest;
+      closing_reference <= command_references;
     end
   end
 
@@ -352,16 +449,24 @@ module rfha_tracker (
       open_count[admit_stream] <= (tracking && symbol_next) ? 2'd2 : 2'd1;
     end
     else if (scan_capture) begin
-      open_count[command_stream[2:0]] <= 2'd0;
+      for (int k = 0; k < 8; k++) begin
+        if (command_select[1][k]) begin
+          open_count[k] <= 2'd0;
+        end
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if ((admit_state == DECIDE) && !drop) begin
-      buffer_end[admit_stream][decide_buffer] <= admit_end;
+      buffer_end[admit_stream_copy[0]][decide_buffer] <= admit_end;
       if (opens) begin
-        newest_key[admit_stream] <= admit_symbol_key;
-        buffer_reference[admit_stream][~newest_now] <= admit_reference;
+        newest_key[admit_stream_copy[1]] <= admit_symbol_key;
+        for (int b = 0; b < 2; b++) begin
+          if (admit_newest_copy[b] != 1'(b)) begin
+            buffer_reference[admit_stream][b] <= admit_reference;
+          end
+        end
       end
     end
   end
@@ -372,7 +477,7 @@ module rfha_tracker (
       newest_buffer <= '0;
     end
     else if ((admit_state == DECIDE) && !drop && opens) begin
-      newest_buffer[admit_stream] <= ~newest_now;
+      newest_buffer[admit_stream] <= ~admit_newest_copy[2];
     end
   end
 
@@ -459,7 +564,7 @@ module rfha_tracker (
           else begin
             command_stream <= command_stream + 4'd1;
             if (scan_capture) begin
-              emit_older <= open_count[command_stream[2:0]] == 2'd2;
+              emit_older <= command_count == 2'd2;
               emit_newer <= 1'b1;
               emit_sweep <= 1'b0;
               emit_prb <= 1'b0;
