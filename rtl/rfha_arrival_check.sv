@@ -402,8 +402,9 @@ module rfha_arrival_check #(
   // Copy the close flag once per bit of the received count and once per half of the others
   logic [12:0] close_copy;
 
+  // Load them from the row copies, two or less each, to keep the close flag itself light
   for (genvar g = 0; g < 13; g++) begin : g_close_copy
-    (* keep *) always_ff @(posedge clk) close_copy[g] <= probe_close;
+    (* keep *) always_ff @(posedge clk) close_copy[g] <= probe_close_copy[g % 8];
   end
 
   // Count arrivals of each open symbol

@@ -152,7 +152,7 @@ module rfha_beat_sequencer #(
   // issue queue, entry 0 is the head
   // occupied is a thermometer code: entry i holds an item when bit i is set.
   logic [DEPTH-1:0]            occupied;
-  logic [1:0][DEPTH-1:0]       occupied_copy;
+  logic [2:0][DEPTH-1:0]       occupied_copy;
   logic [DEPTH-1:0]            entry_close;
   logic [DEPTH-1:0]            entry_command;
   logic [DEPTH-1:0][2:0]       entry_stream;
@@ -208,13 +208,10 @@ module rfha_beat_sequencer #(
       hold_query_stream = entry_stream[0];
       hold_query_prb = entry_prb[0];
     end
-    else if (occupied_copy[1][1]) begin
-      hold_query_stream = entry_stream[1];
-      hold_query_prb = entry_prb[1];
-    end
     else begin
-      hold_query_stream = push_stream;
-      hold_query_prb = push_prb;
+      hold_query_stream = occupied_copy[1][1] ? entry_stream[1] : push_stream;
+      hold_query_prb[3:0] = occupied_copy[1][1] ? entry_prb[1][3:0] : push_prb[3:0];
+      hold_query_prb[8:4] = occupied_copy[2][1] ? entry_prb[1][8:4] : push_prb[8:4];
     end
   end
 
@@ -293,10 +290,10 @@ module rfha_beat_sequencer #(
   end
 
   // Copy the occupied code for the count fields of the queue entries and for the query
-  logic [1:0][DEPTH-1:0] copy_kept;
-  logic [1:0][DEPTH-1:0] copy_shifted;
+  logic [2:0][DEPTH-1:0] copy_kept;
+  logic [2:0][DEPTH-1:0] copy_shifted;
 
-  for (genvar g = 0; g < 2; g++) begin : g_occupied_copy
+  for (genvar g = 0; g < 3; g++) begin : g_occupied_copy
     assign copy_kept[g] = {DEPTH{push_valid}} & ~occupied_copy[g] & {occupied_copy[g][DEPTH-2:0], 1'b1};
     assign copy_shifted[g] = {DEPTH{push_valid}} & occupied_copy[g] & ~{1'b0, occupied_copy[g][DEPTH-1:1]};
 

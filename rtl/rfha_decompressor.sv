@@ -28,8 +28,8 @@ module rfha_decompressor #(
   localparam int OFFSET [8] = '{0, 8, 8, 8, 0, 0, 0, 0};
 
   // One slot select copy for every two payload bytes and one for each of bytes 44
-  // to 46. Byte 47 feeds the most candidates and takes three copies.
-  localparam int BYTE_GROUPS = 28;
+  // to 46. Byte 47 feeds the most candidates and takes four copies.
+  localparam int BYTE_GROUPS = 29;
 
   function automatic int select_group(input int byte_index, input int bit_index);
     if (byte_index < 44) begin
@@ -39,7 +39,7 @@ module rfha_decompressor #(
       return byte_index - 22;
     end
     else begin
-      return bit_index < 4 ? 25 : (bit_index < 6 ? 26 : 27);
+      return bit_index < 4 ? 25 : (bit_index < 6 ? 26 : bit_index + 21);
     end
   endfunction
 

@@ -78,10 +78,10 @@ module rfha_prb_assembly (
   // assembly cursor
   logic [2:0]    lane;
   logic [7:0][2:0] lane_copy;
-  logic [1:0][2:0] need_copy;
+  logic [3:0][2:0] need_copy;
   logic [1:0][5:0] fill_copy;
   logic [1:0][3:0] available_copy;
-  (* keep *) logic       target_copy;
+  logic [1:0]      target_copy;
   logic [3:0]    available;
   logic [5:0]    fill;
   logic [5:0]    need;
@@ -241,7 +241,7 @@ module rfha_prb_assembly (
     logic            write_first;
     logic            write_second;
 
-    assign write_first = word_ok && target_copy == 1'(b);
+    assign write_first = word_ok && target_copy[b] == 1'(b);
     assign write_second = second_piece && other == 1'(b);
 
     // Rotate each pair of bytes by its own lane copy
@@ -251,8 +251,8 @@ module rfha_prb_assembly (
         logic [2:0] pair_first;
         logic [2:0] pair_second;
         pair_lane = lane_copy[4 * b + i / 2];
-        pair_first = fill == 6'd0 ? pair_lane : buffer_rotate[target_copy];
-        pair_second = pair_lane + need_copy[b];
+        pair_first = fill == 6'd0 ? pair_lane : buffer_rotate[target_copy[b]];
+        pair_second = pair_lane + need_copy[2 * b + i / 4];
         rotated[i] = word_bytes[3'(i) + (write_first ? pair_first : pair_second)];
       end
     end
@@ -422,7 +422,6 @@ module rfha_prb_assembly (
       fill <= '0;
       need <= 6'd1;
       target <= 1'b0;
-      target_copy <= 1'b0;
       first <= 1'b1;
     end
     else begin
@@ -438,7 +437,6 @@ module rfha_prb_assembly (
       if (word_ok) begin
         if (complete) begin
           target <= other;
-          target_copy <= !target_copy;
           index <= index + 9'd1;
           first <= 1'b0;
           if (second_piece) begin
@@ -471,8 +469,8 @@ module rfha_prb_assembly (
     end
   end
 
-  // Copy the lane once per buffer and byte pair of the rotators, and the low bits
-  // of the need once per buffer
+  // Copy the lane once per buffer and byte pair of the rotators, the low bits of
+  // the need once per two lane copies and the target once per buffer
   for (genvar g = 0; g < 8; g++) begin : g_lane_copy
     (* keep *)
     always_ff @(posedge clk) begin
@@ -480,12 +478,24 @@ module rfha_prb_assembly (
         lane_copy[g] <= '0;
       end
       else if (stay) begin
-        lane_copy[g] <= lane_copy[g] + need_copy[g / 4];
+        lane_copy[g] <= lane_copy[g] + need_copy[g / 2];
       end
     end
   end
 
-  for (genvar g = 0; g < 2; g++) begin : g_need_copy
+  for (genvar g = 0; g < 2; g++) begin : g_target_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst_local) begin
+        target_copy[g] <= 1'b0;
+      end
+      else if (complete) begin
+        target_copy[g] <= !target_copy[g];
+      end
+    end
+  end
+
+  for (genvar g = 0; g < 4; g++) begin : g_need_copy
     (* keep *)
     always_ff @(posedge clk) begin
       if (rst_local) begin
