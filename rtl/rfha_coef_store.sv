@@ -57,8 +57,27 @@ module rfha_coef_store (
   assign incoming.address = {write_stream[1:0], write_prb};
   assign incoming.word = coef[30] ? {1'b1, write_slot_tag, coef[29:0]} : 39'd0;
 
+  // Select the head, one copy of the queue flag for each slice of 9 bits
+  localparam int HEAD_BITS = $bits(write_t);
+  localparam int HEAD_SLICE = 9;
+  localparam int HEAD_SLICES = (HEAD_BITS + HEAD_SLICE - 1) / HEAD_SLICE;
+
+  logic [HEAD_SLICES-1:0] queue_copy;
+  logic [HEAD_BITS-1:0]   queued_bits;
+  logic [HEAD_BITS-1:0]   incoming_bits;
+  logic [HEAD_BITS-1:0]   head_bits;
+
   assign head_valid = queue_valid || coef_valid;
-  assign head = queue_valid ? queued : incoming;
+  assign queued_bits = queued;
+  assign incoming_bits = incoming;
+
+  always_comb begin
+    for (int bit_index = 0; bit_index < HEAD_BITS; bit_index++) begin
+      head_bits[bit_index] = queue_copy[bit_index / HEAD_SLICE] ? queued_bits[bit_index] : incoming_bits[bit_index];
+    end
+  end
+
+  assign head = head_bits;
   assign write_now = head_valid && !clearing && !(read_now && read_bank == head.bank);
   assign coef_written = write_now;
 
@@ -67,6 +86,17 @@ module rfha_coef_store (
       queue_valid <= 1'b0;
     end else begin
       queue_valid <= head_valid && !write_now;
+    end
+  end
+
+  for (genvar slice = 0; slice < HEAD_SLICES; slice++) begin : g_queue_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        queue_copy[slice] <= 1'b0;
+      end else begin
+        queue_copy[slice] <= head_valid && !write_now;
+      end
     end
   end
 
@@ -91,6 +121,20 @@ module rfha_coef_store (
     end
   end
 
+  // Copy the clear flag for the two address selects and the two halves of the data
+  logic [3:0] clearing_copy;
+
+  for (genvar part = 0; part < 4; part++) begin : g_clearing_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        clearing_copy[part] <= 1'b1;
+      end else if (clearing && clear_count == 11'd2047) begin
+        clearing_copy[part] <= 1'b0;
+      end
+    end
+  end
+
   // Select the bank pins: a read from d0, else the clear or the queued write
   // A read on one bank leaves the other free for the queued word, so each
   // bank's enable and write come from d0 through one gate behind register
@@ -110,13 +154,15 @@ module rfha_coef_store (
       bank_write[bank] = clearing || (!bank_read[bank] && bank_pending[bank]);
       if (bank_read[bank]) begin
         bank_address[bank] = {d0_tag.stream[1:0], d0_tag.prb};
-      end else if (clearing) begin
+      end else if (clearing_copy[bank]) begin
         bank_address[bank] = clear_count;
       end else begin
         bank_address[bank] = head.address;
       end
     end
-    bank_write_data = clearing ? 39'd0 : head.word;
+    for (int bit_index = 0; bit_index < 39; bit_index++) begin
+      bank_write_data[bit_index] = clearing_copy[2 + bit_index / 20] ? 1'b0 : head.word[bit_index];
+    end
   end
 
   // Place the two banks

@@ -105,12 +105,42 @@ module rfha_correlator #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (low_read_q2) begin
-      pattern_low <= pattern_read_data;
+  // Copy the load enables, one for each byte of the pattern words
+  logic [7:0] low_read_copy_q2;
+  logic [1:0] high_read_copy_q2;
+
+  for (genvar part = 0; part < 8; part++) begin : g_low_read_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        low_read_copy_q2[part] <= 1'b0;
+      end else begin
+        low_read_copy_q2[part] <= low_read_q1;
+      end
     end
-    if (high_read_q2) begin
-      pattern_high <= pattern_read_data[15:0];
+  end
+
+  for (genvar part = 0; part < 2; part++) begin : g_high_read_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        high_read_copy_q2[part] <= 1'b0;
+      end else begin
+        high_read_copy_q2[part] <= high_read_q1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int part = 0; part < 8; part++) begin
+      if (low_read_copy_q2[part]) begin
+        pattern_low[8 * part +: 8] <= pattern_read_data[8 * part +: 8];
+      end
+    end
+    for (int part = 0; part < 2; part++) begin
+      if (high_read_copy_q2[part]) begin
+        pattern_high[8 * part +: 8] <= pattern_read_data[8 * part +: 8];
+      end
     end
   end
 
@@ -258,9 +288,29 @@ module rfha_correlator #(
 
   rfha_clock_gate u_gate_sum (.clk(clk), .enable(valid_r5), .test_enable(scan_en), .gated_clk(clock_sum));
 
+  // Copy the first-beat flag, one for each group of 7 sum bits
+  logic [1:0][2:0] first_copy_r5;
+
+  for (genvar part = 0; part < 2; part++) begin : g_first_copy
+    for (genvar slice = 0; slice < 3; slice++) begin : g_slice
+      (* keep *)
+      always_ff @(posedge clk) begin
+        first_copy_r5[part][slice] <= control_r4.first;
+      end
+    end
+  end
+
+  logic signed [20:0] running_re;
+  logic signed [20:0] running_im;
+
+  assign running_re = sum_re + 21'(beat_re_r5);
+  assign running_im = sum_im + 21'(beat_im_r5);
+
   always_ff @(posedge clock_sum) begin
-    sum_re <= (control_r5.first ? 21'sd0 : sum_re) + 21'(beat_re_r5);
-    sum_im <= (control_r5.first ? 21'sd0 : sum_im) + 21'(beat_im_r5);
+    for (int bit_index = 0; bit_index < 21; bit_index++) begin
+      sum_re[bit_index] <= first_copy_r5[0][bit_index / 7] ? beat_re_r5[bit_index < 20 ? bit_index : 19] : running_re[bit_index];
+      sum_im[bit_index] <= first_copy_r5[1][bit_index / 7] ? beat_im_r5[bit_index < 20 ? bit_index : 19] : running_im[bit_index];
+    end
     sum_index <= control_r5.index;
   end
 

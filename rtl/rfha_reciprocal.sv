@@ -53,8 +53,6 @@ module rfha_reciprocal #(
       valid_n2 <= 1'b0;
       valid_n3 <= 1'b0;
       valid_n4 <= 1'b0;
-      second_n4 <= 1'b0;
-      valid_n5 <= 1'b0;
       valid_g1 <= 1'b0;
       valid_g2 <= 1'b0;
     end else begin
@@ -62,10 +60,44 @@ module rfha_reciprocal #(
       valid_n2 <= valid_n1;
       valid_n3 <= valid_n2;
       valid_n4 <= valid_n3;
-      second_n4 <= valid_n4;
-      valid_n5 <= valid_n4;
       valid_g1 <= valid_n4 || second_n4;
       valid_g2 <= valid_g1;
+    end
+  end
+
+  // Keep second_n4 apart from valid_n5, which has the same input
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_n5 <= 1'b0;
+    end else begin
+      valid_n5 <= valid_n4;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      second_n4 <= 1'b0;
+    end else begin
+      second_n4 <= valid_n4;
+    end
+  end
+
+  // Copy the stage valids that steer many bits
+  logic [1:0] valid_copy_n1;
+  logic [1:0] second_copy_n4;
+
+  for (genvar part = 0; part < 2; part++) begin : g_valid_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        valid_copy_n1[part] <= 1'b0;
+        second_copy_n4[part] <= 1'b0;
+      end else begin
+        valid_copy_n1[part] <= sum_valid;
+        second_copy_n4[part] <= valid_n4;
+      end
     end
   end
 
@@ -106,10 +138,12 @@ module rfha_reciprocal #(
   assign gain_exp_index = index_n1;
 
   always_ff @(posedge clk) begin
-    if (valid_n1) begin
+    if (valid_copy_n1[0]) begin
       index_n2 <= index_n1;
       zero_n2 <= magnitude_n1 == '0;
       shift_n2 <= length - 5'd1;
+    end
+    if (valid_copy_n1[1]) begin
       exponent_n2 <= 6'(length) + 6'd2 + 6'(gain_exp);
     end
   end
@@ -264,7 +298,11 @@ module rfha_reciprocal #(
   logic [29:0] gain_level1 [6];
   logic [29:0] gain_level2 [4];
 
-  assign operand = second_n4 ? magnitude_im_n4 : magnitude_re_n4;
+  always_comb begin
+    for (int bit_index = 0; bit_index < 13; bit_index++) begin
+      operand[bit_index] = second_copy_n4[bit_index / 7] ? magnitude_im_n4[bit_index] : magnitude_re_n4[bit_index];
+    end
+  end
   assign gain_mant_index = index_n4;
 
   always_comb begin
