@@ -10,6 +10,7 @@ module rfha_coef_store (
   output logic [30:0]         old_coef,
   input  logic                coef_valid,
   input  logic [30:0]         coef,
+  input  logic [5:0]          coef_present,
   input  logic [7:0]          coef_slot_tag,
   input  logic [2:0]          coef_stream,
   input  logic [8:0]          coef_prb,
@@ -55,11 +56,23 @@ module rfha_coef_store (
 
   assign incoming.bank = write_stream[2];
   assign incoming.address = {write_stream[1:0], write_prb};
-  assign incoming.word = coef[30] ? {1'b1, write_slot_tag, coef[29:0]} : 39'd0;
+  // Gate the word with its own copies of the present bit
+  logic [38:0] present_word;
+  logic [38:0] present_mask;
 
-  // Select the head, one copy of the queue flag for each slice of 9 bits
+  assign present_word = {1'b1, write_slot_tag, coef[29:0]};
+
+  always_comb begin
+    for (int bit_index = 0; bit_index < 39; bit_index++) begin
+      present_mask[bit_index] = coef_present[bit_index / 7];
+    end
+  end
+
+  assign incoming.word = present_word & present_mask;
+
+  // Select the head, one copy of the queue flag for each slice of 6 bits
   localparam int HEAD_BITS = $bits(write_t);
-  localparam int HEAD_SLICE = 9;
+  localparam int HEAD_SLICE = 6;
   localparam int HEAD_SLICES = (HEAD_BITS + HEAD_SLICE - 1) / HEAD_SLICE;
 
   logic [HEAD_SLICES-1:0] queue_copy;

@@ -16,7 +16,8 @@ module rfha_correlator #(
   output logic                          sum_valid,
   output logic [INDEX_WIDTH-1:0]        sum_index,
   output logic signed [20:0]            sum_re,
-  output logic signed [20:0]            sum_im
+  output logic signed [20:0]            sum_im,
+  output logic [1:0][4:0]               sum_negative
 );
 
   localparam int BEAT_BITS = 2 * LANES;
@@ -213,11 +214,35 @@ module rfha_correlator #(
   end
 
   // Pick the beat's pattern bits
+  // The shifter is written level by level, and each group of 8 bits of a
+  // level takes its select from its own copy of the position.
   logic [79:0]          pattern_window;
   logic [BEAT_BITS-1:0] pattern_bits;
+  logic [9:0][6:0]      position_copy_r3;
+  logic [79:0]          window_level [8];
+
+  for (genvar slice = 0; slice < 10; slice++) begin : g_position_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      position_copy_r3[slice] <= control_r2.position;
+    end
+  end
 
   assign pattern_window = {pattern_high, pattern_low};
-  assign pattern_bits = BEAT_BITS'(pattern_window >> control_r3.position);
+
+  always_comb begin
+    window_level[0] = pattern_window;
+    for (int level = 0; level < 7; level++) begin
+      for (int bit_index = 0; bit_index < 80; bit_index++) begin
+        logic shifted_bit;
+        shifted_bit = bit_index + (1 << level) < 80 ? window_level[level][bit_index + (1 << level)] : 1'b0;
+        window_level[level + 1][bit_index] = position_copy_r3[bit_index / 8][level] ? shifted_bit
+                                                                                     : window_level[level][bit_index];
+      end
+    end
+  end
+
+  assign pattern_bits = window_level[7][BEAT_BITS-1:0];
 
   // Multiply by the conjugate pattern, which adds +-(I+Q) or +-(I-Q) to each part
   logic [16:0]      term_re [LANES];
@@ -312,6 +337,15 @@ module rfha_correlator #(
       sum_im[bit_index] <= first_copy_r5[1][bit_index / 7] ? beat_im_r5[bit_index < 20 ? bit_index : 19] : running_im[bit_index];
     end
     sum_index <= control_r5.index;
+  end
+
+  // Copy the sign of each sum for the reciprocal, one for each group of 5 bits
+  for (genvar slice = 0; slice < 5; slice++) begin : g_sign_copy
+    (* keep *)
+    always_ff @(posedge clock_sum) begin
+      sum_negative[0][slice] <= first_copy_r5[0][2] ? beat_re_r5[19] : running_re[20];
+      sum_negative[1][slice] <= first_copy_r5[1][2] ? beat_im_r5[19] : running_im[20];
+    end
   end
 
 endmodule

@@ -1,6 +1,8 @@
 // Pipelined radix-2 restoring divider
 module rfha_divider #(
-  parameter int TAG_WIDTH = 8
+  parameter int TAG_WIDTH = 8,
+  parameter int COPY_BIT = 0,
+  parameter int COPIES = 1
 ) (
   input  logic                 clk,
   input  logic                 rst,
@@ -11,6 +13,7 @@ module rfha_divider #(
   input  logic [25:0]          divisor,
   output logic                 out_valid,
   output logic [TAG_WIDTH-1:0] out_tag,
+  output logic [COPIES-1:0]    out_copy,
   output logic [11:0]          quotient
 );
 
@@ -71,6 +74,16 @@ module rfha_divider #(
     end
 
     assign stage[index+1] = next_q;
+
+    // Copy one tag bit of the last stage for a wide consumer
+    if (index == STAGES - 1) begin : g_tag_copy
+      for (genvar copy = 0; copy < COPIES; copy++) begin : g_copy
+        (* keep *)
+        always_ff @(posedge stage_clock) begin
+          out_copy[copy] <= next.tag[COPY_BIT];
+        end
+      end
+    end
   end
 
   assign out_valid = valid[STAGES];

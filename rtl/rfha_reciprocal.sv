@@ -9,6 +9,7 @@ module rfha_reciprocal #(
   input  logic [INDEX_WIDTH-1:0] sum_index,
   input  logic signed [20:0]     sum_re,
   input  logic signed [20:0]     sum_im,
+  input  logic [1:0][4:0]        sum_negative,
   output logic [INDEX_WIDTH-1:0] estimate_index,
   input  logic signed [20:0]     estimate_re,
   input  logic signed [20:0]     estimate_im,
@@ -17,8 +18,10 @@ module rfha_reciprocal #(
   output logic [INDEX_WIDTH-1:0] gain_mant_index,
   input  logic [15:0]            gain_mant,
   output logic                   coef_valid,
+  output logic                   coef_valid_copy,
   output logic [INDEX_WIDTH-1:0] coef_index,
-  output logic [30:0]            coef
+  output logic [30:0]            coef,
+  output logic [5:0]             coef_present
 );
 
   // Radix-4 Booth digit of a multiplier: select one or two times the
@@ -107,8 +110,19 @@ module rfha_reciprocal #(
   logic [INDEX_WIDTH-1:0] index_n1;
   logic [20:0]            magnitude_n1;
 
-  assign magnitude_re = sum_re[20] ? 21'(-sum_re) : 21'(sum_re);
-  assign magnitude_im = sum_im[20] ? 21'(-sum_im) : 21'(sum_im);
+  // Take each sign from its own copy for every group of 5 bits
+  logic [20:0] negated_re;
+  logic [20:0] negated_im;
+
+  assign negated_re = 21'(-sum_re);
+  assign negated_im = 21'(-sum_im);
+
+  always_comb begin
+    for (int bit_index = 0; bit_index < 21; bit_index++) begin
+      magnitude_re[bit_index] = sum_negative[0][bit_index / 5] ? negated_re[bit_index] : sum_re[bit_index];
+      magnitude_im[bit_index] = sum_negative[1][bit_index / 5] ? negated_im[bit_index] : sum_im[bit_index];
+    end
+  end
 
   logic clock_n1;
 
@@ -123,7 +137,6 @@ module rfha_reciprocal #(
   logic [4:0]             length;
   logic [INDEX_WIDTH-1:0] index_n2;
   logic                   zero_n2;
-  logic [4:0]             shift_n2;
   logic [5:0]             exponent_n2;
 
   always_comb begin
@@ -141,7 +154,6 @@ module rfha_reciprocal #(
     if (valid_copy_n1[0]) begin
       index_n2 <= index_n1;
       zero_n2 <= magnitude_n1 == '0;
-      shift_n2 <= length - 5'd1;
     end
     if (valid_copy_n1[1]) begin
       exponent_n2 <= 6'(length) + 6'd2 + 6'(gain_exp);
@@ -157,9 +169,37 @@ module rfha_reciprocal #(
   logic signed [12:0]     a_re_n3;
   logic signed [12:0]     a_im_n3;
 
+  // Copy the shift for each part and each byte of the shifter levels
+  logic              clock_n2;
+  logic [1:0][3:0][4:0] shift_copy_n2;
+
+  rfha_clock_gate u_gate_n2 (.clk(clk), .enable(valid_n1), .test_enable(scan_en), .gated_clk(clock_n2));
+
+  for (genvar part = 0; part < 2; part++) begin : g_shift_copy
+    for (genvar slice = 0; slice < 4; slice++) begin : g_slice
+      (* keep *)
+      always_ff @(posedge clock_n2) begin
+        shift_copy_n2[part][slice] <= length - 5'd1;
+      end
+    end
+  end
+
+  function automatic logic [31:0] normalize(input logic [20:0] value, input logic [3:0][4:0] shift);
+    logic [31:0] level_value [6];
+    level_value[0] = {value, 11'b0};
+    for (int level = 0; level < 5; level++) begin
+      for (int bit_index = 0; bit_index < 32; bit_index++) begin
+        logic shifted_bit;
+        shifted_bit = bit_index + (1 << level) < 32 ? level_value[level][bit_index + (1 << level)] : level_value[level][31];
+        level_value[level + 1][bit_index] = shift[bit_index / 8][level] ? shifted_bit : level_value[level][bit_index];
+      end
+    end
+    return level_value[5];
+  endfunction
+
   assign estimate_index = index_n2;
-  assign wide_re = {estimate_re, 11'b0} >>> shift_n2;
-  assign wide_im = {estimate_im, 11'b0} >>> shift_n2;
+  assign wide_re = normalize(estimate_re, shift_copy_n2[0]);
+  assign wide_im = normalize(estimate_im, shift_copy_n2[1]);
 
   logic clock_n3;
 
@@ -186,12 +226,38 @@ module rfha_reciprocal #(
 
   rfha_clock_gate u_gate_n4 (.clk(clk), .enable(valid_n3), .test_enable(scan_en), .gated_clk(clock_n4));
 
+  // Register the Booth digits of both squares, one copy for each third of a row
+  logic [1:0][12:0]           magnitude_n3;
+  digit_t [1:0][6:0]          square_digit;
+  digit_t [1:0][2:0][6:0]     square_digit_n4;
+
+  assign magnitude_n3[0] = a_re_n3[12] ? 13'(-a_re_n3) : 13'(a_re_n3);
+  assign magnitude_n3[1] = a_im_n3[12] ? 13'(-a_im_n3) : 13'(a_im_n3);
+
+  always_comb begin
+    for (int part = 0; part < 2; part++) begin
+      for (int position = 0; position < 7; position++) begin
+        square_digit[part][position] = booth_digit({position == 6 ? 1'b0 : magnitude_n3[part][2 * position + 1],
+                                                    magnitude_n3[part][2 * position],
+                                                    position == 0 ? 1'b0 : magnitude_n3[part][2 * position - 1]});
+      end
+    end
+  end
+
+  for (genvar third = 0; third < 3; third++) begin : g_digit_copy
+    (* keep *)
+    always_ff @(posedge clock_n4) begin
+      square_digit_n4[0][third] <= square_digit[0];
+      square_digit_n4[1][third] <= square_digit[1];
+    end
+  end
+
   always_ff @(posedge clock_n4) begin
     index_n4 <= index_n3;
     zero_n4 <= zero_n3;
     exponent_n4 <= exponent_n3;
-    magnitude_re_n4 <= a_re_n3[12] ? 13'(-a_re_n3) : 13'(a_re_n3);
-    magnitude_im_n4 <= a_im_n3[12] ? 13'(-a_im_n3) : 13'(a_im_n3);
+    magnitude_re_n4 <= magnitude_n3[0];
+    magnitude_im_n4 <= magnitude_n3[1];
     negative_i_n4 <= a_re_n3[12];
     negative_q_n4 <= !a_im_n3[12] && a_im_n3 != '0;
   end
@@ -208,24 +274,38 @@ module rfha_reciprocal #(
   assign square_operand[0] = magnitude_re_n4;
   assign square_operand[1] = magnitude_im_n4;
 
+  // Form a row with its sign as one inverted bit 14 above its weight
+  // A negative row would otherwise repeat its sign up to bit 26, and every
+  // copy of that bit loads the digit. The constant in the last row
+  // completes the sign extension of all 14 rows modulo 2^27.
+  function automatic logic [26:0] square_row(input logic [12:0] value, input digit_t digit, input int position);
+    logic [13:0] multiple;
+    multiple = digit.one ? 14'(value) : (digit.two ? {value, 1'b0} : 14'd0);
+    return 27'({!digit.negative, digit.negative ? ~multiple : multiple}) << (2 * position);
+  endfunction
+
+  logic [26:0] sign_constant;
+
   always_comb begin
+    sign_constant = '0;
     for (int part = 0; part < 2; part++) begin
       for (int position = 0; position < 7; position++) begin
-        logic [2:0]  window;
-        digit_t      digit;
-        logic [26:0] multiple;
-        window = {position == 6 ? 1'b0 : square_operand[part][2 * position + 1], square_operand[part][2 * position],
-                  position == 0 ? 1'b0 : square_operand[part][2 * position - 1]};
-        digit = booth_digit(window);
-        multiple = digit.one ? 27'(square_operand[part]) : (digit.two ? 27'({square_operand[part], 1'b0}) : 27'd0);
-        square_rows[7 * part + position] = (digit.negative ? ~multiple : multiple) << (2 * position);
-        square_negative[part][position] = digit.negative;
+        logic [26:0] low_mask;
+        logic [26:0] middle_mask;
+        low_mask = (27'd1 << (2 * position + 5)) - 27'd1;
+        middle_mask = ((27'd1 << (2 * position + 10)) - 27'd1) & ~low_mask;
+        square_rows[7 * part + position] = (square_row(square_operand[part], square_digit_n4[part][0][position], position) & low_mask)
+                                           | (square_row(square_operand[part], square_digit_n4[part][1][position], position) & middle_mask)
+                                           | (square_row(square_operand[part], square_digit_n4[part][2][position], position)
+                                              & ~(low_mask | middle_mask));
+        square_negative[part][position] = square_digit_n4[part][0][position].negative;
+        sign_constant = sign_constant - (27'd1 << (2 * position + 14));
       end
     end
 
     // Both squares add their ones for negative digits at the same weights,
     // so each pair goes into one row as a two-bit sum.
-    square_rows[14] = '0;
+    square_rows[14] = sign_constant;
     for (int position = 0; position < 7; position++) begin
       square_rows[14][2 * position] = square_negative[0][position] ^ square_negative[1][position];
       square_rows[14][2 * position + 1] = square_negative[0][position] & square_negative[1][position];
@@ -377,8 +457,9 @@ module rfha_reciprocal #(
   logic                 quotient_valid;
   logic [TAG_WIDTH-1:0] quotient_tag;
   logic [11:0]          quotient;
+  logic [2:0]           quotient_zero_copy;
 
-  rfha_divider #(.TAG_WIDTH(TAG_WIDTH)) u_divider (
+  rfha_divider #(.TAG_WIDTH(TAG_WIDTH), .COPY_BIT(7), .COPIES(3)) u_divider (
     .clk       (clk),
     .rst       (rst),
     .scan_en   (scan_en),
@@ -388,6 +469,7 @@ module rfha_reciprocal #(
     .divisor   (divisor_n6),
     .out_valid (quotient_valid),
     .out_tag   (quotient_tag),
+    .out_copy  (quotient_zero_copy),
     .quotient  (quotient)
   );
 
@@ -425,6 +507,7 @@ module rfha_reciprocal #(
   end
 
   // Assemble the word without its slot tag
+  (* keep *)
   always_ff @(posedge clk) begin
     if (rst) begin
       coef_valid <= 1'b0;
@@ -433,13 +516,36 @@ module rfha_reciprocal #(
     end
   end
 
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      coef_valid_copy <= 1'b0;
+    end else begin
+      coef_valid_copy <= quotient_valid && quotient_second;
+    end
+  end
+
   logic clock_word;
 
   rfha_clock_gate u_gate_word (.clk(clk), .enable(quotient_valid && quotient_second), .test_enable(scan_en),
                                .gated_clk(clock_word));
 
+  // Take the zero flag of each group of 10 low bits from the divider's copies
+  logic [30:0] word;
+
+  assign word = {1'b1, quotient_exponent, q_value, q_i};
+
   always_ff @(posedge clock_word) begin
-    coef <= quotient_zero ? 31'd0 : {1'b1, quotient_exponent, q_value, q_i};
+    for (int bit_index = 0; bit_index < 31; bit_index++) begin
+      coef[bit_index] <= (bit_index < 30 ? quotient_zero_copy[bit_index / 10] : quotient_zero) ? 1'b0 : word[bit_index];
+    end
+  end
+
+  for (genvar part = 0; part < 6; part++) begin : g_present_copy
+    (* keep *)
+    always_ff @(posedge clock_word) begin
+      coef_present[part] <= !quotient_zero;
+    end
   end
 
 endmodule

@@ -65,6 +65,9 @@ module rfha_reference #(
   logic [INDEX_WIDTH-1:0] gain_mant_index;
   logic [15:0]            gain_mant;
   logic                   coef_valid;
+  logic                   coef_valid_copy;
+  logic [5:0]             coef_present;
+  logic [1:0][4:0]        sum_negative;
   logic [INDEX_WIDTH-1:0] coef_index;
   logic [30:0]            coef;
   logic [INDEX_WIDTH-1:0] entry_index;
@@ -89,6 +92,7 @@ module rfha_reference #(
     .old_coef       (old_coef),
     .coef_valid     (coef_valid),
     .coef           (coef),
+    .coef_present   (coef_present),
     .coef_slot_tag  (entry_slot_tag),
     .coef_stream    (entry_stream),
     .coef_prb       (entry_prb),
@@ -144,7 +148,8 @@ module rfha_reference #(
     .sum_valid           (sum_valid),
     .sum_index           (sum_index),
     .sum_re              (sum_re),
-    .sum_im              (sum_im)
+    .sum_im              (sum_im),
+    .sum_negative        (sum_negative)
   );
 
   rfha_reciprocal #(.INDEX_WIDTH(INDEX_WIDTH)) u_reciprocal (
@@ -155,6 +160,7 @@ module rfha_reference #(
     .sum_index       (sum_index),
     .sum_re          (sum_re),
     .sum_im          (sum_im),
+    .sum_negative    (sum_negative),
     .estimate_index  (estimate_index),
     .estimate_re     (estimate_re),
     .estimate_im     (estimate_im),
@@ -163,8 +169,10 @@ module rfha_reference #(
     .gain_mant_index (gain_mant_index),
     .gain_mant       (gain_mant),
     .coef_valid      (coef_valid),
+    .coef_valid_copy (coef_valid_copy),
     .coef_index      (coef_index),
-    .coef            (coef)
+    .coef            (coef),
+    .coef_present    (coef_present)
   );
 
   rfha_symbol_sums #(.BEATS(BEATS), .INDEX_WIDTH(INDEX_WIDTH), .PRB_LATENCY(PRB_LATENCY)) u_sums (
@@ -173,6 +181,7 @@ module rfha_reference #(
     .scan_en             (scan_en),
     .d0_marker           (d0_marker),
     .coef_valid          (coef_valid),
+    .coef_valid_copy     (coef_valid_copy),
     .coef_index          (coef_index),
     .coef                (coef),
     .entry_index         (entry_index),

@@ -9,6 +9,7 @@ module rfha_symbol_sums #(
   input  logic                    scan_en,
   input  rfha_pkg::close_marker_t d0_marker,
   input  logic                    coef_valid,
+  input  logic                    coef_valid_copy,
   input  logic [INDEX_WIDTH-1:0]  coef_index,
   input  logic [30:0]             coef,
   output logic [INDEX_WIDTH-1:0]  entry_index,
@@ -244,7 +245,7 @@ module rfha_symbol_sums #(
       if (rst) begin
         second_copy[slice] <= 1'b0;
       end else begin
-        second_copy[slice] <= coef_valid;
+        second_copy[slice] <= coef_valid_copy;
       end
     end
   end
@@ -425,7 +426,7 @@ module rfha_symbol_sums #(
   logic [34:0] rows_i_e1 [4];
   logic [34:0] rows_q_e1 [4];
   logic [5:0]  exponent_e1;
-  logic [5:0]  exponent_copy_e1;
+  logic [1:0][5:0] exponent_copy_e1;
   logic        clock_e1;
 
   rfha_clock_gate u_gate_e1 (.clk(clk), .enable(valid_e0), .test_enable(scan_en), .gated_clk(clock_e1));
@@ -442,9 +443,11 @@ module rfha_symbol_sums #(
     exponent_e1 <= exponent_e0;
   end
 
-  (* keep *)
-  always_ff @(posedge clock_e1) begin
-    exponent_copy_e1 <= exponent_e0;
+  for (genvar half_index = 0; half_index < 2; half_index++) begin : g_exponent_copy
+    (* keep *)
+    always_ff @(posedge clock_e1) begin
+      exponent_copy_e1[half_index] <= exponent_e0;
+    end
   end
 
   // Finish the complex product P
@@ -469,18 +472,19 @@ module rfha_symbol_sums #(
   // Decode the rounding shift k = x - 8 for x > 8, and the left shift 8 - x otherwise
   // Shifts past 34 bits round every P to zero, so k is clamped there.
   localparam int SHIFT_SLICE = 9;
-  localparam int BIAS_SLICES = 4;
+  localparam int BIAS_SLICES = 6;
 
   logic signed [34:0]           product_i_e2;
   logic signed [34:0]           product_q_e2;
   logic [1:0][BIAS_SLICES-1:0]  negative_copy_e2;
   logic                         shift_right_e2;
-  logic [1:0]                   shift_right_copy_e2;
+  logic [3:0]                   shift_right_copy_e2;
   logic [5:0]                   right_amount_e2;
   logic [3:0]                   left_amount_e2;
   logic [35:0]                  below_half_e2;
   logic [5:0]                   right_amount;
-  logic [5:0]                   mask_amount;
+  logic [1:0][5:0]              mask_amount;
+  logic [1:0][35:0]             below_half;
   logic [34:0]                  product_i;
   logic [34:0]                  product_q;
   logic                         clock_e2;
@@ -489,7 +493,13 @@ module rfha_symbol_sums #(
   rfha_carry_add #(.WIDTH(35)) u_product_q_add (.a(level5_q[0]), .b(level5_q[1]), .sum(product_q));
 
   assign right_amount = exponent_e1 > 6'd42 ? 6'd34 : exponent_e1 - 6'd8;
-  assign mask_amount = exponent_copy_e1 > 6'd42 ? 6'd34 : exponent_copy_e1 - 6'd8;
+  always_comb begin
+    for (int half_index = 0; half_index < 2; half_index++) begin
+      mask_amount[half_index] = exponent_copy_e1[half_index] > 6'd42 ? 6'd34 : exponent_copy_e1[half_index] - 6'd8;
+      below_half[half_index] = exponent_copy_e1[half_index] > 6'd8 ? ~({36{1'b1}} << (mask_amount[half_index] - 6'd1))
+                                                                   : 36'd0;
+    end
+  end
 
   rfha_clock_gate u_gate_e2 (.clk(clk), .enable(valid_e1), .test_enable(scan_en), .gated_clk(clock_e2));
 
@@ -499,7 +509,7 @@ module rfha_symbol_sums #(
     product_q_e2 <= product_q;
     right_amount_e2 <= right_amount;
     left_amount_e2 <= 4'(6'd8 - exponent_e1);
-    below_half_e2 <= exponent_copy_e1 > 6'd8 ? ~({36{1'b1}} << (mask_amount - 6'd1)) : 36'd0;
+    below_half_e2 <= {below_half[1][35:18], below_half[0][17:0]};
   end
 
   // Copy the sign of P and the shift direction for each slice of the rounding bias
@@ -516,7 +526,7 @@ module rfha_symbol_sums #(
     shift_right_e2 <= exponent_e1 > 6'd8;
   end
 
-  for (genvar slice = 0; slice < 2; slice++) begin : g_shift_right_copy
+  for (genvar slice = 0; slice < 4; slice++) begin : g_shift_right_copy
     (* keep *)
     always_ff @(posedge clock_e2) begin
       shift_right_copy_e2[slice] <= exponent_e1 > 6'd8;
@@ -532,6 +542,7 @@ module rfha_symbol_sums #(
   logic [35:0]                                 bias_q;
   logic signed [35:0]                          biased_i_e3;
   logic signed [35:0]                          biased_q_e3;
+  logic [1:0]                                  sign_copy_e3;
   logic [1:0][LEFT_SLICES-1:0]                 shift_right_e3;
   logic [1:0][RIGHT_SLICES-1:0][5:0]           right_amount_e3;
   logic [1:0][LEFT_SLICES-1:0][3:0]            left_amount_e3;
@@ -539,19 +550,33 @@ module rfha_symbol_sums #(
 
   always_comb begin
     for (int bit_index = 0; bit_index < 36; bit_index++) begin
-      half[bit_index] = shift_right_copy_e2[bit_index / 18] && !below_half_e2[bit_index]
+      half[bit_index] = shift_right_copy_e2[bit_index / 9] && !below_half_e2[bit_index]
                         && (bit_index == 0 || below_half_e2[bit_index - 1]);
-      bias_i[bit_index] = negative_copy_e2[0][bit_index / SHIFT_SLICE] ? below_half_e2[bit_index] : half[bit_index];
-      bias_q[bit_index] = negative_copy_e2[1][bit_index / SHIFT_SLICE] ? below_half_e2[bit_index] : half[bit_index];
+      bias_i[bit_index] = negative_copy_e2[0][bit_index / 6] ? below_half_e2[bit_index] : half[bit_index];
+      bias_q[bit_index] = negative_copy_e2[1][bit_index / 6] ? below_half_e2[bit_index] : half[bit_index];
     end
   end
 
   rfha_clock_gate u_gate_e3 (.clk(clk), .enable(valid_e2), .test_enable(scan_en), .gated_clk(clock_e3));
 
+  logic [35:0] biased_i;
+  logic [35:0] biased_q;
+
+  assign biased_i = 36'(product_i_e2) + $signed(bias_i);
+  assign biased_q = 36'(product_q_e2) + $signed(bias_q);
+
   always_ff @(posedge clock_e3) begin
     control_e3 <= control_e2;
-    biased_i_e3 <= 36'(product_i_e2) + $signed(bias_i);
-    biased_q_e3 <= 36'(product_q_e2) + $signed(bias_q);
+    biased_i_e3 <= biased_i;
+    biased_q_e3 <= biased_q;
+  end
+
+  // Copy the sign of each biased part for the left shifter
+  for (genvar part = 0; part < 2; part++) begin : g_sign_copy
+    (* keep *)
+    always_ff @(posedge clock_e3) begin
+      sign_copy_e3[part] <= part == 0 ? biased_i[35] : biased_q[35];
+    end
   end
 
   // Copy the shift controls for each part and each slice of the shifters
@@ -584,7 +609,7 @@ module rfha_symbol_sums #(
     return value[31:0];
   endfunction
 
-  function automatic logic [43:0] shift_part(input logic [35:0] value, input logic [LEFT_SLICES-1:0] right_select,
+  function automatic logic [43:0] shift_part(input logic [35:0] value, input logic sign, input logic [LEFT_SLICES-1:0] right_select,
                                              input logic [RIGHT_SLICES-1:0][5:0] right_shift,
                                              input logic [LEFT_SLICES-1:0][3:0] left_shift);
     logic [35:0] right_level [7];
@@ -599,7 +624,7 @@ module rfha_symbol_sums #(
                                                                                          : right_level[level][bit_index];
       end
     end
-    left_level[0] = 44'($signed(value));
+    left_level[0] = {{8{sign}}, value};
     for (int level = 0; level < 4; level++) begin
       for (int bit_index = 0; bit_index < 44; bit_index++) begin
         logic shifted_bit;
@@ -621,8 +646,8 @@ module rfha_symbol_sums #(
   logic signed [31:0] term_q_e4;
   logic               clock_e4;
 
-  assign shifted_i = shift_part(biased_i_e3, shift_right_e3[0], right_amount_e3[0], left_amount_e3[0]);
-  assign shifted_q = shift_part(biased_q_e3, shift_right_e3[1], right_amount_e3[1], left_amount_e3[1]);
+  assign shifted_i = shift_part(biased_i_e3, sign_copy_e3[0], shift_right_e3[0], right_amount_e3[0], left_amount_e3[0]);
+  assign shifted_q = shift_part(biased_q_e3, sign_copy_e3[1], shift_right_e3[1], right_amount_e3[1], left_amount_e3[1]);
 
   rfha_clock_gate u_gate_e4 (.clk(clk), .enable(valid_e3), .test_enable(scan_en), .gated_clk(clock_e4));
 
@@ -644,7 +669,7 @@ module rfha_symbol_sums #(
   logic [3:0]                   read_set_next;
   logic [3:0]                   read_set;
   logic [128/SUM_SLICE-1:0][15:0] read_set_select;
-  logic [64/SUM_SLICE-1:0]      read_drift;
+  logic [7:0]                   read_drift;
   logic                         marker_read;
   logic [1:0][63:0]             total_e5;
 
@@ -666,10 +691,29 @@ module rfha_symbol_sums #(
     end
   end
 
-  for (genvar slice = 0; slice < 64 / SUM_SLICE; slice++) begin : g_read_drift_copy
+  for (genvar slice = 0; slice < 8; slice++) begin : g_read_drift_copy
     (* keep *)
     always_ff @(posedge clk) begin
       read_drift[slice] <= control_e2.drift;
+    end
+  end
+
+  // Decide a cycle ahead whether the record takes a half from the add stage
+  // A term reaches e5 only when valid_e4 is set, so comparing the e4 fields
+  // with the next read set gives the same answer as comparing at e5.
+  logic [1:0][7:0] forward;
+
+  for (genvar half_index = 0; half_index < 2; half_index++) begin : g_forward_copy
+    for (genvar slice = 0; slice < 8; slice++) begin : g_slice
+      (* keep *)
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          forward[half_index][slice] <= 1'b0;
+        end else begin
+          forward[half_index][slice] <= valid_e4 && control_e4.enable && control_e4.set == read_set_next
+                                        && 32'(control_e4.drift) == half_index;
+        end
+      end
     end
   end
 
@@ -690,15 +734,21 @@ module rfha_symbol_sums #(
     end
   end
 
-  assign read_stale = stale[read_set];
+  // Read the stale bits through the decoded set of each half
+  always_comb begin
+    read_stale = '0;
+    for (int set = 0; set < 16; set++) begin
+      read_stale[0] |= stale[set][0] & read_set_select[0][set];
+      read_stale[1] |= stale[set][1] & read_set_select[64 / SUM_SLICE][set];
+    end
+  end
 
   always_comb begin
     for (int half_index = 0; half_index < 2; half_index++) begin
       read_pairs[half_index] = read_stale[half_index] ? 64'd0 : read_sums[64 * half_index +: 64];
-      if (valid_e5 && control_e5.enable && control_e5.set == read_set && 32'(control_e5.drift) == half_index) begin
-        record_pairs[half_index] = total_e5[half_index];
-      end else begin
-        record_pairs[half_index] = read_pairs[half_index];
+      for (int bit_index = 0; bit_index < 64; bit_index++) begin
+        record_pairs[half_index][bit_index] = forward[half_index][bit_index / 8] ? total_e5[half_index][bit_index]
+                                                                                : read_pairs[half_index][bit_index];
       end
     end
   end
@@ -706,7 +756,7 @@ module rfha_symbol_sums #(
   always_ff @(posedge clk) begin
     read_q <= record_pairs;
     for (int bit_index = 0; bit_index < 64; bit_index++) begin
-      pair_q[bit_index] <= read_drift[bit_index / SUM_SLICE] ? read_pairs[1][bit_index] : read_pairs[0][bit_index];
+      pair_q[bit_index] <= read_drift[bit_index / 8] ? read_pairs[1][bit_index] : read_pairs[0][bit_index];
     end
   end
 
