@@ -139,7 +139,7 @@ module rfha_accumulator (
   logic [8:0]  read_index;
   logic        read_issue;
   logic        zero_pending;
-  logic [8:0]  zero_index;
+  logic [1:0][8:0] zero_index;
   logic        flight_first;
   logic        flight_first_bank;
   logic        flight_first_last;
@@ -182,8 +182,15 @@ module rfha_accumulator (
     end
   end
 
+  // Zero index copies, one for each bank's port registers
+  for (genvar bank = 0; bank < 2; bank++) begin : zero_banks
+    (* keep *)
+    always_ff @(posedge clk) begin
+      zero_index[bank] <= read_index;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    zero_index <= read_index;
     flight_first_bank <= read_index[0];
     flight_first_last <= read_index == 9'(LAST_PRB);
     flight_second_last <= flight_first_last;
@@ -307,7 +314,7 @@ module rfha_accumulator (
           bank_write[bank] <= 1'b1;
         end else if (read_request_d9 & (read_prb_d9[0] == 1'(bank))) begin
           bank_enable[bank] <= 1'b1;
-        end else if (zero_pending & (zero_index[0] == 1'(bank))) begin
+        end else if (zero_pending & (zero_index[bank][0] == 1'(bank))) begin
           bank_enable[bank] <= 1'b1;
           bank_write[bank] <= 1'b1;
         end else if (read_issue & (read_index[0] == 1'(bank))) begin
@@ -326,8 +333,8 @@ module rfha_accumulator (
         bank_address[bank] <= write_prb_d11[8:1];
       end else if (read_request_d9 & (read_prb_d9[0] == 1'(bank))) begin
         bank_address[bank] <= read_prb_d9[8:1];
-      end else if (zero_pending & (zero_index[0] == 1'(bank))) begin
-        bank_address[bank] <= zero_index[8:1];
+      end else if (zero_pending & (zero_index[bank][0] == 1'(bank))) begin
+        bank_address[bank] <= zero_index[bank][8:1];
       end else if (read_issue & (read_index[0] == 1'(bank))) begin
         bank_address[bank] <= read_index[8:1];
       end else begin

@@ -163,7 +163,6 @@ module rfha_datapath #(
   logic [1:0]  modulation_d2;
   logic [1:0]  modulation_d3;
   logic [1:0]  modulation_d4;
-  logic [2:0]  modulation_d5;
   logic [4:0]  error_shift_d1;
   logic [4:0]  error_shift_d2;
   logic [4:0]  error_shift_d3;
@@ -193,7 +192,6 @@ module rfha_datapath #(
     modulation_d2 <= modulation_d1;
     modulation_d3 <= modulation_d2;
     modulation_d4 <= modulation_d3;
-    modulation_d5 <= {modulation_d4 == 2'd3, modulation_d4[1], |modulation_d4};
     error_shift_d1 <= d0_tag.err_shift;
     error_shift_d2 <= error_shift_d1;
     error_shift_d3 <= error_shift_d2;
@@ -235,7 +233,7 @@ module rfha_datapath #(
   logic             coefficient_clk;
   logic [5:0][2:0]  digits_i_d2;
   logic [5:0][2:0]  digits_q_d2;
-  logic [5:0]       exponent_d2;
+  logic [3:0][5:0]  exponent_d2;
   logic             sign_i_d2;
   logic             sign_q_d2;
   logic             coefficient_load_d2;
@@ -254,9 +252,16 @@ module rfha_datapath #(
                & (coefficient_word[37:30] == slot_tag_d1 | coefficient_word[37:30] == previous_slot_tag_d1);
     digits_i_d2 <= recode(coefficient_word[11:0]);
     digits_q_d2 <= recode(coefficient_word[23:12]);
-    exponent_d2 <= coefficient_word[29:24];
     sign_i_d2 <= coefficient_word[11];
     sign_q_d2 <= coefficient_word[23];
+  end
+
+  // Exponent copies, one for each half of each constant row
+  for (genvar copy = 0; copy < 4; copy++) begin : exponents
+    (* keep *)
+    always_ff @(posedge coefficient_clk) begin
+      exponent_d2[copy] <= coefficient_word[29:24];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -298,12 +303,22 @@ module rfha_datapath #(
     return value + ((30'(first_negate) + 30'(second_negate)) << 10);
   endfunction
 
+  // The low 15 bits of each constant take their own exponent copy
+  logic [29:0] constant_i_low;
+  logic [29:0] constant_i_high;
+  logic [29:0] constant_q_low;
+  logic [29:0] constant_q_high;
   logic [29:0] product_constant_i_d3;
   logic [29:0] product_constant_q_d3;
 
+  assign constant_i_low = product_constant(exponent_d2[0], sign_i_d2, ~sign_q_d2);
+  assign constant_i_high = product_constant(exponent_d2[1], sign_i_d2, ~sign_q_d2);
+  assign constant_q_low = product_constant(exponent_d2[2], sign_q_d2, sign_i_d2);
+  assign constant_q_high = product_constant(exponent_d2[3], sign_q_d2, sign_i_d2);
+
   always_ff @(posedge clk) begin
-    product_constant_i_d3 <= product_constant(exponent_d2, sign_i_d2, ~sign_q_d2);
-    product_constant_q_d3 <= product_constant(exponent_d2, sign_q_d2, sign_i_d2);
+    product_constant_i_d3 <= {constant_i_high[29:15], constant_i_low[14:0]};
+    product_constant_q_d3 <= {constant_q_high[29:15], constant_q_low[14:0]};
   end
 
   // Exponent selects for the shift
@@ -313,7 +328,7 @@ module rfha_datapath #(
   logic        round_d4;
 
   always_ff @(posedge clk) begin
-    exponent_d3 <= exponent_d2;
+    exponent_d3 <= exponent_d2[0];
     coarse_select_d4 <= 16'(1) << exponent_d3[5:2];
     fine_select_d4 <= 4'(1) << exponent_d3[1:0];
     round_d4 <= exponent_d3 >= 6'd9;
@@ -324,6 +339,20 @@ module rfha_datapath #(
   logic [LANES-1:0][31:0] error_terms_d10;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : lanes
+    logic [2:0] modulation_i_d5;
+    logic [2:0] modulation_q_d5;
+
+    // Modulation copies, one for each shift of the lane
+    (* keep *)
+    always_ff @(posedge clk) begin
+      modulation_i_d5 <= {modulation_d4 == 2'd3, modulation_d4[1], |modulation_d4};
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      modulation_q_d5 <= {modulation_d4 == 2'd3, modulation_d4[1], |modulation_d4};
+    end
+
     rfha_lane u_lane (
       .clk                   (clk),
       .scan_en               (scan_en),
@@ -338,7 +367,8 @@ module rfha_datapath #(
       .coarse_select_d4      (coarse_select_d4),
       .fine_select_d4        (fine_select_d4),
       .round_d4              (round_d4),
-      .modulation_d5         (modulation_d5),
+      .modulation_i_d5       (modulation_i_d5),
+      .modulation_q_d5       (modulation_q_d5),
       .error_constant_d7     (error_constant_d7),
       .error_select_d8       (error_select_d8),
       .power_term_d4         (power_terms_d4[lane]),

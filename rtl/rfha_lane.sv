@@ -13,7 +13,8 @@ module rfha_lane (
   input  logic [15:0]      coarse_select_d4,
   input  logic [3:0]       fine_select_d4,
   input  logic             round_d4,
-  input  logic [2:0]       modulation_d5,
+  input  logic [2:0]       modulation_i_d5,
+  input  logic [2:0]       modulation_q_d5,
   input  logic [31:0]      error_constant_d7,
   input  logic [11:0]      error_select_d8,
   output logic [31:0]      power_term_d4,
@@ -73,23 +74,25 @@ module rfha_lane (
     return rows;
   endfunction
 
-  // Sample copies, one for the products and one for the power
+  // Sample copies, one for the products and four for the power squares
   // Nothing but these registers loads the d0 sample, because the issue unit
   // sits far from the lanes and the wire needs the whole cycle.
-  logic [31:0] sample_d1;
-  logic [31:0] power_sample_d1;
-  logic [31:0] sample_d2;
-  logic [31:0] sample_product_i_d3;
-  logic [31:0] sample_product_q_d3;
+  logic [31:0]      sample_d1;
+  logic [3:0][31:0] power_sample_d1;
+  logic [31:0]      sample_d2;
+  logic [31:0]      sample_product_i_d3;
+  logic [31:0]      sample_product_q_d3;
 
   (* keep *)
   always_ff @(posedge clk) begin
     sample_d1 <= sample_d0;
   end
 
-  (* keep *)
-  always_ff @(posedge clk) begin
-    power_sample_d1 <= sample_d0;
+  for (genvar copy = 0; copy < 4; copy++) begin : power_samples
+    (* keep *)
+    always_ff @(posedge clk) begin
+      power_sample_d1[copy] <= sample_d0;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -107,6 +110,8 @@ module rfha_lane (
   end
 
   // Received power: square rows, then the pair and the low half of the sum
+  logic [3:0][15:0] power_first;
+  logic [3:0][15:0] power_second;
   logic [5:0][31:0] power_rows;
   logic [5:0][31:0] power_rows_d2;
   logic [1:0][31:0] power_pair;
@@ -116,9 +121,14 @@ module rfha_lane (
   logic [1:0][15:0] power_high_rows_d3;
   logic [15:0]      power_high;
 
+  for (genvar copy = 0; copy < 4; copy++) begin : power_operands
+    assign power_first[copy] = power_sample_d1[copy][31:16];
+    assign power_second[copy] = power_sample_d1[copy][15:0];
+  end
+
   rfha_square_sum #(.OUTPUTS(6)) u_power_square (
-    .first    (power_sample_d1[31:16]),
-    .second   (power_sample_d1[15:0]),
+    .first    (power_first),
+    .second   (power_second),
     .constant (power_constant_d1),
     .reduced  (power_rows)
   );
@@ -199,8 +209,12 @@ module rfha_lane (
   logic [3:0][29:0] product_q_rows_d4;
   logic [1:0][29:0] product_i_pair;
   logic [1:0][29:0] product_q_pair;
+  logic [29:0]      product_i_total;
+  logic [29:0]      product_q_total;
   logic [29:0]      product_i_d5;
   logic [29:0]      product_q_d5;
+  logic [2:0]       product_sign_i_d5;
+  logic [2:0]       product_sign_q_d5;
 
   rfha_compressor #(.WIDTH(30), .INPUTS(13), .OUTPUTS(4)) u_product_i_rows (
     .rows    (product_i_rows),
@@ -227,9 +241,25 @@ module rfha_lane (
     .reduced (product_q_pair)
   );
 
+  assign product_i_total = product_i_pair[0] + product_i_pair[1];
+  assign product_q_total = product_q_pair[0] + product_q_pair[1];
+
   always_ff @(posedge clk) begin
-    product_i_d5 <= product_i_pair[0] + product_i_pair[1];
-    product_q_d5 <= product_q_pair[0] + product_q_pair[1];
+    product_i_d5 <= product_i_total;
+    product_q_d5 <= product_q_total;
+  end
+
+  // Sign copies for the shift's sign fill and its clamp
+  for (genvar copy = 0; copy < 3; copy++) begin : product_signs
+    (* keep *)
+    always_ff @(posedge clk) begin
+      product_sign_i_d5[copy] <= product_i_total[29];
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      product_sign_q_d5[copy] <= product_q_total[29];
+    end
   end
 
   // Exponent selects, one register set per component
@@ -237,6 +267,8 @@ module rfha_lane (
   logic [15:0] coarse_select_q_d5;
   logic [3:0]  fine_select_i_d5;
   logic [3:0]  fine_select_q_d5;
+  logic [3:0]  fine_select_upper_i_d5;
+  logic [3:0]  fine_select_upper_q_d5;
   logic        round_i_d5;
   logic        round_q_d5;
 
@@ -252,6 +284,17 @@ module rfha_lane (
     coarse_select_q_d5 <= coarse_select_d4;
     fine_select_q_d5 <= fine_select_d4;
     round_q_d5 <= round_d4;
+  end
+
+  // Fine select copies for the upper byte of each shift
+  (* keep *)
+  always_ff @(posedge clk) begin
+    fine_select_upper_i_d5 <= fine_select_d4;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    fine_select_upper_q_d5 <= fine_select_d4;
   end
 
   // Shift by the exponent, clamp to 16 bits and place against the grid
@@ -275,10 +318,12 @@ module rfha_lane (
   rfha_lane_shift u_shift_i (
     .clk                   (clk),
     .product_d5            (product_i_d5),
+    .sign_d5               (product_sign_i_d5),
     .coarse_select_d5      (coarse_select_i_d5),
     .fine_select_d5        (fine_select_i_d5),
+    .fine_select_upper_d5  (fine_select_upper_i_d5),
     .round_d5              (round_i_d5),
-    .level_d5              (modulation_d5),
+    .level_d5              (modulation_i_d5),
     .shifted_d6            (shifted_i_d6),
     .borrow_d6             (borrow_i_d6),
     .low_borrow_d6         (low_borrow_i_d6),
@@ -292,10 +337,12 @@ module rfha_lane (
   rfha_lane_shift u_shift_q (
     .clk                   (clk),
     .product_d5            (product_q_d5),
+    .sign_d5               (product_sign_q_d5),
     .coarse_select_d5      (coarse_select_q_d5),
     .fine_select_d5        (fine_select_q_d5),
+    .fine_select_upper_d5  (fine_select_upper_q_d5),
     .round_d5              (round_q_d5),
-    .level_d5              (modulation_d5),
+    .level_d5              (modulation_q_d5),
     .shifted_d6            (shifted_q_d6),
     .borrow_d6             (borrow_q_d6),
     .low_borrow_d6         (low_borrow_q_d6),
@@ -332,14 +379,23 @@ module rfha_lane (
     return {upper, low};
   endfunction
 
-  logic [15:0] error_i_d7;
-  logic [15:0] error_q_d7;
+  logic [15:0]      error_i;
+  logic [15:0]      error_q;
+  logic [3:0][15:0] error_i_d7;
+  logic [3:0][15:0] error_q_d7;
 
-  always_ff @(posedge clk) begin
-    error_i_d7 <= slice_error(shifted_i_d6, borrow_i_d6, low_borrow_i_d6, above_i_d6, below_i_d6,
-                              upper_above_i_d6, upper_below_i_d6, upper_below_borrow_i_d6);
-    error_q_d7 <= slice_error(shifted_q_d6, borrow_q_d6, low_borrow_q_d6, above_q_d6, below_q_d6,
-                              upper_above_q_d6, upper_below_q_d6, upper_below_borrow_q_d6);
+  assign error_i = slice_error(shifted_i_d6, borrow_i_d6, low_borrow_i_d6, above_i_d6, below_i_d6,
+                               upper_above_i_d6, upper_below_i_d6, upper_below_borrow_i_d6);
+  assign error_q = slice_error(shifted_q_d6, borrow_q_d6, low_borrow_q_d6, above_q_d6, below_q_d6,
+                               upper_above_q_d6, upper_below_q_d6, upper_below_borrow_q_d6);
+
+  // Error copies, four for each square
+  for (genvar copy = 0; copy < 4; copy++) begin : errors
+    (* keep *)
+    always_ff @(posedge clk) begin
+      error_i_d7[copy] <= error_i;
+      error_q_d7[copy] <= error_q;
+    end
   end
 
   // Error power: square rows to nine, then to two

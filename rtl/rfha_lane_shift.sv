@@ -2,8 +2,10 @@
 module rfha_lane_shift (
   input  logic        clk,
   input  logic [29:0] product_d5,
+  input  logic [2:0]  sign_d5,
   input  logic [15:0] coarse_select_d5,
   input  logic [3:0]  fine_select_d5,
+  input  logic [3:0]  fine_select_upper_d5,
   input  logic        round_d5,
   input  logic [2:0]  level_d5,
   output logic [15:0] shifted_d6,
@@ -18,16 +20,20 @@ module rfha_lane_shift (
 
   // The product already holds the rounding constant 2^(x-9), so the value
   // is the product times 2^8, shifted right by x with the sign filled in.
+  // Three copies of the product's sign fill the low and the high bits of
+  // the coarse step and drive the clamp and the flags.
   // A negative tie rounds one too high here. The borrow flag marks it, and
   // the slicer takes it off. The low borrow flag tells the slicer whether
   // the borrow reaches bit 8 of the value, and the grid flags whether the
   // value lies above or below the grid of the level. The slicer's upper
   // byte is also formed here for each case.
   logic [37:0] scaled;
-  logic [78:0] extended;
+  logic [78:0] extended_low;
+  logic [78:0] extended_high;
 
   assign scaled = {product_d5, 8'd0};
-  assign extended = {{41{product_d5[29]}}, scaled};
+  assign extended_low = {{41{sign_d5[0]}}, scaled};
+  assign extended_high = {{41{sign_d5[1]}}, scaled};
 
   // Shift by x[5:2] in steps of four, keeping the 19 bits that the last step needs
   logic [18:0] coarse;
@@ -35,7 +41,8 @@ module rfha_lane_shift (
   always_comb begin
     coarse = '0;
     for (int step = 0; step < 16; step++) begin
-      coarse = coarse | ({19{coarse_select_d5[step]}} & extended[4*step +: 19]);
+      coarse = coarse | ({19{coarse_select_d5[step]}}
+                         & {extended_high[4*step+10 +: 9], extended_low[4*step +: 10]});
     end
   end
 
@@ -65,18 +72,19 @@ module rfha_lane_shift (
   logic        lower_zero;
   logic        product_zero;
 
-  assign sign = product_d5[29];
+  assign sign = sign_d5[2];
   assign upper_fits = ~|(coarse_select_d5 & ~upper_steps);
   assign lower_zero = ~|(coarse_select_d5 & ~lower_steps);
   assign product_zero = ~|product_d5;
 
-  // Shift by x[1:0]
+  // Shift by x[1:0], the upper byte steered by its own select copy
   logic [3:0][15:0] fine_steps;
   logic [3:0]       top_steps;
   logic [3:0]       tail_steps;
 
   for (genvar step = 0; step < 4; step++) begin : fine
-    assign fine_steps[step] = {16{fine_select_d5[step]}} & coarse[step +: 16];
+    assign fine_steps[step] = {{8{fine_select_upper_d5[step]}} & coarse[step+8 +: 8],
+                               {8{fine_select_d5[step]}} & coarse[step +: 8]};
     assign top_steps[step] = fine_select_d5[step] & (&coarse[18:15+step] | ~|coarse[18:15+step]);
     if (step == 0) begin : whole
       assign tail_steps[step] = fine_select_d5[step];
