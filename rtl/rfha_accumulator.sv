@@ -7,7 +7,8 @@ module rfha_accumulator (
   input  logic        write_request_d11,
   input  logic [8:0]  write_prb_d11,
   input  logic [17:0] error_low_d11,
-  input  logic [16:0] error_high_d12,
+  input  logic [13:0] error_high_d12,
+  input  logic        error_over_d12,
   input  logic [34:0] power_sum,
   input  logic        pipeline_busy,
   input  logic        sweep_request,
@@ -92,9 +93,9 @@ module rfha_accumulator (
   logic [31:0] power_result;
   logic [63:0] write_data;
 
-  assign error_high_total = {1'b0, error_read_high_d12} + {1'b0, error_high_d12[13:0]} + 15'(error_low_carry_d12);
+  assign error_high_total = {1'b0, error_read_high_d12} + {1'b0, error_high_d12} + 15'(error_low_carry_d12);
   assign power_high_total = {1'b0, power_read_high_d12} + {1'b0, power_high_d12} + 15'(power_low_carry_d12);
-  assign error_saturate = error_high_total[14] | (|error_high_d12[16:14]);
+  assign error_saturate = error_high_total[14] | error_over_d12;
   assign power_saturate = power_high_total[14] | power_over_d12;
   assign error_result = {error_high_total[13:0], error_low_d12} | {32{error_saturate}};
   assign power_result = {power_high_total[13:0], power_low_d12} | {32{power_saturate}};

@@ -179,6 +179,17 @@ module rfha_datapath #(
     return 32'h20000 + (shift == 5'd0 ? 32'd0 : 32'd1 << (shift - 5'd1));
   endfunction
 
+  // Constant row of the error's Booth squares: the sign extension of their
+  // sixteen rows and the rounding half of the shift
+  function automatic logic [31:0] error_square_constant(input logic [4:0] shift);
+    logic [31:0] value;
+    value = shift == 5'd0 ? 32'd0 : 32'd1 << (shift - 5'd1);
+    for (int digit = 0; digit < 8; digit++) begin
+      value = value - (32'd2 << (16 + 2 * digit));
+    end
+    return value;
+  endfunction
+
   // One-hot selects of a shift, {bytes, bits}
   function automatic logic [11:0] shift_select(input logic [4:0] shift);
     return {4'(1) << shift[4:3], 8'(1) << shift[2:0]};
@@ -198,7 +209,7 @@ module rfha_datapath #(
     error_shift_d4 <= error_shift_d3;
     error_shift_d5 <= error_shift_d4;
     error_shift_d6 <= error_shift_d5;
-    error_constant_d7 <= square_constant(error_shift_d6);
+    error_constant_d7 <= error_square_constant(error_shift_d6);
     error_shift_d7 <= error_shift_d6;
     error_select_d8 <= shift_select(error_shift_d7);
   end
@@ -496,8 +507,8 @@ module rfha_datapath #(
     return (a & b) | (a & c) | (b & c);
   endfunction
 
-  logic             error_continue_low_d10;
-  logic             error_continue_high_d11;
+  logic [1:0]       error_continue_low_d10;
+  logic [1:0]       error_continue_high_d11;
   logic [17:0]      error_running_low;
   logic [17:0]      error_first_save_low;
   logic [17:0]      error_first_carry_low;
@@ -511,15 +522,24 @@ module rfha_datapath #(
   logic [16:0]      error_first_carry_high;
   logic [16:0]      error_second_save_high;
   logic [16:0]      error_second_carry_high;
-  logic [16:0]      error_high_d12;
+  logic [16:0]      error_high_total;
+  logic [1:0][16:0] error_high_d12;
 
-  // Restart the PRB sum on a first beat
-  always_ff @(posedge clk) begin
-    error_continue_low_d10 <= ~tag_d9.first;
-    error_continue_high_d11 <= ~tag_d10.first;
+  // Restart the PRB sum on a first beat, two flags for each half
+  for (genvar copy = 0; copy < 2; copy++) begin : error_continues
+    (* keep *)
+    always_ff @(posedge clk) begin
+      error_continue_low_d10[copy] <= ~tag_d9.first;
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      error_continue_high_d11[copy] <= ~tag_d10.first;
+    end
   end
 
-  assign error_running_low = error_continue_low_d10 ? error_low_d11[17:0] : 18'd0;
+  assign error_running_low = {error_continue_low_d10[1] ? error_low_d11[17:9] : 9'd0,
+                              error_continue_low_d10[0] ? error_low_d11[8:0] : 9'd0};
   assign error_first_save_low = error_lanes_rows_d10[0][17:0] ^ error_lanes_rows_d10[1][17:0]
                               ^ error_lanes_rows_d10[2][17:0];
   assign error_first_carry_low = majority_low(error_lanes_rows_d10[0][17:0], error_lanes_rows_d10[1][17:0],
@@ -537,7 +557,8 @@ module rfha_datapath #(
     end
   end
 
-  assign error_running_high = error_continue_high_d11 ? error_high_d12 : 17'd0;
+  assign error_running_high = {error_continue_high_d11[1] ? error_high_d12[0][16:8] : 9'd0,
+                               error_continue_high_d11[0] ? error_high_d12[0][7:0] : 8'd0};
   assign error_first_save_high = error_rows_high_d11[0] ^ error_rows_high_d11[1] ^ error_rows_high_d11[2];
   assign error_first_carry_high = majority_high(error_rows_high_d11[0], error_rows_high_d11[1],
                                                 error_rows_high_d11[2]);
@@ -547,9 +568,23 @@ module rfha_datapath #(
                                                  {error_first_carry_high[15:0], error_low_d11[18]},
                                                  error_running_high);
 
+  assign error_high_total = error_second_save_high + {error_second_carry_high[15:0], error_low_d11[19]}
+                          + 17'(error_low_d11[20]);
+
+  // High half in two copies, the running sum and the accumulator write
+  // The write copy launches from few loads and carries the overflow of the
+  // top bits in bit 14, so that the write stage has no OR in front of the
+  // saturation. Both copies share one name because the running sum feeds
+  // back into the write copy, and the latency check accepts feedback only
+  // within one register.
+  (* keep *)
   always_ff @(posedge clk) begin
-    error_high_d12 <= error_second_save_high + {error_second_carry_high[15:0], error_low_d11[19]}
-                    + 17'(error_low_d11[20]);
+    error_high_d12[0] <= error_high_total;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    error_high_d12[1] <= {2'b00, |error_high_total[16:14], error_high_total[13:0]};
   end
 
   // Accumulator
@@ -568,7 +603,8 @@ module rfha_datapath #(
     .write_request_d11  (tag_d11.measure & tag_d11.last),
     .write_prb_d11      (tag_d11.prb),
     .error_low_d11      (error_low_d11[17:0]),
-    .error_high_d12     (error_high_d12),
+    .error_high_d12     (error_high_d12[1][13:0]),
+    .error_over_d12     (error_high_d12[1][14]),
     .power_sum          (power_hold[HOLDS-1]),
     .pipeline_busy      (pipeline_busy),
     .sweep_request      (sweep_request),

@@ -21,26 +21,30 @@ module rfha_lane (
   output logic [31:0]      error_term_d10
 );
 
-  // Shift right by whole bytes, then by bits, each select one-hot and
-  // registered twice so that one copy steers each half of the word
-  function automatic logic [31:0] scale(input logic [31:0] value, input logic [11:0] low_select,
-                                        input logic [11:0] high_select);
-    logic [38:0] bytes;
-    logic [31:0] bits;
+  // Shift right by whole bytes, then by bits, each select one-hot
+  // The byte select is registered in four copies, one for each byte of the
+  // result, and the bit select in two, one for each half.
+  function automatic logic [31:0] shift_bytes(input logic [31:0] value, input logic [3:0][3:0] selects);
+    logic [31:0] bytes;
     bytes = '0;
     for (int position = 0; position < 32; position++) begin
       for (int step = 0; step < 4; step++) begin
         if (position + 8 * step < 32) begin
-          bytes[position] = bytes[position]
-                          | ((position < 20 ? low_select[8+step] : high_select[8+step]) & value[position+8*step]);
+          bytes[position] = bytes[position] | (selects[position/8][step] & value[position+8*step]);
         end
       end
     end
+    return bytes;
+  endfunction
+
+  function automatic logic [31:0] shift_bits(input logic [31:0] bytes, input logic [1:0][7:0] selects);
+    logic [38:0] extended;
+    logic [31:0] bits;
+    extended = 39'(bytes);
     bits = '0;
     for (int position = 0; position < 32; position++) begin
       for (int step = 0; step < 8; step++) begin
-        bits[position] = bits[position]
-                       | ((position < 16 ? low_select[step] : high_select[step]) & bytes[position+step]);
+        bits[position] = bits[position] | (selects[position/16][step] & extended[position+step]);
       end
     end
     return bits;
@@ -154,20 +158,25 @@ module rfha_lane (
   assign power_high = power_high_rows_d3[0] + power_high_rows_d3[1] + 16'(power_carry_d3);
 
   // Scale the power by the rounding shift
-  logic [11:0] power_select_low_d3;
-  logic [11:0] power_select_high_d3;
+  logic [3:0][3:0] power_byte_select_d3;
+  logic [1:0][7:0] power_bit_select_d3;
 
-  (* keep *)
-  always_ff @(posedge clk) begin
-    power_select_low_d3 <= power_select_d2;
+  for (genvar copy = 0; copy < 4; copy++) begin : power_byte_selects
+    (* keep *)
+    always_ff @(posedge clk) begin
+      power_byte_select_d3[copy] <= power_select_d2[11:8];
+    end
   end
 
-  (* keep *)
-  always_ff @(posedge clk) begin
-    power_select_high_d3 <= power_select_d2;
+  for (genvar copy = 0; copy < 2; copy++) begin : power_bit_selects
+    (* keep *)
+    always_ff @(posedge clk) begin
+      power_bit_select_d3[copy] <= power_select_d2[7:0];
+    end
   end
 
-  assign power_term_d4 = scale({power_high, power_low_d3}, power_select_low_d3, power_select_high_d3);
+  assign power_term_d4 = shift_bits(shift_bytes({power_high, power_low_d3}, power_byte_select_d3),
+                                    power_bit_select_d3);
 
   // Recoded coefficient registers, one copy per product
   logic             coefficient_clk;
@@ -381,40 +390,130 @@ module rfha_lane (
 
   logic [15:0]      error_i;
   logic [15:0]      error_q;
-  logic [3:0][15:0] error_i_d7;
-  logic [3:0][15:0] error_q_d7;
+  logic [5:0][15:0] error_i_d7;
+  logic [5:0][15:0] error_q_d7;
+  logic             error_sign_i_d7;
+  logic             error_sign_q_d7;
+  logic [1:0][7:0]  error_negates_i_d7;
+  logic [1:0][7:0]  error_negates_q_d7;
 
   assign error_i = slice_error(shifted_i_d6, borrow_i_d6, low_borrow_i_d6, above_i_d6, below_i_d6,
                                upper_above_i_d6, upper_below_i_d6, upper_below_borrow_i_d6);
   assign error_q = slice_error(shifted_q_d6, borrow_q_d6, low_borrow_q_d6, above_q_d6, below_q_d6,
                                upper_above_q_d6, upper_below_q_d6, upper_below_borrow_q_d6);
 
-  // Error copies, four for each square
-  for (genvar copy = 0; copy < 4; copy++) begin : errors
+  // Negate flag of each Booth digit, the odd bits of the value
+  function automatic logic [7:0] square_negates(input logic [15:0] value);
+    logic [7:0] negates;
+    for (int digit = 0; digit < 8; digit++) begin
+      negates[digit] = value[2*digit+1];
+    end
+    return negates;
+  endfunction
+
+  // Error copies for the Booth square
+  // Copy 0 of the value feeds rows 0 to 3 and copy 1 rows 4 to 7. Copies 2
+  // to 5 feed the recoding for a quarter of the bits of each row, because
+  // synthesis repeats the recoding at every row bit. The sign fills the top
+  // bit of every row, and copy 0 of the negate flags inverts bits 0 to 8 of
+  // each row, copy 1 the rest.
+  for (genvar copy = 0; copy < 6; copy++) begin : error_copies
     (* keep *)
     always_ff @(posedge clk) begin
       error_i_d7[copy] <= error_i;
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
       error_q_d7[copy] <= error_q;
     end
   end
 
-  // Error power: square rows to nine, then to two
-  logic [8:0][31:0] error_rows;
-  logic [8:0][31:0] error_rows_d8;
-  logic [1:0][31:0] error_pair;
+  for (genvar copy = 0; copy < 2; copy++) begin : negate_copies
+    (* keep *)
+    always_ff @(posedge clk) begin
+      error_negates_i_d7[copy] <= square_negates(error_i);
+    end
 
-  rfha_square_sum #(.OUTPUTS(9)) u_error_square (
-    .first    (error_i_d7),
-    .second   (error_q_d7),
-    .constant (error_constant_d7),
-    .reduced  (error_rows)
+    (* keep *)
+    always_ff @(posedge clk) begin
+      error_negates_q_d7[copy] <= square_negates(error_q);
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    error_sign_i_d7 <= error_i[15];
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    error_sign_q_d7 <= error_q[15];
+  end
+
+  // Booth radix-4 digits {two, one} of the error
+  function automatic logic [7:0][1:0] square_digits(input logic [15:0] value);
+    logic [7:0][1:0] digits;
+    logic [2:0]      window;
+    for (int digit = 0; digit < 8; digit++) begin
+      window = {value[2*digit+1], value[2*digit], digit > 0 ? value[2*digit-1] : 1'b0};
+      digits[digit][0] = window[1] ^ window[0];
+      digits[digit][1] = (window[2] & ~window[1] & ~window[0]) | (~window[2] & window[1] & window[0]);
+    end
+    return digits;
+  endfunction
+
+  // Error power: Booth rows of both squares to eight, then to two
+  // Row k holds digit k times the value as {~sign, 16 bits}, with the
+  // negate of digit k - 1 in its free bit 2k - 2. The constant row holds the
+  // sign extension of all sixteen rows, and the negates of both last
+  // digits, at 2^14, come in their own row as a sum and a carry.
+  function automatic logic [7:0][31:0] booth_square_rows(input logic [5:0][15:0] values, input logic sign,
+                                                         input logic [1:0][7:0] negates);
+    logic [3:0][7:0][1:0] digits;
+    logic [7:0][31:0]     rows;
+    logic [16:0]          extended;
+    logic [16:0]          row;
+    int                   quarter;
+    for (int copy = 0; copy < 4; copy++) begin
+      digits[copy] = square_digits(values[2+copy]);
+    end
+    for (int digit = 0; digit < 8; digit++) begin
+      extended = {sign, values[digit < 4 ? 0 : 1]};
+      for (int position = 0; position < 17; position++) begin
+        quarter = position < 5 ? 0 : position < 9 ? 1 : position < 13 ? 2 : 3;
+        row[position] = ((digits[quarter][digit][0] & extended[position])
+                         | (digits[quarter][digit][1] & (position > 0 ? extended[position-1] : 1'b0)))
+                      ^ negates[position < 9 ? 0 : 1][digit];
+      end
+      rows[digit] = 32'({~row[16], row[15:0]}) << (2 * digit);
+      if (digit > 0) rows[digit][2*digit-2] = negates[0][digit-1];
+    end
+    return rows;
+  endfunction
+
+  logic [17:0][31:0] error_rows;
+  logic [7:0][31:0]  error_reduced;
+  logic [7:0][31:0]  error_rows_d8;
+  logic [1:0][31:0]  error_pair;
+  logic [31:0]       error_last_negates;
+
+  assign error_last_negates = {16'd0, error_negates_i_d7[1][7] & error_negates_q_d7[1][7],
+                               error_negates_i_d7[1][7] ^ error_negates_q_d7[1][7], 14'd0};
+  assign error_rows = {error_constant_d7, error_last_negates,
+                       booth_square_rows(error_q_d7, error_sign_q_d7, error_negates_q_d7),
+                       booth_square_rows(error_i_d7, error_sign_i_d7, error_negates_i_d7)};
+
+  rfha_compressor #(.WIDTH(32), .INPUTS(18), .OUTPUTS(8)) u_error_square (
+    .rows    (error_rows),
+    .reduced (error_reduced)
   );
 
   always_ff @(posedge clk) begin
-    error_rows_d8 <= error_rows;
+    error_rows_d8 <= error_reduced;
   end
 
-  rfha_compressor #(.WIDTH(32), .INPUTS(9), .OUTPUTS(2)) u_error_pair (
+  rfha_compressor #(.WIDTH(32), .INPUTS(8), .OUTPUTS(2)) u_error_pair (
     .rows    (error_rows_d8),
     .reduced (error_pair)
   );
@@ -440,19 +539,24 @@ module rfha_lane (
   assign error_high = error_high_rows_d9[0] + error_high_rows_d9[1] + 16'(error_carry_d9);
 
   // Scale the error power by the rounding shift
-  logic [11:0] error_select_low_d9;
-  logic [11:0] error_select_high_d9;
+  logic [3:0][3:0] error_byte_select_d9;
+  logic [1:0][7:0] error_bit_select_d9;
 
-  (* keep *)
-  always_ff @(posedge clk) begin
-    error_select_low_d9 <= error_select_d8;
+  for (genvar copy = 0; copy < 4; copy++) begin : error_byte_selects
+    (* keep *)
+    always_ff @(posedge clk) begin
+      error_byte_select_d9[copy] <= error_select_d8[11:8];
+    end
   end
 
-  (* keep *)
-  always_ff @(posedge clk) begin
-    error_select_high_d9 <= error_select_d8;
+  for (genvar copy = 0; copy < 2; copy++) begin : error_bit_selects
+    (* keep *)
+    always_ff @(posedge clk) begin
+      error_bit_select_d9[copy] <= error_select_d8[7:0];
+    end
   end
 
-  assign error_term_d10 = scale({error_high, error_low_d9}, error_select_low_d9, error_select_high_d9);
+  assign error_term_d10 = shift_bits(shift_bytes({error_high, error_low_d9}, error_byte_select_d9),
+                                     error_bit_select_d9);
 
 endmodule
