@@ -7,7 +7,8 @@ module rfha_accumulator (
   input  logic        write_request_d11,
   input  logic [8:0]  write_prb_d11,
   input  logic [17:0] error_low_d11,
-  input  logic [16:0] error_high_d12,
+  input  logic [13:0] error_high_d12,
+  input  logic        error_over_d12,
   input  logic [34:0] power_sum,
   input  logic        pipeline_busy,
   input  logic        sweep_request,
@@ -92,9 +93,9 @@ module rfha_accumulator (
   logic [31:0] power_result;
   logic [63:0] write_data;
 
-  assign error_high_total = {1'b0, error_read_high_d12} + {1'b0, error_high_d12[13:0]} + 15'(error_low_carry_d12);
+  assign error_high_total = {1'b0, error_read_high_d12} + {1'b0, error_high_d12} + 15'(error_low_carry_d12);
   assign power_high_total = {1'b0, power_read_high_d12} + {1'b0, power_high_d12} + 15'(power_low_carry_d12);
-  assign error_saturate = error_high_total[14] | (|error_high_d12[16:14]);
+  assign error_saturate = error_high_total[14] | error_over_d12;
   assign power_saturate = power_high_total[14] | power_over_d12;
   assign error_result = {error_high_total[13:0], error_low_d12} | {32{error_saturate}};
   assign power_result = {power_high_total[13:0], power_low_d12} | {32{power_saturate}};
@@ -139,7 +140,7 @@ module rfha_accumulator (
   logic [8:0]  read_index;
   logic        read_issue;
   logic        zero_pending;
-  logic [8:0]  zero_index;
+  logic [1:0][8:0] zero_index;
   logic        flight_first;
   logic        flight_first_bank;
   logic        flight_first_last;
@@ -182,8 +183,15 @@ module rfha_accumulator (
     end
   end
 
+  // Zero index copies, one for each bank's port registers
+  for (genvar bank = 0; bank < 2; bank++) begin : zero_banks
+    (* keep *)
+    always_ff @(posedge clk) begin
+      zero_index[bank] <= read_index;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    zero_index <= read_index;
     flight_first_bank <= read_index[0];
     flight_first_last <= read_index == 9'(LAST_PRB);
     flight_second_last <= flight_first_last;
@@ -307,7 +315,7 @@ module rfha_accumulator (
           bank_write[bank] <= 1'b1;
         end else if (read_request_d9 & (read_prb_d9[0] == 1'(bank))) begin
           bank_enable[bank] <= 1'b1;
-        end else if (zero_pending & (zero_index[0] == 1'(bank))) begin
+        end else if (zero_pending & (zero_index[bank][0] == 1'(bank))) begin
           bank_enable[bank] <= 1'b1;
           bank_write[bank] <= 1'b1;
         end else if (read_issue & (read_index[0] == 1'(bank))) begin
@@ -326,8 +334,8 @@ module rfha_accumulator (
         bank_address[bank] <= write_prb_d11[8:1];
       end else if (read_request_d9 & (read_prb_d9[0] == 1'(bank))) begin
         bank_address[bank] <= read_prb_d9[8:1];
-      end else if (zero_pending & (zero_index[0] == 1'(bank))) begin
-        bank_address[bank] <= zero_index[8:1];
+      end else if (zero_pending & (zero_index[bank][0] == 1'(bank))) begin
+        bank_address[bank] <= zero_index[bank][8:1];
       end else if (read_issue & (read_index[0] == 1'(bank))) begin
         bank_address[bank] <= read_index[8:1];
       end else begin

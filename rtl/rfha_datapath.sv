@@ -163,7 +163,6 @@ module rfha_datapath #(
   logic [1:0]  modulation_d2;
   logic [1:0]  modulation_d3;
   logic [1:0]  modulation_d4;
-  logic [2:0]  modulation_d5;
   logic [4:0]  error_shift_d1;
   logic [4:0]  error_shift_d2;
   logic [4:0]  error_shift_d3;
@@ -180,6 +179,17 @@ module rfha_datapath #(
     return 32'h20000 + (shift == 5'd0 ? 32'd0 : 32'd1 << (shift - 5'd1));
   endfunction
 
+  // Constant row of the error's Booth squares: the sign extension of their
+  // sixteen rows and the rounding half of the shift
+  function automatic logic [31:0] error_square_constant(input logic [4:0] shift);
+    logic [31:0] value;
+    value = shift == 5'd0 ? 32'd0 : 32'd1 << (shift - 5'd1);
+    for (int digit = 0; digit < 8; digit++) begin
+      value = value - (32'd2 << (16 + 2 * digit));
+    end
+    return value;
+  endfunction
+
   // One-hot selects of a shift, {bytes, bits}
   function automatic logic [11:0] shift_select(input logic [4:0] shift);
     return {4'(1) << shift[4:3], 8'(1) << shift[2:0]};
@@ -193,14 +203,13 @@ module rfha_datapath #(
     modulation_d2 <= modulation_d1;
     modulation_d3 <= modulation_d2;
     modulation_d4 <= modulation_d3;
-    modulation_d5 <= {modulation_d4 == 2'd3, modulation_d4[1], |modulation_d4};
     error_shift_d1 <= d0_tag.err_shift;
     error_shift_d2 <= error_shift_d1;
     error_shift_d3 <= error_shift_d2;
     error_shift_d4 <= error_shift_d3;
     error_shift_d5 <= error_shift_d4;
     error_shift_d6 <= error_shift_d5;
-    error_constant_d7 <= square_constant(error_shift_d6);
+    error_constant_d7 <= error_square_constant(error_shift_d6);
     error_shift_d7 <= error_shift_d6;
     error_select_d8 <= shift_select(error_shift_d7);
   end
@@ -235,7 +244,7 @@ module rfha_datapath #(
   logic             coefficient_clk;
   logic [5:0][2:0]  digits_i_d2;
   logic [5:0][2:0]  digits_q_d2;
-  logic [5:0]       exponent_d2;
+  logic [3:0][5:0]  exponent_d2;
   logic             sign_i_d2;
   logic             sign_q_d2;
   logic             coefficient_load_d2;
@@ -254,9 +263,16 @@ module rfha_datapath #(
                & (coefficient_word[37:30] == slot_tag_d1 | coefficient_word[37:30] == previous_slot_tag_d1);
     digits_i_d2 <= recode(coefficient_word[11:0]);
     digits_q_d2 <= recode(coefficient_word[23:12]);
-    exponent_d2 <= coefficient_word[29:24];
     sign_i_d2 <= coefficient_word[11];
     sign_q_d2 <= coefficient_word[23];
+  end
+
+  // Exponent copies, one for each half of each constant row
+  for (genvar copy = 0; copy < 4; copy++) begin : exponents
+    (* keep *)
+    always_ff @(posedge coefficient_clk) begin
+      exponent_d2[copy] <= coefficient_word[29:24];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -298,12 +314,22 @@ module rfha_datapath #(
     return value + ((30'(first_negate) + 30'(second_negate)) << 10);
   endfunction
 
+  // The low 15 bits of each constant take their own exponent copy
+  logic [29:0] constant_i_low;
+  logic [29:0] constant_i_high;
+  logic [29:0] constant_q_low;
+  logic [29:0] constant_q_high;
   logic [29:0] product_constant_i_d3;
   logic [29:0] product_constant_q_d3;
 
+  assign constant_i_low = product_constant(exponent_d2[0], sign_i_d2, ~sign_q_d2);
+  assign constant_i_high = product_constant(exponent_d2[1], sign_i_d2, ~sign_q_d2);
+  assign constant_q_low = product_constant(exponent_d2[2], sign_q_d2, sign_i_d2);
+  assign constant_q_high = product_constant(exponent_d2[3], sign_q_d2, sign_i_d2);
+
   always_ff @(posedge clk) begin
-    product_constant_i_d3 <= product_constant(exponent_d2, sign_i_d2, ~sign_q_d2);
-    product_constant_q_d3 <= product_constant(exponent_d2, sign_q_d2, sign_i_d2);
+    product_constant_i_d3 <= {constant_i_high[29:15], constant_i_low[14:0]};
+    product_constant_q_d3 <= {constant_q_high[29:15], constant_q_low[14:0]};
   end
 
   // Exponent selects for the shift
@@ -313,7 +339,7 @@ module rfha_datapath #(
   logic        round_d4;
 
   always_ff @(posedge clk) begin
-    exponent_d3 <= exponent_d2;
+    exponent_d3 <= exponent_d2[0];
     coarse_select_d4 <= 16'(1) << exponent_d3[5:2];
     fine_select_d4 <= 4'(1) << exponent_d3[1:0];
     round_d4 <= exponent_d3 >= 6'd9;
@@ -324,6 +350,20 @@ module rfha_datapath #(
   logic [LANES-1:0][31:0] error_terms_d10;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : lanes
+    logic [2:0] modulation_i_d5;
+    logic [2:0] modulation_q_d5;
+
+    // Modulation copies, one for each shift of the lane
+    (* keep *)
+    always_ff @(posedge clk) begin
+      modulation_i_d5 <= {modulation_d4 == 2'd3, modulation_d4[1], |modulation_d4};
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      modulation_q_d5 <= {modulation_d4 == 2'd3, modulation_d4[1], |modulation_d4};
+    end
+
     rfha_lane u_lane (
       .clk                   (clk),
       .scan_en               (scan_en),
@@ -338,7 +378,8 @@ module rfha_datapath #(
       .coarse_select_d4      (coarse_select_d4),
       .fine_select_d4        (fine_select_d4),
       .round_d4              (round_d4),
-      .modulation_d5         (modulation_d5),
+      .modulation_i_d5       (modulation_i_d5),
+      .modulation_q_d5       (modulation_q_d5),
       .error_constant_d7     (error_constant_d7),
       .error_select_d8       (error_select_d8),
       .power_term_d4         (power_terms_d4[lane]),
@@ -466,8 +507,8 @@ module rfha_datapath #(
     return (a & b) | (a & c) | (b & c);
   endfunction
 
-  logic             error_continue_low_d10;
-  logic             error_continue_high_d11;
+  logic [1:0]       error_continue_low_d10;
+  logic [1:0]       error_continue_high_d11;
   logic [17:0]      error_running_low;
   logic [17:0]      error_first_save_low;
   logic [17:0]      error_first_carry_low;
@@ -481,15 +522,24 @@ module rfha_datapath #(
   logic [16:0]      error_first_carry_high;
   logic [16:0]      error_second_save_high;
   logic [16:0]      error_second_carry_high;
-  logic [16:0]      error_high_d12;
+  logic [16:0]      error_high_total;
+  logic [1:0][16:0] error_high_d12;
 
-  // Restart the PRB sum on a first beat
-  always_ff @(posedge clk) begin
-    error_continue_low_d10 <= ~tag_d9.first;
-    error_continue_high_d11 <= ~tag_d10.first;
+  // Restart the PRB sum on a first beat, two flags for each half
+  for (genvar copy = 0; copy < 2; copy++) begin : error_continues
+    (* keep *)
+    always_ff @(posedge clk) begin
+      error_continue_low_d10[copy] <= ~tag_d9.first;
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      error_continue_high_d11[copy] <= ~tag_d10.first;
+    end
   end
 
-  assign error_running_low = error_continue_low_d10 ? error_low_d11[17:0] : 18'd0;
+  assign error_running_low = {error_continue_low_d10[1] ? error_low_d11[17:9] : 9'd0,
+                              error_continue_low_d10[0] ? error_low_d11[8:0] : 9'd0};
   assign error_first_save_low = error_lanes_rows_d10[0][17:0] ^ error_lanes_rows_d10[1][17:0]
                               ^ error_lanes_rows_d10[2][17:0];
   assign error_first_carry_low = majority_low(error_lanes_rows_d10[0][17:0], error_lanes_rows_d10[1][17:0],
@@ -507,7 +557,8 @@ module rfha_datapath #(
     end
   end
 
-  assign error_running_high = error_continue_high_d11 ? error_high_d12 : 17'd0;
+  assign error_running_high = {error_continue_high_d11[1] ? error_high_d12[0][16:8] : 9'd0,
+                               error_continue_high_d11[0] ? error_high_d12[0][7:0] : 8'd0};
   assign error_first_save_high = error_rows_high_d11[0] ^ error_rows_high_d11[1] ^ error_rows_high_d11[2];
   assign error_first_carry_high = majority_high(error_rows_high_d11[0], error_rows_high_d11[1],
                                                 error_rows_high_d11[2]);
@@ -517,9 +568,23 @@ module rfha_datapath #(
                                                  {error_first_carry_high[15:0], error_low_d11[18]},
                                                  error_running_high);
 
+  assign error_high_total = error_second_save_high + {error_second_carry_high[15:0], error_low_d11[19]}
+                          + 17'(error_low_d11[20]);
+
+  // High half in two copies, the running sum and the accumulator write
+  // The write copy launches from few loads and carries the overflow of the
+  // top bits in bit 14, so that the write stage has no OR in front of the
+  // saturation. Both copies share one name because the running sum feeds
+  // back into the write copy, and the latency check accepts feedback only
+  // within one register.
+  (* keep *)
   always_ff @(posedge clk) begin
-    error_high_d12 <= error_second_save_high + {error_second_carry_high[15:0], error_low_d11[19]}
-                    + 17'(error_low_d11[20]);
+    error_high_d12[0] <= error_high_total;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    error_high_d12[1] <= {2'b00, |error_high_total[16:14], error_high_total[13:0]};
   end
 
   // Accumulator
@@ -538,7 +603,8 @@ module rfha_datapath #(
     .write_request_d11  (tag_d11.measure & tag_d11.last),
     .write_prb_d11      (tag_d11.prb),
     .error_low_d11      (error_low_d11[17:0]),
-    .error_high_d12     (error_high_d12),
+    .error_high_d12     (error_high_d12[1][13:0]),
+    .error_over_d12     (error_high_d12[1][14]),
     .power_sum          (power_hold[HOLDS-1]),
     .pipeline_busy      (pipeline_busy),
     .sweep_request      (sweep_request),
