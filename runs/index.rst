@@ -356,6 +356,7 @@ One row for each run that decided something. Timing is at the slow corner (SS, 0
      - 
      - 
      - 21,399
+     - 
    * - R16
      - 51d7303
      - hand-off view checks on R08
@@ -426,6 +427,36 @@ One row for each run that decided something. Timing is at the slow corner (SS, 0
      - 
      - 22,695
      - 
+   * - R18
+     - 4ce45d8
+     - empty build folder, global routes (detailed routing stopped)
+     - -67.4
+     - -0.37
+     - +6.8
+     - 
+     - 
+     - 
+     - 
+   * - R18a
+     - 4ce45d8, memory clock one level up
+     - R18's placement, clock tree and global routes
+     - -29.5
+     - -0.04
+     - -1.5
+     - 
+     - 
+     - 
+     - 
+   * - R18b
+     - f9d7e49
+     - R18's placement, clock tree and global routes (detailed routing cut off)
+     - -4.7
+     - -0.015
+     - -1.3
+     - 
+     - 
+     - 
+     - 
 
 Records
 -------
@@ -447,4 +478,5 @@ Records
 - `R14 <r14_clones.rst>`_: register clones in the placement stage, and attempts 2 and 3 at copies that sign-off's RTL comparison matches
 - `R16 <r16_view_checks.rst>`_: the abstract read-back and the timing-model comparison on R08's hand-off views
 - `R17 <r17_whole_flow.rst>`_: the merged closure work from RTL to GDS, the whole sign-off runs, and the 4-lane placement
-- `R18 <r18_clock_gate_slew.rst>`_: clock gate leaves split, to global routing
+- `R18 <r18_clock_gate_slew.rst>`_: clock gate leaves split, to global routing, and again from an empty build folder
+- `R18a and R18b <r18b_memory_clock_hold.rst>`_: memory clocks one tree level up and memory-input hold buffers on the short paths, to global routing

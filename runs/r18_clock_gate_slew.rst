@@ -104,6 +104,11 @@ The worst setup path is the same on both runs, from ``u_datapath/error_high_d12[
 
 These memory write-data pins need hold buffers and also have little setup slack, and they fail setup on both runs. The split does not cause that.
 
+From an empty build folder
+--------------------------
+
+The same flow was run again from an empty build folder at commit 4ce45d8 (8 threads), as the first step of the next closure round. Synthesis to global routing repeated the trial above: placement WNS -2.9 ps, the tree stage's stock repair inserted 4,217 hold buffers, and the global routes missed setup by -67.4 ps (TNS -0.368 ns) on the same bank write-data path. Detailed routing was stopped after 45 minutes, once R18b (below) had shown the cause at the memory pins, so no routed figure exists for this flow. The fix is in `R18b <r18b_memory_clock_hold.rst>`_.
+
 Not run
 -------
 
