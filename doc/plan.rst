@@ -467,7 +467,7 @@ The registers that the stage may not clone are the open part of the fan-out targ
 Clock tree and hold
 -------------------
 
-Both trees are built from the placed registers, with wires estimated on M5 and buffers of 4 to 12 drive strengths, clusters of up to 20 sinks within 30 um, and a BUFx12 root. The memories' clock pins are taken off the nets before the tree is built. Afterwards each memory clock pin gets a buffer of its own, a copy of the nearest leaf buffer that clocks registers, driven from that leaf's input. The memory is then clocked with that leaf's registers, and no full leaf carries a memory's clock pin as well.
+Both trees are built from the placed registers, with wires estimated on M5 and buffers of 4 to 12 drive strengths, clusters of up to 20 sinks within 30 um, and a BUFx12 root. The memories' clock pins are taken off the nets before the tree is built. Afterwards each memory clock pin gets a buffer of its own, a copy of the nearest leaf buffer that clocks registers, driven from the input of the buffer one level above that leaf. The memory is then clocked about one buffer delay ahead of that leaf's registers (18 ps at the slow corner in R18a), which meets part of the 50 ps hold time of the bank inputs with the clock instead of with delay buffers on paths that are also long. No full leaf carries a memory's clock pin as well.
 
 The builder hangs each clock gate on the register tree like a register, so the registers behind a gate tend to be clocked early. Delay buffers in front of a gate's clock pin bring the mean arrival at its registers to within 15 ps of the ungated registers' mean. A gate whose registers are more than 15 ps late moves one level up its tree, onto the input net of the buffer that drives it, unless its enable has less than 50 ps of setup slack, because the enable path pays for every picosecond by which the gate is clocked earlier. The constraints are then read again with the wires estimated, so that port budgets count from a register at the built tree's mean arrival, and once more on the global routes.
 
@@ -476,8 +476,9 @@ Once the gates are balanced, the scan chains are stitched again by leaf (see Sca
 Hold is repaired to a margin of 15 ps in this order, because the scan paths would otherwise take their delay at register outputs that also start setup paths:
 
 #. Every SI pin under the margin gets a delay buffer on a net of its own, in rounds until none is left.
+#. Every memory input under the margin gets a delay buffer on its short path, at the pin of that path with the most setup slack that leaves 30 ps after the buffer's cost of 40 ps, in rounds until none is left. That pin is usually a gate input of a low data bit, ahead of the point where the long saturation path joins.
 #. The stock repair then mends the remaining hold misses without spending setup slack.
-#. On the global routes, after the leaf sizing, every register or memory input under the margin gets a delay buffer on a net of its own, unless its setup slack is under 30 ps.
+#. On the global routes, after the leaf sizing, every register or memory input under the margin gets a delay buffer on a net of its own. A memory input takes it on the short path as in the second step. A register input takes it at the first pin of its short path, counted back from the endpoint, that has 70 ps of setup slack, and keeps its miss when no pin has.
 
 The margin covers the extraction's shortfall against the global-route estimate. On R08's routes the flow's extraction read less hold slack than the global-route estimate by 1.8 ps at the median, 12.9 ps at the 99th percentile and 24.5 ps at worst, over the 38,316 endpoints within 40 ps, and 53 of the 58 endpoints that failed after extraction had less than 15 ps on the global routes. What the margin leaves is for the ECO stage on the routed database. ``scan_en`` is left out of the flow's hold repair, since sign-off holds it constant in both modes and a tester changes it only with the clocks stopped.
 
