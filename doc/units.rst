@@ -109,7 +109,7 @@ A close command comes from ``rfha_control`` as ``close_request``, a level. The i
 Datapath to record output
 -------------------------
 
-Slot record words use a valid and ready handshake (``slot_word_valid``, ``slot_word_ready``, ``slot_word``, ``slot_word_last``). A symbol record is a one-cycle pulse ``symbol_record_valid`` with the three words in ``symbol_record`` (word 0 in bits 63:0). ``rfha_record_out`` stores it when its symbol FIFO has room for it and drops it otherwise.
+Slot record words use a valid and ready handshake (``slot_word_valid``, ``slot_word_ready``, ``slot_word``, ``slot_word_last``). ``slot_part_ready`` carries eight registered copies of ``slot_word_ready``, one for each byte part of the accumulator's output skid buffer, and equals it in every cycle. A symbol record is a one-cycle pulse ``symbol_record_valid`` with the three words in ``symbol_record`` (word 0 in bits 63:0). ``rfha_record_out`` stores it when its symbol FIFO has room for it and drops it otherwise.
 
 Control to the core units
 -------------------------

@@ -108,6 +108,7 @@ module rajah_fha #(
 
   logic                     slot_word_valid;
   logic                     slot_word_ready;
+  logic [7:0]               slot_part_ready;
   logic [63:0]              slot_word;
   logic                     slot_word_last;
   logic                     symbol_record_valid;
@@ -232,6 +233,7 @@ module rajah_fha #(
     .pattern_write_data           (pattern_write_data),
     .slot_word_valid              (slot_word_valid),
     .slot_word_ready              (slot_word_ready),
+    .slot_part_ready              (slot_part_ready),
     .slot_word                    (slot_word),
     .slot_word_last               (slot_word_last),
     .symbol_record_valid          (symbol_record_valid),
@@ -248,6 +250,7 @@ module rajah_fha #(
     .scan_en                      (scan_en),
     .slot_word_valid              (slot_word_valid),
     .slot_word_ready              (slot_word_ready),
+    .slot_part_ready              (slot_part_ready),
     .slot_word                    (slot_word),
     .slot_word_last               (slot_word_last),
     .symbol_record_valid          (symbol_record_valid),

@@ -16,6 +16,7 @@ module rfha_accumulator (
   output logic        sweep_done,
   output logic        slot_word_valid,
   input  logic        slot_word_ready,
+  input  logic [7:0]  slot_part_ready,
   output logic [63:0] slot_word,
   output logic        slot_word_last,
   output logic        clear_done,
@@ -218,8 +219,9 @@ module rfha_accumulator (
   // Each byte part of the word (bit 64, the last flag, goes with part 7)
   // keeps its own words and its own copy of the fill, a thermometer code
   // (entry e holds a word when fill[e] is set). Every load and shift
-  // select is then a two-level function of registers and the registered
-  // slot_word_ready, and drives the 8 or 9 flops of one part only.
+  // select is then a two-level function of registers and the part's own
+  // registered copy of slot_word_ready (slot_part_ready, equal to it in every
+  // cycle), and drives the 8 or 9 flops of one part only.
   logic        skid_push;
   logic        skid_pop;
   logic [64:0] skid_entry;
@@ -263,7 +265,7 @@ module rfha_accumulator (
     logic [SKID_DEPTH-1:0][WIDTH-1:0] word;
     logic                             pop;
 
-    assign pop = fill[0] & slot_word_ready;
+    assign pop = fill[0] & slot_part_ready[part];
 
     (* keep *)
     always_ff @(posedge clk) begin

@@ -61,6 +61,7 @@ module rfha_decompressor #(
 
   logic [BYTE_GROUPS-1:0][SLOTS-1:0]        byte_select;
   logic [SLOTS-1:0]                         scale_select;
+  logic [SLOTS-1:0]                         triple_select;
   logic [SAMPLES-1:0][BEATS-1:0][7:0]       beat_format;
   logic [3:0]                               format_hot;
 
@@ -90,8 +91,12 @@ module rfha_decompressor #(
     end
   end
 
+  // Give the scaler and its triple their own select copies
+  // Unkept, these merge with a byte select copy of the same input.
+  (* keep *) always_ff @(posedge select_clk) scale_select <= head_slot_next;
+  (* keep *) always_ff @(posedge select_clk) triple_select <= head_slot_next;
+
   always_ff @(posedge select_clk) begin
-    scale_select <= head_slot_next;
     format_hot <= format_next[3:0];
   end
 
@@ -160,7 +165,7 @@ module rfha_decompressor #(
     triple = '0;
     for (int k = 0; k < SLOTS; k++) begin
       scale = scale | ({11{scale_select[k]}} & slot_scale[k]);
-      triple = triple | ({13{scale_select[k]}} & slot_triple[k]);
+      triple = triple | ({13{triple_select[k]}} & slot_triple[k]);
     end
   end
 

@@ -5,6 +5,7 @@ module rfha_record_out (
   input  logic                                  scan_en,
   input  logic                                  slot_word_valid,
   output logic                                  slot_word_ready,
+  output logic [7:0]                            slot_part_ready,
   input  logic [63:0]                           slot_word,
   input  logic                                  slot_word_last,
   input  logic                                  symbol_record_valid,
@@ -144,6 +145,19 @@ module rfha_record_out (
       end
       slot_count <= slot_count_next;
       slot_space <= slot_count_next != 4'(SLOT_DEPTH);
+    end
+  end
+
+  // Copy the space flag once per byte part of the accumulator's skid buffer
+  for (genvar part = 0; part < 8; part++) begin : g_part_ready
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst_local) begin
+        slot_part_ready[part] <= 1'b0;
+      end
+      else begin
+        slot_part_ready[part] <= slot_count_next != 4'(SLOT_DEPTH);
+      end
     end
   end
 

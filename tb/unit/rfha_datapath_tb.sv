@@ -59,6 +59,7 @@ module rfha_datapath_tb #(
     .pattern_write_data           (64'd0),
     .slot_word_valid              (slot_word_valid),
     .slot_word_ready              (slot_word_ready),
+    .slot_part_ready              ({8{slot_word_ready}}),
     .slot_word                    (slot_word),
     .slot_word_last               (slot_word_last),
     .symbol_record_valid          (symbol_record_valid),
