@@ -86,6 +86,7 @@ module rajah_fha #(
   logic                     prb_first;
   logic                     prb_last;
   section_tag_t             prb_tag;
+  logic [7:0]               prb_frame;
 
   logic [2:0]               hold_query_stream;
   logic [8:0]               hold_query_prb;
@@ -164,6 +165,7 @@ module rajah_fha #(
     .prb_first              (prb_first),
     .prb_last               (prb_last),
     .prb_tag                (prb_tag),
+    .prb_frame              (prb_frame),
     .count_packets_accepted (count_packets_accepted),
     .count_drop_ethertype   (count_drop_ethertype),
     .count_drop_ecpri       (count_drop_ecpri),
@@ -190,6 +192,7 @@ module rajah_fha #(
     .prb_first                (prb_first),
     .prb_last                 (prb_last),
     .prb_tag                  (prb_tag),
+    .prb_frame                (prb_frame),
     .hold_query_stream        (hold_query_stream),
     .hold_query_prb           (hold_query_prb),
     .hold_query_hit           (hold_query_hit),

@@ -28,6 +28,7 @@ module rfha_front #(
   output logic                                  prb_first,
   output logic                                  prb_last,
   output rfha_pkg::section_tag_t                prb_tag,
+  output logic [7:0]                            prb_frame,
   output logic                                  count_packets_accepted,
   output logic                                  count_drop_ethertype,
   output logic                                  count_drop_ecpri,
@@ -252,7 +253,8 @@ module rfha_front #(
     .prb_index         (prb_index),
     .prb_first         (prb_first),
     .prb_last          (prb_last),
-    .prb_tag           (prb_tag)
+    .prb_tag           (prb_tag),
+    .prb_frame         (prb_frame)
   );
 
 endmodule

@@ -20,7 +20,8 @@ module rfha_prb_assembly (
   output logic [8:0]                    prb_index,
   output logic                          prb_first,
   output logic                          prb_last,
-  output rfha_pkg::section_tag_t        prb_tag
+  output rfha_pkg::section_tag_t        prb_tag,
+  output logic [7:0]                    prb_frame
 );
 
   import rfha_pkg::*;
@@ -81,7 +82,7 @@ module rfha_prb_assembly (
   logic [3:0][2:0] need_copy;
   logic [1:0][5:0] fill_copy;
   logic [1:0][3:0] available_copy;
-  logic [1:0]      target_copy;
+  logic [11:0]     target_copy;
   logic [3:0]    available;
   logic [5:0]    fill;
   logic [5:0]    need;
@@ -242,9 +243,12 @@ module rfha_prb_assembly (
     logic            write_second;
 
     assign write_first = word_ok && target_copy[b] == 1'(b);
-    assign write_second = second_piece && other == 1'(b);
+    assign write_second = second_piece && target_copy[2 + b] != 1'(b);
 
-    // Rotate each pair of bytes by its own lane copy
+    // Rotate each pair of bytes by its own lane and target copies
+    // The buffer takes the first piece only as the target and the second
+    // only as the other buffer, so the target copy alone picks the rotation
+    // and the rotator selects come from registers.
     always_comb begin
       for (int i = 0; i < 8; i++) begin
         logic [2:0] pair_lane;
@@ -253,7 +257,7 @@ module rfha_prb_assembly (
         pair_lane = lane_copy[4 * b + i / 2];
         pair_first = fill == 6'd0 ? pair_lane : buffer_rotate[target_copy[b]];
         pair_second = pair_lane + need_copy[2 * b + i / 4];
-        rotated[i] = word_bytes[3'(i) + (write_first ? pair_first : pair_second)];
+        rotated[i] = word_bytes[3'(i) + (target_copy[4 + 4 * b + i / 2] == 1'(b) ? pair_first : pair_second)];
       end
     end
 
@@ -469,8 +473,10 @@ module rfha_prb_assembly (
     end
   end
 
-  // Copy the lane once per buffer and byte pair of the rotators, the low bits of
-  // the need once per two lane copies and the target once per buffer
+  // Copy the lane once per buffer and byte pair of the rotators, and the low
+  // bits of the need once per two lane copies. The target takes a copy per
+  // buffer for the first piece, one per buffer for the second piece and one
+  // per lane copy for the rotators.
   for (genvar g = 0; g < 8; g++) begin : g_lane_copy
     (* keep *)
     always_ff @(posedge clk) begin
@@ -483,7 +489,7 @@ module rfha_prb_assembly (
     end
   end
 
-  for (genvar g = 0; g < 2; g++) begin : g_target_copy
+  for (genvar g = 0; g < 12; g++) begin : g_target_copy
     (* keep *)
     always_ff @(posedge clk) begin
       if (rst_local) begin
@@ -662,9 +668,13 @@ module rfha_prb_assembly (
     prb_index <= field_select[5] ? buffer_index[1] : buffer_index[0];
     prb_first <= field_select[6] ? buffer_first[1] : buffer_first[0];
     prb_last <= field_select[6] ? buffer_last[1] : buffer_last[0];
-    prb_tag <= store_tag[launch_slot];
     output_slot <= launch_slot;
   end
+
+  // Copy the frame of the tag for the frame-slot product of the section keys
+  // Both are kept, so that synthesis does not merge the copy into the tag.
+  (* keep *) always_ff @(posedge output_clk) prb_tag <= store_tag[launch_slot];
+  (* keep *) always_ff @(posedge output_clk) prb_frame <= store_tag[launch_slot].frame;
 
   always_ff @(posedge clk) begin
     if (rst_local) begin

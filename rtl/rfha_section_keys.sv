@@ -3,6 +3,7 @@ module rfha_section_keys (
   input  logic                   clk,
   input  logic [2:0]             tag_stream,
   input  logic [7:0]             tag_frame,
+  input  logic [7:0]             tag_frame_copy,
   input  logic [3:0]             tag_subframe,
   input  logic                   tag_slot,
   input  logic [3:0]             tag_symbol,
@@ -24,10 +25,11 @@ module rfha_section_keys (
 
   // Split the keys into a frame part and a part within the frame
   // The tag follows the presented PRB, so these registers run without an enable.
+  // The frame-slot product reads the copy of the frame to share the loads.
   always_ff @(posedge clk) begin
     frame_symbols <= {1'b0, tag_frame, 8'd0} + {5'd0, tag_frame, 4'd0} + {6'd0, tag_frame, 3'd0};
     slot_symbols <= 9'(tag_subframe * 5'd28) + (tag_slot ? 9'd14 : 9'd0) + {5'd0, tag_symbol};
-    frame_slots <= {1'b0, tag_frame, 4'd0} + {3'd0, tag_frame, 2'd0};
+    frame_slots <= {1'b0, tag_frame_copy, 4'd0} + {3'd0, tag_frame_copy, 2'd0};
     subframe_slots <= {tag_subframe, tag_slot};
     for (int k = 0; k < 8; k++) begin
       stream_select[k] <= tag_stream == 3'(k);

@@ -36,6 +36,7 @@ module rfha_front_tb;
   logic [8:0]             prb_index;
   logic                   prb_first;
   logic                   prb_last;
+  logic [7:0]             prb_frame;
   section_tag_t           prb_tag;
   logic [6:0]             counts;
 
@@ -64,6 +65,7 @@ module rfha_front_tb;
     .prb_first              (prb_first),
     .prb_last               (prb_last),
     .prb_tag                (prb_tag),
+    .prb_frame              (prb_frame),
     .count_packets_accepted (counts[0]),
     .count_drop_ethertype   (counts[1]),
     .count_drop_ecpri       (counts[2]),
@@ -423,7 +425,7 @@ module rfha_front_tb;
           end
           if (!bytes_ok || prb_format !== 3'(item.format) || prb_scale !== 11'(item.scale)
               || prb_triple !== 13'(3 * item.scale) || prb_index !== 9'(item.index) || prb_first !== item.first
-              || prb_last !== item.last || prb_tag !== item.tag) begin
+              || prb_last !== item.last || prb_tag !== item.tag || prb_frame !== item.tag.frame) begin
             if (errors < 10) begin
               $display("BENCH FAIL PRB %0d: index %0d/%0d first %0d/%0d last %0d/%0d tag %0h/%0h format %0d/%0d scale %0d/%0d triple %0d bytes %0s",
                        prbs_seen, prb_index, item.index, prb_first, item.first, prb_last, item.last,

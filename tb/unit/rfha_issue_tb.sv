@@ -64,6 +64,7 @@ module rfha_issue_tb #(
     .prb_first                (prb_first),
     .prb_last                 (prb_last),
     .prb_tag                  (prb_tag),
+    .prb_frame                (prb_tag.frame),
     .hold_query_stream        (hold_query_stream),
     .hold_query_prb           (hold_query_prb),
     .hold_query_hit           (hold_query_hit),
