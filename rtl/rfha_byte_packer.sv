@@ -40,8 +40,12 @@ module rfha_byte_packer (
     for (int i = 0; i < 8; i++) begin
       rotated_a[i] = beat[3'(i) + shift_a];
       rotated_b[i] = '0;
+
+      // Wrap the byte index with a modulo, not a size cast
+      // Yosys reads a size cast of the loop sum here differently from the
+      // simulator, and its netlist dropped bytes of the second piece.
       for (int l = 0; l < 8; l++) begin
-        rotated_b[i] = rotated_b[i] | ({8{pack_b_lane[i / 2][l]}} & beat[3'(i + l)]);
+        rotated_b[i] = rotated_b[i] | ({8{pack_b_lane[i / 2][l]}} & beat[(i + l) % 8]);
       end
       first_word[i] = 3'(i) < fill_copy[i / 4] ? funnel[i] : rotated_a[i];
     end
