@@ -86,6 +86,7 @@ module rajah_fha #(
   logic                     prb_first;
   logic                     prb_last;
   section_tag_t             prb_tag;
+  logic [7:0]               prb_frame;
 
   logic [2:0]               hold_query_stream;
   logic [8:0]               hold_query_prb;
@@ -108,6 +109,7 @@ module rajah_fha #(
 
   logic                     slot_word_valid;
   logic                     slot_word_ready;
+  logic [7:0]               slot_part_ready;
   logic [63:0]              slot_word;
   logic                     slot_word_last;
   logic                     symbol_record_valid;
@@ -163,6 +165,7 @@ module rajah_fha #(
     .prb_first              (prb_first),
     .prb_last               (prb_last),
     .prb_tag                (prb_tag),
+    .prb_frame              (prb_frame),
     .count_packets_accepted (count_packets_accepted),
     .count_drop_ethertype   (count_drop_ethertype),
     .count_drop_ecpri       (count_drop_ecpri),
@@ -189,6 +192,7 @@ module rajah_fha #(
     .prb_first                (prb_first),
     .prb_last                 (prb_last),
     .prb_tag                  (prb_tag),
+    .prb_frame                (prb_frame),
     .hold_query_stream        (hold_query_stream),
     .hold_query_prb           (hold_query_prb),
     .hold_query_hit           (hold_query_hit),
@@ -232,6 +236,7 @@ module rajah_fha #(
     .pattern_write_data           (pattern_write_data),
     .slot_word_valid              (slot_word_valid),
     .slot_word_ready              (slot_word_ready),
+    .slot_part_ready              (slot_part_ready),
     .slot_word                    (slot_word),
     .slot_word_last               (slot_word_last),
     .symbol_record_valid          (symbol_record_valid),
@@ -248,6 +253,7 @@ module rajah_fha #(
     .scan_en                      (scan_en),
     .slot_word_valid              (slot_word_valid),
     .slot_word_ready              (slot_word_ready),
+    .slot_part_ready              (slot_part_ready),
     .slot_word                    (slot_word),
     .slot_word_last               (slot_word_last),
     .symbol_record_valid          (symbol_record_valid),
