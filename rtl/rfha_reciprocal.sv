@@ -1,6 +1,9 @@
 // Equalizer coefficient from the channel estimate
 module rfha_reciprocal #(
-  parameter int INDEX_WIDTH = 4
+  parameter int INDEX_WIDTH = 4,
+  parameter int ENTRIES = 8,
+  parameter int ENTRY_SELECTS = 6,
+  parameter int ESTIMATE_SELECTS = 3
 ) (
   input  logic                   clk,
   input  logic                   rst,
@@ -11,15 +14,19 @@ module rfha_reciprocal #(
   input  logic signed [20:0]     sum_im,
   input  logic [1:0][4:0]        sum_negative,
   output logic [INDEX_WIDTH-1:0] estimate_index,
+  output logic [ESTIMATE_SELECTS-1:0][ENTRIES-1:0] estimate_select,
   input  logic signed [20:0]     estimate_re,
   input  logic signed [20:0]     estimate_im,
   output logic [INDEX_WIDTH-1:0] gain_exp_index,
+  output logic [ENTRIES-1:0]     gain_exp_select,
   input  logic [3:0]             gain_exp,
   output logic [INDEX_WIDTH-1:0] gain_mant_index,
+  output logic [ENTRIES-1:0]     gain_mant_select,
   input  logic [15:0]            gain_mant,
   output logic                   coef_valid,
   output logic                   coef_valid_copy,
   output logic [INDEX_WIDTH-1:0] coef_index,
+  output logic [ENTRY_SELECTS-1:0][ENTRIES-1:0] entry_select,
   output logic [30:0]            coef,
   output logic [5:0]             coef_present
 );
@@ -133,6 +140,14 @@ module rfha_reciprocal #(
     magnitude_n1 <= magnitude_re | magnitude_im;
   end
 
+  // Copy each index as one-hot selects for the scoreboard reads
+  (* keep *)
+  always_ff @(posedge clock_n1) begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      gain_exp_select[entry] <= sum_index == INDEX_WIDTH'(entry);
+    end
+  end
+
   // Find the leading one
   logic [4:0]             length;
   logic [INDEX_WIDTH-1:0] index_n2;
@@ -198,6 +213,15 @@ module rfha_reciprocal #(
   endfunction
 
   assign estimate_index = index_n2;
+
+  for (genvar group = 0; group < ESTIMATE_SELECTS; group++) begin : g_estimate_select
+    (* keep *)
+    always_ff @(posedge clock_n2) begin
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        estimate_select[group][entry] <= index_n1 == INDEX_WIDTH'(entry);
+      end
+    end
+  end
   assign wide_re = normalize(estimate_re, shift_copy_n2[0]);
   assign wide_im = normalize(estimate_im, shift_copy_n2[1]);
 
@@ -385,6 +409,13 @@ module rfha_reciprocal #(
   end
   assign gain_mant_index = index_n4;
 
+  (* keep *)
+  always_ff @(posedge clock_n4) begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      gain_mant_select[entry] <= index_n3 == INDEX_WIDTH'(entry);
+    end
+  end
+
   always_comb begin
     gain_rows[7] = '0;
     for (int position = 0; position < 7; position++) begin
@@ -503,6 +534,20 @@ module rfha_reciprocal #(
     if (quotient_valid && !quotient_second) begin
       q_i <= q_value;
       coef_index <= quotient_index;
+    end
+  end
+
+  logic clock_select;
+
+  rfha_clock_gate u_gate_select (.clk(clk), .enable(quotient_valid && !quotient_second), .test_enable(scan_en),
+                                 .gated_clk(clock_select));
+
+  for (genvar group = 0; group < ENTRY_SELECTS; group++) begin : g_entry_select
+    (* keep *)
+    always_ff @(posedge clock_select) begin
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        entry_select[group][entry] <= quotient_index == INDEX_WIDTH'(entry);
+      end
     end
   end
 

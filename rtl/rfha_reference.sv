@@ -33,6 +33,8 @@ module rfha_reference #(
   localparam int ENTRY_LIFE = PRB_LATENCY + 1;
   localparam int ENTRIES = (ENTRY_LIFE + BEATS - 1) / BEATS + 1;
   localparam int INDEX_WIDTH = $clog2(ENTRIES);
+  localparam int ENTRY_SELECTS = 6;
+  localparam int ESTIMATE_SELECTS = 3;
 
   // Register the reset once per block
   (* keep *) logic rst_store;
@@ -71,6 +73,10 @@ module rfha_reference #(
   logic [INDEX_WIDTH-1:0] coef_index;
   logic [30:0]            coef;
   logic [INDEX_WIDTH-1:0] entry_index;
+  logic [ENTRY_SELECTS-1:0][ENTRIES-1:0]    entry_select;
+  logic [ESTIMATE_SELECTS-1:0][ENTRIES-1:0] estimate_select;
+  logic [ENTRIES-1:0]     gain_exp_select;
+  logic [ENTRIES-1:0]     gain_mant_select;
   logic [2:0]             entry_stream;
   logic [8:0]             entry_prb;
   logic                   entry_buffer;
@@ -99,7 +105,8 @@ module rfha_reference #(
     .coef_written   (coef_written)
   );
 
-  rfha_scoreboard #(.ENTRIES(ENTRIES), .INDEX_WIDTH(INDEX_WIDTH)) u_scoreboard (
+  rfha_scoreboard #(.ENTRIES(ENTRIES), .INDEX_WIDTH(INDEX_WIDTH), .SELECT_READ(1'b1), .ENTRY_SELECTS(ENTRY_SELECTS),
+                    .ESTIMATE_SELECTS(ESTIMATE_SELECTS)) u_scoreboard (
     .clk               (clk),
     .rst               (rst_scoreboard),
     .scan_en           (scan_en),
@@ -123,6 +130,10 @@ module rfha_reference #(
     .gain_mant_index   (gain_mant_index),
     .gain_mant         (gain_mant),
     .entry_index       (entry_index),
+    .entry_select      (entry_select),
+    .estimate_select   (estimate_select),
+    .gain_exp_select   (gain_exp_select),
+    .gain_mant_select  (gain_mant_select),
     .entry_stream      (entry_stream),
     .entry_prb         (entry_prb),
     .entry_buffer      (entry_buffer),
@@ -152,7 +163,8 @@ module rfha_reference #(
     .sum_negative        (sum_negative)
   );
 
-  rfha_reciprocal #(.INDEX_WIDTH(INDEX_WIDTH)) u_reciprocal (
+  rfha_reciprocal #(.INDEX_WIDTH(INDEX_WIDTH), .ENTRIES(ENTRIES), .ENTRY_SELECTS(ENTRY_SELECTS),
+                    .ESTIMATE_SELECTS(ESTIMATE_SELECTS)) u_reciprocal (
     .clk             (clk),
     .rst             (rst_reciprocal),
     .scan_en         (scan_en),
@@ -162,15 +174,19 @@ module rfha_reference #(
     .sum_im          (sum_im),
     .sum_negative    (sum_negative),
     .estimate_index  (estimate_index),
+    .estimate_select (estimate_select),
     .estimate_re     (estimate_re),
     .estimate_im     (estimate_im),
     .gain_exp_index  (gain_exp_index),
+    .gain_exp_select (gain_exp_select),
     .gain_exp        (gain_exp),
     .gain_mant_index (gain_mant_index),
+    .gain_mant_select(gain_mant_select),
     .gain_mant       (gain_mant),
     .coef_valid      (coef_valid),
     .coef_valid_copy (coef_valid_copy),
     .coef_index      (coef_index),
+    .entry_select    (entry_select),
     .coef            (coef),
     .coef_present    (coef_present)
   );

@@ -1,7 +1,10 @@
 // Reference PRBs in flight and their coefficient writes
 module rfha_scoreboard #(
   parameter int ENTRIES = 8,
-  parameter int INDEX_WIDTH = 4
+  parameter int INDEX_WIDTH = 4,
+  parameter bit SELECT_READ = 1'b0,
+  parameter int ENTRY_SELECTS = 6,
+  parameter int ESTIMATE_SELECTS = 3
 ) (
   input  logic                   clk,
   input  logic                   rst,
@@ -26,6 +29,10 @@ module rfha_scoreboard #(
   input  logic [INDEX_WIDTH-1:0] gain_mant_index,
   output logic [15:0]            gain_mant,
   input  logic [INDEX_WIDTH-1:0] entry_index,
+  input  logic [ENTRY_SELECTS-1:0][ENTRIES-1:0]    entry_select,
+  input  logic [ESTIMATE_SELECTS-1:0][ENTRIES-1:0] estimate_select,
+  input  logic [ENTRIES-1:0]     gain_exp_select,
+  input  logic [ENTRIES-1:0]     gain_mant_select,
   output logic [2:0]             entry_stream,
   output logic [8:0]             entry_prb,
   output logic                   entry_buffer,
@@ -179,16 +186,48 @@ module rfha_scoreboard #(
   end
 
   // Read the entries
-  assign gain_exp = fields[gain_exp_index].gain_exp;
-  assign gain_mant = fields[gain_mant_index].gain_mant;
-  assign entry_stream = fields[entry_index].stream;
-  assign entry_prb = fields[entry_index].prb;
-  assign entry_buffer = fields[entry_index].buffer;
-  assign entry_slot_tag = fields[entry_index].slot_tag;
-  assign estimate_re = sums_re[estimate_index];
-  assign estimate_im = sums_im[estimate_index];
-  assign entry_sum_re = sums_re[entry_index];
-  assign entry_sum_im = sums_im[entry_index];
-  assign entry_old_coef = old_coefs[entry_index];
+  localparam int ENTRY_BITS = 94;
+  localparam int ESTIMATE_BITS = 42;
+
+  logic [ENTRY_BITS-1:0]    entry_words [ENTRIES];
+  logic [ESTIMATE_BITS-1:0] estimate_words [ENTRIES];
+  logic [ENTRY_BITS-1:0]    entry_read;
+  logic [ESTIMATE_BITS-1:0] estimate_read;
+
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_word
+    assign entry_words[entry] = {fields[entry].stream, fields[entry].prb, fields[entry].buffer, fields[entry].slot_tag,
+                                 sums_re[entry], sums_im[entry], old_coefs[entry]};
+    assign estimate_words[entry] = {sums_re[entry], sums_im[entry]};
+  end
+
+  // Take each group of read bits from its own one-hot select copy, so that
+  // no index register drives the whole read multiplexer
+  if (SELECT_READ) begin : g_select_read
+    always_comb begin
+      entry_read = '0;
+      estimate_read = '0;
+      gain_exp = '0;
+      gain_mant = '0;
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        for (int bit_index = 0; bit_index < ENTRY_BITS; bit_index++) begin
+          entry_read[bit_index] |= entry_select[bit_index * ENTRY_SELECTS / ENTRY_BITS][entry] && entry_words[entry][bit_index];
+        end
+        for (int bit_index = 0; bit_index < ESTIMATE_BITS; bit_index++) begin
+          estimate_read[bit_index] |= estimate_select[bit_index * ESTIMATE_SELECTS / ESTIMATE_BITS][entry]
+                                      && estimate_words[entry][bit_index];
+        end
+        gain_exp |= gain_exp_select[entry] ? fields[entry].gain_exp : 4'd0;
+        gain_mant |= gain_mant_select[entry] ? fields[entry].gain_mant : 16'd0;
+      end
+    end
+  end else begin : g_index_read
+    assign gain_exp = fields[gain_exp_index].gain_exp;
+    assign gain_mant = fields[gain_mant_index].gain_mant;
+    assign entry_read = entry_words[entry_index];
+    assign estimate_read = estimate_words[estimate_index];
+  end
+
+  assign {entry_stream, entry_prb, entry_buffer, entry_slot_tag, entry_sum_re, entry_sum_im, entry_old_coef} = entry_read;
+  assign {estimate_re, estimate_im} = estimate_read;
 
 endmodule
