@@ -250,10 +250,10 @@ module rfha_reciprocal #(
 
   rfha_clock_gate u_gate_n4 (.clk(clk), .enable(valid_n3), .test_enable(scan_en), .gated_clk(clock_n4));
 
-  // Register the Booth digits of both squares, one copy for each third of a row
+  // Register the Booth digits of both squares, one copy for each quarter of a row
   logic [1:0][12:0]           magnitude_n3;
   digit_t [1:0][6:0]          square_digit;
-  digit_t [1:0][2:0][6:0]     square_digit_n4;
+  digit_t [1:0][3:0][6:0]     square_digit_n4;
 
   assign magnitude_n3[0] = a_re_n3[12] ? 13'(-a_re_n3) : 13'(a_re_n3);
   assign magnitude_n3[1] = a_im_n3[12] ? 13'(-a_im_n3) : 13'(a_im_n3);
@@ -268,11 +268,11 @@ module rfha_reciprocal #(
     end
   end
 
-  for (genvar third = 0; third < 3; third++) begin : g_digit_copy
+  for (genvar quarter = 0; quarter < 4; quarter++) begin : g_digit_copy
     (* keep *)
     always_ff @(posedge clock_n4) begin
-      square_digit_n4[0][third] <= square_digit[0];
-      square_digit_n4[1][third] <= square_digit[1];
+      square_digit_n4[0][quarter] <= square_digit[0];
+      square_digit_n4[1][quarter] <= square_digit[1];
     end
   end
 
@@ -314,14 +314,11 @@ module rfha_reciprocal #(
     sign_constant = '0;
     for (int part = 0; part < 2; part++) begin
       for (int position = 0; position < 7; position++) begin
-        logic [26:0] low_mask;
-        logic [26:0] middle_mask;
-        low_mask = (27'd1 << (2 * position + 5)) - 27'd1;
-        middle_mask = ((27'd1 << (2 * position + 10)) - 27'd1) & ~low_mask;
-        square_rows[7 * part + position] = (square_row(square_operand[part], square_digit_n4[part][0][position], position) & low_mask)
-                                           | (square_row(square_operand[part], square_digit_n4[part][1][position], position) & middle_mask)
-                                           | (square_row(square_operand[part], square_digit_n4[part][2][position], position)
-                                              & ~(low_mask | middle_mask));
+        square_rows[7 * part + position] = '0;
+        for (int quarter = 0; quarter < 4; quarter++) begin
+          square_rows[7 * part + position] |= square_row(square_operand[part], square_digit_n4[part][quarter][position], position)
+                                              & (27'hf << (2 * position + 4 * quarter));
+        end
         square_negative[part][position] = square_digit_n4[part][0][position].negative;
         sign_constant = sign_constant - (27'd1 << (2 * position + 14));
       end
