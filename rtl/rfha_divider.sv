@@ -32,12 +32,14 @@ module rfha_divider #(
 
   logic [STAGES:0] valid;
   stage_t          stage [STAGES+1];
+  logic            top_copy [STAGES+1];
 
   assign valid[0] = in_valid;
   assign stage[0].tag = in_tag;
   assign stage[0].remainder = {3'b000, numerator[27:5]};
   assign stage[0].divisor = divisor;
   assign stage[0].bits = {numerator[4:0], 7'b0000000};
+  assign top_copy[0] = stage[0].remainder[25];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -49,22 +51,28 @@ module rfha_divider #(
 
   for (genvar index = 0; index < STAGES; index++) begin : g_stage
     logic [26:0] trial;
-    logic [27:0] difference;
-    logic        fits;
+    logic [26:0] difference;
+    logic [1:0]  fits;
     stage_t      next;
     stage_t      next_q;
+    logic        top_copy_q;
     logic        stage_clock;
 
-    assign trial = {stage[index].remainder, stage[index].bits[11]};
-    assign difference = {1'b0, trial} - {2'b00, stage[index].divisor};
-    assign fits = !difference[27];
-
     // Subtract the divisor when it fits
+    // A trial with its top bit set always fits, because the divisor has 26
+    // bits. The upper half of the remainder takes that bit from a copy.
+    assign trial = {stage[index].remainder, stage[index].bits[11]};
+    assign difference = {1'b0, trial[25:0]} - {1'b0, stage[index].divisor};
+    assign fits[0] = trial[26] || !difference[26];
+    assign fits[1] = top_copy[index] || !difference[26];
+
     always_comb begin
       next.tag = stage[index].tag;
       next.divisor = stage[index].divisor;
-      next.bits = {stage[index].bits[10:0], fits};
-      next.remainder = fits ? difference[25:0] : trial[25:0];
+      next.bits = {stage[index].bits[10:0], fits[0]};
+      for (int bit_index = 0; bit_index < 26; bit_index++) begin
+        next.remainder[bit_index] = fits[bit_index / 13] ? difference[bit_index] : trial[bit_index];
+      end
     end
 
     rfha_clock_gate u_gate (.clk(clk), .enable(valid[index]), .test_enable(scan_en), .gated_clk(stage_clock));
@@ -73,7 +81,13 @@ module rfha_divider #(
       next_q <= next;
     end
 
+    (* keep *)
+    always_ff @(posedge stage_clock) begin
+      top_copy_q <= next.remainder[25];
+    end
+
     assign stage[index+1] = next_q;
+    assign top_copy[index+1] = top_copy_q;
 
     // Copy one tag bit of the last stage for a wide consumer
     if (index == STAGES - 1) begin : g_tag_copy

@@ -254,6 +254,7 @@ module rfha_reciprocal #(
   logic [1:0][12:0]           magnitude_n3;
   digit_t [1:0][6:0]          square_digit;
   digit_t [1:0][3:0][6:0]     square_digit_n4;
+  logic [1:0][6:0]            square_sign_n4;
 
   assign magnitude_n3[0] = a_re_n3[12] ? 13'(-a_re_n3) : 13'(a_re_n3);
   assign magnitude_n3[1] = a_im_n3[12] ? 13'(-a_im_n3) : 13'(a_im_n3);
@@ -273,6 +274,16 @@ module rfha_reciprocal #(
     always_ff @(posedge clock_n4) begin
       square_digit_n4[0][quarter] <= square_digit[0];
       square_digit_n4[1][quarter] <= square_digit[1];
+    end
+  end
+
+  // Copy the digit sign once more for the sign bit of each row
+  (* keep *)
+  always_ff @(posedge clock_n4) begin
+    for (int part = 0; part < 2; part++) begin
+      for (int position = 0; position < 7; position++) begin
+        square_sign_n4[part][position] <= square_digit[part][position].negative;
+      end
     end
   end
 
@@ -314,10 +325,10 @@ module rfha_reciprocal #(
     sign_constant = '0;
     for (int part = 0; part < 2; part++) begin
       for (int position = 0; position < 7; position++) begin
-        square_rows[7 * part + position] = '0;
+        square_rows[7 * part + position] = 27'(!square_sign_n4[part][position]) << (2 * position + 14);
         for (int quarter = 0; quarter < 4; quarter++) begin
           square_rows[7 * part + position] |= square_row(square_operand[part], square_digit_n4[part][quarter][position], position)
-                                              & (27'hf << (2 * position + 4 * quarter));
+                                              & (27'hf << (2 * position + 4 * quarter)) & ~(27'd1 << (2 * position + 14));
         end
         square_negative[part][position] = square_digit_n4[part][0][position].negative;
         sign_constant = sign_constant - (27'd1 << (2 * position + 14));
