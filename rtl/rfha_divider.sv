@@ -32,14 +32,14 @@ module rfha_divider #(
 
   logic [STAGES:0] valid;
   stage_t          stage [STAGES+1];
-  logic            top_copy [STAGES+1];
+  logic [2:0]      top_copy [STAGES+1];
 
   assign valid[0] = in_valid;
   assign stage[0].tag = in_tag;
   assign stage[0].remainder = {3'b000, numerator[27:5]};
   assign stage[0].divisor = divisor;
   assign stage[0].bits = {numerator[4:0], 7'b0000000};
-  assign top_copy[0] = stage[0].remainder[25];
+  assign top_copy[0] = {3{stage[0].remainder[25]}};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -52,26 +52,27 @@ module rfha_divider #(
   for (genvar index = 0; index < STAGES; index++) begin : g_stage
     logic [26:0] trial;
     logic [26:0] difference;
-    logic [1:0]  fits;
+    logic [3:0]  fits;
     stage_t      next;
     stage_t      next_q;
-    logic        top_copy_q;
+    logic [2:0]  top_copy_q;
     logic        stage_clock;
 
     // Subtract the divisor when it fits
     // A trial with its top bit set always fits, because the divisor has 26
-    // bits. The upper half of the remainder takes that bit from a copy.
+    // bits. Each quarter of the remainder above the lowest takes that bit
+    // from its own copy.
     assign trial = {stage[index].remainder, stage[index].bits[11]};
     assign difference = {1'b0, trial[25:0]} - {1'b0, stage[index].divisor};
     assign fits[0] = trial[26] || !difference[26];
-    assign fits[1] = top_copy[index] || !difference[26];
+    assign fits[3:1] = top_copy[index] | {3{!difference[26]}};
 
     always_comb begin
       next.tag = stage[index].tag;
       next.divisor = stage[index].divisor;
       next.bits = {stage[index].bits[10:0], fits[0]};
       for (int bit_index = 0; bit_index < 26; bit_index++) begin
-        next.remainder[bit_index] = fits[bit_index / 13] ? difference[bit_index] : trial[bit_index];
+        next.remainder[bit_index] = fits[bit_index / 7] ? difference[bit_index] : trial[bit_index];
       end
     end
 
@@ -81,9 +82,11 @@ module rfha_divider #(
       next_q <= next;
     end
 
-    (* keep *)
-    always_ff @(posedge stage_clock) begin
-      top_copy_q <= next.remainder[25];
+    for (genvar quarter = 0; quarter < 3; quarter++) begin : g_top_copy
+      (* keep *)
+      always_ff @(posedge stage_clock) begin
+        top_copy_q[quarter] <= next.remainder[25];
+      end
     end
 
     assign stage[index+1] = next_q;
