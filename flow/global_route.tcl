@@ -36,6 +36,12 @@ repair_clock_leaf_slew $clock_leaf_slew_ps $clock_buffers global_routing
 detailed_placement
 global_route -end_incremental
 
+# Clear the estimator's marks on the split clock nets
+# The global-route estimate leaves them marked, and the first buffer that
+# the hold step inserts then stops with EST-0104 (R19). A placement
+# estimate clears them, and the hold step estimates the global routes again.
+estimate_parasitics -placement
+
 # Mend hold to the margin, legalize the repairs and route the nets they moved
 # The new cells come inside the incremental window, so that their nets are
 # routed with the moved ones.
