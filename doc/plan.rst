@@ -460,7 +460,14 @@ A copy is named after its register with ``_cloneN`` (``read_set[0]$_DFF_P__clone
      - -152.1 ps, -11.13 ns
      - -148.4 ps, -11.15 ns
 
-The registers that the stage may not clone are the open part of the fan-out target. Most are free-running selects of wide multiplexers (``read_set`` of the symbol sums with 2,086 loads, ``coef_index`` of the reciprocal, the read pointers of the symbol sums, ``stream`` of the parser), so they need replication in the RTL, as the ingest FIFO already does for its read pointer. Even the gated copies do not pass yet: in the random runs of the comparison, the copies of ``prb_tag`` in the PRB assembly also start apart from their register, so ``frame_slots`` of the section keys differ from cycle 0. Until both are solved ``clone_wide_registers`` stays 0 and the fan-out items stay in ``signoff/pending``.
+The registers that the stage may not clone were the open part of the fan-out target. Most were free-running selects of wide multiplexers (``read_set`` of the symbol sums with 2,086 loads, ``coef_index`` of the reciprocal, the read pointers of the symbol sums, ``stream`` of the parser), and the copies of gated registers did not pass the comparison either: in its random runs the copies of ``prb_tag`` in the PRB assembly started apart from their register. ``clone_wide_registers`` therefore stays 0, and the copies are written in the RTL instead.
+
+Copies in the RTL
+~~~~~~~~~~~~~~~~~
+
+Every datapath register that R17's fan-out list showed over the limit has copies in the RTL, one for each group of its loads. A copy is a register of its own with the ``keep`` attribute, loaded from the same value under the same clock and enable as its original, so synthesis neither merges it back nor changes the behaviour. A wide select is registered as a one-hot code, one copy for each slice of the data that it steers, so that each select bit drives one gate per result bit instead of a multiplexer tree. Where a Booth digit steers a whole row, it is registered already recoded, one copy per product and half row. Each copy is named after its register with a word that says which loads it takes (``read_set_select``, ``fill_copy``, ``shift_right_copy_e2``).
+
+The copies are scanned like every other register, and the sign-off comparisons see them in both designs, since they come from the RTL. They are not in the clone report, which lists only the copies that the placement stage makes, so the fan-out check's list is the record of what is left. On R20's placement five flops remain over 24, worst 29 (R17: 592, worst 2,086), see the R20 record.
 
 ``make clone-report`` (also part of ``make handoff``) writes the clone report from the final database. It lists each cloned register with its placed fan-out before cloning, its number of copies and the fan-out of the register and of each copy. ``scripts/check_clones.tcl`` fails when any datapath flop drives more than 24 loads through buffers and inverters, when a copy is clocked from another port or fed from another D source than its register, and when a register has fewer copies than the stage made.
 
