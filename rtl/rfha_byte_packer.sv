@@ -21,7 +21,7 @@ module rfha_byte_packer (
 
   logic [7:0][7:0] funnel;
   logic [2:0]      fill;
-  logic [2:0][2:0] fill_copy;
+  logic [4:0][2:0] fill_copy;
   logic [7:0][7:0] beat;
   logic [7:0][7:0] rotated_a;
   logic [7:0][7:0] rotated_b;
@@ -33,7 +33,7 @@ module rfha_byte_packer (
 
   assign beat = pack_data;
   assign active = advance && pack_valid;
-  assign shift_a = pack_a_lane - fill_copy[2];
+  assign shift_a = pack_a_lane - fill_copy[4];
 
   // Line the new bytes up behind the held ones
   always_comb begin
@@ -47,7 +47,7 @@ module rfha_byte_packer (
       for (int l = 0; l < 8; l++) begin
         rotated_b[i] = rotated_b[i] | ({8{pack_b_lane[i / 2][l]}} & beat[(i + l) % 8]);
       end
-      first_word[i] = 3'(i) < fill_copy[i / 4] ? funnel[i] : rotated_a[i];
+      first_word[i] = 3'(i) < fill_copy[i / 2] ? funnel[i] : rotated_a[i];
     end
   end
 
@@ -77,8 +77,8 @@ module rfha_byte_packer (
     end
   end
 
-  // Copy the fill for each half of the held-byte compare and for the rotation
-  for (genvar g = 0; g < 3; g++) begin : g_fill_copy
+  // Copy the fill for each quarter of the held-byte compare and for the rotation
+  for (genvar g = 0; g < 5; g++) begin : g_fill_copy
     (* keep *)
     always_ff @(posedge clk) begin
       if (rst) begin
