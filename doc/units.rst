@@ -96,6 +96,21 @@ Issue to datapath
 
 The d0 register carries at most one of two things in each cycle: a PRB beat (``d0_tag.valid``) or a close marker (``d0_marker.valid``). A PRB's beats follow each other on consecutive cycles, beat 0 first, ``LANES`` REs each: ``d0_samples[l]`` is RE ``beat`` x ``LANES`` + *l*, with I in the upper 16 bits and Q in the lower 16. Fields of ``beat_tag_t`` other than ``beat`` and ``last_beat`` are the same on every beat of a PRB.
 
+Two register copies of the fields that the reference side decodes go with d0 as ``d0_tag_copy`` (``tag_copy_t``: ``valid``, ``beat``, ``stream``, ``prb`` and ``reference``). They load exactly as ``d0_tag`` does, so they equal its fields in every cycle, and they only share out the loads of those fields. A testbench that drives the datapath directly must drive both copies from ``d0_tag``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Signal
+     - Its decoded fields feed
+   * - ``d0_tag``
+     - The lanes, the beat sequencer and the correlator's beat controls
+   * - ``d0_tag_copy[0]``
+     - The coefficient store, whose bank pins it drives directly
+   * - ``d0_tag_copy[1]``
+     - The scoreboard and the correlator's pattern RAM side
+
 The symbol key, slot key and pattern set of a beat are computed in the issue unit. ``buffer`` names the open-symbol slot of the stream (0 or 1) that the PRB was placed in, and the close marker names the same slot.
 
 The issue unit asks the datapath before it starts a PRB: ``hold_query_stream`` and ``hold_query_prb`` name the candidate, and ``hold_query_hit`` is high when a reference PRB of that stream and PRB number still forms its coefficient. The datapath enters a reference PRB in its scoreboard when beat 0 leaves d0 and removes it when the coefficient is written. ``scoreboard_full`` holds every reference PRB. The answer is registered: ``hold_query_hit`` in cycle *t* answers the query of cycle *t* - 1 against the scoreboard of that cycle, so the issue unit names the entry that will head its queue in the next cycle. ``scoreboard_full`` is exact for its own cycle. A held PRB therefore starts two cycles after its reference coefficient is written. The fields of the d0 tag other than ``valid`` are undefined in a cycle without a valid beat.

@@ -99,6 +99,7 @@ module rajah_fha #(
   logic                     close_done;
   logic                     symbol_fifo_empty;
   beat_tag_t                d0_tag;
+  tag_copy_t [1:0]          d0_tag_copy;
   logic [LANES-1:0][31:0]   d0_samples;
   close_marker_t            d0_marker;
 
@@ -204,6 +205,7 @@ module rajah_fha #(
     .close_done               (close_done),
     .symbol_records_idle      (symbol_fifo_empty),
     .d0_tag                   (d0_tag),
+    .d0_tag_copy              (d0_tag_copy),
     .d0_samples               (d0_samples),
     .d0_marker                (d0_marker),
     .count_late_sections      (count_late_sections),
@@ -221,6 +223,7 @@ module rajah_fha #(
     .scan_en                      (scan_en),
     .clear_done                   (datapath_clear_done),
     .d0_tag                       (d0_tag),
+    .d0_tag_copy                  (d0_tag_copy),
     .d0_samples                   (d0_samples),
     .d0_marker                    (d0_marker),
     .hold_query_stream            (hold_query_stream),

@@ -7,6 +7,7 @@ module rfha_correlator #(
   input  logic                          rst,
   input  logic                          scan_en,
   input  rfha_pkg::beat_tag_t           d0_tag,
+  input  rfha_pkg::beat_tag_t           d0_control_tag,
   input  logic [LANES-1:0][31:0]        d0_samples,
   input  logic [INDEX_WIDTH-1:0]        entry_index,
   input  logic                          pattern_write_valid,
@@ -22,21 +23,30 @@ module rfha_correlator #(
 
   localparam int BEAT_BITS = 2 * LANES;
 
-  // Find reference beats in d0
+  // Find reference beats in d0, for the pattern RAM from d0_tag and for the
+  // beat controls from d0_control_tag
+  // Both carry the same d0 fields from separate register copies, which
+  // share out the loads of the beat decode.
   logic reference_beat;
   logic first_beat;
   logic second_beat;
+  logic control_beat;
+  logic control_first;
 
   assign reference_beat = d0_tag.valid && d0_tag.reference;
   assign first_beat = reference_beat && d0_tag.beat == 2'd0;
   assign second_beat = reference_beat && d0_tag.beat == 2'd1;
+  assign control_beat = d0_control_tag.valid && d0_control_tag.reference;
+  assign control_first = control_beat && d0_control_tag.beat == 2'd0;
 
   // Locate the PRB's pattern bits (word 3p/8, byte 3p mod 8)
   logic [9:0]  prb_times_three;
+  logic [2:0]  byte_times_three;
   logic [6:0]  window_position;
 
   assign prb_times_three = {d0_tag.prb, 1'b0} + {1'b0, d0_tag.prb};
-  assign window_position = {1'b0, prb_times_three[2:0], 3'b000} + 7'(BEAT_BITS * d0_tag.beat);
+  assign byte_times_three = {d0_control_tag.prb[1:0], 1'b0} + d0_control_tag.prb[2:0];
+  assign window_position = {1'b0, byte_times_three, 3'b000} + 7'(BEAT_BITS * d0_control_tag.beat);
 
   // Read two pattern words per reference PRB and write in free cycles
   logic        pattern_enable;
@@ -164,7 +174,7 @@ module rfha_correlator #(
       valid_r4 <= 1'b0;
       valid_r5 <= 1'b0;
     end else begin
-      valid_r1 <= reference_beat;
+      valid_r1 <= control_beat;
       valid_r2 <= valid_r1;
       valid_r3 <= valid_r2;
       valid_r4 <= valid_r3;
@@ -173,11 +183,11 @@ module rfha_correlator #(
   end
 
   always_ff @(posedge clk) begin
-    if (reference_beat) begin
-      control_r1.first <= first_beat;
-      control_r1.last <= d0_tag.last_beat;
+    if (control_beat) begin
+      control_r1.first <= control_first;
+      control_r1.last <= d0_control_tag.last_beat;
       control_r1.position <= window_position;
-      control_r1.index <= first_beat ? entry_index : control_r1.index;
+      control_r1.index <= control_first ? entry_index : control_r1.index;
     end
     control_r2 <= control_r1;
     control_r3 <= control_r2;
@@ -192,7 +202,7 @@ module rfha_correlator #(
   logic signed [16:0]         plus_r3 [LANES];
   logic signed [16:0]         minus_r3 [LANES];
 
-  rfha_clock_gate u_gate_r1 (.clk(clk), .enable(reference_beat), .test_enable(scan_en), .gated_clk(clock_r1));
+  rfha_clock_gate u_gate_r1 (.clk(clk), .enable(control_beat), .test_enable(scan_en), .gated_clk(clock_r1));
   rfha_clock_gate u_gate_r2 (.clk(clk), .enable(valid_r1), .test_enable(scan_en), .gated_clk(clock_r2));
   rfha_clock_gate u_gate_r3 (.clk(clk), .enable(valid_r2), .test_enable(scan_en), .gated_clk(clock_r3));
   rfha_clock_gate u_gate_r4 (.clk(clk), .enable(valid_r3), .test_enable(scan_en), .gated_clk(clock_r4));

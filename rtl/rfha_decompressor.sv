@@ -16,6 +16,7 @@ module rfha_decompressor #(
   input  rfha_pkg::beat_tag_t           issue_tag,
   input  rfha_pkg::close_marker_t       issue_marker,
   output rfha_pkg::beat_tag_t           d0_tag,
+  output rfha_pkg::tag_copy_t [1:0]     d0_tag_copy,
   output logic [LANES-1:0][31:0]        d0_samples,
   output rfha_pkg::close_marker_t       d0_marker
 );
@@ -319,6 +320,8 @@ module rfha_decompressor #(
     end
   end
 
+  // Keep the decoded fields apart from their copies below
+  (* keep *)
   always_ff @(posedge clk) begin
     if (rst) begin
       d0_tag.valid <= 1'b0;
@@ -330,12 +333,16 @@ module rfha_decompressor #(
     end
   end
 
+  (* keep *)
   always_ff @(posedge clk) begin
     d0_tag.beat <= issue_tag.beat;
-    d0_tag.last_beat <= issue_tag.last_beat;
     d0_tag.stream <= issue_tag.stream;
     d0_tag.prb <= issue_tag.prb;
     d0_tag.reference <= issue_tag.reference;
+  end
+
+  always_ff @(posedge clk) begin
+    d0_tag.last_beat <= issue_tag.last_beat;
     d0_tag.buffer <= issue_tag.buffer;
     d0_tag.symbol_key <= issue_tag.symbol_key;
     d0_tag.slot_key <= issue_tag.slot_key;
@@ -345,6 +352,29 @@ module rfha_decompressor #(
     d0_tag.gain_exp <= issue_tag.gain_exp;
     d0_tag.err_shift <= issue_tag.err_shift;
     d0_tag.pwr_shift <= issue_tag.pwr_shift;
+  end
+
+  // Copy the decoded tag fields for the reference side
+  // Each copy loads exactly as d0_tag does, so it equals d0_tag in every
+  // cycle. The keep stops synthesis from merging a copy and d0_tag.
+  for (genvar copy = 0; copy < 2; copy++) begin : g_tag_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        d0_tag_copy[copy].valid <= 1'b0;
+      end
+      else begin
+        d0_tag_copy[copy].valid <= issue_tag.valid;
+      end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      d0_tag_copy[copy].beat <= issue_tag.beat;
+      d0_tag_copy[copy].stream <= issue_tag.stream;
+      d0_tag_copy[copy].prb <= issue_tag.prb;
+      d0_tag_copy[copy].reference <= issue_tag.reference;
+    end
   end
 
   always_ff @(posedge clk) begin

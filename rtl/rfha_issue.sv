@@ -28,6 +28,7 @@ module rfha_issue #(
   output logic                                  close_done,
   input  logic                                  symbol_records_idle,
   output rfha_pkg::beat_tag_t                   d0_tag,
+  output rfha_pkg::tag_copy_t [1:0]             d0_tag_copy,
   output logic [LANES-1:0][31:0]                d0_samples,
   output rfha_pkg::close_marker_t               d0_marker,
   output logic                                  count_late_sections,
@@ -299,6 +300,7 @@ module rfha_issue #(
     .issue_tag       (issue_tag),
     .issue_marker    (issue_marker),
     .d0_tag          (d0_tag),
+    .d0_tag_copy     (d0_tag_copy),
     .d0_samples      (d0_samples),
     .d0_marker       (d0_marker)
   );

@@ -69,6 +69,15 @@ package rfha_pkg;
     logic [4:0]  pwr_shift;
   } beat_tag_t;
 
+  // d0 tag fields that the reference side decodes, kept as register copies
+  typedef struct packed {
+    logic        valid;
+    logic [1:0]  beat;
+    logic [2:0]  stream;
+    logic [8:0]  prb;
+    logic        reference;
+  } tag_copy_t;
+
   // symbol close passed down the pipeline
   typedef struct packed {
     logic        valid;

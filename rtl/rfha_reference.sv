@@ -7,6 +7,7 @@ module rfha_reference #(
   input  logic                                  scan_en,
   output logic                                  clear_done,
   input  rfha_pkg::beat_tag_t                   d0_tag,
+  input  rfha_pkg::tag_copy_t [1:0]             d0_tag_copy,
   input  logic [LANES-1:0][31:0]                d0_samples,
   input  rfha_pkg::close_marker_t               d0_marker,
   input  logic [2:0]                            hold_query_stream,
@@ -51,6 +52,27 @@ module rfha_reference #(
     rst_sums <= rst;
   end
 
+  // Take the decoded fields from the copies of d0
+  // The store reads its banks through copy 0. The scoreboard and the
+  // correlator's pattern RAM side share copy 1, and the correlator's beat
+  // controls take d0_tag itself.
+  function automatic rfha_pkg::beat_tag_t with_copy(input rfha_pkg::beat_tag_t tag, input rfha_pkg::tag_copy_t copy);
+    rfha_pkg::beat_tag_t result;
+    result = tag;
+    result.valid = copy.valid;
+    result.beat = copy.beat;
+    result.stream = copy.stream;
+    result.prb = copy.prb;
+    result.reference = copy.reference;
+    return result;
+  endfunction
+
+  rfha_pkg::beat_tag_t store_tag;
+  rfha_pkg::beat_tag_t scoreboard_tag;
+
+  assign store_tag = with_copy(d0_tag, d0_tag_copy[0]);
+  assign scoreboard_tag = with_copy(d0_tag, d0_tag_copy[1]);
+
   // Connect the blocks
   logic [INDEX_WIDTH-1:0] allocate_index;
   logic                   old_valid;
@@ -92,7 +114,7 @@ module rfha_reference #(
     .rst            (rst_store),
     .scan_en        (scan_en),
     .clear_done     (clear_done),
-    .d0_tag         (d0_tag),
+    .d0_tag         (store_tag),
     .coef_read_word (coef_read_word),
     .old_valid      (old_valid),
     .old_coef       (old_coef),
@@ -110,7 +132,7 @@ module rfha_reference #(
     .clk               (clk),
     .rst               (rst_scoreboard),
     .scan_en           (scan_en),
-    .d0_tag            (d0_tag),
+    .d0_tag            (scoreboard_tag),
     .hold_query_stream (hold_query_stream),
     .hold_query_prb    (hold_query_prb),
     .hold_query_hit    (hold_query_hit),
@@ -149,7 +171,8 @@ module rfha_reference #(
     .clk                 (clk),
     .rst                 (rst_correlator),
     .scan_en             (scan_en),
-    .d0_tag              (d0_tag),
+    .d0_tag              (scoreboard_tag),
+    .d0_control_tag      (d0_tag),
     .d0_samples          (d0_samples),
     .entry_index         (allocate_index),
     .pattern_write_valid (pattern_write_valid),

@@ -19,6 +19,7 @@ module rfha_datapath_tb #(
   // Unit under test
   logic                   clear_done;
   beat_tag_t              d0_tag;
+  tag_copy_t [1:0]        d0_tag_copy;
   logic [LANES-1:0][31:0] d0_samples;
   close_marker_t          d0_marker;
   logic                   hold_query_hit;
@@ -44,6 +45,7 @@ module rfha_datapath_tb #(
     .scan_en                      (scan_en),
     .clear_done                   (clear_done),
     .d0_tag                       (d0_tag),
+    .d0_tag_copy                  (d0_tag_copy),
     .d0_samples                   (d0_samples),
     .d0_marker                    (d0_marker),
     .hold_query_stream            (3'd0),
@@ -69,6 +71,12 @@ module rfha_datapath_tb #(
     .count_stale_coefficient_prbs (count_stale_coefficient_prbs),
     .count_slot_records           (count_slot_records)
   );
+
+  // Drive both copies of the decoded d0 fields from d0_tag
+  for (genvar copy = 0; copy < 2; copy++) begin : g_tag_copy
+    assign d0_tag_copy[copy] = '{valid: d0_tag.valid, beat: d0_tag.beat, stream: d0_tag.stream, prb: d0_tag.prb,
+                                 reference: d0_tag.reference};
+  end
 
   // Coefficient words served by the reference model, by {stream, prb}
   logic [38:0] coefficient_table [2048];
@@ -543,6 +551,9 @@ module rfha_reference #(
   input  logic                                  scan_en,
   output logic                                  clear_done,
   input  rfha_pkg::beat_tag_t                   d0_tag,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  rfha_pkg::tag_copy_t [1:0]             d0_tag_copy,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [LANES-1:0][31:0]                d0_samples,
   input  rfha_pkg::close_marker_t               d0_marker,
   input  logic [2:0]                            hold_query_stream,

@@ -39,6 +39,7 @@ module rfha_issue_tb #(
   logic                   close_done;
   logic                   symbol_records_idle;
   beat_tag_t              d0_tag;
+  tag_copy_t [1:0]        d0_tag_copy;
   logic [LANES-1:0][31:0] d0_samples;
   close_marker_t          d0_marker;
   logic                   count_late_sections;
@@ -76,6 +77,7 @@ module rfha_issue_tb #(
     .close_done               (close_done),
     .symbol_records_idle      (symbol_records_idle),
     .d0_tag                   (d0_tag),
+    .d0_tag_copy              (d0_tag_copy),
     .d0_samples               (d0_samples),
     .d0_marker                (d0_marker),
     .count_late_sections      (count_late_sections),
@@ -655,6 +657,13 @@ module rfha_issue_tb #(
       seen_restarts += longint'(count_tracker_restarts);
 
       if (d0_tag.valid && d0_marker.valid) fail("beat and marker in d0 together");
+
+      // Check that both copies of the decoded fields follow d0_tag
+      for (int copy = 0; copy < 2; copy++) begin
+        if (d0_tag_copy[copy] != tag_copy_t'({d0_tag.valid, d0_tag.beat, d0_tag.stream, d0_tag.prb, d0_tag.reference})) begin
+          fail($sformatf("d0 tag copy %0d differs from d0_tag", copy));
+        end
+      end
 
       if (sweep_request && !sweep_before) begin
         if (d0_tag.valid || d0_marker.valid) fail("sweep requested with d0 busy");

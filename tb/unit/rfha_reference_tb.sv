@@ -14,6 +14,7 @@ module rfha_reference_tb;
   // DUT
   logic                   clear_done;
   beat_tag_t              d0_tag;
+  tag_copy_t [1:0]        d0_tag_copy;
   logic [LANES-1:0][31:0] d0_samples;
   close_marker_t          d0_marker;
   logic [2:0]             hold_query_stream;
@@ -30,6 +31,12 @@ module rfha_reference_tb;
   logic                   count_reference_prbs;
 
   rfha_reference #(.LANES(LANES)) dut (.*);
+
+  // Drive both copies of the decoded d0 fields from d0_tag
+  for (genvar copy = 0; copy < 2; copy++) begin : g_tag_copy
+    assign d0_tag_copy[copy] = '{valid: d0_tag.valid, beat: d0_tag.beat, stream: d0_tag.stream, prb: d0_tag.prb,
+                                 reference: d0_tag.reference};
+  end
 
   // A two-entry scoreboard, small enough for its full flag to rise
   beat_tag_t          small_tag;
