@@ -321,6 +321,7 @@ module rfha_decompressor #(
   end
 
   // Keep the decoded fields apart from their copies below
+  // stream is left out, because only the copies load it in the netlist.
   (* keep *)
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -336,12 +337,12 @@ module rfha_decompressor #(
   (* keep *)
   always_ff @(posedge clk) begin
     d0_tag.beat <= issue_tag.beat;
-    d0_tag.stream <= issue_tag.stream;
     d0_tag.prb <= issue_tag.prb;
     d0_tag.reference <= issue_tag.reference;
   end
 
   always_ff @(posedge clk) begin
+    d0_tag.stream <= issue_tag.stream;
     d0_tag.last_beat <= issue_tag.last_beat;
     d0_tag.buffer <= issue_tag.buffer;
     d0_tag.symbol_key <= issue_tag.symbol_key;
