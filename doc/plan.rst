@@ -298,70 +298,84 @@ Synthesis maps every path only to fit the period, and timing repair leaves every
    * - Wire with the buffers that repair adds
      - about 100 ps for each 100 um
 
-The table gives each stage's work on the product and error path and on the power path at 3 lanes, and the stage delay that the placement of run R11 measured (attempt 3).
+The table gives each stage's work on the product and error path and on the power path at 3 lanes, the stage delay that the placement of run R11 measured (attempt 3), and the delay on R21's routed database. Since R11 the error square of d8 is Booth radix-4, recoded in d8 from six copies of the error that d7 registers, and the accumulator's write copy of ``error_high_d12`` carries the overflow of its top bits, so the write stage no longer ORs them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 46 32 14
+   :widths: 8 40 30 11 11
 
    * - Stage
      - Product and error
      - Power
      - Placed (ps)
+     - R21 routed (ps)
    * - d1
      - d0 drives the coefficient bank pins through the read select, and the bank reads at the d1 edge
      - Samples into the lane copies, square constant
      - 717.1
+     - 629.8
    * - d2
      - Bank read, bank select, slot-tag check, Booth recode
      - Square rows, 19 to 6
      - 659.7
+     - 607.6
    * - d3
      - Digits to each lane's copies, product constants
      - Rows 6 to 2, add of the low 16 bits
      - 681.2
+     - 624.6
    * - d4
      - Booth rows and three carry-save levels, 13 to 4
      - Add of the high 16 bits, scaling, lane terms to three rows
      - 753.9
+     - 653.9
    * - d5
      - Rows 4 to 2 and the product add
      - Three rows to two and the add
      - 666.2
+     - 647.9
    * - d6
      - Exponent shift, clamp, round borrow, grid flags and the slicer's upper byte for each case
      - PRB sum, then held
      - 760.4
+     - 600.7
    * - d7
-     - Slicer choice and the error
+     - Slicer choice and the error, registered in six copies with its sign and negate flags
      -
      - 745.0
+     - 601.9
    * - d8
-     - Error square rows, 19 to 9
+     - Booth recode of the error and the square rows, 18 to 8
      -
      - 617.4
+     - 564.8
    * - d9
      - Rows 9 to 2, add of the low 16 bits
      - 
      - 646.4
+     - 635.0
    * - d10
      - Add of the high 16 bits, scaling, lane terms to three rows. Accumulator read address.
      -
      - 649.8
+     - 711.8
    * - d11
      - Low 18 bits of the PRB sum: two carry-save levels with the running sum, and the add
      -
      - 667.4
+     - 621.1
    * - d12
      - High 17 bits of the PRB sum. Accumulator bank read, bank select, and the low 18 bits of both accumulator adds.
      - Both halves taken from the hold
      - 656.9
+     - 676.2
    * - d13
      - High 14 bits of both accumulator adds, saturation and the bank write
      -
      - 737.5
+     - 679.7
 
-The macro reads placed at 603.8 ps (accumulator) and 605.9 ps (coefficient), so R11's placed spread is 156.6 ps. That is within the 162.8 ps, but above the 105 ps that would leave room for later stages. On R11's global routes the hold buffers on the accumulator write data lengthen d13 to 795.8 ps and the spread to 190.7 ps, so the stage balance is open.
+The macro reads placed at 603.8 ps (accumulator) and 605.9 ps (coefficient), so R11's placed spread is 156.6 ps. That is within the 162.8 ps, but above the 105 ps that would leave room for later stages. On R11's global routes the hold buffers on the accumulator write data lengthened d13 to 795.8 ps and the spread to 190.7 ps. On R21's routed database the spread is 147.1 ps (``scripts/check_stage_balance.tcl``), within the 162.8 ps, with d10 the longest and d8 the shortest stage.
 
 The accumulator splits its read-modify-write around the bank. A PRB's last beat addresses its bank from d9, the bank reads at the d11 edge, the read stage adds the low halves, and the write stage adds the high halves and writes at the d13 edge. The write follows the read by two cycles and PRBs are at least 3 cycles apart, so the next PRB's read is at the d14 edge or later, after the write, and a PRB that hits the same word as the one before it reads the sum just written. The assertion in ``rfha_accumulator`` checks that two reads are at least 3 cycles apart.
 
@@ -408,10 +422,10 @@ Scan
 
 Scan flops replace the plain flops after the floorplan. The 16 chains are stitched by location after global placement, so that placement and its checks see whole chains, stitched again once the placement stage has made any register copies, and stitched again once the clock tree is built. The second stitch takes each domain's leaf buffers in serpentine strips and chains the flops of each leaf in turn, starting from the flop nearest to the previous one. Only the hop from one leaf to the next then sees the skew between two leaf buffers, and the hops inside a leaf need no hold buffer.
 
-Chain 15 holds the ``ring_clk`` flops (994) and chains 0 to 14 the ``core_clk`` flops (25,127 in R17), so no chain mixes clock domains and no lockup latch is needed. The core chains differ by one flop at most (1,675 or 1,676 in R17). The chains must follow two rules:
+Chain 15 holds the ``ring_clk`` flops (994) and chains 0 to 14 the ``core_clk`` flops (27,707 in R21, with the register copies), so no chain mixes clock domains and no lockup latch is needed. The core chains differ by one flop at most (1,847 or 1,848 in R21). The chains must follow two rules:
 
 - Every chain keeps to one clock domain.
-- The longest chain holds at most 5% more flops than an even split of all scan flops over the 16 chains. With R17's 26,121 scan flops the split is 1,632.6 and the limit 1,714, against 1,676.
+- The longest chain holds at most 5% more flops than an even split of all scan flops over the 16 chains. With R21's 28,701 scan flops the split is 1,793.8 and the limit 1,883, against 1,848.
 
 ASAP7's scan flop has only an inverted output, so the chains invert at each flop. Clock gates open in shift mode through their test enable, which is ``scan_en``. A chain never ends on the first stage of a synchronizer.
 
@@ -467,7 +481,7 @@ Copies in the RTL
 
 Every datapath register that R17's fan-out list showed over the limit has copies in the RTL, one for each group of its loads. A copy is a register of its own with the ``keep`` attribute, loaded from the same value under the same clock and enable as its original, so synthesis neither merges it back nor changes the behaviour. A wide select is registered as a one-hot code, one copy for each slice of the data that it steers, so that each select bit drives one gate per result bit instead of a multiplexer tree. Where a Booth digit steers a whole row, it is registered already recoded, one copy per product and half row. Each copy is named after its register with a word that says which loads it takes (``read_set_select``, ``fill_copy``, ``shift_right_copy_e2``).
 
-The copies are scanned like every other register, and the sign-off comparisons see them in both designs, since they come from the RTL. They are not in the clone report, which lists only the copies that the placement stage makes, so the fan-out check's list is the record of what is left. On R20's placement five flops remain over 24, worst 29 (R17: 592, worst 2,086), see the R20 record.
+The copies are scanned like every other register, and the sign-off comparisons see them in both designs, since they come from the RTL. They are not in the clone report, which lists only the copies that the placement stage makes, so the fan-out check's list is the record of what is left. The d0 tag goes to the reference side as two copies of its decoded fields (``d0_tag_copy``), one for the coefficient store's bank pins and one for the scoreboard and the pattern RAM side of the correlator, which also shortens the path to the bank address. On R21's placement two flops remain over 24, the sign copies of the symbol sums' shifter at 27 loads each (R17: 592, worst 2,086), see the R21 record.
 
 ``make clone-report`` (also part of ``make handoff``) writes the clone report from the final database. It lists each cloned register with its placed fan-out before cloning, its number of copies and the fan-out of the register and of each copy. ``scripts/check_clones.tcl`` fails when any datapath flop drives more than 24 loads through buffers and inverters, when a copy is clocked from another port or fed from another D source than its register, and when a register has fewer copies than the stage made.
 
