@@ -458,6 +458,47 @@ One row for each run that decided something. Timing is at the slow corner (SS, 0
      - 
      - 
 
+   * - R19
+     - c82bcbd
+     - placement, clock tree; global routes stopped (EST-0104)
+     - -6.6
+     - -0.02
+     - -4.9
+     - 0
+     - 
+     - 23,555
+     - 157,142
+   * - R20
+     - ff906af
+     - global routes after repair
+     - -13.9
+     - -0.09
+     - +14.6
+     - 0
+     - 
+     - 23,737
+     - 158,813
+   * - R20
+     - ff906af
+     - routed, ECO swaps, filled; whole sign-off run (rtl fails)
+     - +8.2
+     - 0
+     - +8.3
+     - 0
+     - passes
+     - 23,589
+     - 153,744
+   * - R21
+     - 3228af6
+     - global routes after repair
+     - -12.4
+     - -0.04
+     - +12.5
+     - 0
+     - 
+     - 23,787
+     - 159,061
+
 Records
 -------
 
@@ -480,3 +521,6 @@ Records
 - `R17 <r17_whole_flow.rst>`_: the merged closure work from RTL to GDS, the whole sign-off runs, and the 4-lane placement
 - `R18 <r18_clock_gate_slew.rst>`_: clock gate leaves split, to global routing, and again from an empty build folder
 - `R18a and R18b <r18b_memory_clock_hold.rst>`_: memory clocks one tree level up and memory-input hold buffers on the short paths, to global routing
+- `R19 <r19_register_copies.rst>`_: register copies in the RTL, to the global routes, and the byte packer that Yosys read differently
+- `R20 <r20_whole_flow.rst>`_: the copies, memory clocks and short-path hold buffers from RTL to GDS, the own checks and a whole sign-off run
+- `R21 <r21_whole_flow.rst>`_: copies of the d0 tag and the packer fill, from RTL to GDS, and the whole sign-off run of the README
