@@ -145,7 +145,7 @@ Against R17's routed table the accumulator write fell from 760.3 to 705.4 ps, wh
 Whole sign-off run
 ------------------
 
-``make signoff NUM_CORES=5 SIGNOFF_ARGS=--record IR_COPIES=`` ran in R20's checkout (00:24 to 01:21, beside R21's detailed routing), so IR drop was judged only at copy 2. It failed on one check:
+``make signoff NUM_CORES=5 SIGNOFF_ARGS=--record IR_COPIES=`` ran in R20's checkout (00:23 to 01:20, beside R21's detailed routing), so IR drop was judged only at copy 2. It failed on one check:
 
 .. code-block:: text
 
