@@ -2,55 +2,55 @@
 
 Rajah-FHA is the fronthaul IQ analyzer block of a split-7.2 radio-access test ASIC. It takes O-RAN U-plane packets over eCPRI from one 50 Gb/s port MAC, keeps up to eight selected eAxC streams of a 273-PRB carrier, decompresses their samples (block floating point, modulation compression or plain 16-bit), correlates the reference symbols into per-PRB equalizer coefficients, and measures the error and received power of every data resource element. The sums for each PRB over a slot leave as slot records, and each symbol's arrival counts and timing-slope and phase-drift sums leave as symbol records. It is one flat ASAP7 block, `rajah_fha`, at 1228.8 MHz with six SRAM macros, placed four times on the chip.
 
-<img src="runs/r17_final.png" width="240" alt="Final layout of Rajah-FHA, run R17">
+<img src="runs/r21_final.png" width="240" alt="Final layout of Rajah-FHA, run R21">
 
-**Status: signed off (SIGNOFF PASS, also with the release bars), with three of the specification's own targets open.** The RTL, the model and the bench are complete and pass at both lane settings. The flow builds the block from RTL to a filled GDS from an empty build folder, and the second whole sign-off run on that layout (R17, commit 6673da2) passed all 30 checks that apply, as did `signoff run --release` on the same commit. The stage balance of the fixed-latency path, the datapath register fan-out and the slew at the clock pins of clock gates are targets of the specification that the sign-off command does not judge. The project's own checks measure them, and all three miss, so release 1.0 is not complete against its specification. Each stands in `signoff/pending` with its figure and cause. The flow on `main` has moved on since R17 (the clock-leaf split of R18 and two register-clone attempts that stay switched off), and has not been run to GDS; R17's results rebuild from commit 6673da2.
+**Status: release 1.0 (R17) is signed off. The design on `main` (run R21) is not: its whole sign-off run fails the RTL comparison, and one specification target is open.** The RTL, the model and the bench are complete and pass at both lane settings. Since release 1.0 the RTL carries register copies for the datapath fan-out, and the flow clocks the memories earlier and puts their hold buffers on the short paths. Run R21 built the design on `main` from an empty build folder to a filled GDS. Its whole sign-off run passed every check but `rtl`, which cannot pair some registers of the final netlist with the RTL, and the project's own checks now meet the stage balance and the clock-gate slew that release 1.0 missed. The datapath fan-out is down from 592 flops over 24 loads to 2. Both misses stand in `signoff/pending` with their figures and causes. R17's layout, signed off at 6673da2, stays the release until a whole run on `main` passes.
 
 ## Targets and results
 
-The figures come from run R17: the flow of commit b9aee94 from an empty build folder, with 8 threads, and two whole sign-off runs on it. The first (`make signoff NUM_CORES=14 SIGNOFF_ARGS=--record` at commit 5edf948) wrote `runs/signoff.csv` and failed only on a pending row under which nothing failed. The second (`make signoff NUM_CORES=12` at commit 6673da2, whose flow and RTL files equal b9aee94's) gave SIGNOFF PASS. IR drop at copies 0, 1 and 3 and `make handoff` ran beside the second run as separate commands on the same database, and the own checks after it. The own checks marked "own check" ran on R17's final database and its extraction. Runs are recorded in [runs/](runs/index.rst), R17 in [runs/r17_whole_flow.rst](runs/r17_whole_flow.rst).
+The figures come from run R21: the flow of commit 3228af6 from an empty build folder with 8 threads, and `make signoff NUM_CORES=10 SIGNOFF_ARGS=--record IR_COPIES=` on it at the same commit, which wrote `runs/signoff.csv`. IR drop at copies 0, 1 and 3 ran beside it as `signoff run --only power,ir -D copy=N`, and the own checks (`make own-checks`) on R21's final database and its extraction. Runs are recorded in [runs/](runs/index.rst), R21 in [runs/r21_whole_flow.rst](runs/r21_whole_flow.rst). The layout of release 1.0 and its figures are in [runs/r17_whole_flow.rst](runs/r17_whole_flow.rst).
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Bench, all runs | pass | 15 of 15 items, 11 runs; also 11 of 11 at LANES 4 (`make bench-lanes4`) | R17 whole run | met |
+| Bench, all runs | pass | 15 of 15 items, 11 runs; also 11 of 11 at LANES 4 (`make bench-lanes4`) | R21 whole run; `make bench-lanes4` on the same RTL | met |
 | Sustained lane rate | at most 4.0 cycles a PRB | 4.00 | bench run `workload` | met |
-| Coverage | 90% of lines and branches | 98.8% of lines, 97.8% of branches | R17 whole run | met |
-| Mutants | the locked bars | 28 of 30 killed, 19 of 20 in control; 3 survivors, argued in [doc/verification.rst](doc/verification.rst) | R17 whole run | met, survivors listed |
-| Gate-level bench on the synthesized and final netlists | pass | 22 of 22 items | R17 whole run | met |
-| Equivalence, RTL against the final netlist, structure, crossings | pass | equiv 6 of 6, rtl 7 of 7, structure 6 of 6, crossings 8 of 8 | R17 whole run | met |
-| Fixed latency, decompressor output register to accumulator write | fixed, at most 16 cycles | 13 after a PRB's last beat, 16 after its first at 3 lanes (15 at 4 lanes), through holds and sweeps | `scripts/check_latency.tcl` on R17's netlist; `make bench` and `make bench-lanes4` at b9aee94 | met |
-| Placed cells | about 52,000 (plan corrected to 150,500 from R08) | 137,955 synthesized; 140,293 placed (0.93 of the plan); 153,379 routed, of which 8,690 hold and 1,777 repair buffers | R17, `scripts/check_cells.tcl` | met against the plan |
-| Utilization (cells over core less memories) | 52% at RTL freeze | 49.05% of the frozen core | R17 floorplan | met |
-| Core and die | outline of the freeze, die at most 53,650 um2 | core 192.024 x 268.920 um, die 196.344 x 273.240 um (53,649 um2) | R17 whole run (goals) | met |
-| SLVT share | at most 28% | 17.7% | R17, `scripts/check_cells.tcl` | met |
-| Setup | met at every corner in both modes | +8.9 ps at SS (func), TNS 0 | R17 whole run | met |
-| Hold | met at every corner in both modes | +4.7 ps at FF, +14.5 ps at TT, +21.0 ps at SS | R17 whole run | met |
-| Slew, capacitance, fanout | within the limits | 13 of 13 items, no pin over at any corner | R17 whole run | met |
-| Clock tree, sign-off | register clock-pin slew and port skew | clock-pin slew 56.7 ps at TT (limit 60), core_clk port skew 20.7 ps at SS (limit 40.7) | R17 whole run | met |
-| Clock tree, own check | also the clock pins of clock gates | 29 gate clock pins over 60 ps at TT, worst 84.8 ps | R17, `scripts/check_clock_tree.tcl` | open |
-| Stage balance (slow corner) | spread at most 162.8 ps | 237.1 ps on the routed database (longest 760.3 ps, shortest 523.2 ps); 240.7 ps at placement at 4 lanes | R17, R17 at LANES 4, `scripts/check_stage_balance.tcl` | open |
-| Datapath register fan-out | at most 24 loads | 592 flops above 24 counted through buffers, worst 2,086 (11 at the flop's own net); register clones fail the RTL comparison | R17, `scripts/check_fanout.tcl`, R14 | open |
-| Scan | 16 chains, one domain each, longest within 5% of an even split | 15 core chains of 1,675 or 1,676 flops and a ring chain of 994 (limit 1,714) | R17 | met |
-| Routing | no violation | 0 opens, shorts or rule violations; 933,164 um, 1,592,791 vias | R17 whole run | met |
-| DRC, LVS | pass | drc 3 of 3, lvs 7 of 7 | R17 whole run | met |
-| IR drop | 2% per rail at the worst copy | worst 1.47% on VDD and 1.36% on VSS (copy 0: 1.45% and 1.36%, copy 1: 1.41% and 1.26%, copy 2: 1.47% and 1.32%, copy 3: 1.45% and 1.25%) | R17: copy 2 in the whole run, the others by `--only power,ir -D copy=N` | met |
-| Power | recorded | 91.0 mW at TT on the saturated workload | R17 whole run | recorded |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, frozen, antenna, levels and faults not applicable; record within 2% of the first run | R17, second whole run at 6673da2 | met |
-| Release bars | SIGNOFF PASS with `--release` | SIGNOFF PASS, 30 checks passed | R17, `signoff run --release` at 6673da2 | met |
+| Coverage | 90% of lines and branches | 99.0% of lines, 98.0% of branches | R21 whole run | met |
+| Mutants | the locked bars | 28 of 30 caught, 19 of 20 in control; 3 survivors, argued in [doc/verification.rst](doc/verification.rst) | R21 whole run | met, survivors listed |
+| Gate-level bench on the synthesized and final netlists | pass | 22 of 22 items | R21 whole run | met |
+| Equivalence, structure, crossings | pass | equiv 6 of 6, structure 6 of 6, crossings 8 of 8 | R21 whole run | met |
+| RTL comparison of the final netlist | pass | 5 of 6 items: all 372 outputs and 477 macro inputs proved equal; 193 of 29,593 registers' next states differ from the RTL, 195 netlist registers without a partner (R20: 3 of 6) | R21 whole run | open |
+| Fixed latency, decompressor output register to accumulator write | fixed, at most 16 cycles | 13 after a PRB's last beat, 16 after its first at 3 lanes (15 at 4 lanes), through holds and sweeps | `scripts/check_latency.tcl` on R21's netlist; `make bench` and `make bench-lanes4` | met |
+| Placed cells | about 52,000 (plan corrected to 150,500 from R08) | 137,668 synthesized; 140,223 placed (0.93 of the plan); 153,992 routed, of which 8,697 hold and 2,133 repair buffers | R21, `scripts/check_cells.tcl` | met against the plan |
+| Utilization (cells over core less memories) | 52% at RTL freeze | 51.30% of the frozen core at floorplan, 56.00% routed before fill | R21 floorplan, `scripts/check_floorplan.tcl` on R21 | met |
+| Core and die | outline of the freeze, die at most 53,650 um2 | core 192.024 x 268.920 um, die 196.344 x 273.240 um (53,649 um2) | R21 whole run (goals) | met |
+| SLVT share | at most 28% | 16.7% | R21, `scripts/check_cells.tcl` | met |
+| Setup | met at every corner in both modes | +7.1 ps at SS (func), TNS 0 | R21 whole run | met |
+| Hold | met at every corner in both modes | +6.6 ps at FF, +10.2 ps at TT, +16.6 ps at SS | R21 whole run | met |
+| Slew, capacitance, fanout | within the limits | 13 of 13 items, no pin over at any corner (worst slew 296.6 ps against 320 ps at SS) | R21 whole run | met |
+| Clock tree, sign-off | register clock-pin slew and port skew | clock-pin slew 43.9 ps at TT (limit 60), core_clk port skew 15.9 ps at SS (limit 40.7) | R21 whole run | met |
+| Clock tree, own check | also the clock pins of clock gates | worst clock-pin slew 43.5 ps at TT (limit 60), core_clk port skew 30.9 ps at SS | R21, `scripts/check_clock_tree.tcl` | met |
+| Stage balance (slow corner) | spread at most 162.8 ps | 147.1 ps on the routed database (longest d10, 711.8 ps; shortest d8, 564.8 ps) | R21, `scripts/check_stage_balance.tcl` | met |
+| Datapath register fan-out | at most 24 loads | 2 flops above 24 counted through buffers, 27 each (`sign_copy_e3` of the symbol sums); R17: 592, worst 2,086 | R21, `scripts/check_fanout.tcl` | open |
+| Scan | 16 chains, one domain each, longest within 5% of an even split | 15 core chains of up to 1,848 flops and a ring chain of 994 (limit 1,883, 28,701 scan flops) | R21 | met |
+| Routing | no violation | 0 opens, shorts or rule violations; 936,891 um, 1,602,032 vias | R21 whole run | met |
+| DRC, LVS | pass | drc 3 of 3, lvs 7 of 7 | R21 whole run | met |
+| IR drop | 2% per rail at the worst copy | worst 1.48% on VDD and 1.38% on VSS (copy 0: 1.45% and 1.38%, copy 1: 1.41% and 1.27%, copy 2: 1.48% and 1.33%, copy 3: 1.46% and 1.26%) | R21: copy 2 in the whole run, the others by `--only power,ir -D copy=N` | met |
+| Power | recorded | 96.3 mW at TT on the saturated workload | R21 whole run | recorded |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 28 checks passed, rtl failed; frozen, antenna, levels, faults and record not applicable | R21 whole run | open |
 
 ## What is open
 
-- **Stage balance**: the stages of the fixed-latency path spread over 237.1 ps on R17's routed database against 162.8 ps. The longest is the accumulator write (760.3 ps), whose data pins carry two hold buffers against the bank's 50 ps hold time, and the shortest are d7 and d11 (523.2 and 528.5 ps). R11's three stage plans placed at 156.6 ps at best. At 4 lanes the placement spreads over 240.7 ps. The next step is to split the accumulator add so that part of it moves ahead of the bank read, and to fill d7 and d11.
-- **Register fan-out**: 592 datapath flops drive more than 24 loads counted through buffers and inverters, worst 2,086 (`read_set[0]` of the symbol sums), and 11 at the flop's own net. The clone stage of the placement cut them all, but in three attempts (R14 and its attempts 2 and 3) its copies failed the sign-off command's RTL comparison, so it is off in the sign-off flow. The registers left over are free-running selects that need copies in the RTL.
-- **Clock-gate clock pins**: the own clock-tree check finds 29 clock pins of clock gates over 60 ps of slew at TT (worst 84.8 ps). The sign-off check counts register clock pins only, and passes. The gate balancing of the tree stage had put 24 gates on one upper tree net. R18 splits the loads of such nets in the clock-tree stage and met 60 ps on its global routes (54.7 ps), with 30 ps worse setup on the accumulator write data. R18's flow is on `main` but was not routed or signed off, so the next whole run from `main` starts from its clock tree.
-- **Mutants**: three survive in the R17 run, each argued in [doc/verification.rst](doc/verification.rst). Two need more than a million cycles of tracker restarts and have no short bench run.
+- **RTL comparison** (`rajah_fha:rtl`): the sign-off command's comparison of R21's final netlist with the RTL proves all 372 outputs and 477 macro inputs equal, and fails on 193 registers whose next states it reports as different, with 195 netlist registers left without a partner. The gate-level bench passes on the same netlist, and equiv proves it equal to the synthesized one. The flow's synthesis names the previous-PRB registers of the symbol sums `previous[0..1][0..167]`, where the check reads `previous[0..7][0..41]`, since the one-hot select copies read every stream at once. The lane shifters, the sequencer's keys and a part of the d0 tag are also unpaired. R20, one RTL step earlier, paired fewer (3 of 6 items), and R17, without the copies, passed. The next step is to keep the RTL's flop names through the flow's synthesis, as the check advises, and to rerun the whole check.
+- **Register fan-out**: two flops of the symbol sums' shifter (`sign_copy_e3[0]` and `[1]`) drive 27 loads each. Synthesis duplicates the saturation logic behind bit 43 of the shifted value, and the copy that drives that bit collects the duplicates. Six rewrites moved the loads onto other copies. A range check on the unshifted value would clear them, but it equals the present logic only in the states that the design reaches, so it was not taken without a review.
+- **Mutants**: three survive in the R21 run, each argued in [doc/verification.rst](doc/verification.rst). Two need more than a million cycles of tracker restarts and have no short bench run.
 - **Review items**: the side keep-outs of the macros, the pass-through columns and the close command's record pacing have not had a case-by-case review (doc/design_review.rst).
 - **Kit notes**: the kit's fast-corner SIMPLE RVT library file is a link to a newer release whose XOR, XNOR and half-adder arcs differ in structure from the slow corner's (`STA-1111`), so those cells' fast-corner timing rests on the newer tables. The memories have typical-only timing views, so paths through them are estimates.
 - **Sign-off coverage of the abstract**: the sign-off command judges LEF abstracts only in its drawn-layout checks, for cell libraries and analog blocks on sky130 and IHP, so this block's abstract has no sign-off check (asked again of version 1.6d with the same answer). `scripts/check_abstract.tcl` reads it back beside the final database in `make handoff` and stands in (the `abstract` row in `signoff/pending`, reason starting with "tool:").
+- **Hand-off views of R21**: `make handoff` built R21's views inside `make signoff`, and the abstract read-back and both timing-model comparisons passed on them (2,376 arcs within 1% at SS and at FF). R21 is not signed off, so the hand-off table below describes release 1.0.
 
 ## Release 1.0
 
-Release 1.0 is the layout of run R17, built by the flow of commit b9aee94 and signed off at commit 6673da2, with the figures of the table above. `signoff run signoff/rajah_fha.toml --release -j 10` on it (18:45 to 19:37, beside nothing else but the own checks) gave `SIGNOFF PASS rajah_fha: 30 passed; not applicable: frozen, antenna, levels, faults`, with the release bars applied. The release bars do not count the project's own rows in `signoff/pending`, so the release does not meet three targets of the specification, which stay open with their causes: the stage balance of the fixed-latency path (237.1 ps against 162.8 ps), the datapath register fan-out (592 flops over 24 loads) and the slew at the clock pins of clock gates (84.8 ps against 60 ps at TT). See What is open.
+Release 1.0 is the layout of run R17, built by the flow of commit b9aee94 and signed off at commit 6673da2, with the figures of [runs/r17_whole_flow.rst](runs/r17_whole_flow.rst). `signoff run signoff/rajah_fha.toml --release -j 10` on it (18:45 to 19:37, beside nothing else but the own checks) gave `SIGNOFF PASS rajah_fha: 30 passed; not applicable: frozen, antenna, levels, faults`, with the release bars applied. The release bars do not count the project's own rows in `signoff/pending`, so the release does not meet three targets of the specification, which stay open for that layout: the stage balance of the fixed-latency path (237.1 ps against 162.8 ps), the datapath register fan-out (592 flops over 24 loads) and the slew at the clock pins of clock gates (84.8 ps against 60 ps at TT). The design on `main` meets the first and the third and has two flops left of the second (see above).
 
 To rebuild every result of R17 from a clean checkout of 6673da2, link `build/` to an empty folder under `/var/cache` and run `make signoff NUM_CORES=8` (the flow to GDS, about 2 hours with 8 threads, then the whole run, IR drop at the other three copies, the hand-off views and the own checks).
 
