@@ -8,7 +8,7 @@ Rajah-FHA is the fronthaul IQ analyzer block of a split-7.2 radio-access test AS
 
 ## Targets and results
 
-The figures come from run R21: the flow of commit 3228af6 from an empty build folder with 8 threads, and `make signoff NUM_CORES=10 SIGNOFF_ARGS=--record IR_COPIES=` on it at the same commit, which wrote `runs/signoff.csv`. IR drop at copies 0, 1 and 3 ran beside it as `signoff run --only power,ir -D copy=N`, and the own checks (`make own-checks`) on R21's final database and its extraction. Runs are recorded in [runs/](runs/index.rst), R21 in [runs/r21_whole_flow.rst](runs/r21_whole_flow.rst). The layout of release 1.0 and its figures are in [runs/r17_whole_flow.rst](runs/r17_whole_flow.rst).
+The figures come from run R21: the flow of commit 3228af6 from an empty build folder with 8 threads, and `make signoff NUM_CORES=10 SIGNOFF_ARGS=--record IR_COPIES=` on it at the same commit, which wrote `runs/signoff.csv`. The RTL, constraints, flow and scripts on `main` are those of 3228af6; later commits changed documents and records only. IR drop at copies 0, 1 and 3 ran beside it as `signoff run --only power,ir -D copy=N`, and the own checks (`make own-checks`) on R21's final database and its extraction. Runs are recorded in [runs/](runs/index.rst), R21 in [runs/r21_whole_flow.rst](runs/r21_whole_flow.rst). The layout of release 1.0 and its figures are in [runs/r17_whole_flow.rst](runs/r17_whole_flow.rst).
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
