@@ -166,7 +166,10 @@ module rfha_symbol_sums #(
     logic [30:0] coef;
   } previous_t;
 
-  previous_t  previous [8];
+  // A packed array: read every cycle through the one-hot select copies,
+  // an unpacked one is inferred as a memory and its flops are named after
+  // the memory's merged words, which differ between two readings of the RTL
+  previous_t [7:0] previous;
   previous_t  last;
   logic       slope_enable;
   logic       second;
