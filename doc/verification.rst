@@ -296,7 +296,7 @@ The model takes these readings where the specification leaves room:
 Surviving mutants
 -----------------
 
-The sign-off command's mutation check left five mutants alive at the bars it sets in the run of design, bench, coverage and mutants on commit 24d5777 (27 of 30 killed overall, 18 of 20 in control logic). Each was worked through again on the RTL of commit c23cf39 and later. None has a test that fits the bench's 40 s, and two are equivalent at the ports. The same run on commit b9aee94 killed 28 of 30 overall and 19 of 20 in control logic, and its three survivors are the first, second and fourth of the table. The runs on the RTL of R20 (b45aa04) and R21 (3228af6) gave the same figures and the same three survivors. The other two were not among their survivors and stay listed.
+The sign-off command's mutation check left five mutants alive at the bars it sets in the run of design, bench, coverage and mutants on commit 24d5777 (27 of 30 killed overall, 18 of 20 in control logic). Each was worked through again on the RTL of commit c23cf39 and later. None has a test that fits the bench's 40 s, and two are equivalent at the ports. The same run on commit b9aee94 killed 28 of 30 overall and 19 of 20 in control logic, and its three survivors are the first, second and fourth of the table. The runs on the RTL of R20 (b45aa04), R21 (3228af6) and R22 (e7fe99d) gave the same figures and the same three survivors. The other two were not among their survivors and stay listed.
 
 .. list-table::
    :header-rows: 1

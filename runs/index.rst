@@ -508,6 +508,16 @@ One row for each run that decided something. Timing is at the slow corner (SS, 0
      - passes
      - 23,639
      - 153,992
+   * - R22
+     - e7fe99d
+     - clock tree after its repairs (global routes not finished)
+     - -122.0
+     - -65.8
+     - -196.9
+     - 
+     - 
+     - 24,817
+     - 173,522
 
 Records
 -------
@@ -534,3 +544,4 @@ Records
 - `R19 <r19_register_copies.rst>`_: register copies in the RTL, to the global routes, and the byte packer that Yosys read differently
 - `R20 <r20_whole_flow.rst>`_: the copies, memory clocks and short-path hold buffers from RTL to GDS, the own checks and a whole sign-off run
 - `R21 <r21_whole_flow.rst>`_: copies of the d0 tag and the packer fill, from RTL to GDS, and the whole sign-off run of the README
+- `R22 <r22_packed_previous.rst>`_: previous-PRB registers as a packed array; the RTL comparison on the floorplan database, and a clock tree far worse than R21's

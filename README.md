@@ -4,11 +4,11 @@ Rajah-FHA is the fronthaul IQ analyzer block of a split-7.2 radio-access test AS
 
 <img src="runs/r21_final.png" width="240" alt="Final layout of Rajah-FHA, run R21">
 
-**Status: release 1.0 (R17) is signed off. The design on `main` (run R21) is not: its whole sign-off run fails the RTL comparison, and one specification target is open.** The RTL, the model and the bench are complete and pass at both lane settings. Since release 1.0 the RTL carries register copies for the datapath fan-out, and the flow clocks the memories earlier and puts their hold buffers on the short paths. Run R21 built the design on `main` from an empty build folder to a filled GDS. Its whole sign-off run passed every check but `rtl`, which cannot pair some registers of the final netlist with the RTL, and the project's own checks now meet the stage balance and the clock-gate slew that release 1.0 missed. The datapath fan-out is down from 592 flops over 24 loads to 2. Both misses stand in `signoff/pending` with their figures and causes. R17's layout, signed off at 6673da2, stays the release until a whole run on `main` passes.
+**Status: release 1.0 (R17) is signed off. The design on `main` is not: no routed database of it has had a whole sign-off run, and one specification target is open.** The RTL, the model and the bench are complete and pass at both lane settings. Since release 1.0 the RTL carries register copies for the datapath fan-out, and the flow clocks the memories earlier and puts their hold buffers on the short paths. Run R21 (commit 3228af6) built that design from an empty build folder to a filled GDS; its whole sign-off run passed every check but `rtl`, which could not pair some registers of the final netlist with the RTL, and the project's own checks met the stage balance and the clock-gate slew that release 1.0 missed. Commit e7fe99d on `main` declares the symbol sums' previous-PRB registers as a packed array, the cause found for that pairing; on run R22's floorplan database the `rtl` check then passed 7 of 7 items, but R22's clock tree came out far worse than R21's (hold -196.9 ps after the tree stage) for a cause not yet found, and R22 was not routed. The datapath fan-out is down from 592 flops over 24 loads to 2. The open items stand in `signoff/pending` with their figures and causes. R17's layout, signed off at 6673da2, stays the release until a whole run on `main` passes.
 
 ## Targets and results
 
-The figures come from run R21: the flow of commit 3228af6 from an empty build folder with 8 threads, and `make signoff NUM_CORES=10 SIGNOFF_ARGS=--record IR_COPIES=` on it at the same commit, which wrote `runs/signoff.csv`. The RTL, constraints, flow and scripts on `main` are those of 3228af6; later commits changed documents and records only. IR drop at copies 0, 1 and 3 ran beside it as `signoff run --only power,ir -D copy=N`, and the own checks (`make own-checks`) on R21's final database and its extraction. Runs are recorded in [runs/](runs/index.rst), R21 in [runs/r21_whole_flow.rst](runs/r21_whole_flow.rst). The layout of release 1.0 and its figures are in [runs/r17_whole_flow.rst](runs/r17_whole_flow.rst).
+The figures come from run R21: the flow of commit 3228af6 from an empty build folder with 8 threads, and `make signoff NUM_CORES=10 SIGNOFF_ARGS=--record IR_COPIES=` on it at the same commit, which wrote `runs/signoff.csv`. The flow, constraints and scripts on `main` are those of 3228af6; its RTL differs from 3228af6 in one declaration of the symbol sums (e7fe99d), whose function checks (lock, design, bench, coverage, mutants) and `make verify` passed with the figures of the table, and whose RTL comparison was run on R22's floorplan database only ([runs/r22_packed_previous.rst](runs/r22_packed_previous.rst)). IR drop at copies 0, 1 and 3 ran beside it as `signoff run --only power,ir -D copy=N`, and the own checks (`make own-checks`) on R21's final database and its extraction. Runs are recorded in [runs/](runs/index.rst), R21 in [runs/r21_whole_flow.rst](runs/r21_whole_flow.rst). The layout of release 1.0 and its figures are in [runs/r17_whole_flow.rst](runs/r17_whole_flow.rst).
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -18,7 +18,7 @@ The figures come from run R21: the flow of commit 3228af6 from an empty build fo
 | Mutants | the locked bars | 28 of 30 caught, 19 of 20 in control; 3 survivors, argued in [doc/verification.rst](doc/verification.rst) | R21 whole run | met, survivors listed |
 | Gate-level bench on the synthesized and final netlists | pass | 22 of 22 items | R21 whole run | met |
 | Equivalence, structure, crossings | pass | equiv 6 of 6, structure 6 of 6, crossings 8 of 8 | R21 whole run | met |
-| RTL comparison of the final netlist | pass | 5 of 6 items: all 372 outputs and 477 macro inputs proved equal; 193 of 29,593 registers' next states differ from the RTL, 195 netlist registers without a partner (R20: 3 of 6) | R21 whole run | open |
+| RTL comparison of the final netlist | pass | R21: 5 of 6 items: all 372 outputs and 477 macro inputs proved equal; 193 of 29,593 registers' next states differ from the RTL, 195 netlist registers without a partner. e7fe99d: 7 of 7 items on the floorplan database (not a routed one) | R21 whole run; R22, `--only rtl` on its floorplan database | open |
 | Fixed latency, decompressor output register to accumulator write | fixed, at most 16 cycles | 13 after a PRB's last beat, 16 after its first at 3 lanes (15 at 4 lanes), through holds and sweeps | `scripts/check_latency.tcl` on R21's netlist; `make bench` and `make bench-lanes4` | met |
 | Placed cells | about 52,000 (plan corrected to 150,500 from R08) | 137,668 synthesized; 140,223 placed (0.93 of the plan); 153,992 routed, of which 8,697 hold and 2,133 repair buffers | R21, `scripts/check_cells.tcl` | met against the plan |
 | Utilization (cells over core less memories) | 52% at RTL freeze | 51.30% of the frozen core at floorplan, 56.00% routed before fill | R21 floorplan, `scripts/check_floorplan.tcl` on R21 | met |
@@ -40,7 +40,8 @@ The figures come from run R21: the flow of commit 3228af6 from an empty build fo
 
 ## What is open
 
-- **RTL comparison** (`rajah_fha:rtl`): the sign-off command's comparison of R21's final netlist with the RTL proves all 372 outputs and 477 macro inputs equal, and fails on 193 registers whose next states it reports as different, with 195 netlist registers left without a partner. The gate-level bench passes on the same netlist, and equiv proves it equal to the synthesized one. The flow's synthesis names the previous-PRB registers of the symbol sums `previous[0..1][0..167]`, where the check reads `previous[0..7][0..41]`, since the one-hot select copies read every stream at once. The lane shifters, the sequencer's keys and a part of the d0 tag are also unpaired. R20, one RTL step earlier, paired fewer (3 of 6 items), and R17, without the copies, passed. The next step is to keep the RTL's flop names through the flow's synthesis, as the check advises, and to rerun the whole check.
+- **RTL comparison** (`rajah_fha:rtl`): the sign-off command's comparison of R21's final netlist with the RTL proved all 372 outputs and 477 macro inputs equal, and failed on 193 registers whose next states it reported as different, with 195 netlist registers left without a partner. The flow's synthesis inferred the symbol sums' previous-PRB array as a memory and named its flops `previous[0..1][0..167]`, where the check reads `previous[0..7][0..41]`, so one stream's registers were paired with another's. Commit e7fe99d declares the array packed, and the comparison of R22's floorplan database (through a scratch configuration whose odb is that database) then passed 7 of 7 items. A routed database of e7fe99d has not been compared; the row stays until a whole run does.
+- **Clock tree of R22**: R22's tree stage ended at -122.0 ps setup and -196.9 ps hold after its repairs (R21: -22.7 and -3.3 ps), with setup skews of up to 366.9 ps in the front end, which the RTL change does not touch. R22 placed with 8 threads where R21 placed with 4, on another machine. The cause is not found; the next step is the same flow with placement at 4 threads.
 - **Register fan-out**: two flops of the symbol sums' shifter (`sign_copy_e3[0]` and `[1]`) drive 27 loads each. Synthesis duplicates the saturation logic behind bit 43 of the shifted value, and the copy that drives that bit collects the duplicates. Six rewrites moved the loads onto other copies. A range check on the unshifted value would clear them, but it equals the present logic only in the states that the design reaches, so it was not taken without a review.
 - **Mutants**: three survive in the R21 run, each argued in [doc/verification.rst](doc/verification.rst). Two need more than a million cycles of tracker restarts and have no short bench run.
 - **Review items**: the side keep-outs of the macros, the pass-through columns and the close command's record pacing have not had a case-by-case review (doc/design_review.rst).
