@@ -25,11 +25,30 @@
 # unless its enable has less setup slack than the guard. On R08 the
 # commit crossing's hold gate, below three levels of its own, clocked its
 # ring_clk port registers 42.1 ps after the ring mean.
+#
+# A hoist moves the gate's clock pin, not the gate, so the upper net's wire
+# reaches out to it, and each level up is a longer reach. On the placement
+# of e7fe99d (runs R22 and R23) the symbol sums' sixteen slope gates, about
+# 65 ps late, were hoisted round after round until 31 gates hung on the
+# root buffer's net, 79 by 149 um with edges of 719 ps at the slow corner,
+# and those gates' registers ended 460 ps late. So a gate is hoisted at
+# most gate_hoist_max_levels levels in all, and never onto a net that a
+# clock port or the buffer on a clock port drives; a gate that is still
+# late stays where it is, and the hold steps below mend what it costs.
+#
+# Most of a late gate's delay is its own: on R23's tree an ICGx1 driving
+# the BUFx12f below it took about 110 ps from its clock pin to its
+# registers, against about 45 ps for a buffer level. So a late gate first
+# takes the next size of gate_sizes, which its enable does not pay for,
+# and is hoisted only at the largest size.
 
 # Settings
 set gate_delay_buffer BUFx2_ASAP7_75t_L
 set gate_balance_tolerance_ps 15.0
 set gate_hoist_setup_guard_ps 50.0
+# A gate moves up its tree at most this many levels over all rounds
+set gate_hoist_max_levels 2
+set gate_sizes {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
 set gate_balance_rounds 8
 set hold_delay_buffer BUFx2_ASAP7_75t_R
 set scan_hold_rounds 8
@@ -92,10 +111,13 @@ proc balance_gated_branches {corner buffer tolerance_ps hoist_guard_ps max_round
     foreach inst [$block getInsts] {
         if {[string match ICG* [[$inst getMaster] getName]]} { lappend gates $inst }
     }
+    global gate_hoist_max_levels gate_sizes
+    set levels {}
     set added 0
     for {set round 1} {$round <= $max_rounds} {incr round} {
         estimate_parasitics -$parasitics
         sta::worst_slack -max
+        set top_nets [gate_balance_top_nets $block]
 
         # The registers behind each gate, and each clock's ungated registers
         set gated {}
@@ -125,6 +147,7 @@ proc balance_gated_branches {corner buffer tolerance_ps hoist_guard_ps max_round
         # Delay each gate that is early by more than the tolerance
         set moved 0
         set late_gates {}
+        set larger {}
         set held 0
         set worst 0.0
         set latest 0.0
@@ -150,6 +173,14 @@ proc balance_gated_branches {corner buffer tolerance_ps hoist_guard_ps max_round
             set worst [expr {max($worst, $early)}]
             set latest [expr {max($latest, -$early)}]
             if {$early < -$tolerance_ps} {
+                set master [[$gate getMaster] getName]
+                regexp {^(ICGx[0-9]+)(_.*)$} $master -> size suffix
+                set next [expr {[lsearch -exact $gate_sizes $size] + 1}]
+                if {$next > 0 && $next < [llength $gate_sizes]} {
+                    lappend larger [list $gate [lindex $gate_sizes $next]$suffix]
+                    continue
+                }
+
                 # Hoisting clocks the gate earlier, which its enable pays for in setup
                 set enable [sta::vertex_worst_slack_path [lindex [[get_pins [$gate getName]/ENA] vertices] 0] max]
                 if {$enable eq "NULL" || $enable eq "" || [$enable slack] * 1e12 >= $hoist_guard_ps} {
@@ -172,22 +203,55 @@ proc balance_gated_branches {corner buffer tolerance_ps hoist_guard_ps max_round
         # Hang each late gate one level higher in its tree
         # The moves come last, because a pin moved ahead of an insertion
         # leaves the parasitics stale (EST-0104).
+        foreach pair $larger {
+            lassign $pair gate master
+            replace_cell [get_cells [$gate getName]] $master
+        }
         set hoisted 0
+        set stopped 0
         foreach gate $late_gates {
-            incr hoisted [hoist_gate $gate]
+            set level [expr {[dict exists $levels $gate] ? [dict get $levels $gate] : 0}]
+            if {$level >= $gate_hoist_max_levels || ![hoist_gate $gate $top_nets]} {
+                incr stopped
+                continue
+            }
+            dict set levels $gate [expr {$level + 1}]
+            incr hoisted
         }
         puts "balance: round $round, [llength $gates] gates, worst gate [format %.1f $worst] ps early\
-            and [format %.1f $latest] ps late, $moved delayed, $hoisted hoisted, $held held for enable setup"
+            and [format %.1f $latest] ps late, $moved delayed, [llength $larger] enlarged, $hoisted hoisted,\
+            $held held for enable setup, $stopped late at their highest level"
         incr added $moved
-        if {$moved == 0 && $hoisted == 0} break
+        if {$moved == 0 && $hoisted == 0 && ![llength $larger]} break
     }
     puts "balance: $added delay buffers in front of clock gates"
     return $added
 }
 
+# The nets at the top of the clock trees: those of the clock ports and
+# those driven by a buffer on a clock port's net
+proc gate_balance_top_nets {block} {
+    set top {}
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+        dict set top [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            foreach output [[$iterm getInst] getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    dict set top [[$output getNet] getName] 1
+                }
+            }
+        }
+    }
+    return $top
+}
+
 # Move a gate's clock pin to the input net of the buffer that drives it
-# A buffer left without a load is removed. Returns 1 if the gate moved.
-proc hoist_gate {gate} {
+# unless that net is at the top of its tree. A buffer left without a load
+# is removed. Returns 1 if the gate moved.
+proc hoist_gate {gate top_nets} {
     set clock_pin [$gate findITerm CLK]
     set net [$clock_pin getNet]
     set driver ""
@@ -196,7 +260,7 @@ proc hoist_gate {gate} {
     }
     if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return 0 }
     set upper [[$driver findITerm A] getNet]
-    if {$upper eq "NULL"} { return 0 }
+    if {$upper eq "NULL" || [dict exists $top_nets [$upper getName]]} { return 0 }
     $clock_pin disconnect
     $clock_pin connect $upper
     if {[llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
