@@ -518,6 +518,16 @@ One row for each run that decided something. Timing is at the slow corner (SS, 0
      - 
      - 24,817
      - 173,522
+   * - R23
+     - d2f4e8c
+     - global routes
+     - -10.5
+     - -0.070
+     - -6.8
+     - 0
+     - 
+     - 23,722
+     - 158,313
 
 Records
 -------
@@ -545,3 +555,4 @@ Records
 - `R20 <r20_whole_flow.rst>`_: the copies, memory clocks and short-path hold buffers from RTL to GDS, the own checks and a whole sign-off run
 - `R21 <r21_whole_flow.rst>`_: copies of the d0 tag and the packer fill, from RTL to GDS, and the whole sign-off run of the README
 - `R22 <r22_packed_previous.rst>`_: previous-PRB registers as a packed array; the RTL comparison on the floorplan database, and a clock tree far worse than R21's
+- `R23 <r23_gate_balance.rst>`_: placements repeated at 4 threads, the clock-gate balance's hoists found as R22's cause, and gates enlarged before they are hoisted

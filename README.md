@@ -41,7 +41,7 @@ The figures come from run R21: the flow of commit 3228af6 from an empty build fo
 ## What is open
 
 - **RTL comparison** (`rajah_fha:rtl`): the sign-off command's comparison of R21's final netlist with the RTL proved all 372 outputs and 477 macro inputs equal, and failed on 193 registers whose next states it reported as different, with 195 netlist registers left without a partner. The flow's synthesis inferred the symbol sums' previous-PRB array as a memory and named its flops `previous[0..1][0..167]`, where the check reads `previous[0..7][0..41]`, so one stream's registers were paired with another's. Commit e7fe99d declares the array packed, and the comparison of R22's floorplan database (through a scratch configuration whose odb is that database) then passed 7 of 7 items. A routed database of e7fe99d has not been compared; the row stays until a whole run does.
-- **Clock tree of R22**: R22's tree stage ended at -122.0 ps setup and -196.9 ps hold after its repairs (R21: -22.7 and -3.3 ps), with setup skews of up to 366.9 ps in the front end, which the RTL change does not touch. R22 placed with 8 threads where R21 placed with 4, on another machine. The cause is not found; the next step is the same flow with placement at 4 threads.
+- **Clock-gate balance**: R22's poor tree (-196.9 ps hold after the tree stage) came from the balance step, which hoisted late clock gates round after round until 31 of them hung on the root buffer's net with 719 ps edges; placements with 4 threads repeated R21's and R22's figures exactly, so the thread count was not the cause (run R23, [runs/r23_gate_balance.rst](runs/r23_gate_balance.rst)). Commit d2f4e8c enlarges a late gate before it hoists it, hoists at most two levels and never onto a clock's top nets, and the tree stage then ended at -23.1 ps setup and -0.4 ps hold. The balance still hoists 49 gates in its fifth round, which made some of them later again, and its latest gate ends 56.8 ps after the ungated mean.
 - **Register fan-out**: two flops of the symbol sums' shifter (`sign_copy_e3[0]` and `[1]`) drive 27 loads each. Synthesis duplicates the saturation logic behind bit 43 of the shifted value, and the copy that drives that bit collects the duplicates. Six rewrites moved the loads onto other copies. A range check on the unshifted value would clear them, but it equals the present logic only in the states that the design reaches, so it was not taken without a review.
 - **Mutants**: three survive in the R21 run, each argued in [doc/verification.rst](doc/verification.rst). Two need more than a million cycles of tracker restarts and have no short bench run.
 - **Review items**: the side keep-outs of the macros, the pass-through columns and the close command's record pacing have not had a case-by-case review (doc/design_review.rst).
