@@ -111,4 +111,4 @@ Global routes
      - not recorded
      - 158,313
 
-The endpoint hold rounds ended at the 15 ps margin, and the later repair and legalization left one miss of -6.8 ps, from ``left_amount_e2[1]`` through an inverter to ``left_amount_e3[37]`` of the symbol sums, whose e3 registers are clocked 62.6 ps after the launching register at the fast corner. The e3 gate is one of the gates that ended late in the balance.
+The endpoint hold rounds ended at the 15 ps margin, and the later repair and legalization left one miss of -6.8 ps, from ``left_amount_e2[1]`` through an inverter to ``left_amount_e3[37]`` of the symbol sums, whose e3 registers are clocked 62.6 ps after the launching register at the fast corner.
