@@ -112,3 +112,36 @@ Global routes
      - 158,313
 
 The endpoint hold rounds ended at the 15 ps margin, and the later repair and legalization left one miss of -6.8 ps, from ``left_amount_e2[1]`` through an inverter to ``left_amount_e3[37]`` of the symbol sums, whose e3 registers are clocked 62.6 ps after the launching register at the fast corner.
+
+Detailed routes and the routed ECO
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - R21
+     - R23
+   * - Detailed routing: time, peak memory, iterations to zero violations
+     - 2,839 s, 25.4 GB, 8
+     - 5,292 s (4,310 s elapsed in the router), 25.4 GB, 8
+   * - Wire, vias
+     - 936,891 um, 1,602,032
+     - 923,278 um, 1,594,316
+   * - Flow's extraction before the ECO: setup at SS, hold at FF
+     - not recorded
+     - -22.2 ps, -9.1 ps
+   * - Routed ECO: setup swaps, hold cells slowed
+     - 10, not recorded
+     - 37, 3
+   * - Flow's extraction after the ECO: setup at SS, hold at FF
+     - +7.1 ps, +3.0 ps
+     - +2.1 ps, -2.3 ps
+
+The router took longer than R21's on this machine (Xeon cores at 2.0 GHz), whose speed against R21's machine was not measured. The ECO's hold step slowed three cells and left one endpoint at -2.3 ps at the fast corner with no cell left to slow::
+
+   eco hold: round 1, worst hold slack -9.1 ps, 3 endpoints under 3.0 ps, 3 cells to slow, 0 endpoints without a cell to slow
+   eco hold: round 2, worst hold slack -2.3 ps, 1 endpoints under 3.0 ps, 0 cells to slow, 1 endpoints without a cell to slow
+
+The endpoint is the global routes' miss, ``left_amount_e3[37]`` of the symbol sums, reached from ``left_amount_e2[1]`` through one inverter. The routed ECO swaps thresholds only and places no buffers, so this path needs a hold buffer ahead of detailed routing or a routed ECO that can place one.

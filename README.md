@@ -2,13 +2,13 @@
 
 Rajah-FHA is the fronthaul IQ analyzer block of a split-7.2 radio-access test ASIC. It takes O-RAN U-plane packets over eCPRI from one 50 Gb/s port MAC, keeps up to eight selected eAxC streams of a 273-PRB carrier, decompresses their samples (block floating point, modulation compression or plain 16-bit), correlates the reference symbols into per-PRB equalizer coefficients, and measures the error and received power of every data resource element. The sums for each PRB over a slot leave as slot records, and each symbol's arrival counts and timing-slope and phase-drift sums leave as symbol records. It is one flat ASAP7 block, `rajah_fha`, at 1228.8 MHz with six SRAM macros, placed four times on the chip.
 
-<img src="runs/r21_final.png" width="240" alt="Final layout of Rajah-FHA, run R21">
+<img src="runs/r23_final.png" width="240" alt="Final layout of Rajah-FHA, run R23">
 
-**Status: release 1.0 (R17) is signed off. The design on `main` is not: no routed database of it has had a whole sign-off run, and one specification target is open.** The RTL, the model and the bench are complete and pass at both lane settings. Since release 1.0 the RTL carries register copies for the datapath fan-out, and the flow clocks the memories earlier and puts their hold buffers on the short paths. Run R21 (commit 3228af6) built that design from an empty build folder to a filled GDS; its whole sign-off run passed every check but `rtl`, which could not pair some registers of the final netlist with the RTL, and the project's own checks met the stage balance and the clock-gate slew that release 1.0 missed. Commit e7fe99d on `main` declares the symbol sums' previous-PRB registers as a packed array, the cause found for that pairing; on run R22's floorplan database the `rtl` check then passed 7 of 7 items, but R22's clock tree came out far worse than R21's (hold -196.9 ps after the tree stage) for a cause not yet found, and R22 was not routed. The datapath fan-out is down from 592 flops over 24 loads to 2. The open items stand in `signoff/pending` with their figures and causes. R17's layout, signed off at 6673da2, stays the release until a whole run on `main` passes.
+**Status: release 1.0 (R17) is signed off. The design on `main` is not: its whole sign-off run (R23) missed hold by 2.4 ps at one endpoint, and three targets of the project's own checks are open.** The RTL, the model and the bench are complete and pass at both lane settings. Since release 1.0 the RTL carries register copies for the datapath fan-out, and the flow clocks the memories earlier and puts their hold buffers on the short paths. Run R23 built the design on `main` (RTL of e7fe99d, flow of d2f4e8c) from an empty build folder to a filled GDS. In its whole sign-off run the RTL comparison, which failed on R21, passed every item, because the symbol sums' previous-PRB registers are now a packed array. The only failing item of the sign-off command was hold at the fast corner, -2.4 ps on one path of the symbol sums. R22's poor clock tree was traced to the clock-gate balance, which now enlarges late gates before it hoists them. The project's own checks fail on the stage balance (172.5 ps against 162.8 ps), the datapath fan-out (one flop at 36 loads) and the port-register skew of the clock tree (39.9 ps against 30 ps), which R21 met or nearly met. The open items stand in `signoff/pending` with their figures and causes. R17's layout, signed off at 6673da2, stays the release until a whole run on `main` passes.
 
 ## Targets and results
 
-The figures come from run R21: the flow of commit 3228af6 from an empty build folder with 8 threads, and `make signoff NUM_CORES=10 SIGNOFF_ARGS=--record IR_COPIES=` on it at the same commit, which wrote `runs/signoff.csv`. The flow, constraints and scripts on `main` are those of 3228af6; its RTL differs from 3228af6 in one declaration of the symbol sums (e7fe99d), whose function checks (lock, design, bench, coverage, mutants) and `make verify` passed with the figures of the table, and whose RTL comparison was run on R22's floorplan database only ([runs/r22_packed_previous.rst](runs/r22_packed_previous.rst)). IR drop at copies 0, 1 and 3 ran beside it as `signoff run --only power,ir -D copy=N`, and the own checks (`make own-checks`) on R21's final database and its extraction. Runs are recorded in [runs/](runs/index.rst), R21 in [runs/r21_whole_flow.rst](runs/r21_whole_flow.rst). The layout of release 1.0 and its figures are in [runs/r17_whole_flow.rst](runs/r17_whole_flow.rst).
+The figures come from run R23: the RTL of e7fe99d and the flow of d2f4e8c from an empty build folder (placement with 4 threads, the later stages with 8), and `signoff run signoff/rajah_fha.toml -j 13 --record` on it at the same files, which wrote `runs/signoff.csv`. The own checks (`make own-checks`) and the hand-off views (`make handoff`) ran beside it on R23's final database and extraction. IR drop at copies 0, 1 and 3 was not run for R23, so those figures are R21's. Commits after d2f4e8c change documents and comments only. Runs are recorded in [runs/](runs/index.rst), R23 in [runs/r23_gate_balance.rst](runs/r23_gate_balance.rst). The layout of release 1.0 and its figures are in [runs/r17_whole_flow.rst](runs/r17_whole_flow.rst).
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -19,19 +19,19 @@ The figures come from run R21: the flow of commit 3228af6 from an empty build fo
 | Gate-level bench on the synthesized and final netlists | pass | 22 of 22 items | R21 whole run | met |
 | Equivalence, structure, crossings | pass | equiv 6 of 6, structure 6 of 6, crossings 8 of 8 | R21 whole run | met |
 | RTL comparison of the final netlist | pass | R21: 5 of 6 items: all 372 outputs and 477 macro inputs proved equal; 193 of 29,593 registers' next states differ from the RTL, 195 netlist registers without a partner. e7fe99d: 7 of 7 items on the floorplan database (not a routed one) | R21 whole run; R22, `--only rtl` on its floorplan database | open |
-| Fixed latency, decompressor output register to accumulator write | fixed, at most 16 cycles | 13 after a PRB's last beat, 16 after its first at 3 lanes (15 at 4 lanes), through holds and sweeps | `scripts/check_latency.tcl` on R21's netlist; `make bench` and `make bench-lanes4` | met |
-| Placed cells | about 52,000 (plan corrected to 150,500 from R08) | 137,668 synthesized; 140,223 placed (0.93 of the plan); 153,992 routed, of which 8,697 hold and 2,133 repair buffers | R21, `scripts/check_cells.tcl` | met against the plan |
-| Utilization (cells over core less memories) | 52% at RTL freeze | 51.30% of the frozen core at floorplan, 56.00% routed before fill | R21 floorplan, `scripts/check_floorplan.tcl` on R21 | met |
+| Fixed latency, decompressor output register to accumulator write | fixed, at most 16 cycles | 13 after a PRB's last beat, 16 after its first at 3 lanes (15 at 4 lanes), through holds and sweeps | `scripts/check_latency.tcl` on R23's netlist; `make verify` (bench at LANES 3 and 4) on e7fe99d | met |
+| Placed cells | about 52,000 (plan corrected to 150,500 from R08) | 137,542 synthesized; 139,987 placed (0.93 of the plan); 153,244 routed, of which 8,068 hold and 2,111 repair buffers | R23, `scripts/check_cells.tcl` | met against the plan |
+| Utilization (cells over core less memories) | 52% at RTL freeze | 55.85% routed before fill | R23, `scripts/check_floorplan.tcl` | met |
 | Core and die | outline of the freeze, die at most 53,650 um2 | core 192.024 x 268.920 um, die 196.344 x 273.240 um (53,649 um2) | R21 whole run (goals) | met |
-| SLVT share | at most 28% | 16.7% | R21, `scripts/check_cells.tcl` | met |
+| SLVT share | at most 28% | 17.3% | R23, `scripts/check_cells.tcl` | met |
 | Setup | met at every corner in both modes | +7.1 ps at SS (func), TNS 0 | R21 whole run | met |
 | Hold | met at every corner in both modes | +6.6 ps at FF, +10.2 ps at TT, +16.6 ps at SS | R21 whole run | met |
 | Slew, capacitance, fanout | within the limits | 13 of 13 items, no pin over at any corner (worst slew 296.6 ps against 320 ps at SS) | R21 whole run | met |
 | Clock tree, sign-off | register clock-pin slew and port skew | clock-pin slew 43.9 ps at TT (limit 60), core_clk port skew 15.9 ps at SS (limit 40.7) | R21 whole run | met |
-| Clock tree, own check | also the clock pins of clock gates | worst clock-pin slew 43.5 ps at TT (limit 60), core_clk port skew 30.9 ps at SS | R21, `scripts/check_clock_tree.tcl` | met |
-| Stage balance (slow corner) | spread at most 162.8 ps | 147.1 ps on the routed database (longest d10, 711.8 ps; shortest d8, 564.8 ps) | R21, `scripts/check_stage_balance.tcl` | met |
-| Datapath register fan-out | at most 24 loads | 2 flops above 24 counted through buffers, 27 each (`sign_copy_e3` of the symbol sums); R17: 592, worst 2,086 | R21, `scripts/check_fanout.tcl` | open |
-| Scan | 16 chains, one domain each, longest within 5% of an even split | 15 core chains of up to 1,848 flops and a ring chain of 994 (limit 1,883, 28,701 scan flops) | R21 | met |
+| Clock tree, own check | also the clock pins of clock gates, port registers within 30 ps of the mean | worst clock-pin slew 58.1 ps at TT (limit 60); core_clk port skew 51.5 ps at SS, one port register (`g_set[15].slope_q[49]` of the symbol sums) 39.9 ps ahead of the mean | R23, `scripts/check_clock_tree.tcl` | open |
+| Stage balance (slow corner) | spread at most 162.8 ps | 172.5 ps on the routed database (longest d9, 720.0 ps; shortest d8, 547.5 ps); R21: 147.1 ps | R23, `scripts/check_stage_balance.tcl` | open |
+| Datapath register fan-out | at most 24 loads | 1 flop above 24 counted through buffers, 36 (`u_store.clearing` of the reference store); R21: 2 flops at 27; R17: 592, worst 2,086 | R23, `scripts/check_fanout.tcl` | open |
+| Scan | 16 chains, one domain each, longest within 5% of an even split | 15 core chains of up to 1,848 flops and a ring chain of 994 (limit 1,883, 28,701 scan flops); shift and pass-through traced on the final netlist | R23, `scripts/check_floorplan.tcl` and `scripts/scan_flush.sh` | met |
 | Routing | no violation | 0 opens, shorts or rule violations; 936,891 um, 1,602,032 vias | R21 whole run | met |
 | DRC, LVS | pass | drc 3 of 3, lvs 7 of 7 | R21 whole run | met |
 | IR drop | 2% per rail at the worst copy | worst 1.48% on VDD and 1.38% on VSS (copy 0: 1.45% and 1.38%, copy 1: 1.41% and 1.27%, copy 2: 1.48% and 1.33%, copy 3: 1.46% and 1.26%) | R21: copy 2 in the whole run, the others by `--only power,ir -D copy=N` | met |
@@ -42,7 +42,7 @@ The figures come from run R21: the flow of commit 3228af6 from an empty build fo
 
 - **RTL comparison** (`rajah_fha:rtl`): the sign-off command's comparison of R21's final netlist with the RTL proved all 372 outputs and 477 macro inputs equal, and failed on 193 registers whose next states it reported as different, with 195 netlist registers left without a partner. The flow's synthesis inferred the symbol sums' previous-PRB array as a memory and named its flops `previous[0..1][0..167]`, where the check reads `previous[0..7][0..41]`, so one stream's registers were paired with another's. Commit e7fe99d declares the array packed, and the comparison of R22's floorplan database (through a scratch configuration whose odb is that database) then passed 7 of 7 items. A routed database of e7fe99d has not been compared; the row stays until a whole run does.
 - **Clock-gate balance**: R22's poor tree (-196.9 ps hold after the tree stage) came from the balance step, which hoisted late clock gates round after round until 31 of them hung on the root buffer's net with 719 ps edges; placements with 4 threads repeated R21's and R22's figures exactly, so the thread count was not the cause (run R23, [runs/r23_gate_balance.rst](runs/r23_gate_balance.rst)). Commit d2f4e8c enlarges a late gate before it hoists it, hoists at most two levels and never onto a clock's top nets, and the tree stage then ended at -23.1 ps setup and -0.4 ps hold. The balance still hoists 49 gates in its fifth round, which made some of them later again, and its latest gate ends 56.8 ps after the ungated mean.
-- **Register fan-out**: two flops of the symbol sums' shifter (`sign_copy_e3[0]` and `[1]`) drive 27 loads each. Synthesis duplicates the saturation logic behind bit 43 of the shifted value, and the copy that drives that bit collects the duplicates. Six rewrites moved the loads onto other copies. A range check on the unshifted value would clear them, but it equals the present logic only in the states that the design reaches, so it was not taken without a review.
+- **Register fan-out**: on R23 one flop, `u_store.clearing` of the reference store, drives 36 loads counted through buffers and inverters. R21's two sign copies of the symbol sums' shifter (27 each) are within 24 on R23. A change to one unit's RTL moves the loads of flops in units whose RTL did not change, because synthesis restructures the shared logic differently, so a rewrite that passes on one synthesis can fail on the next. A rewrite of the shifter's fill in the symbol sums (keep on the biased registers, three fill copies a part) passed the check at 24 on a synthesized floorplan, with a SAT proof that the unit equals the present one in every register state, and the reference unit's testbench passed with it at both lane settings; it has not been through the flow or the top-level bench, so it is not on `main`.
 - **Mutants**: three survive in the R21 run, each argued in [doc/verification.rst](doc/verification.rst). Two need more than a million cycles of tracker restarts and have no short bench run.
 - **Review items**: the side keep-outs of the macros, the pass-through columns and the close command's record pacing have not had a case-by-case review (doc/design_review.rst).
 - **Kit notes**: the kit's fast-corner SIMPLE RVT library file is a link to a newer release whose XOR, XNOR and half-adder arcs differ in structure from the slow corner's (`STA-1111`), so those cells' fast-corner timing rests on the newer tables. The memories have typical-only timing views, so paths through them are estimates.
