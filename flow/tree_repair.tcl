@@ -36,11 +36,11 @@
 # clock port or the buffer on a clock port drives; a gate that is still
 # late stays where it is, and the hold steps below mend what it costs.
 #
-# Most of a late gate's delay is its own: on R23's tree an ICGx1 driving
-# the BUFx12f below it took about 110 ps from its clock pin to its
-# registers, against about 45 ps for a buffer level. So a late gate first
-# takes the next size of gate_sizes, which its enable does not pay for,
-# and is hoisted only at the largest size.
+# Much of a late gate's delay is its own: on R23's tree an ICGx1 and the
+# BUFx12f below it took about 136 ps from the gate's clock pin to its
+# registers at the slow corner. So a late gate first takes the next size
+# of gate_sizes, which leaves its clock pin where it is, and is hoisted
+# only at the largest size.
 
 # Settings
 set gate_delay_buffer BUFx2_ASAP7_75t_L

@@ -528,6 +528,16 @@ One row for each run that decided something. Timing is at the slow corner (SS, 0
      - 
      - 23,722
      - 158,313
+   * - R23
+     - d2f4e8c
+     - routed, ECO swaps, filled; whole sign-off run (hold fails)
+     - +2.1
+     - 0
+     - -2.4
+     - 0
+     - passes
+     - AREA
+     - 153,244
 
 Records
 -------
@@ -555,4 +565,4 @@ Records
 - `R20 <r20_whole_flow.rst>`_: the copies, memory clocks and short-path hold buffers from RTL to GDS, the own checks and a whole sign-off run
 - `R21 <r21_whole_flow.rst>`_: copies of the d0 tag and the packer fill, from RTL to GDS, and the whole sign-off run of the README
 - `R22 <r22_packed_previous.rst>`_: previous-PRB registers as a packed array; the RTL comparison on the floorplan database, and a clock tree far worse than R21's
-- `R23 <r23_gate_balance.rst>`_: placements repeated at 4 threads, the clock-gate balance's hoists found as R22's cause, and gates enlarged before they are hoisted
+- `R23 <r23_gate_balance.rst>`_: placements repeated at 4 threads, the clock-gate balance's hoists found as R22's cause, gates enlarged before they are hoisted, and the whole sign-off run of the README

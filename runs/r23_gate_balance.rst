@@ -145,3 +145,26 @@ The router took longer than R21's on this machine (Xeon cores at 2.0 GHz), whose
    eco hold: round 2, worst hold slack -2.3 ps, 1 endpoints under 3.0 ps, 0 cells to slow, 1 endpoints without a cell to slow
 
 The endpoint is the global routes' miss, ``left_amount_e3[37]`` of the symbol sums, reached from ``left_amount_e2[1]`` through one inverter. The routed ECO swaps thresholds only and places no buffers, so this path needs a hold buffer ahead of detailed routing or a routed ECO that can place one.
+
+Own checks on the final database
+--------------------------------
+
+``make own-checks`` ran on R23's ``6_final.odb`` and ``6_final.spef`` beside the whole run:
+
+.. code-block:: text
+
+   PASS cells: 139987 placed cells, 0.930 times the plan of 150500 (at most 1.10); routed 153244 with 8068 hold and 2111 repair buffers; SLVT 17.33% within 28%
+   FAIL fanout: 1 datapath flops drive more than 24 loads through buffers and inverters, worst 36
+   FAIL clones: the fanout check failed: FAIL fanout: 1 datapath flops drive more than 24 loads through buffers and inverters, worst 36
+   FAIL stage_balance: spread 172.5 ps over the 162.8 ps limit
+   FAIL clock_tree: 1 limits broken, first: core_clk at slow: port register u_datapath/u_reference.u_sums/g_set[15].slope_q[49]$_DFF_P_ is -39.9 ps from the mean, limit 30.0
+   PASS latency: fixed at 13 cycles from a PRB's last beat and 16 from its first beat, from the decompressor output register (d0) to the accumulator write, limit 16
+   PASS scan_flush: 16 chains shift their pattern through with the traced length and polarity, and pass_out carries the chain data during shift and pass_in two cycles late after it, in 385 s
+
+The floorplan check passed every item, with 55.85% of the core less the memories used before fill.
+
+The flop over the fan-out limit is ``u_store.clearing`` of the reference store (36 loads). R21's two sign copies of the symbol sums (27 loads each) are within the limit on R23. The RTL of the store did not change between R21 and R23, so the loads moved with the synthesis of the rest of the design.
+
+The stage spread is 172.5 ps (d9 at 720.0 ps, d8 at 547.5 ps), where R21 measured 147.1 ps (d10 at 711.8 ps, d8 at 564.8 ps). The stage plan of the RTL is R21's, so the 25 ps come from placement and routing.
+
+The clock tree check found the core_clk port-register skew at 51.5 ps at the slow corner, with the slope registers of the symbol sums' set 15 39.9 ps ahead of the mean (limit 30 ps). These registers are behind set 15's slope gate, which the balance enlarged to ICGx5 because it was late on the placement's wire estimate (88 of the 204 gates end at ICGx5, 105 stay at ICGx1). On the routed tree its registers are early, so for these gates the balance's estimate and the routed clock disagree, and the next step is to balance them again on the global routes. The worst clock-pin slew at the typical corner is 58.1 ps (limit 60 ps, R21 43.5 ps).

@@ -8,50 +8,52 @@ Rajah-FHA is the fronthaul IQ analyzer block of a split-7.2 radio-access test AS
 
 ## Targets and results
 
-The figures come from run R23: the RTL of e7fe99d and the flow of d2f4e8c from an empty build folder (placement with 4 threads, the later stages with 8), and `signoff run signoff/rajah_fha.toml -j 13 --record` on it at the same files, which wrote `runs/signoff.csv`. The own checks (`make own-checks`) and the hand-off views (`make handoff`) ran beside it on R23's final database and extraction. IR drop at copies 0, 1 and 3 was not run for R23, so those figures are R21's. Commits after d2f4e8c change documents and comments only. Runs are recorded in [runs/](runs/index.rst), R23 in [runs/r23_gate_balance.rst](runs/r23_gate_balance.rst). The layout of release 1.0 and its figures are in [runs/r17_whole_flow.rst](runs/r17_whole_flow.rst).
+The figures come from run R23: the RTL of e7fe99d and the flow of d2f4e8c from an empty build folder (placement with 4 threads, the later stages with 8), and `signoff run signoff/rajah_fha.toml -j 13 --record` on it at the same files, which wrote `runs/signoff.csv`. The own checks (`make own-checks`) and the hand-off views (`make handoff`) ran beside it on R23's final database and extraction. IR drop at copies 0, 1 and 3 was not run for R23, so those figures are R21's. Commits after d2f4e8c change documents and one comment of the flow only; because the stages are stamped by content, a rebuild from a later commit runs the clock tree stage and those after it again. Runs are recorded in [runs/](runs/index.rst), R23 in [runs/r23_gate_balance.rst](runs/r23_gate_balance.rst). The layout of release 1.0 and its figures are in [runs/r17_whole_flow.rst](runs/r17_whole_flow.rst).
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Bench, all runs | pass | 15 of 15 items, 11 runs; also 11 of 11 at LANES 4 (`make bench-lanes4`) | R21 whole run; `make bench-lanes4` on the same RTL | met |
+| Bench, all runs | pass | 15 of 15 items; also 11 of 11 at LANES 4 (`make bench-lanes4` in `make verify` on e7fe99d) | R23 whole run | met |
 | Sustained lane rate | at most 4.0 cycles a PRB | 4.00 | bench run `workload` | met |
-| Coverage | 90% of lines and branches | 99.0% of lines, 98.0% of branches | R21 whole run | met |
-| Mutants | the locked bars | 28 of 30 caught, 19 of 20 in control; 3 survivors, argued in [doc/verification.rst](doc/verification.rst) | R21 whole run | met, survivors listed |
-| Gate-level bench on the synthesized and final netlists | pass | 22 of 22 items | R21 whole run | met |
-| Equivalence, structure, crossings | pass | equiv 6 of 6, structure 6 of 6, crossings 8 of 8 | R21 whole run | met |
-| RTL comparison of the final netlist | pass | R21: 5 of 6 items: all 372 outputs and 477 macro inputs proved equal; 193 of 29,593 registers' next states differ from the RTL, 195 netlist registers without a partner. e7fe99d: 7 of 7 items on the floorplan database (not a routed one) | R21 whole run; R22, `--only rtl` on its floorplan database | open |
+| Coverage | 90% of lines and branches | 3 of 3 items (R21 on the same bench: 99.0% of lines, 98.0% of branches) | R23 whole run | met |
+| Mutants | the locked bars | 2 of 2 items; the 3 survivors of R21, argued in [doc/verification.rst](doc/verification.rst) | R23 whole run | met, survivors listed |
+| Gate-level bench on the synthesized and final netlists | pass | 22 of 22 items | R23 whole run | met |
+| Equivalence, structure, crossings | pass | equiv 6 of 6, structure 6 of 6, crossings 8 of 8 | R23 whole run | met |
+| RTL comparison of the final netlist | pass | 7 of 7 items of the comparison (43 of 88,321 compare points rest on random simulation, compared with scan_en = 0); the eighth item asks to remove the pending row, which is removed (R21: 5 of 6) | R23 whole run | met |
 | Fixed latency, decompressor output register to accumulator write | fixed, at most 16 cycles | 13 after a PRB's last beat, 16 after its first at 3 lanes (15 at 4 lanes), through holds and sweeps | `scripts/check_latency.tcl` on R23's netlist; `make verify` (bench at LANES 3 and 4) on e7fe99d | met |
 | Placed cells | about 52,000 (plan corrected to 150,500 from R08) | 137,542 synthesized; 139,987 placed (0.93 of the plan); 153,244 routed, of which 8,068 hold and 2,111 repair buffers | R23, `scripts/check_cells.tcl` | met against the plan |
 | Utilization (cells over core less memories) | 52% at RTL freeze | 55.85% routed before fill | R23, `scripts/check_floorplan.tcl` | met |
 | Core and die | outline of the freeze, die at most 53,650 um2 | core 192.024 x 268.920 um, die 196.344 x 273.240 um (53,649 um2) | R21 whole run (goals) | met |
 | SLVT share | at most 28% | 17.3% | R23, `scripts/check_cells.tcl` | met |
 | Setup | met at every corner in both modes | +7.1 ps at SS (func), TNS 0 | R21 whole run | met |
-| Hold | met at every corner in both modes | +6.6 ps at FF, +10.2 ps at TT, +16.6 ps at SS | R21 whole run | met |
-| Slew, capacitance, fanout | within the limits | 13 of 13 items, no pin over at any corner (worst slew 296.6 ps against 320 ps at SS) | R21 whole run | met |
+| Hold | met at every corner in both modes | -2.4 ps at FF in both modes, 1 of 57,869 endpoints (`left_amount_e3[37]` of the symbol sums) | R23 whole run | open |
+| Slew, capacitance, fanout | within the limits | 13 of 13 items | R23 whole run | met |
 | Clock tree, sign-off | register clock-pin slew and port skew | clock-pin slew 43.9 ps at TT (limit 60), core_clk port skew 15.9 ps at SS (limit 40.7) | R21 whole run | met |
 | Clock tree, own check | also the clock pins of clock gates, port registers within 30 ps of the mean | worst clock-pin slew 58.1 ps at TT (limit 60); core_clk port skew 51.5 ps at SS, one port register (`g_set[15].slope_q[49]` of the symbol sums) 39.9 ps ahead of the mean | R23, `scripts/check_clock_tree.tcl` | open |
 | Stage balance (slow corner) | spread at most 162.8 ps | 172.5 ps on the routed database (longest d9, 720.0 ps; shortest d8, 547.5 ps); R21: 147.1 ps | R23, `scripts/check_stage_balance.tcl` | open |
 | Datapath register fan-out | at most 24 loads | 1 flop above 24 counted through buffers, 36 (`u_store.clearing` of the reference store); R21: 2 flops at 27; R17: 592, worst 2,086 | R23, `scripts/check_fanout.tcl` | open |
 | Scan | 16 chains, one domain each, longest within 5% of an even split | 15 core chains of up to 1,848 flops and a ring chain of 994 (limit 1,883, 28,701 scan flops); shift and pass-through traced on the final netlist | R23, `scripts/check_floorplan.tcl` and `scripts/scan_flush.sh` | met |
 | Routing | no violation | 0 opens, shorts or rule violations; 936,891 um, 1,602,032 vias | R21 whole run | met |
-| DRC, LVS | pass | drc 3 of 3, lvs 7 of 7 | R21 whole run | met |
+| DRC, LVS | pass | drc 3 of 3, lvs 7 of 7 | R23 whole run | met |
 | IR drop | 2% per rail at the worst copy | worst 1.48% on VDD and 1.38% on VSS (copy 0: 1.45% and 1.38%, copy 1: 1.41% and 1.27%, copy 2: 1.48% and 1.33%, copy 3: 1.46% and 1.26%) | R21: copy 2 in the whole run, the others by `--only power,ir -D copy=N` | met |
 | Power | recorded | 96.3 mW at TT on the saturated workload | R21 whole run | recorded |
 | Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 28 checks passed, rtl failed; frozen, antenna, levels, faults and record not applicable | R21 whole run | open |
 
 ## What is open
 
-- **RTL comparison** (`rajah_fha:rtl`): the sign-off command's comparison of R21's final netlist with the RTL proved all 372 outputs and 477 macro inputs equal, and failed on 193 registers whose next states it reported as different, with 195 netlist registers left without a partner. The flow's synthesis inferred the symbol sums' previous-PRB array as a memory and named its flops `previous[0..1][0..167]`, where the check reads `previous[0..7][0..41]`, so one stream's registers were paired with another's. Commit e7fe99d declares the array packed, and the comparison of R22's floorplan database (through a scratch configuration whose odb is that database) then passed 7 of 7 items. A routed database of e7fe99d has not been compared; the row stays until a whole run does.
+- **Hold** (`rajah_fha:slack`): R23's whole run misses hold at the fast corner by 2.4 ps at one endpoint in both modes, from `left_amount_e2[1]` through one inverter to `left_amount_e3[37]` of the symbol sums. The global routes left it at -6.8 ps after their hold rounds, and the routed ECO, which swaps thresholds and places no buffers, brought it to -2.3 ps with no cell left to slow. It needs a hold buffer before detailed routing or a routed ECO that can place one.
+- **Stage balance**: 172.5 ps on R23 (d9 at 720.0 ps, d8 at 547.5 ps) against 162.8 ps; R21 met it at 147.1 ps with the same stage plan.
+- **Clock tree, port registers**: the slope registers of the symbol sums' set 15 are 39.9 ps ahead of the core_clk mean at the slow corner on R23 (own limit 30 ps). Their gate was enlarged to ICGx5 on the placement's estimate, where it was late, and is early on the routed tree.
 - **Clock-gate balance**: R22's poor tree (-196.9 ps hold after the tree stage) came from the balance step, which hoisted late clock gates round after round until 31 of them hung on the root buffer's net with 719 ps edges; placements with 4 threads repeated R21's and R22's figures exactly, so the thread count was not the cause (run R23, [runs/r23_gate_balance.rst](runs/r23_gate_balance.rst)). Commit d2f4e8c enlarges a late gate before it hoists it, hoists at most two levels and never onto a clock's top nets, and the tree stage then ended at -23.1 ps setup and -0.4 ps hold. The balance still hoists 49 gates in its fifth round, which made some of them later again, and its latest gate ends 56.8 ps after the ungated mean.
 - **Register fan-out**: on R23 one flop, `u_store.clearing` of the reference store, drives 36 loads counted through buffers and inverters. R21's two sign copies of the symbol sums' shifter (27 each) are within 24 on R23. A change to one unit's RTL moves the loads of flops in units whose RTL did not change, because synthesis restructures the shared logic differently, so a rewrite that passes on one synthesis can fail on the next. A rewrite of the shifter's fill in the symbol sums (keep on the biased registers, three fill copies a part) passed the check at 24 on a synthesized floorplan, with a SAT proof that the unit equals the present one in every register state, and the reference unit's testbench passed with it at both lane settings; it has not been through the flow or the top-level bench, so it is not on `main`.
-- **Mutants**: three survive in the R21 run, each argued in [doc/verification.rst](doc/verification.rst). Two need more than a million cycles of tracker restarts and have no short bench run.
+- **Mutants**: three survive in the R21 and R23 runs, each argued in [doc/verification.rst](doc/verification.rst). Two need more than a million cycles of tracker restarts and have no short bench run.
 - **Review items**: the side keep-outs of the macros, the pass-through columns and the close command's record pacing have not had a case-by-case review (doc/design_review.rst).
 - **Kit notes**: the kit's fast-corner SIMPLE RVT library file is a link to a newer release whose XOR, XNOR and half-adder arcs differ in structure from the slow corner's (`STA-1111`), so those cells' fast-corner timing rests on the newer tables. The memories have typical-only timing views, so paths through them are estimates.
 - **Sign-off coverage of the abstract**: the sign-off command judges LEF abstracts only in its drawn-layout checks, for cell libraries and analog blocks on sky130 and IHP, so this block's abstract has no sign-off check (asked again of version 1.6d with the same answer). `scripts/check_abstract.tcl` reads it back beside the final database in `make handoff` and stands in (the `abstract` row in `signoff/pending`, reason starting with "tool:").
-- **Hand-off views of R21**: `make handoff` built R21's views inside `make signoff`, and the abstract read-back and both timing-model comparisons passed on them (2,376 arcs within 1% at SS and at FF). R21 is not signed off, so the hand-off table below describes release 1.0.
+- **Hand-off views of R23**: `make handoff` built R23's views beside the whole run. R23 is not signed off, so the hand-off table below describes release 1.0.
 
 ## Release 1.0
 
-Release 1.0 is the layout of run R17, built by the flow of commit b9aee94 and signed off at commit 6673da2, with the figures of [runs/r17_whole_flow.rst](runs/r17_whole_flow.rst). `signoff run signoff/rajah_fha.toml --release -j 10` on it (18:45 to 19:37, beside nothing else but the own checks) gave `SIGNOFF PASS rajah_fha: 30 passed; not applicable: frozen, antenna, levels, faults`, with the release bars applied. The release bars do not count the project's own rows in `signoff/pending`, so the release does not meet three targets of the specification, which stay open for that layout: the stage balance of the fixed-latency path (237.1 ps against 162.8 ps), the datapath register fan-out (592 flops over 24 loads) and the slew at the clock pins of clock gates (84.8 ps against 60 ps at TT). The design on `main` meets the first and the third and has two flops left of the second (see above).
+Release 1.0 is the layout of run R17, built by the flow of commit b9aee94 and signed off at commit 6673da2, with the figures of [runs/r17_whole_flow.rst](runs/r17_whole_flow.rst). `signoff run signoff/rajah_fha.toml --release -j 10` on it (18:45 to 19:37, beside nothing else but the own checks) gave `SIGNOFF PASS rajah_fha: 30 passed; not applicable: frozen, antenna, levels, faults`, with the release bars applied. The release bars do not count the project's own rows in `signoff/pending`, so the release does not meet three targets of the specification, which stay open for that layout: the stage balance of the fixed-latency path (237.1 ps against 162.8 ps), the datapath register fan-out (592 flops over 24 loads) and the slew at the clock pins of clock gates (84.8 ps against 60 ps at TT). On `main`, R23 meets the third (58.1 ps), misses the first by 9.7 ps (172.5 ps) and has one flop left of the second (see above).
 
 To rebuild every result of R17 from a clean checkout of 6673da2, link `build/` to an empty folder under `/var/cache` and run `make signoff NUM_CORES=8` (the flow to GDS, about 2 hours with 8 threads, then the whole run, IR drop at the other three copies, the hand-off views and the own checks).
 
