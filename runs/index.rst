@@ -530,13 +530,13 @@ One row for each run that decided something. Timing is at the slow corner (SS, 0
      - 158,313
    * - R23
      - d2f4e8c
-     - routed, ECO swaps, filled; whole sign-off run (hold fails)
+     - routed, ECO swaps, filled; whole sign-off run not finished at landing (hold fails)
      - +2.1
      - 0
      - -2.4
      - 0
      - passes
-     - AREA
+     - 
      - 153,244
 
 Records

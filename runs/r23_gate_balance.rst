@@ -168,3 +168,18 @@ The flop over the fan-out limit is ``u_store.clearing`` of the reference store (
 The stage spread is 172.5 ps (d9 at 720.0 ps, d8 at 547.5 ps), where R21 measured 147.1 ps (d10 at 711.8 ps, d8 at 564.8 ps). The stage plan of the RTL is R21's, so the 25 ps come from placement and routing.
 
 The clock tree check found the core_clk port-register skew at 51.5 ps at the slow corner, with the slope registers of the symbol sums' set 15 39.9 ps ahead of the mean (limit 30 ps). These registers are behind set 15's slope gate, which the balance enlarged to ICGx5 because it was late on the placement's wire estimate (88 of the 204 gates end at ICGx5, 105 stay at ICGx1). On the routed tree its registers are early, so for these gates the balance's estimate and the routed clock disagree, and the next step is to balance them again on the global routes. The worst clock-pin slew at the typical corner is 58.1 ps (limit 60 ps, R21 43.5 ps).
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/rajah_fha.toml -j 13 --record`` started at 22:48 on R23's final database, beside the own checks and the hand-off views. At the landing, 65 minutes later, 22 checks had reported and IR drop, routing and the remaining checks were still running, so the run has no verdict and ``runs/signoff.csv`` was not written. Of the 22, 20 passed. The slack check failed on hold at the fast corner in both modes::
+
+   FAIL  slack        34 of 36 items passed, 2102 s
+           fail hold/func/FF: -0.002421 ns (at least 0), u_datapath/u_reference.u_sums/left_amount_e2[1]$_DFF_P_/QN to u_datapath/u_reference.u_sums/left_amount_e3[37]$_DFF_P_/D; 1 of 57869 endpoints miss, by 0.002421 ns in all
+
+The RTL comparison passed its seven items on the routed database and failed only its eighth, which asks for the removal of the ``rajah_fha:rtl`` pending row::
+
+   FAIL  rtl          7 of 8 items passed, 2272 s
+           fail pending/*: nothing fails under the pending row rajah_fha:rtl: remove the row
+
+The row is removed, and a ``rajah_fha:slack`` row holds the hold miss. IR drop at copies 0, 1 and 3 was not run for R23.

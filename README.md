@@ -4,11 +4,11 @@ Rajah-FHA is the fronthaul IQ analyzer block of a split-7.2 radio-access test AS
 
 <img src="runs/r23_final.png" width="240" alt="Final layout of Rajah-FHA, run R23">
 
-**Status: release 1.0 (R17) is signed off. The design on `main` is not: its whole sign-off run (R23) missed hold by 2.4 ps at one endpoint, and three targets of the project's own checks are open.** The RTL, the model and the bench are complete and pass at both lane settings. Since release 1.0 the RTL carries register copies for the datapath fan-out, and the flow clocks the memories earlier and puts their hold buffers on the short paths. Run R23 built the design on `main` (RTL of e7fe99d, flow of d2f4e8c) from an empty build folder to a filled GDS. In its whole sign-off run the RTL comparison, which failed on R21, passed every item, because the symbol sums' previous-PRB registers are now a packed array. The only failing item of the sign-off command was hold at the fast corner, -2.4 ps on one path of the symbol sums. R22's poor clock tree was traced to the clock-gate balance, which now enlarges late gates before it hoists them. The project's own checks fail on the stage balance (172.5 ps against 162.8 ps), the datapath fan-out (one flop at 36 loads) and the port-register skew of the clock tree (39.9 ps against 30 ps), which R21 met or nearly met. The open items stand in `signoff/pending` with their figures and causes. R17's layout, signed off at 6673da2, stays the release until a whole run on `main` passes.
+**Status: release 1.0 (R17) is signed off. The design on `main` is not: its whole sign-off run (R23), not finished when this was written, has missed hold by 2.4 ps at one endpoint, and three targets of the project's own checks are open.** The RTL, the model and the bench are complete and pass at both lane settings. Since release 1.0 the RTL carries register copies for the datapath fan-out, and the flow clocks the memories earlier and puts their hold buffers on the short paths. Run R23 built the design on `main` (RTL of e7fe99d, flow of d2f4e8c) from an empty build folder to a filled GDS. In its whole sign-off run the RTL comparison, which failed on R21, passed every item, because the symbol sums' previous-PRB registers are now a packed array. Of the 22 checks that had reported, the only failing item was hold at the fast corner, -2.4 ps on one path of the symbol sums; IR drop, routing and the remaining checks were still running. R22's poor clock tree was traced to the clock-gate balance, which now enlarges late gates before it hoists them. The project's own checks fail on the stage balance (172.5 ps against 162.8 ps), the datapath fan-out (one flop at 36 loads) and the port-register skew of the clock tree (39.9 ps against 30 ps), which R21 met or nearly met. The open items stand in `signoff/pending` with their figures and causes. R17's layout, signed off at 6673da2, stays the release until a whole run on `main` passes.
 
 ## Targets and results
 
-The figures come from run R23: the RTL of e7fe99d and the flow of d2f4e8c from an empty build folder (placement with 4 threads, the later stages with 8), and `signoff run signoff/rajah_fha.toml -j 13 --record` on it at the same files, which wrote `runs/signoff.csv`. The own checks (`make own-checks`) and the hand-off views (`make handoff`) ran beside it on R23's final database and extraction. IR drop at copies 0, 1 and 3 was not run for R23, so those figures are R21's. Commits after d2f4e8c change documents and one comment of the flow only; because the stages are stamped by content, a rebuild from a later commit runs the clock tree stage and those after it again. Runs are recorded in [runs/](runs/index.rst), R23 in [runs/r23_gate_balance.rst](runs/r23_gate_balance.rst). The layout of release 1.0 and its figures are in [runs/r17_whole_flow.rst](runs/r17_whole_flow.rst).
+The figures come from run R23: the RTL of e7fe99d and the flow of d2f4e8c from an empty build folder (placement with 4 threads, the later stages with 8), and `signoff run signoff/rajah_fha.toml -j 13 --record` on it at the same files, which was still running (IR drop, routing and the remaining checks) when this README was written, so `runs/signoff.csv` is still R21's and the rows marked R21 keep R21's figures. The own checks (`make own-checks`) and the hand-off views (`make handoff`) ran beside it on R23's final database and extraction. IR drop at copies 0, 1 and 3 was not run for R23, so those figures are R21's. Commits after d2f4e8c change documents and one comment of the flow only; because the stages are stamped by content, a rebuild from a later commit runs the clock tree stage and those after it again. Runs are recorded in [runs/](runs/index.rst), R23 in [runs/r23_gate_balance.rst](runs/r23_gate_balance.rst). The layout of release 1.0 and its figures are in [runs/r17_whole_flow.rst](runs/r17_whole_flow.rst).
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -20,11 +20,11 @@ The figures come from run R23: the RTL of e7fe99d and the flow of d2f4e8c from a
 | Equivalence, structure, crossings | pass | equiv 6 of 6, structure 6 of 6, crossings 8 of 8 | R23 whole run | met |
 | RTL comparison of the final netlist | pass | 7 of 7 items of the comparison (43 of 88,321 compare points rest on random simulation, compared with scan_en = 0); the eighth item asks to remove the pending row, which is removed (R21: 5 of 6) | R23 whole run | met |
 | Fixed latency, decompressor output register to accumulator write | fixed, at most 16 cycles | 13 after a PRB's last beat, 16 after its first at 3 lanes (15 at 4 lanes), through holds and sweeps | `scripts/check_latency.tcl` on R23's netlist; `make verify` (bench at LANES 3 and 4) on e7fe99d | met |
-| Placed cells | about 52,000 (plan corrected to 150,500 from R08) | 137,542 synthesized; 139,987 placed (0.93 of the plan); 153,244 routed, of which 8,068 hold and 2,111 repair buffers | R23, `scripts/check_cells.tcl` | met against the plan |
+| Placed cells | about 52,000 (plan corrected to 150,500 from R08) | 139,987 placed (0.93 of the plan), of which 137,542 from synthesis; 153,244 routed, of which 8,068 hold and 2,111 repair buffers | R23, `scripts/check_cells.tcl` | met against the plan |
 | Utilization (cells over core less memories) | 52% at RTL freeze | 55.85% routed before fill | R23, `scripts/check_floorplan.tcl` | met |
 | Core and die | outline of the freeze, die at most 53,650 um2 | core 192.024 x 268.920 um, die 196.344 x 273.240 um (53,649 um2) | R21 whole run (goals) | met |
 | SLVT share | at most 28% | 17.3% | R23, `scripts/check_cells.tcl` | met |
-| Setup | met at every corner in both modes | +7.1 ps at SS (func), TNS 0 | R21 whole run | met |
+| Setup | met at every corner in both modes | every setup item of the slack check passed; +2.1 ps at SS in the flow's extraction after the ECO (R21: +7.1 ps in its whole run) | R23 whole run; flow/eco_route.tcl | met |
 | Hold | met at every corner in both modes | -2.4 ps at FF in both modes, 1 of 57,869 endpoints (`left_amount_e3[37]` of the symbol sums) | R23 whole run | open |
 | Slew, capacitance, fanout | within the limits | 13 of 13 items | R23 whole run | met |
 | Clock tree, sign-off | register clock-pin slew and port skew | clock-pin slew 43.9 ps at TT (limit 60), core_clk port skew 15.9 ps at SS (limit 40.7) | R21 whole run | met |
@@ -36,7 +36,7 @@ The figures come from run R23: the RTL of e7fe99d and the flow of d2f4e8c from a
 | DRC, LVS | pass | drc 3 of 3, lvs 7 of 7 | R23 whole run | met |
 | IR drop | 2% per rail at the worst copy | worst 1.48% on VDD and 1.38% on VSS (copy 0: 1.45% and 1.38%, copy 1: 1.41% and 1.27%, copy 2: 1.48% and 1.33%, copy 3: 1.46% and 1.26%) | R21: copy 2 in the whole run, the others by `--only power,ir -D copy=N` | met |
 | Power | recorded | 96.3 mW at TT on the saturated workload | R21 whole run | recorded |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 28 checks passed, rtl failed; frozen, antenna, levels, faults and record not applicable | R21 whole run | open |
+| Whole sign-off | SIGNOFF PASS | not finished: of 22 checks reported, 20 passed, slack failed (hold -2.4 ps), and rtl passed its 7 items with the eighth asking to remove its pending row, which is done; ir, routing and the rest still running | R23 whole run | open |
 
 ## What is open
 
