@@ -73,7 +73,7 @@ Clocks and resets
 - A core reset alone stops the ingest and record ports (``ingest_tready`` and ``record_tvalid`` are low) from about 4 ``core_clk`` cycles after the pin falls. After the pin rises the core clears its memories for about 2,100 cycles with ``ingest_tready`` still low, and then drops the ingest beats up to the next ``ingest_tlast``. The ring keeps working, a commit returns status 1 meanwhile, and the settings staged on the ring survive. In functional mode the pass-through is not affected.
 - A ring reset alone returns the staging registers to their reset values and holds ``ring_out_valid`` low. Frames that start during it are discarded whole. The core keeps running on the settings that it last took, and a commit that had not completed is abandoned without effect on the core.
 
-Each reset pin can be driven from its own domain or from a chip-level reset controller. Neither pin needs a glitch filter beyond the chip's usual one, since both pass through two-stage synchronizers inside the block.
+Each reset pin can be driven from its own domain or from a chip-level reset controller, and must be held low for the minimum time that the interface specification gives (Resets). Neither pin needs a glitch filter beyond the chip's usual one, since both pass through two-stage synchronizers inside the block.
 
 Port timing
 -----------

@@ -33,7 +33,7 @@ All ports are synchronous to the clock named in the table, except the two resets
      - in
      - 1
      - 
-     - 100 MHz control ring clock, asynchronous to ``core_clk`` (north edge). The commit handshake takes ``core_clk`` to be several times faster (12.3 times at these frequencies).
+     - 100 MHz control ring clock, asynchronous to ``core_clk`` (north edge). ``core_clk`` must be at least 4 times as fast as ``ring_clk`` (12.3 times at these frequencies).
    * - ``ring_rst_n``
      - in
      - 1
@@ -256,7 +256,7 @@ The compression method and width come from udCompHdr when it is present, and fro
      - 1 to 4
      - 3 x width (3, 6, 9, 12)
 
-A section is dropped and counted once in ``drop_malformed`` when its width is not in this table for its method (its length is then taken as 1 + 3 x width bytes a PRB for block floating point and 3 x width for the other methods, with 16 for a width of 0), when rb or symInc is 1, when startPrbu plus the number of PRBs exceeds 273, or when startPrbu is 273 or more. The section's bytes are skipped and parsing goes on with the next section. A section with any other udCompMeth, or with numPrbu 0 and startPrbu 273 or more, has no known length, so it and the rest of the packet are dropped and counted once in ``drop_malformed``. When a section header or its PRBs would run past the end of the payload, that section and the rest of the packet are dropped and counted once in ``drop_malformed``. When the packet ends (``ingest_tlast``) before the payload does, the PRBs already taken are kept and the packet is counted once in ``drop_malformed``, as well as in ``packets_accepted``.
+A section is dropped and counted once in ``drop_malformed`` when its width is not in this table for its method (its length is then taken as 1 + 3 x width bytes a PRB for block floating point and 3 x width for the other methods, with 16 for a width of 0), when rb or symInc is 1, when startPrbu plus the number of PRBs exceeds 273, or when startPrbu is 273 or more. The section's bytes are skipped and parsing goes on with the next section. A section with any other udCompMeth or ``comp_method`` (3), or with numPrbu 0 and startPrbu 273 or more, has no known length, so it and the rest of the packet are dropped and counted once in ``drop_malformed``. When a section header or its PRBs would run past the end of the payload, that section and the rest of the packet are dropped and counted once in ``drop_malformed``. When the packet ends (``ingest_tlast``) before the payload does, the PRBs already taken are kept and the packet is counted once in ``drop_malformed``, as well as in ``packets_accepted``.
 
 Within a PRB, a block floating point PRB starts with the udCompParam byte, whose bits 3:0 are the exponent. The 24 samples follow in the order I0, Q0, I1, Q1 up to Q11, each *width* bits, packed most significant bit first and with no padding. A PRB without compression holds the same 24 samples at 16 bits. A modulation-compressed PRB holds the 24 samples at *width* bits with no parameter byte.
 
@@ -332,7 +332,7 @@ When a symbol closes, its missing count is ``expected_prbs`` minus the received 
 Coefficient check
 ~~~~~~~~~~~~~~~~~
 
-A PRB of a reference symbol (its bit in the stream's ``ref_mask``) is correlated and forms the stream's equalizer coefficient for that PRB. A PRB of any other symbol is a data PRB. It is equalized with the coefficient stored for its stream and PRB number. That coefficient is usable when it is valid and was formed in the data PRB's slot or the slot before it (the stored 8-bit slot tag equals *T* mod 256 or (*T* - 1) mod 256). A data PRB without a usable coefficient is counted in ``stale_coefficient_prbs`` and adds nothing to the sums. A data PRB with one is counted in ``measured_prbs``.
+A PRB of a reference symbol (its bit in the stream's ``ref_mask``) is correlated and forms the stream's equalizer coefficient for that PRB. A PRB of any other symbol is a data PRB. It is equalized with the coefficient stored for its stream and PRB number. That coefficient is usable when it is valid and its 8-bit slot tag equals *T* mod 256 or (*T* - 1) mod 256, so a coefficient formed a multiple of 256 slots earlier also passes. A data PRB without a usable coefficient is counted in ``stale_coefficient_prbs`` and adds nothing to the sums. A data PRB with one is counted in ``measured_prbs``.
 
 A data or reference PRB is held before measurement while a reference PRB with the same stream and PRB number is still forming its coefficient. The outcome is therefore as if every PRB were processed to the end before the next one starts.
 
@@ -355,7 +355,7 @@ For a reference PRB with samples *y*\ :sub:`k` and pattern values *c*\ :sub:`k`:
 5. The exponent is *x* = 14 + *r* + ``gain_exp``.
 6. The coefficient word is valid = 1, slot tag = *T* mod 256, exponent *x*, q\ :sub:`Q`, q\ :sub:`I`.
 
-The coefficient represents G x 2\ :sup:`-gain_exp` / H. With reference REs of unit power (QPSK), data REs of unit average power and no boost, the constellation lands on the slicer grid below when G x 2\ :sup:`-gain_exp` is 6,144 (QPSK), 13,738 (16QAM), 28,156 (64QAM) or 56,647 (256QAM), for example G = 49,152 and ``gain_exp`` = 3 for QPSK.
+The coefficient represents G x 2\ :sup:`-gain_exp` / H. With reference REs of unit power (QPSK), data REs of unit average power and no boost, the constellation lands on the slicer grid below when G x 2\ :sup:`-gain_exp` is 6,144 (QPSK), 13,738 (16QAM), 28,155 (64QAM) or 56,645 (256QAM), for example G = 49,152 and ``gain_exp`` = 3 for QPSK.
 
 For each reference PRB, two per-symbol terms are formed with the equalizer product E(H, C) defined below. The timing-slope term is E(H(*p*), C(*p* - 1)), added only when the previous reference PRB correlated for the same stream was PRB *p* - 1 of the same symbol and its coefficient is valid. The phase-drift term is E(H(*p*), C\ :sub:`old`\ (*p*)), where C\ :sub:`old` is the stored coefficient of the same stream and PRB before this PRB overwrites it, added only when C\ :sub:`old` is valid. Each term is saturated to 32 bits per part and added to the symbol's sums with signed saturation to 32 bits.
 
@@ -464,7 +464,7 @@ A symbol record is sent at every symbol close. It has three words.
      - 63:32, 31:0
      - Phase-drift sum, real and imaginary part
 
-Other bits are zero. The sums are zero for a data symbol. Symbol records are made while the pipeline runs, which cannot wait, so a symbol record that finds its FIFO (four records) full is dropped and counted in ``symbol_records_dropped``. The close command is not in a hurry: it sends its closes one at a time and waits for the symbol FIFO to empty before each, so it loses no symbol record.
+Other bits are zero. The sums hold the terms of the reference PRBs placed in the symbol, whatever its reference flag, so they are zero for a symbol without one. Symbol records are made while the pipeline runs, which cannot wait, so a symbol record that finds its FIFO (four records) full is dropped and counted in ``symbol_records_dropped``. The close command is not in a hurry: it sends its closes one at a time and waits for the symbol FIFO to empty before each, so it loses no symbol record.
 
 Order of records
 ~~~~~~~~~~~~~~~~
@@ -558,7 +558,7 @@ Every register is 16 bits wide and lives in the ring domain. Configuration is wr
      - ``comp[k]``
      - RW
      - 0x0091
-     - 1:0 comp_method, 7:4 iq_width, 8 comp_hdr_present
+     - 1:0 comp_method, 7:4 iq_width (0 means 16), 8 comp_hdr_present
    * - 0x0201 + 8\ *k*
      - ``mod_scale[k]``
      - RW
@@ -631,7 +631,7 @@ A write to ``commit`` starts a commit of the group named by its code.
    * - 0x41
      - Close: closes every open symbol and the current slot
 
-The write returns status 3 and starts nothing for a code not in this table, else status 2 while an earlier commit is busy, else status 1 while the core is in reset. A commit copies the group's staging values when it is written, so later staging writes do not change it. Otherwise it returns status 0, and ``status`` bit 0 stays high until the core has taken the group. The core applies selector, stream and global groups between two packets, so a packet always sees one set of settings. A pattern word is written when the correlator leaves the pattern RAM free, and its order against reference PRBs that are in the block at that moment is free. A close waits until no section is part-way through admission, closes the open symbols of streams 0 to 7 (older first in each stream), then sweeps the current slot and leaves no current slot. Software polls ``status`` bit 0 before it reads the snapshot or starts the next commit.
+The write returns status 3 and starts nothing for a code not in this table, else status 2 while an earlier commit is busy, else status 1 while the core is in reset. A commit copies the group's staging values when it is written, so later staging writes do not change it. Otherwise it returns status 0, and ``status`` bit 0 stays high until the core has taken the group. The core applies selector, stream and global groups between two packets, so a packet always sees one set of settings. A pattern word is written when the correlator leaves the pattern RAM free, and its order against reference PRBs that are in the block at that moment is free. A close waits until no section is part-way through admission, closes the open symbols of streams 0 to 7 (older first in each stream), then sweeps the current slot and leaves no current slot. Sections whose beats the port took before the close but that have not reached admission can follow it. Software polls ``status`` bit 0 before it reads the snapshot or starts the next commit.
 
 Counters
 ~~~~~~~~
@@ -703,12 +703,12 @@ Counters are 32 bits wide, saturate, and are cleared only by a core reset. The `
 Resets
 ------
 
-Each clock domain has its own reset input. Both are asynchronous at the pin and are synchronized inside, so a reset takes effect a few cycles after the pin falls and ends a few cycles after it rises.
+Each clock domain has its own reset input. Both are asynchronous at the pin and are synchronized inside, so a reset takes effect a few cycles after the pin falls and ends a few cycles after it rises. Hold each reset pin low for at least 3 ``ring_clk`` cycles (30 ns).
 
 Core reset
 ~~~~~~~~~~
 
-While ``core_rst_n`` is low, and for 4 ``core_clk`` cycles after it rises, the core is in reset. All core state returns to its reset value: settings, counters, open symbols, the current slot, and the FIFOs. ``ingest_tready`` and ``record_tvalid`` are low. After the reset the core clears the arrival bitmap, both accumulator banks and the valid bit of every coefficient, which takes about 2,100 cycles, and keeps ``ingest_tready`` low meanwhile. It then drops every beat up to and including the first beat with ``ingest_tlast``, counting them in ``resync_beats``, because the MAC may resume in the middle of a packet. Settings must be committed again after a core reset.
+While ``core_rst_n`` is low, and up to the fourth ``core_clk`` rising edge after it rises, the core is in reset. All core state returns to its reset value: settings, counters, open symbols, the current slot, and the FIFOs. ``ingest_tready`` and ``record_tvalid`` are low. After the reset the core clears the arrival bitmap, both accumulator banks and the valid bit of every coefficient, which takes about 2,100 cycles, and keeps ``ingest_tready`` low meanwhile. It then drops every beat up to and including the first beat with ``ingest_tlast``, counting them in ``resync_beats`` only, not in ``mac_errors``, because the MAC may resume in the middle of a packet. Settings must be committed again after a core reset.
 
 The ring keeps working during a core reset. Its staging registers keep their values, a commit returns status 1, and ``status`` bit 1 is high from at most 8 ``ring_clk`` cycles after ``core_rst_n`` falls until a few cycles after the core leaves reset. The clear sweep that follows is not part of the reset, so a commit during it is accepted and applied. A commit that was already waiting when the core reset began stays busy and is applied once the reset ends. A refused commit (status 1, 2 or 3) starts nothing and leaves ``status`` bit 2 as it was.
 
@@ -717,7 +717,7 @@ The pass-through has no reset, so in functional mode it delivers every word two 
 Ring reset
 ~~~~~~~~~~
 
-While ``ring_rst_n`` is low, and for 3 ``ring_clk`` cycles after it rises, the ring node is in reset. Staging registers return to their reset values, ``ring_out_valid`` is low, and frames that start in this time are discarded whole. The first frame that is served starts on the fourth cycle after ``ring_rst_n`` rises, or later. The core keeps running on the settings that it last took. A commit that had not completed is abandoned: the core applies a commit only while the request is still present, and the data that it copies is held apart from the staging registers, so a ring reset never changes a setting in the core. A pattern write or close that the core has started is finished, and ``status`` bit 0 stays high until it is. Until then a commit returns status 2 and starts nothing. Software polls bit 0, which falls only once the packet that holds the close goes on, and then commits.
+While ``ring_rst_n`` is low, and up to the fourth ``ring_clk`` rising edge after it rises, the ring node is in reset. Staging registers return to their reset values, ``ring_out_valid`` is low, and frames that start in this time are discarded whole. A frame whose first word is sampled on the fifth rising edge after ``ring_rst_n`` rises, or later, is served. A frame that the node is passing on when ``ring_rst_n`` falls can leave cut, and the next node discards it as a run of the wrong length. The core keeps running on the settings that it last took. A commit that had not completed is abandoned: the core applies a commit only while the request is still present, and the data that it copies is held apart from the staging registers, so a ring reset never changes a setting in the core. A pattern write or close that the core has started is finished, and ``status`` bit 0 stays high until it is. Until then a commit returns status 2 and starts nothing. Software polls bit 0, which falls only once the packet that holds the close goes on, and then commits.
 
 Pass-through
 ------------
@@ -727,7 +727,7 @@ Pass-through
 Throughput and latency
 ----------------------
 
-The block takes one PRB every 12/``LANES`` cycles while sections of one slot arrive faster than that. At 3 lanes this is 3.69 GRE/s against the 2.7 GRE/s of a full port at 9-bit block floating point. The ingest FIFO absorbs short bursts. ``ingest_tready`` throttles the MAC beyond that, and it is low for most of a slot sweep, since the FIFO holds 16 words.
+The block takes one PRB every 12/``LANES`` cycles while sections of one slot arrive faster than that. It takes at most one packet every 8 cycles, the beats of a minimum Ethernet frame, and at most one section every 4 cycles, so sections of one PRB are taken every 4 cycles at 4 lanes too. At 3 lanes this is 3.69 GRE/s against the 2.7 GRE/s of a full port at 9-bit block floating point. The ingest FIFO absorbs short bursts. ``ingest_tready`` throttles the MAC beyond that, and it is low for most of a slot sweep, since the FIFO holds 16 words.
 
 Where requests meet
 -------------------

@@ -50,7 +50,7 @@ Clocks and modes
 Resets
 ------
 
-Each domain synchronizes its own reset pin with a two-stage synchronizer. No flip-flop has an asynchronous reset, because no ASAP7 scan flop has one. The synchronized reset is registered once at the top for each unit and once more inside the unit, so no reset net spans the block in one cycle. A domain is therefore in reset from 4 cycles after its pin falls until 4 cycles after it rises. The interface specification says what each reset does to the other domain.
+Each domain synchronizes its own reset pin with a two-stage synchronizer. No flip-flop has an asynchronous reset, because no ASAP7 scan flop has one. The synchronized reset is registered once at the top for each unit and once more inside the unit, so no reset net spans the block in one cycle. A domain is therefore in reset from 4 cycles after its pin falls up to the fourth rising edge of its clock after the pin rises. The interface specification says what each reset does to the other domain.
 
 Units and data flow
 -------------------

@@ -311,6 +311,6 @@ The sign-off command's mutation check left five mutants alive at the bars it set
    * - ``rfha_record_out``, ``symbol_pop`` inverted in the symbol FIFO's count
      - Equivalent. The mutant differs only when a symbol record enters an empty FIFO, where the empty flag reads 1 for one cycle too long. The beat sequencer reads that flag only to release a close marker when no PRB is in flight, and every symbol record is pushed 35 cycles after the marker that made it, when 14 PRB beats are still in flight, so the stale cycle cannot release a marker. Port traces of all eleven runs are identical.
    * - ``rfha_commit_crossing``, ``core_state == CORE_IDLE`` stuck at 1 in the pattern load
-     - Equivalent while ``core_clk`` is several times faster than ``ring_clk`` (see the interface specification, Clocks). The extra loads happen only while a pattern commit is in progress and reload the holding register with the value it already has, since that register changes only when a commit starts and no commit can start while the core is busy. A random co-simulation of 187,483 commits with 9,900 ring resets and 8,159 core resets found no difference. With a 40 ns core clock the same harness finds differences.
+     - Equivalent while ``core_clk`` is at least 4 times as fast as ``ring_clk``, as the interface specification requires (Ports). The extra loads happen only while a pattern commit is in progress and reload the holding register with the value it already has, since that register changes only when a commit starts and no commit can start while the core is busy. A random co-simulation of 187,483 commits with 9,900 ring resets and 8,159 core resets found no difference. With a 40 ns core clock the same harness finds differences.
    * - ``rfha_decompressor``, ``rest < 6`` stuck at 0
      - Not equivalent, but it changes only timing that the specification leaves free. At 2-bit modulation compression the next PRB starts one cycle later, which moves some ``ingest_tready`` edges and one symbol record by a cycle. Record contents and the sustained rate (4.00 cycles a PRB) do not change.
