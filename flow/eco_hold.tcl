@@ -77,10 +77,11 @@ if {[dict size $chosen]} {
         lassign $target pin iterm
         lassign [$iterm getAvgXY] found x y
         regsub -all {[^A-Za-z0-9_]} $name _ base
-        lappend touched [[$iterm getNet] getName] hold_eco_net_$base
+        lappend touched [$iterm getNet]
         insert_buffer -buffer_cell $hold_eco_buffer -net [get_nets -of_objects $pin] \
             -load_pins [list $pin] -location [list [microns $x] [microns $y]] \
             -buffer_name hold_eco_$base -net_name hold_eco_net_$base
+        lappend touched [$iterm getNet]
         puts "hold eco: buffer hold_eco_$base at $name"
     }
     detailed_placement
@@ -89,9 +90,7 @@ if {[dict size $chosen]} {
     }
 
     # Route the split nets again from their new guides
-    foreach name [lsort -unique $touched] {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} { error "hold eco: net $name not found" }
+    foreach net [lsort -unique $touched] {
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
