@@ -82,7 +82,7 @@ Every file is ``$readmemh`` text. The first line is a comment saying that the fi
      - Ring read of address 47:32. The status must equal bits 57:56, and the data ANDed with the mask in bits 31:16 must equal bits 15:0.
    * - 3
      - WAIT_COMMIT
-     - Read ``status`` until bit 0 is low, failing after 1,000 reads
+     - Read ``status`` until bit 0 is low, failing after 1,000 reads. With bit 16 set, the first read starts bits 3:0 ring cycles after the commit frame, and the reads follow each other on every free ring cycle (a frame every four cycles) without waiting for their responses. Every read, including those still in flight when one shows bit 0 low, must show bit 0 or bit 2 set.
    * - 4
      - WAIT
      - Wait until the ingest stream has passed its mark bits 15:0
@@ -184,19 +184,19 @@ Runs
      - register map
      - 16,600
    * - ``commits``
-     - Frames with hop counts 1, 3 and 255 and with the response bit set, a frame built from raw words, malformed runs of 1, 2, 4 and 7 words, every kind of unknown commit code, commit busy while a paused packet holds the parser, and commits of eAxC ID, mask, static format and modulation for one stream while the other streams keep flowing. A packet with the old eAxC ID is then unselected. With every symbol a reference symbol, the pattern words of symbols 7 to 13 are loaded (twice, the first time with other values) while symbols 1 to 6 of four streams flow, then those of symbols 0 to 6 while symbols 7 to 13 flow, and the next slot uses the new words.
+     - Frames with hop counts 1, 3 and 255 and with the response bit set, a frame built from raw words, malformed runs of 1, 2, 4 and 7 words, every kind of unknown commit code, commit busy while a paused packet holds the parser, and commits of eAxC ID, mask, static format and modulation for one stream while the other streams keep flowing. A packet with the old eAxC ID is then unselected. With every symbol a reference symbol, the pattern words of symbols 7 to 13 are loaded (twice, the first time with other values) while symbols 1 to 6 of four streams flow, then those of symbols 0 to 6 while symbols 7 to 13 flow, and the next slot uses the new words. Last, ``status`` is read on every free ring cycle across the completion of 16 closes, with one to four streams open, and of 16 selector commits of entry 0. Every second selector commit is written while a packet of stream 0 is paused after five beats, and the packet goes on 2 or 3 ring cycles later. The first read starts 0 to 3 ring cycles after the commit, so the reads meet each kind of completion at every phase, and no read may show the commit neither busy nor completed. Each selector commit changes the eAxC ID, and the next packet under the new ID is measured.
      - DR-5
-     - 33,000
+     - 55,400
    * - ``resets``
      - A core reset with the ingest paused in mid-packet and a commit waiting (the commit completes after the reset, the rest of the packet is dropped by the resync and counted), a ring frame and an ingest beat in the first cycle after the reset, settings recommitted from the kept staging registers, then a ring reset of 16 ring cycles while a commit waits behind a paused 273-PRB packet, a frame in the first ring cycle after it (discarded) and traffic that shows the core kept its settings. A core reset is then held in mid-packet with a commit waiting: ``status`` reads 3, a snapshot commit is refused as busy, and the rest of the packet is offered and held off until the reset ends. A second core reset is held with the ring idle: ``status`` bit 1 is set, staging writes go on, setting and close commits return status 1 and an unknown code returns status 3. Then a close is written while stream 0 pauses inside a section, the ring is reset for 16 cycles (``status`` bit 0 stays high), a new selector is staged, the packet goes on while the ring polls bit 0, and the selector commit that follows is applied: the next slot's packets under the new eAxC ID are measured and one under the old ID is unselected. After a snapshot, a core reset meets traffic: a 273-PRB packet of a new slot starts the sweep, and the reset comes while the slot record leaves at one word in eight cycles and the ingest waits inside the packet. ``record_tready`` is high from just before the reset, the rest of the packet is offered through the reset and the clear, and the traffic after it is measured from cleared banks. Last, the ring is reset while a frame passes through the node, a frame in the last ring cycle of a second reset is discarded, and a write in the first ring cycle after a third reset ends is served. The final snapshot does not check ``resync_beats``, because it depends on the cycle in which the reset met the packet.
      - DR-4, R2-5
      - 36,200
    * - ``drops``
-     - Every header drop reason (EtherType with and without VLAN, two VLAN tags, eCPRI revision, concatenation and message type, payload size, eAxC ID unmatched or disabled, payloadVersion, subframeId, slotId, symbolId, a packet that ends inside its header), six malformed sections among good ones, unsupported formats in the last section, a section header and a section running past the payload end, a packet ending inside its payload, padding, the MAC error flag and a packet without sections.
+     - Every header drop reason (EtherType with and without VLAN, two VLAN tags, eCPRI revision, concatenation and message type, payload size, eAxC ID unmatched or disabled, payloadVersion, subframeId, slotId, symbolId, a packet that ends inside its header), six malformed sections among good ones, unsupported formats in the last section, a section header and a section running past the payload end, a packet ending inside its payload, padding, the MAC error flag and a packet without sections. Then sections with no known length: numPrbu 0 from startPrbu 273, 300 and 1023 with block floating point, no compression and modulation compression, each from the stream settings and from udCompHdr, udCompMeth 2, 3 and 7, and a stream whose ``comp_method`` is 3. For each of these the payload end moves from inside the section header to 16 bytes after it. At 8 and 16 bytes after the header's first byte, where the end falls on the header's own byte lane, the header is also placed with and without a VLAN tag and behind one or two PRBs, and the packet ends at the payload end or 3 bytes later. Sections whose header or PRBs run past the payload end follow in four formats. The bytes after each dropped section repeat a valid section header. Every such packet is followed by one that must be taken and measured, and a snapshot after each form checks ``packets_accepted``, ``drop_malformed`` and ``measured_prbs``.
      - parser rules
-     - 9,300
+     - 40,000
 
-The lengths are the generator's estimates in core cycles and include the 2,100-cycle clear after every core reset. All runs together come to about 297,000 cycles. The bench's own count, in its summary line, is within 15% of these, except for ``backpressure``, where the slow record port adds about 10,000 cycles.
+The lengths are the generator's estimates in core cycles and include the 2,100-cycle clear after every core reset. All runs together come to about 350,000 cycles. The bench's own count, in its summary line, is within 15% of these, except for ``backpressure``, where the slow record port adds about 10,000 cycles.
 
 Resets
 ------
@@ -275,7 +275,7 @@ On the routed database of R09 (script of commit b084627) all 16 chains pass, the
 Unit tests
 ----------
 
-``tests/test_model.py`` checks the rounding helper on ties of both signs, saturation, every compression format against the packet builder, the choice of block floating-point exponent, the coefficient against 1/H for several gains, the coefficient fields (invalid on a zero estimate, saturated quotient, small exponents), the slicer, the measurement sums with and without shifts, the tracker rows and window edges with wrap, the slot check, that duplicates are not summed, coefficient staleness, header drops, truncation, the ring node (hop counts, response bit, unknown and read-only addresses), commits across a paused packet with each reset, a held core reset (status bits, status 1 and 2 on commits, the waiting commit applied at the release), a close that waits for a paused section, and a close that outlives a ring reset. It runs under pytest or as a plain script, and prints one line for each test.
+``tests/test_model.py`` checks the rounding helper on ties of both signs, saturation, every compression format against the packet builder, the choice of block floating-point exponent, the coefficient against 1/H for several gains, the coefficient fields (invalid on a zero estimate, saturated quotient, small exponents), the slicer, the measurement sums with and without shifts, the tracker rows and window edges with wrap, the slot check, that duplicates are not summed, coefficient staleness, header drops, truncation, a section with no known length at every payload end up to 16 bytes after its header, the ring node (hop counts, response bit, unknown and read-only addresses), commits across a paused packet with each reset, a held core reset (status bits, status 1 and 2 on commits, the waiting commit applied at the release), a close that waits for a paused section, and a close that outlives a ring reset. It runs under pytest or as a plain script, and prints one line for each test.
 
 Readings of the specification
 -----------------------------
@@ -288,7 +288,8 @@ The model takes these readings where the specification leaves room:
 - ``mac_errors`` counts a flagged packet whatever its other outcome. The cases flag only accepted packets.
 - The reference bit of a symbol record is that of the section that opened the symbol, and the ``expected_prbs`` used for its missing count is that of the section that closes it. The ``commits`` run changes ``ref_mask`` while symbols are open, and no case changes ``expected_prbs`` then.
 - A commit refused with status 1, 2 or 3 starts nothing, so ``status`` bit 2 keeps its value.
-- ``status`` bit 2 is cleared when a commit starts and by a ring reset. The cases read it only after WAIT_COMMIT.
+- ``status`` bit 2 is cleared when a commit starts and by a ring reset. The cases read it only after WAIT_COMMIT, or in a WAIT_COMMIT that reads on every free ring cycle.
+- ``status`` bit 0 falls only once the commit has completed, so without a ring reset no read after an accepted commit shows bits 0 and 2 both low.
 - The slope term needs the previous reference PRB of the stream to be PRB *p* - 1 of the same symbol key. A closed symbol ends the chain.
 - The pattern RAM is not cleared by a core reset, but the cases load it again before they use it.
 - A close written while the ingest pauses inside a section that has let in a PRB starts after that section's last PRB, before the next section.

@@ -262,15 +262,20 @@ class Case:
         self.frames += 1
         return value
 
-    def wait_commit(self):
+    def wait_commit(self, watch_gap=None):
+        """Poll status bit 0. With watch_gap, read status on every free ring cycle from watch_gap
+        idle cycles on, and check that no read shows the commit neither busy nor completed."""
         self.to_control()
-        self.control_op(3)
+        if watch_gap is None:
+            self.control_op(3)
+        else:
+            self.control_op(3, 1 << 16 | watch_gap & 0xF)
         self.polls += 1
 
-    def commit(self, code, comment=None, wait=True):
+    def commit(self, code, comment=None, wait=True, watch_gap=None):
         status = self.write(ADDRESS["commit"], code, comment=comment)
         if wait and status == 0:
-            self.wait_commit()
+            self.wait_commit(watch_gap)
         return status
 
     def raw(self, valid, data):
@@ -365,10 +370,10 @@ class Case:
             self.drops_allowed = True
             self.notes.append(reason)
 
-    def close(self, comment="close every open symbol and the current slot"):
+    def close(self, comment="close every open symbol and the current slot", watch_gap=None):
         self.sync()
         before = self._record_counts()
-        self.commit(COMMIT_CLOSE, comment=comment)
+        self.commit(COMMIT_CLOSE, comment=comment, watch_gap=watch_gap)
 
         # Skip the estimate for these records, because the close command paces its own closes.
         self.event_index = len(self.model.close_events)

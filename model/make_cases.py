@@ -829,6 +829,52 @@ def case_commits(case, rng):
                     comment=f"stream {k} jumps to the next slot")
     case.close()
     case.snapshot()
+    watched_commits(case, streams, base + 4)
+
+
+def watched_commits(case, streams, first_slot):
+    """Closes and selector commits, with status read on every free ring cycle until each completes.
+
+    The gap before the first read moves the reads against the completion, one ring cycle at a time."""
+    prbs = list(range(12))
+    case.comment("closes with one to four streams open, each watched at four read phases")
+    for index in range(16):
+        slot = first_slot + index
+        for k in range(1 + index % 4):
+            source = streams[k]
+            for symbol in range(3, 4 + index // 4 % 2):
+                case.packet(source.packet(key(slot, symbol), [source.section(0, source.data(prbs[:2]))]),
+                            comment=f"stream {k} key {key(slot, symbol)} opens a symbol")
+        case.close(watch_gap=(index + index // 4) % 4)
+
+    case.comment("selector commits of entry 0, between packets and behind a paused packet of stream 0")
+    source = streams[0]
+    symbol_key = key(first_slot + 16, 3)
+    for index in range(16):
+        pc_id = (0x6680, 0x66A0)[index % 2]
+        case.write(eaxc_id(0), pc_id)
+        gap = index // 2 % 4
+        if index % 2:
+            paused = source.packet(symbol_key, [source.section(0, source.data(prbs[:8]))])
+            case.packet(paused, cut=5, comment=f"stream 0 key {symbol_key}, paused after five beats")
+            symbol_key += 1
+            case.commit(0x10, f"eAxC ID 0x{pc_id:04x}, waits for the paused packet", wait=False)
+            case.overlap_begin("release the packet a few ring cycles after the commit")
+            case.idle(25 + 12 * (index // 8))
+            case.packet_rest("rest of the paused packet, then the selector commit")
+            case.wait_commit(watch_gap=gap)
+            case.overlap_end()
+        else:
+            case.commit(0x10, f"eAxC ID 0x{pc_id:04x} between packets", watch_gap=gap)
+        source.pc_id = pc_id | 0x000B
+        case.packet(source.packet(symbol_key, [source.section(0, source.data(prbs[:2]))]),
+                    comment=f"stream 0 key {symbol_key} under eAxC ID 0x{pc_id:04x}")
+        symbol_key += 1
+    source.pc_id = 0x668B
+    case.packet(source.packet(symbol_key, [source.section(0, source.data(prbs[:2]))]),
+                comment="PC_ID 0x668b after the last commit: unselected")
+    case.close()
+    case.snapshot()
 
 
 # Resets
@@ -1091,6 +1137,120 @@ def case_drops(case, rng):
     case.packet(second.packet(key1 + 2, [good(second, key1 + 2, 12, 16)]), tuser=True,
                 comment="MAC error flag: still measured")
     case.packet(second.packet(key1 + 3, []), comment="no sections")
+    case.close()
+    case.snapshot()
+    drops_to_payload_end(case, rng, pattern, first, second)
+
+
+def counter_check(case, names, comment):
+    """Take a snapshot and read both halves of a few counters."""
+    case.sync()
+    case.commit(COMMIT_SNAPSHOT, comment=comment)
+    for name in names:
+        case.read(counter_low(name))
+        case.read(counter_low(name) + 1)
+
+
+def drops_to_payload_end(case, rng, pattern, first, second):
+    prbs = range(48)
+    pattern.update(pattern_for(rng, [0], prbs))
+    modulated = Source(pk.new_rng(rng.getrandbits(32)), 0x9903, pattern, None, pk.QAM16, fmt=(METHOD_MOD, 2),
+                       scale=900)
+    plain = Source(pk.new_rng(rng.getrandbits(32)), 0x9904, pattern,
+                   pk.Channel(rng, amplitude=2500, phase=0.9, noise=10), pk.QAM16, fmt=(METHOD_NONE, 16))
+    unsized = Source(pk.new_rng(rng.getrandbits(32)), 0x9905, pattern, None)
+    case.configure(settings(3, pc_id=0x9903, fmt=(METHOD_MOD, 2), scale=900, order=pk.QAM16, reference=1,
+                            gain=INTEGER_GAIN), "stream 3: modulation compression at 2 bits from the settings")
+    case.configure(settings(4, pc_id=0x9904, fmt=(METHOD_NONE, 16), order=pk.QAM16, reference=1,
+                            gain=INTEGER_GAIN), "stream 4: no compression from the settings")
+    case.configure({eaxc_id(5): 0x9905, select_enable(5): 1, comp(5): 0x0093},
+                   "stream 5: comp_method 3, which has no length")
+    case.load_pattern(pattern, "pattern words of symbol 0, PRBs 0 to 47")
+
+    base = pk.symbol_key(70, 2, 0, 0)
+    for source in (first, second, modulated, plain):
+        body = source.reference(0, prbs)
+        case.packet(source.packet(base, [source.section(0, body)]), comment=f"PC_ID {source.pc_id:04x} reference")
+
+    # Give every PRB a fresh arrival bit, so that each one is measured
+    cursor = {}
+
+    def take(source, count=1):
+        symbol, prb = cursor.get(source.pc_id, (1, 0))
+        if prb + count > len(prbs):
+            symbol, prb = symbol + 1, 0
+        if symbol > 13:
+            raise ValueError(f"PC_ID {source.pc_id:04x} runs out of data symbols")
+        cursor[source.pc_id] = (symbol, prb + count)
+        return base + symbol, list(range(prb, prb + count))
+
+    def follow(source, note):
+        symbol_key, used = take(source)
+        case.packet(source.packet(symbol_key, [source.section(used[0], source.data(used))]),
+                    comment=f"next packet, taken and measured: {note}")
+
+    def drop_rest(source, head, distance, padding, vlan, lead, note):
+        """A section of lead PRBs, then head, with the payload ending distance bytes after head starts.
+
+        The bytes after head repeat a valid section header, so that a parser that goes on
+        decoding after the dropped section finds sections there."""
+        symbol_key, used = take(source, lead) if lead else (base + 1, [0])
+        sections = [source.section(used[0], source.data(used))] if lead else []
+        decoy = source.section(used[0], [], count=1)
+        tail = head + decoy * ((distance + padding) // len(decoy) + 2)
+        sections.append(tail[:distance + padding])
+        size = 8 + sum(len(part) for part in sections) - padding
+        data = source.packet(symbol_key, sections, size=size, vlan=vlan)
+        case.packet(data, comment=f"{note}: payload end at header start + {distance}, padding {padding}, "
+                                  f"{'VLAN, ' if vlan is not None else ''}{lead} PRB{'' if lead == 1 else 's'} ahead")
+
+    def sweep(source, note, head, header_bytes, with_lead=True, next_source=None):
+        """Move the payload end across the header and 16 bytes beyond it. At 8 and 16 bytes, where the
+        end falls on the header's own lane, also move the header across lanes and the packet end."""
+        for distance in range(1, header_bytes + 17):
+            if distance % 8:
+                padding = (distance * 5 + header_bytes) % 11
+                shapes = [((distance + padding) % 2, 1 + distance // 2 % 2, padding)]
+            else:
+                shapes = [(vlan, prbs_ahead, padding) for vlan in (0, 1) for prbs_ahead in (1, 2) for padding in (0, 3)]
+            for vlan, prbs_ahead, padding in shapes:
+                if not with_lead and prbs_ahead == 2:
+                    continue
+                drop_rest(source, head(distance), distance, padding, 0x0007 if vlan else None,
+                          prbs_ahead if with_lead else 0, note)
+                follow(next_source or source, note)
+        counter_check(case, ("packets_accepted", "drop_malformed", "measured_prbs"), f"counters after {note}")
+
+    starts = (300, 273, 300, 1023)
+    case.comment("sections with no known length")
+    sweep(modulated, "numPrbu 0 from startPrbu 273 and up, modulation compression from the settings",
+          lambda d: pk.section(starts[d % 4], [], count=0), 4)
+    sweep(second, "numPrbu 0 from startPrbu 273 and up, block floating point from the settings",
+          lambda d: pk.section(starts[d % 4], [], count=0), 4)
+    sweep(plain, "numPrbu 0 from startPrbu 273 and up, no compression from the settings",
+          lambda d: pk.section(starts[d % 4], [], count=0), 4)
+    sweep(first, "numPrbu 0 from startPrbu 273 and up, modulation compression from udCompHdr",
+          lambda d: pk.section(starts[d % 4], [], count=0, comp=(1 + d % 4, 4)), 6)
+    sweep(first, "numPrbu 0 from startPrbu 273 and up, block floating point from udCompHdr",
+          lambda d: pk.section(starts[d % 4], [], count=0, comp=((9, 12, 14)[d % 3], 1)), 6)
+    sweep(first, "numPrbu 0 from startPrbu 273 and up, no compression from udCompHdr",
+          lambda d: pk.section(starts[d % 4], [], count=0, comp=(0, 0)), 6)
+    for method in (2, 3, 7):
+        sweep(first, f"udCompMeth {method}", lambda d: pk.section(5, [], count=2, comp=((2, 9, 0, 4)[d % 4], method)),
+              6)
+    sweep(unsized, "comp_method setting 3", lambda d: pk.section(5, [], count=2), 4, with_lead=False,
+          next_source=second)
+
+    case.comment("a section header or its PRBs past the payload end")
+    for source, header_bytes, prb_bytes in ((first, 6, 28), (second, 4, 28), (modulated, 4, 6), (plain, 4, 48)):
+        note = f"two PRBs of {prb_bytes} bytes past the payload end, PC_ID {source.pc_id:04x}"
+        for distance in sorted({1, header_bytes - 1, header_bytes, header_bytes + 1, 8, 16, header_bytes + prb_bytes,
+                                header_bytes + 2 * prb_bytes - 8, header_bytes + 2 * prb_bytes - 1}):
+            for padding in (0, 8 + distance % 5):
+                head = source.section(20, source.data([20, 21]), count=2)
+                drop_rest(source, head, distance, padding, None if padding else 0x0007, 1, note)
+                follow(source, note)
+        counter_check(case, ("packets_accepted", "drop_malformed", "measured_prbs"), f"counters after {note}")
     case.close()
     case.snapshot()
 

@@ -78,6 +78,7 @@ module rajah_fha_tb;
   localparam logic [1:0] EXPECT_RESPONSE = 2'd0;
   localparam logic [1:0] EXPECT_POLL = 2'd1;
   localparam logic [1:0] EXPECT_EXACT = 2'd2;
+  localparam logic [1:0] EXPECT_WATCH = 2'd3;
 
   typedef struct packed {
     logic [1:0]  kind;
@@ -253,6 +254,11 @@ module rajah_fha_tb;
   logic [15:0] poll_value;
   int ring_latency_seen;
 
+  // status reads across a commit's completion
+  int watch_busy_reads;
+  int watch_done_reads;
+  int watch_commits;
+
   // ---------------------------------------------------------------------
   // reporting
 
@@ -268,6 +274,8 @@ module rajah_fha_tb;
     if (slot_records_lost != 0 || symbol_records_lost != 0)
       $display("summary: %0d slot and %0d symbol records of those lost to a core reset in traffic",
                slot_records_lost, symbol_records_lost);
+    if (watch_commits != 0)
+      $display("summary: status read on every free ring cycle across %0d commits", watch_commits);
     $display("summary: pass-through checked in %0d cycles, %0d errors", pass_checked, errors);
     if (errors == 0)
       $display("BENCH PASS");
@@ -679,6 +687,18 @@ module rajah_fha_tb;
     end
     if (expected.kind == EXPECT_POLL)
       poll_value = ring_frame[2];
+
+    // An accepted commit that no longer reads busy must read completed
+    if (expected.kind == EXPECT_WATCH) begin
+      poll_value = ring_frame[2];
+      if (ring_frame[2][0])
+        watch_busy_reads = watch_busy_reads + 1;
+      else
+        watch_done_reads = watch_done_reads + 1;
+      a_status_done_with_idle: assert (ring_frame[2][0] || ring_frame[2][2])
+        else fail($sformatf("control entry %0d: status %h after an accepted commit, neither busy nor completed, after %0d busy reads",
+                            expected.line, ring_frame[2], watch_busy_reads));
+    end
     if (expected.kind != EXPECT_EXACT) begin
       if (ring_latency_seen < 0) begin
         ring_latency_seen = ring_frame_cycle - expected.request_cycle;
@@ -911,6 +931,31 @@ module rajah_fha_tb;
     end
   endtask
 
+  // Read status on every free ring cycle, one frame every four cycles, from
+  // gap idle cycles after the commit until a read shows it no longer busy.
+  // The reads still in flight then are checked too.
+  task automatic watch_commit(input int line, input int gap);
+    int polls;
+    repeat (gap)
+      @(negedge ring_clk);
+    watch_busy_reads = 0;
+    watch_done_reads = 0;
+    polls = 0;
+    while (watch_done_reads == 0 && !finished) begin
+      if (polls >= COMMIT_POLLS) begin
+        fail($sformatf("control entry %0d: commit still busy after %0d polls", line, polls));
+        break;
+      end
+      send_frame(EXPECT_WATCH, line, 1'b0, 8'd0, STATUS_ADDRESS, 16'h0000, 2'd0, 16'h0000,
+                 16'h0000);
+      polls = polls + 1;
+    end
+    wait_ring_idle();
+    watch_commits = watch_commits + 1;
+    $display("control: commit of entry %0d watched, %0d busy and %0d completed reads at gap %0d",
+             line, watch_busy_reads, watch_done_reads, gap);
+  endtask
+
   task automatic pulse_core_reset(input int cycles);
     $display("control: core reset for %0d cycles at %0.1f ns", cycles, $realtime);
     @(negedge core_clk);
@@ -996,8 +1041,12 @@ module rajah_fha_tb;
         CONTROL_READ:
           send_frame(EXPECT_RESPONSE, line, 1'b0, op[71:64], op[47:32], 16'h0000, op[57:56],
                      op[31:16], op[15:0]);
-        CONTROL_WAIT_COMMIT:
-          wait_commit(line);
+        CONTROL_WAIT_COMMIT: begin
+          if (op[16])
+            watch_commit(line, int'(op[3:0]));
+          else
+            wait_commit(line);
+        end
         CONTROL_WAIT: begin
           while (!ingest_mark_reached.exists(value) && !finished) begin
             if (ingest_done) begin
@@ -1229,6 +1278,9 @@ module rajah_fha_tb;
     ring_quiet_until = 0;
     poll_value = '0;
     ring_latency_seen = -1;
+    watch_busy_reads = 0;
+    watch_done_reads = 0;
+    watch_commits = 0;
     slot_records_expected = 0;
     symbol_records_expected = 0;
 

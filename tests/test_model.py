@@ -227,6 +227,27 @@ def test_truncated_packet_keeps_taken_prbs():
     assert fields(model.symbol_records[0])["received"] == 2
 
 
+def test_section_without_length_drops_rest_of_packet():
+    model = configured()
+    model.access(True, 0x0200, 0x0022)
+    model.commit(0x20)
+    key = pk.symbol_key(1, 0, 0, 3)
+    prbs = [pk.encode_prb([1, -2] * 12, METHOD_MOD, 2)] * 2
+    for distance in range(1, 21):
+        tail = pk.section(300, [], count=0) + pk.section(9, prbs[:1])
+        tail = (tail * 4)[:distance]
+        before = counter(model, "drop_malformed")
+        data = pk.u_plane(0x100, key, [pk.section(5, prbs), tail])
+        assert len(data) == 42 + distance
+        model.ingest_packet(data)
+        assert counter(model, "drop_malformed") == before + 1, distance
+    assert counter(model, "packets_accepted") == 20
+    assert model.open_symbols[0][0].received == 2
+    assert counter(model, "duplicate_prbs") == 38
+    model.ingest_packet(pk.u_plane(0x100, key, [pk.section(7, prbs)]))
+    assert model.open_symbols[0][0].received == 4
+
+
 def test_ring_access():
     model = Model()
     assert model.frame(0x0000, 0x0000, 0) == (0x8000, 0x0000, 0xFA01)
