@@ -117,7 +117,7 @@ module rfha_commit_crossing (
   // busy until the core is idle and that acknowledge has fallen. Otherwise
   // a new commit would overwrite the held group and be acknowledged by the
   // old one's end.
-  assign commit_busy = request | releasing | acknowledge_sync | core_busy_sync;
+  assign commit_busy = request | releasing | commit_complete | acknowledge_sync | core_busy_sync;
 
   // Run the core side of the handshake
   rfha_sync #(

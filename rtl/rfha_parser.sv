@@ -639,6 +639,10 @@ module rfha_parser (
           header_inside <= stop_header_inside;
           payload_start <= stop_payload_start;
         end
+        else begin
+          // A section with no known length ends section parsing for the packet
+          in_sections <= 1'b0;
+        end
       end
 
       if (pass_active) begin
