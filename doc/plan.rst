@@ -521,4 +521,4 @@ The routed database can still miss hold and slew by a few picoseconds where the 
 
 Clock-tree cells, clock gates and latches keep their flavour. A net driven by a tie cell has no driver arc, so no swap reaches it.
 
-A hold miss that no swap can mend needs a buffer. The ``5_4_hold`` stage gives every endpoint with less than 5 ps of hold slack at either corner after the swaps one BUFx2 of the regular flavour, which adds about 13 ps at FF and 30 ps at SS. It goes at the first pin of the short path, counted back from the endpoint, that has 40 ps of setup slack, or for a memory input at the pin of that path with the most setup slack. Every other cell is locked while the buffers are legalized, and only the split nets are routed again. The stage saves the database before it extracts the new wires, for the reason above. When no endpoint is under the margin it saves the database unchanged. The finish stage fills the rows and extracts the result in a session of its own.
+A hold miss that no swap can mend needs a buffer. The ``5_4_hold`` stage gives every endpoint that still misses hold at either corner after the swaps one BUFx2 of the regular flavour, which adds about 13 ps at FF and 30 ps at SS. It goes at the first pin of the short path, counted back from the endpoint, that has 40 ps of setup slack, or for a memory input at the pin of that path with the most setup slack. Every other cell is locked while the buffers are legalized, and only the split nets are routed again. The stage saves the database before it extracts the new wires, for the reason above. When no endpoint misses it saves the database unchanged. Its detailed route can stop with DRT-1231 at a pin that has lost its access point, on a cell that the ECO did not touch, which the stage does not yet mend. The finish stage fills the rows and extracts the result in a session of its own.

@@ -9,8 +9,10 @@ set block [ord::get_db_block]
 # Settings
 # A BUFx2 of the regular flavour adds about 13 ps at FF and 30 ps at SS
 # with a few fF of load, so one buffer mends a miss of up to about 10 ps
-# where the pin has 40 ps of setup slack.
-set hold_eco_margin_ps 5.0
+# where the pin has 40 ps of setup slack. Only real misses get one, since
+# the detailed route of R24's five buffers for a 5 ps margin stopped with
+# DRT-1231 at a pin of a cell that the ECO had not touched.
+set hold_eco_margin_ps 0.0
 set hold_eco_setup_need_ps 40.0
 set hold_eco_buffer BUFx2_ASAP7_75t_R
 
