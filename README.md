@@ -8,7 +8,7 @@ Rajah-FHA is the fronthaul IQ analyzer block of a split-7.2 radio-access test AS
 
 ## Targets and results
 
-The figures come from run R24: the RTL of 5d954cb and the flow of d10673c from an empty build folder, with 8 threads in every stage (no endpoint missed hold after the threshold swaps, so the routed hold stage saved the database unchanged), and from the whole sign-off runs on it. The first, `signoff run signoff/rajah_fha.toml -j 10 --record`, gave `SIGNOFF FAIL rajah_fha: 28 passed; failed: slack` because the slack check found nothing failing under its pending row. The second, `signoff run signoff/rajah_fha.toml -j 8 --record --out build/signoff/whole2` after the row was removed (258da7a), gave `SIGNOFF PASS rajah_fha: 29 passed; not applicable: frozen, antenna, levels, faults, record` and wrote `runs/signoff.csv`. IR drop at copies 0, 1 and 3 ran beside the first (`--only power,ir -D copy=N`), and the own checks (`make own-checks`) on R24's final database and extraction. The hand-off views (`make handoff`) ran beside the second. Runs are recorded in [runs/](runs/index.rst), R24 in [runs/r24_parser_and_status.rst](runs/r24_parser_and_status.rst). The layout of release 1.0 and its figures are in [runs/r17_whole_flow.rst](runs/r17_whole_flow.rst).
+The figures come from run R24: the RTL of 5d954cb and the flow of d10673c from an empty build folder, with 8 threads in every stage (no endpoint missed hold after the threshold swaps, so the routed hold stage saved the database unchanged), and from the whole sign-off runs on it. The first, `signoff run signoff/rajah_fha.toml -j 10 --record`, gave `SIGNOFF FAIL rajah_fha: 28 passed; failed: slack` because the slack check found nothing failing under its pending row. The second, `signoff run signoff/rajah_fha.toml -j 8 --record --out build/signoff/whole2` after the row was removed (258da7a), gave `SIGNOFF PASS rajah_fha: 29 passed; not applicable: frozen, antenna, levels, faults, record` and wrote `runs/signoff.csv`. IR drop at copies 0, 1 and 3 ran beside the first (`--only power,ir -D copy=N`), and the own checks (`make own-checks`) on R24's final database and extraction. The hand-off views (`make handoff`) ran beside the second. Commits after d10673c change documents and the pending rows only, so a rebuild from a later commit repeats R24's stages. Runs are recorded in [runs/](runs/index.rst), R24 in [runs/r24_parser_and_status.rst](runs/r24_parser_and_status.rst). The layout of release 1.0 and its figures are in [runs/r17_whole_flow.rst](runs/r17_whole_flow.rst).
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
