@@ -13,7 +13,7 @@ Two bench runs fail on the RTL of adb4eac at 3 and at 4 lanes, and call for the 
    drops:   ERROR at 54140.361 ns: no beat, record word or ring frame for 50000 core cycles (ingest entry 1930, control entry 203, ingest_tready 0, record_tvalid 0)
    commits: ERROR at 24433.217 ns: control entry 403: status 0000 after an accepted commit, neither busy nor completed, after 7 busy reads
 
-- ``drops``: after a section with no known length the parser's cursor moved to the payload end but kept ``in_sections``, ``header_end`` and ``header_inside``, so the replayed pass of the same beat decoded the bytes at the payload end's lane as a section header. Where those bytes were the same header, the beat was replayed for ever. Of the run's 404 bad packets, each run alone on the old RTL, 112 stalled at each lane setting. The parser now ends section parsing for the packet at such a section. A section header or its PRBs past the payload end already ended it, because the next header's end then lies outside the payload, and none of the run's 72 packets of that kind stalled before the change.
+- ``drops``: after a section with no known length the parser's cursor moved to the payload end but kept ``in_sections``, ``header_end`` and ``header_inside``, so the replayed pass of the same beat decoded the bytes at the payload end's lane as a section header. Where those bytes were the same header, the beat was replayed for ever. Of the run's 404 bad packets, each run alone on the old RTL, 112 stalled at each lane setting, at payload ends 4, 5, 8, 10, 11, 12, 16 and 19 bytes after the header's first byte. The first stall of the whole run, at 5 bytes, did not occur when that packet ran alone, so earlier packets left parser state that mattered. That state was not analysed further, since every packet passes after the change. The parser now ends section parsing for the packet at such a section. A section header or its PRBs past the payload end already ended it, because the next header's end then lies outside the payload, and none of the run's 72 packets of that kind stalled before the change.
 - ``commits``: ``commit_busy`` fell at the ring edge at which the completion pulse rose, and ``status`` bit 2 was set from that pulse one edge later, so one read could show neither bit. In 8 of the 32 watched commits at each lane setting a read returned 0000. Busy now also covers the completion pulse. A commit written in that one ring cycle now returns status 2.
 
 With the change all 11 bench runs pass at both lane settings, and the unit benches and model tests pass. ``signoff run signoff/rajah_fha.toml --only lock,design,bench,coverage,mutants --out build/signoff/func19 -j 4`` on 5d954cb:
