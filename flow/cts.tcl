@@ -153,8 +153,7 @@ balance_gated_branches slow $gate_delay_buffer $gate_balance_tolerance_ps $gate_
 # are read, so they are read once the gates are balanced and the wires
 # estimated.
 set ::clock_tree_built 1
-read_sdc $sdc_file
-read_sdc $flow_sdc_file
+read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew -digits 1

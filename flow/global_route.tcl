@@ -20,8 +20,7 @@ estimate_parasitics -global_routing
 # Port budgets count from a register picked at the mean arrival when they
 # are read. Read before any wire was estimated, the pick on R12's global
 # routes sat 61 ps after the mean.
-read_sdc $sdc_file
-read_sdc $flow_sdc_file
+read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 repair_design -slew_margin $route_slew_margin -cap_margin 10

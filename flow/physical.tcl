@@ -74,3 +74,10 @@ set route_slew_margin 25
 set congestion_iterations 50
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set gds_allow_empty {fake.*}
+
+# Stage window
+# The longest delay, clock edge to capture with setup at the slow corner,
+# that the flow's repairs allow into a stage endpoint of the fixed-latency
+# path (see set_stage_window in setup.tcl).
+set path_unit u_datapath
+set stage_window_ps 680

@@ -29,15 +29,66 @@ proc set_parasitics {} {
 }
 
 proc load_stage {odb {tree_built 0}} {
-    global sdc_file flow_sdc_file flow_dont_use
+    global flow_dont_use
     read_libraries
     read_db $odb
     # Port budgets follow the tree once it is built
     set ::clock_tree_built $tree_built
-    read_sdc $sdc_file
-    read_sdc $flow_sdc_file
+    read_constraints
     set_parasitics
     set_dont_use $flow_dont_use
+}
+
+# Read the mode's constraints, the flow's scan constraints and the stage window
+proc read_constraints {} {
+    global sdc_file flow_sdc_file
+    read_sdc $sdc_file
+    read_sdc $flow_sdc_file
+    set_stage_window
+}
+
+# Endpoints of the fixed-latency path: the D pins of the datapath registers
+# that carry a stage in their name (_d1 to _d16), and the inputs of the
+# datapath memories other than the pattern RAM, which the stage registers
+# and d0 write. scripts/check_stage_balance.tcl groups the same registers.
+proc stage_window_pins {} {
+    global path_unit macro_clock_pins
+    set pins {}
+    foreach cell [get_cells -hierarchical $path_unit/*] {
+        set name [string map {\\ ""} [get_full_name $cell]]
+        if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+            if {[string match -nocase *pattern* $name]} continue
+            foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+                if {[lsearch -exact $macro_clock_pins [get_property $pin lib_pin_name]] < 0} { lappend pins $pin }
+            }
+            continue
+        }
+        if {![regexp {^(DFF|SDF)} [get_property $cell ref_name]]} continue
+        if {[regexp {_d([0-9]+)(?=[\[.$]|$)} [lindex [split $name /] end]]} { lappend pins [$cell find_pin D] }
+    }
+    return $pins
+}
+
+# Hold every path from core_clk into a stage endpoint to the stage window,
+# so that each repair also shortens the longest stages. The specification
+# bounds the spread of the stage delays at the slow corner (20% of the
+# period), and the shortest stages lie near 560 ps, so a stage longer than
+# the window is repaired like a setup miss. The window counts the delay as
+# the stage-balance check does, from the clock edge to the capture with the
+# setup time; the setup uncertainty is added back because the tool takes
+# it from a path delay as well. The flow only: sign-off reads the modes' SDC.
+proc set_stage_window {} {
+    global stage_window_ps sdc_file
+    set pins [stage_window_pins]
+    if {[llength $pins] == 0} { error "stage window: no stage endpoint found" }
+    set file [open $sdc_file]
+    set text [read $file]
+    close $file
+    if {![regexp -line {^set_clock_uncertainty -setup ([0-9.]+) } $text -> uncertainty]} {
+        error "stage window: no setup uncertainty in $sdc_file"
+    }
+    set_max_delay [expr {$stage_window_ps + $uncertainty}] -from [get_clocks core_clk] -to $pins
+    puts "stage window: [llength $pins] endpoints held to $stage_window_ps ps"
 }
 
 proc save_stage {name} {

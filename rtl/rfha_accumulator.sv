@@ -68,8 +68,10 @@ module rfha_accumulator (
   logic [13:0] power_high_d12;
   logic        power_over_d12;
 
-  assign error_low_total = {1'b0, read_word[49:32]} + {1'b0, error_low_d11};
-  assign power_low_total = {1'b0, read_word[17:0]} + {1'b0, power_sum[17:0]};
+  rfha_carry_add #(.WIDTH(19)) u_error_low_add (
+    .a({1'b0, read_word[49:32]}), .b({1'b0, error_low_d11}), .sum(error_low_total));
+  rfha_carry_add #(.WIDTH(19)) u_power_low_add (
+    .a({1'b0, read_word[17:0]}), .b({1'b0, power_sum[17:0]}), .sum(power_low_total));
 
   always_ff @(posedge clk) begin
     error_low_d12 <= error_low_total[17:0];
