@@ -277,7 +277,7 @@ Fixed-latency path
 
 A PRB's last beat reaches the accumulator write 13 cycles after it leaves d0, counted as clock edges from the edge that loads d0 to the edge that writes the accumulator bank (``scripts/check_latency.tcl``). A PRB's beat k of B therefore takes 13 + (B - 1 - k) cycles, so its first beat takes 16 cycles at 3 lanes and 15 at 4 lanes, within the specification's 16. Nothing after d0 waits, so these figures are fixed. Pipeline registers carry their stage in the name, and ``scripts/check_stage_balance.tcl`` groups them by it. A stage's delay is its longest path into a register or memory pin of that stage at the slow corner with ideal clocks, counted from the clock edge and including the clock-to-output and the setup time. A macro read is a stage of its own as well, from the macro's clock pin to the first register. The specification requires these delays to lie within 162.8 ps of each other on the routed database.
 
-Synthesis maps every path only to fit the period, and timing repair leaves every path with positive slack alone, so a stage ends up anywhere between the delay of its logic and 788.8 ps (the period less the setup uncertainty). Stages are therefore planned full, at 600 to 720 ps at placement. The wires and the macros fix the lower end: the coefficient bank's address crosses about 200 um from d0, a macro's clock-to-output is 240 ps and its setup 50 ps, and the PRB sums need a carry-propagate add behind two carry-save levels. Placement and routing moved single stages by up to 58 ps in run R08, so the placed spread should stay near 105 ps. These figures of R08's placement set the plan:
+Synthesis maps every path only to fit the period, and timing repair leaves a path with positive slack alone, so a stage could end anywhere between the delay of its logic and 788.8 ps (the period less the setup uncertainty). The flow therefore holds every path from ``core_clk`` into a stage endpoint (the stage registers and the inputs of the coefficient and accumulator banks) to a stage window of 680 ps, counted as the stage-balance check counts it, with ``set_max_delay`` in every flow stage (``set_stage_window`` in ``flow/setup.tcl``). Each repair then shortens a longer stage as it mends a setup miss. The window binds the flow only, and sign-off reads the modes' SDC. Stages are planned full, at 600 to 680 ps at placement. The wires and the macros fix the lower end: the coefficient bank's address crosses about 200 um from d0, a macro's clock-to-output is 240 ps and its setup 50 ps, and the PRB sums need a carry-propagate add behind two carry-save levels. Placement and routing moved single stages by up to 58 ps in run R08, so the placed spread should stay near 105 ps. These figures of R08's placement set the plan:
 
 .. list-table::
    :header-rows: 1
@@ -377,7 +377,7 @@ The table gives each stage's work on the product and error path and on the power
 
 The macro reads placed at 603.8 ps (accumulator) and 605.9 ps (coefficient), so R11's placed spread is 156.6 ps. That is within the 162.8 ps, but above the 105 ps that would leave room for later stages. On R11's global routes the hold buffers on the accumulator write data lengthened d13 to 795.8 ps and the spread to 190.7 ps. On R21's routed database the spread is 147.1 ps (``scripts/check_stage_balance.tcl``), within the 162.8 ps, with d10 the longest and d8 the shortest stage.
 
-The accumulator splits its read-modify-write around the bank. A PRB's last beat addresses its bank from d9, the bank reads at the d11 edge, the read stage adds the low halves, and the write stage adds the high halves and writes at the d13 edge. The write follows the read by two cycles and PRBs are at least 3 cycles apart, so the next PRB's read is at the d14 edge or later, after the write, and a PRB that hits the same word as the one before it reads the sum just written. The assertion in ``rfha_accumulator`` checks that two reads are at least 3 cycles apart.
+The accumulator splits its read-modify-write around the bank. A PRB's last beat addresses its bank from d9, the bank reads at the d11 edge, the read stage adds the low halves, and the write stage adds the high halves and writes at the d13 edge. The write follows the read by two cycles and PRBs are at least 3 cycles apart, so the next PRB's read is at the d14 edge or later, after the write, and a PRB that hits the same word as the one before it reads the sum just written. The assertion in ``rfha_accumulator`` checks that two reads are at least 3 cycles apart. The read stage's two low adds are modules of their own (``rfha_carry_add``), which synthesis maps for their own delay. Mapped with the rest of the accumulator, they were relaxed up to the module's longest path, because ABC sees the bank's read data at time zero and not 240 ps after the edge.
 
 Each PRB's power sum is complete in d6 for one cycle and passes through two hold registers, the first loaded when the PRB's last beat leaves d6 and the second when it leaves stage 6 + B. The second holds the sum from an edge between 12 - B and 11 until B cycles later, so it is stable at the d12 edge at which the read stage takes both halves, and the next PRB's sum cannot reach it before. The datapath unit bench sends back-to-back PRBs of different power at 3 and 4 lanes.
 

@@ -558,6 +558,26 @@ One row for each run that decided something. Timing is at the slow corner (SS, 0
      - passes
      - 23,505
      - 152,500
+   * - R25
+     - f20cea2
+     - placement (WNS and TNS count the stage window)
+     - -4.1
+     - -0.005
+     - -10.0
+     - 
+     - 
+     - 22,257
+     - 145,055
+   * - R25
+     - f20cea2
+     - clock tree (WNS and TNS count the stage window)
+     - -35.4
+     - -0.035
+     - +1.9
+     - 
+     - 
+     - 23,555
+     - 156,527
 
 Records
 -------
@@ -587,3 +607,4 @@ Records
 - `R22 <r22_packed_previous.rst>`_: previous-PRB registers as a packed array; the RTL comparison on the floorplan database, and a clock tree far worse than R21's
 - `R23 <r23_gate_balance.rst>`_: placements repeated at 4 threads, the clock-gate balance's hoists found as R22's cause, gates enlarged before they are hoisted, and a whole sign-off run not finished at landing
 - `R24 <r24_parser_and_status.rst>`_: the parser and status mends from RTL to GDS, the routed hold stage, and the whole sign-off runs of the README
+- `R25 <r25_stage_window.rst>`_: the accumulator's read-stage adds kept as modules and the stage window in the flow, from RTL to the global routes

@@ -4,11 +4,11 @@ Rajah-FHA is the fronthaul IQ analyzer block of a split-7.2 radio-access test AS
 
 <img src="runs/r24_final.png" width="240" alt="Final layout of Rajah-FHA, run R24">
 
-**Status: the design on `main` is signed off in run R24 (its second whole sign-off run gave `SIGNOFF PASS rajah_fha: 29 passed; not applicable: frozen, antenna, levels, faults, record`). Release 1.0 (R17) stays the last release. One target of the project's own checks, the stage balance, is open.** The RTL, the model and the bench are complete and pass at both lane settings. Since release 1.0 the RTL carries register copies for the datapath fan-out, and the flow clocks the memories earlier, puts their hold buffers on the short paths, enlarges late clock gates before it hoists them and has a routed hold stage that can place buffers. R24 mends two defects at the ports: a section with no known length no longer stops the parser for good, and `status` bit 2 is set in the first read that shows bit 0 low. Both mends went through a new run from an empty build folder (RTL of 5d954cb), because R23's build folder did not survive the change of machine. The first whole run on R24 passed every item but one, which asked for the removal of the stale `rajah_fha:slack` pending row. With the row removed, the second whole run on the same files passed. The stage balance (188.4 ps against 162.8 ps) is the only own check that fails, and it stands in `signoff/pending` with its figures.
+**Status: the design on `main` is not signed off.** A layout is signed off when one `make signoff` run gives SIGNOFF PASS and every own check of the specification's targets passes (`make own-checks`). The RTL and flow on `main` are laid out in run R25, which reached STAGE_REACHED at this commit, with the fixed-latency stages spread STAGE_SPREAD. No sign-off run has been made on R25. The figures below come from R24, the layout of the RTL of 5d954cb: its whole sign-off run gave `SIGNOFF PASS rajah_fha: 29 passed; not applicable: frozen, antenna, levels, faults, record`, but its stages spread 188.4 ps against 162.8 ps, so R24 is not signed off. Release 1.0 (R17) stays the last release, and it is not signed off either: the sign-off command passed it, but three own checks fail on it (see below). Since R24 the accumulator's read-stage adds are modules of their own and the flow holds every path into a stage of the fixed-latency path to a 680 ps window (doc/plan.rst, Fixed-latency path). The RTL, the model and the bench are complete and pass at both lane settings.
 
 ## Targets and results
 
-The figures come from run R24: the RTL of 5d954cb and the flow of d10673c from an empty build folder, with 8 threads in every stage (no endpoint missed hold after the threshold swaps, so the routed hold stage saved the database unchanged), and from the whole sign-off runs on it. The first, `signoff run signoff/rajah_fha.toml -j 10 --record`, gave `SIGNOFF FAIL rajah_fha: 28 passed; failed: slack` because the slack check found nothing failing under its pending row. The second, `signoff run signoff/rajah_fha.toml -j 8 --record --out build/signoff/whole2` after the row was removed (258da7a), gave `SIGNOFF PASS rajah_fha: 29 passed; not applicable: frozen, antenna, levels, faults, record` and wrote `runs/signoff.csv`. IR drop at copies 0, 1 and 3 ran beside the first (`--only power,ir -D copy=N`), and the own checks (`make own-checks`) on R24's final database and extraction. The hand-off views (`make handoff`) ran beside the second. Commits after d10673c change documents and the pending rows only, so a rebuild from a later commit repeats R24's stages. Runs are recorded in [runs/](runs/index.rst), R24 in [runs/r24_parser_and_status.rst](runs/r24_parser_and_status.rst). The layout of release 1.0 and its figures are in [runs/r17_whole_flow.rst](runs/r17_whole_flow.rst).
+The figures come from run R24: the RTL of 5d954cb and the flow of d10673c from an empty build folder, with 8 threads in every stage, and from its whole sign-off run `signoff run signoff/rajah_fha.toml -j 8 --record --out build/signoff/whole2`, which wrote `runs/signoff.csv`. IR drop at copies 0, 1 and 3 ran as `--only power,ir -D copy=N`, and the own checks as `make own-checks` on R24's final database and extraction. R25's figures are in [runs/r25_stage_window.rst](runs/r25_stage_window.rst). Runs are recorded in [runs/](runs/index.rst), R24 in [runs/r24_parser_and_status.rst](runs/r24_parser_and_status.rst), and the layout of release 1.0 in [runs/r17_whole_flow.rst](runs/r17_whole_flow.rst).
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -29,30 +29,32 @@ The figures come from run R24: the RTL of 5d954cb and the flow of d10673c from a
 | Slew, capacitance, fanout | within the limits | 13 of 13 items | R24 whole run | met |
 | Clock tree, sign-off | register clock-pin slew and port skew | clock-pin slew 54.8 ps at TT (limit 60), core_clk port skew 18.7 ps at SS (limit 40.7) | R24 whole run | met |
 | Clock tree, own check | also the clock pins of clock gates, port registers within 30 ps of the mean | every port register within its limit at every corner (core_clk port skew 35.1 ps at SS), worst clock-pin slew 53.3 ps at TT | R24, `scripts/check_clock_tree.tcl` | met |
-| Stage balance (slow corner) | spread at most 162.8 ps | 188.4 ps on the routed database (longest d12, the accumulator bank read, 744.3 ps; shortest d8, 555.9 ps); R23 172.5 ps, R21 147.1 ps | R24, `scripts/check_stage_balance.tcl` | open |
+| Stage balance (slow corner) | spread at most 162.8 ps | R24: 188.4 ps on the routed database (longest d12, the accumulator bank read, 744.3 ps; shortest d8, 555.9 ps). R25: STAGE_R25 | R24 and R25, `scripts/check_stage_balance.tcl` | open |
 | Datapath register fan-out | at most 24 loads | worst 24 counted through buffers and inverters, no flop above | R24, `scripts/check_fanout.tcl` | met |
 | Scan | 16 chains, one domain each, longest within 5% of an even split | chains of 994 to 1,848 flops (28,701 scan flops); shift and pass-through traced on the final netlist | R24, `scripts/check_floorplan.tcl` and `scripts/scan_flush.sh` | met |
 | Routing | no violation | 0 opens, shorts or rule violations; 932,609 um, 1,585,742 vias | R24 whole run | met |
 | DRC, LVS | pass | drc 3 of 3, lvs 7 of 7 | R24 whole run | met |
 | IR drop | 2% per rail at the worst copy | worst 1.48% on VDD and 1.36% on VSS (copy 0: 1.45% and 1.36%, copy 1: 1.41% and 1.26%, copy 2: 1.48% and 1.33%, copy 3: 1.45% and 1.25%) | R24: copy 2 in the whole run, the others by `--only power,ir -D copy=N` | met |
 | Power | recorded | 95.9 mW at TT on the saturated workload | R24 whole run | recorded |
-| Whole sign-off | SIGNOFF PASS | `SIGNOFF PASS rajah_fha: 29 passed; not applicable: frozen, antenna, levels, faults, record` | R24 second whole run | met |
+| Whole sign-off | SIGNOFF PASS | `SIGNOFF PASS rajah_fha: 29 passed; not applicable: frozen, antenna, levels, faults, record` on R24; no run on R25 | R24 whole run | met on R24 |
 
 ## What is open
 
-- **Stage balance**: 188.4 ps on R24 (d12 at 744.3 ps, d8 at 555.9 ps) against 162.8 ps. R21 met it at 147.1 ps and R23 missed it at 172.5 ps with the same stage plan, so the spread moves by tens of picoseconds with placement and routing. No change to the stage plan or the memory placement was tried for it.
-- **Routed hold stage**: its detailed route of five buffers for a 5 ps margin on R24 stopped with DRT-1231 at the SE pin of a flop that the ECO had not touched. The stage now buffers only endpoints that miss hold, and R24 had none. A stage that can mend a lost access point was not written.
-- **Clock-gate balance**: the balance still hoists gates in its fifth round (62 on R24), and its latest gate ends 68.4 ps after the ungated mean. R24's routed tree met both clock checks.
+- **Stage balance and sign-off of R25**: R24's stages spread 188.4 ps against 162.8 ps (d12, the accumulator bank read, at 744.3 ps, d8 at 555.9 ps). R25 carries the kept adds and the stage window, OPEN_R25. The whole sign-off run, IR drop at the other copies, the own checks and the hand-off views of R25 have not been run.
+- **Flow run time**: with the stage window set, every path tag of `core_clk` names the window's 5,629 endpoints. The clock-gate balance and the second read of the constraints (port budgets from the registers' mean arrival) read tags, so the tree stage took 7,881 s on R25 against 1,094 s on R24, and the global-route stage is slower by the same cause. The fix (remove the window before the constraints are read again) changes the stamps of every stage and waits for the next run.
+- **Routed hold stage**: it buffers only endpoints that miss hold. Its detailed route of five buffers for a 5 ps margin on R24 stopped with DRT-1231 at the SE pin of a flop that it had not touched, and no stage that mends a lost access point exists.
+- **Clock-gate balance**: the balance still hoists gates in its late rounds (34 in the fifth on R25), and its latest gate ends 69.3 ps after the ungated mean on R25.
 - **Register fan-out margin**: R24 meets the limit with a worst flop at exactly 24 loads. A change to one unit's RTL moves the loads of flops in units whose RTL did not change, so the next synthesis can fail the check. A rewrite of the symbol sums' shifter fill that passed at 24 on a synthesized floorplan with an equivalence proof of the unit was studied and is not on `main`.
-- **Mutants**: three survive in the R21, R23 and R24 runs, each argued in [doc/verification.rst](doc/verification.rst). Two need more than a million cycles of tracker restarts and have no short bench run.
+- **Mutants**: three survive, each argued in [doc/verification.rst](doc/verification.rst). Two need more than a million cycles of tracker restarts and have no short bench run.
 - **Review items**: the side keep-outs of the macros, the pass-through columns and the close command's record pacing have not had a case-by-case review (doc/design_review.rst).
 - **Kit notes**: the kit's fast-corner SIMPLE RVT library file is a link to a newer release whose XOR, XNOR and half-adder arcs differ in structure from the slow corner's (`STA-1111`), so those cells' fast-corner timing rests on the newer tables. The memories have typical-only timing views, so paths through them are estimates.
-- **Sign-off coverage of the abstract**: the sign-off command judges LEF abstracts only in its drawn-layout checks, for cell libraries and analog blocks on sky130 and IHP, so this block's abstract has no sign-off check (asked again of version 1.6d in R24's session, with the same answer). `scripts/check_abstract.tcl` reads it back beside the final database in `make handoff` and stands in (the `abstract` row in `signoff/pending`, reason starting with "tool:").
-- **Hand-off views of R24**: `make handoff` built them beside the second whole run. The abstract read-back passes, and both timing models match sign-off timing within 1% on 2,376 arcs once the listed reasons are removed. R24 is not a release, so the hand-off table below describes release 1.0, and no `signoff run --release` was made on R24.
+- **Sign-off coverage of the abstract**: the sign-off command judges LEF abstracts only in its drawn-layout checks, for cell libraries and analog blocks on sky130 and IHP, so this block's abstract has no sign-off check (asked of version 1.6d). `scripts/check_abstract.tcl` reads it back beside the final database in `make handoff` and stands in (the `abstract` row in `signoff/pending`, reason starting with "tool:").
+- **Hand-off views**: release 1.0's views are the hand-off. R24's views were built by `make handoff` (abstract read-back passes, both timing models within 1% of sign-off timing on 2,376 arcs) and are not committed, and no `signoff run --release` was made on R24 or R25.
+- **ECO scripts**: no ECO or metal patch was written for R24 or R25. The flow's routed stages (threshold swaps, their reroute and the hold stage) run in every build.
 
 ## Release 1.0
 
-Release 1.0 is the layout of run R17, built by the flow of commit b9aee94 and signed off at commit 6673da2, with the figures of [runs/r17_whole_flow.rst](runs/r17_whole_flow.rst). `signoff run signoff/rajah_fha.toml --release -j 10` on it (18:45 to 19:37, beside nothing else but the own checks) gave `SIGNOFF PASS rajah_fha: 30 passed; not applicable: frozen, antenna, levels, faults`, with the release bars applied. The release bars do not count the project's own rows in `signoff/pending`, so the release does not meet three targets of the specification, which stay open for that layout: the stage balance of the fixed-latency path (237.1 ps against 162.8 ps), the datapath register fan-out (592 flops over 24 loads) and the slew at the clock pins of clock gates (84.8 ps against 60 ps at TT). On `main`, R24 meets the second (worst 24 loads) and the third (53.3 ps), and misses the first by 25.6 ps (188.4 ps, see above).
+Release 1.0 is the layout of run R17, built by the flow of commit b9aee94, with the figures of [runs/r17_whole_flow.rst](runs/r17_whole_flow.rst). It is not signed off. Its whole sign-off run at commit 6673da2 and `signoff run signoff/rajah_fha.toml --release -j 10` on it gave SIGNOFF PASS (`30 passed; not applicable: frozen, antenna, levels, faults`, with the release bars applied), but three targets of the project's own checks fail on it: the stage balance of the fixed-latency path (237.1 ps against 162.8 ps), the datapath register fan-out (592 flops over 24 loads) and the slew at the clock pins of clock gates (84.8 ps against 60 ps at TT). The release bars do not count the project's own rows in `signoff/pending`.
 
 To rebuild every result of R17 from a clean checkout of 6673da2, link `build/` to an empty folder under `/var/cache` and run `make signoff NUM_CORES=8` (the flow to GDS, about 2 hours with 8 threads, then the whole run, IR drop at the other three copies, the hand-off views and the own checks).
 
@@ -71,7 +73,7 @@ The reset cases of the interface specification are covered by the bench run `res
 
 ## Using the repository
 
-Tools: the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS counts as signed off), Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3, GNU make and jq, with the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
+Tools: the machine's `signoff` command (the project's sign-off, which with the own checks decides whether a layout is signed off), Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3, GNU make and jq, with the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 The test command is `bash .ci/run`, which installs what it needs and runs `make ci`: the sign-off command's function checks (lock, design, bench, coverage, mutants), the model's unit tests, the four-state reset simulation (`scripts/xcheck.sh`), and the flow through global placement with the floorplan check and `signoff run --early`.
 
