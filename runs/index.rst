@@ -578,6 +578,16 @@ One row for each run that decided something. Timing is at the slow corner (SS, 0
      - 
      - 23,555
      - 156,527
+   * - R25
+     - f20cea2
+     - global routes (WNS and TNS count the stage window); detailed route not finished at landing
+     - -17.0
+     - -0.161
+     - +12.4
+     - 0
+     - 
+     - 23,657
+     - 157,748
 
 Records
 -------

@@ -50,13 +50,19 @@ The flow's WNS from R25 on counts the stage window as well as the clock's setup 
    * - Instances after the tree stage
      - not recorded
      - 156,527
-   * - Tree stage run time
-     - 1,094 s
-     - 7,881 s
+   * - Global routes: setup WNS, hold WNS, overflow
+     - -16.0 ps, +1.3 ps, 0
+     - -17.0 ps, +12.4 ps, 0
+   * - Instances after the global routes
+     - 157,569
+     - 157,748
+   * - Tree stage and global-route stage run times
+     - 1,094 s, 1,258 s
+     - 7,881 s, 4,429 s
 
-Setup repair after the tree started from 381 endpoints over their limits (-165.0 ps) and left one, the enable of the beat FIFO's read gate (-39.6 ps), which is not a stage endpoint.
+Setup repair after the tree started from 381 endpoints over their limits (-165.0 ps) and left one, the enable of the beat FIFO's read gate (-39.6 ps), which is not a stage endpoint. Setup repair on the global routes started from 106 endpoints and left none (+0.1 ps); the later hold buffers (943 in four rounds) and slew repair left -17.0 ps.
 
-``scripts/check_stage_balance.tcl`` (ideal clocks, placement parasitics) on R25's databases:
+``scripts/check_stage_balance.tcl`` (ideal clocks, placement parasitics, since the check reads either those or an extraction) on R25's databases. The detailed route started at 03:06 and had not ended when this record was written, so no routed figure exists:
 
 .. list-table::
    :header-rows: 1
@@ -65,71 +71,71 @@ Setup repair after the tree started from 381 endpoints over their limits (-165.0
    * - Stage
      - Placed
      - After the tree
-     - Routed
+     - Global routes
    * - d1
      - 681.1
      - 621.6
-     - 
+     - 624.0
    * - d2
      - 592.9
      - 605.7
-     - 
+     - 607.6
    * - d3
      - 651.2
      - 648.6
-     - 
+     - 646.7
    * - d4
      - 660.0
      - 656.4
-     - 
+     - 645.0
    * - d5
      - 675.6
      - 665.7
-     - 
+     - 655.0
    * - d6
      - 589.2
      - 613.0
-     - 
+     - 612.8
    * - d7
      - 603.0
      - 600.7
-     - 
+     - 604.1
    * - d8
      - 585.9
      - 580.5
-     - 
+     - 583.1
    * - d9
      - 670.7
      - 661.8
-     - 
+     - 658.2
    * - d10
      - 677.9
      - 654.5
-     - 
+     - 648.5
    * - d11
      - 658.1
      - 657.7
-     - 
+     - 659.0
    * - d12
      - 640.2
      - 637.8
-     - 
+     - 618.1
    * - d13, memory write
      - 591.5
      - 604.0
-     - 
+     - 605.3
    * - Accumulator bank read
      - 609.8
      - 609.7
-     - 
+     - 610.5
    * - Coefficient bank read
      - 592.9
      - 605.7
-     - 
+     - 607.6
    * - Spread
      - 95.2
      - 85.2
-     - 
+     - 75.8
 
 Run time
 --------

@@ -4,11 +4,11 @@ Rajah-FHA is the fronthaul IQ analyzer block of a split-7.2 radio-access test AS
 
 <img src="runs/r24_final.png" width="240" alt="Final layout of Rajah-FHA, run R24">
 
-**Status: the design on `main` is not signed off.** A layout is signed off when one `make signoff` run gives SIGNOFF PASS and every own check of the specification's targets passes (`make own-checks`). The RTL and flow on `main` are laid out in run R25, which had reached the clock tree at this commit, with the fixed-latency stages spread 85.2 ps (placement parasitics, ideal clocks). No sign-off run has been made on R25. The figures below come from R24, the layout of the RTL of 5d954cb: its whole sign-off run gave `SIGNOFF PASS rajah_fha: 29 passed; not applicable: frozen, antenna, levels, faults, record`, but its stages spread 188.4 ps against 162.8 ps, so R24 is not signed off. Release 1.0 (R17) stays the last release, and it is not signed off either: the sign-off command passed it, but three own checks fail on it (see below). Since R24 the accumulator's read-stage adds are modules of their own and the flow holds every path into a stage of the fixed-latency path to a 680 ps window (doc/plan.rst, Fixed-latency path). The RTL, the model and the bench are complete and pass at both lane settings.
+**Status: the design on `main` is not signed off.** A layout is signed off when one `make signoff` run gives SIGNOFF PASS and every own check of the specification's targets passes (`make own-checks`). The RTL and flow on `main` are laid out in run R25, which had reached the global routes at this commit (its detailed route was running), with the fixed-latency stages spread 75.8 ps against 162.8 ps on them (placement parasitics, ideal clocks). No sign-off run has been made on R25. The figures below come from R24, the layout of the RTL of 5d954cb: its whole sign-off run gave `SIGNOFF PASS rajah_fha: 29 passed; not applicable: frozen, antenna, levels, faults, record`, but its stages spread 188.4 ps against 162.8 ps, so R24 is not signed off. Release 1.0 (R17) stays the last release, and it is not signed off either: the sign-off command passed it, but three own checks fail on it (see below). Since R24 the accumulator's read-stage adds are modules of their own and the flow holds every path into a stage of the fixed-latency path to a 680 ps window (doc/plan.rst, Fixed-latency path). The RTL, the model and the bench are complete and pass at both lane settings.
 
 ## Targets and results
 
-The figures come from run R24: the RTL of 5d954cb and the flow of d10673c from an empty build folder, with 8 threads in every stage, and from its whole sign-off run `signoff run signoff/rajah_fha.toml -j 8 --record --out build/signoff/whole2`, which wrote `runs/signoff.csv`. IR drop at copies 0, 1 and 3 ran as `--only power,ir -D copy=N`, and the own checks as `make own-checks` on R24's final database and extraction. R25's figures are in [runs/r25_stage_window.rst](runs/r25_stage_window.rst). Runs are recorded in [runs/](runs/index.rst), R24 in [runs/r24_parser_and_status.rst](runs/r24_parser_and_status.rst), and the layout of release 1.0 in [runs/r17_whole_flow.rst](runs/r17_whole_flow.rst).
+The figures come from run R24: the RTL of 5d954cb and the flow of d10673c from an empty build folder, with 8 threads in every stage, and from its whole sign-off run `signoff run signoff/rajah_fha.toml -j 8 --record --out build/signoff/whole2`, which wrote `runs/signoff.csv`. IR drop at copies 0, 1 and 3 ran as `--only power,ir -D copy=N`, and the own checks as `make own-checks` on R24's final database and extraction. R25's figures are in [runs/r25_stage_window.rst](runs/r25_stage_window.rst). Commits after f20cea2 change documents, the pending rows and the own clock-tree check only, so a rebuild from a later commit repeats R25's stages. Runs are recorded in [runs/](runs/index.rst), R24 in [runs/r24_parser_and_status.rst](runs/r24_parser_and_status.rst), and the layout of release 1.0 in [runs/r17_whole_flow.rst](runs/r17_whole_flow.rst).
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -29,7 +29,7 @@ The figures come from run R24: the RTL of 5d954cb and the flow of d10673c from a
 | Slew, capacitance, fanout | within the limits | 13 of 13 items | R24 whole run | met |
 | Clock tree, sign-off | register clock-pin slew and port skew | clock-pin slew 54.8 ps at TT (limit 60), core_clk port skew 18.7 ps at SS (limit 40.7) | R24 whole run | met |
 | Clock tree, own check | also the clock pins of clock gates, port registers within 30 ps of the mean | every port register within its limit at every corner (core_clk port skew 35.1 ps at SS), worst clock-pin slew 53.3 ps at TT | R24, `scripts/check_clock_tree.tcl` | met |
-| Stage balance (slow corner) | spread at most 162.8 ps | R24: 188.4 ps on the routed database (longest d12, the accumulator bank read, 744.3 ps; shortest d8, 555.9 ps). R25: 95.2 ps placed and 85.2 ps after the tree (placement parasitics), routed not measured | R24 and R25, `scripts/check_stage_balance.tcl` | open |
+| Stage balance (slow corner) | spread at most 162.8 ps | R24: 188.4 ps on the routed database (longest d12, the accumulator bank read, 744.3 ps; shortest d8, 555.9 ps). R25: 95.2 ps placed, 85.2 ps after the tree and 75.8 ps on the global routes (placement parasitics; longest d11, 659.0 ps, shortest d8, 583.1 ps), routed not measured | R24 and R25, `scripts/check_stage_balance.tcl` | open |
 | Datapath register fan-out | at most 24 loads | worst 24 counted through buffers and inverters, no flop above | R24, `scripts/check_fanout.tcl` | met |
 | Scan | 16 chains, one domain each, longest within 5% of an even split | chains of 994 to 1,848 flops (28,701 scan flops); shift and pass-through traced on the final netlist | R24, `scripts/check_floorplan.tcl` and `scripts/scan_flush.sh` | met |
 | Routing | no violation | 0 opens, shorts or rule violations; 932,609 um, 1,585,742 vias | R24 whole run | met |
@@ -40,7 +40,7 @@ The figures come from run R24: the RTL of 5d954cb and the flow of d10673c from a
 
 ## What is open
 
-- **Stage balance and sign-off of R25**: R24's stages spread 188.4 ps against 162.8 ps (d12, the accumulator bank read, at 744.3 ps, d8 at 555.9 ps). R25 carries the kept adds and the stage window, and spreads 85.2 ps after the tree, but its routed database has not been measured. The whole sign-off run, IR drop at the other copies, the own checks and the hand-off views of R25 have not been run.
+- **Stage balance and sign-off of R25**: R24's stages spread 188.4 ps against 162.8 ps (d12, the accumulator bank read, at 744.3 ps, d8 at 555.9 ps). R25 carries the kept adds and the stage window, and spreads 75.8 ps on its global routes, but its routed database has not been measured. The whole sign-off run, IR drop at the other copies, the own checks and the hand-off views of R25 have not been run.
 - **Flow run time**: with the stage window set, every path tag of `core_clk` names the window's 5,629 endpoints. The clock-gate balance and the second read of the constraints (port budgets from the registers' mean arrival) read tags, so the tree stage took 7,881 s on R25 against 1,094 s on R24, and the global-route stage is slower by the same cause. The fix (remove the window before the constraints are read again) changes the stamps of every stage and waits for the next run.
 - **Routed hold stage**: it buffers only endpoints that miss hold. Its detailed route of five buffers for a 5 ps margin on R24 stopped with DRT-1231 at the SE pin of a flop that it had not touched, and no stage that mends a lost access point exists.
 - **Clock-gate balance**: the balance still hoists gates in its late rounds (34 in the fifth on R25), and its latest gate ends 69.3 ps after the ungated mean on R25.
