@@ -38,7 +38,7 @@ define run_stage
 	echo "== $(1) done in $$seconds s"
 endef
 
-.PHONY: ci synth floorplan place cts global_route route eco hold finish gds own-checks signoff bumps ci-place check-global check-floorplan early picture clean-flow FORCE
+.PHONY: ci synth floorplan place cts global_route route eco hold fanout-eco finish gds own-checks signoff bumps ci-place check-global check-floorplan early picture clean-flow FORCE
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -81,8 +81,11 @@ $(STAMPS)/eco_hold.sha: FORCE $(BUILD_DIR)/5_3_eco.odb
 	@flow/stamp.sh $@ $(BUILD_DIR)/5_3_eco.odb $(BUILD_DIR)/5_route.spef $(FLOW_COMMON) flow/route_repair.tcl \
 	    flow/eco_hold.tcl
 
-$(STAMPS)/finish.sha: FORCE $(BUILD_DIR)/5_4_hold.odb
-	@flow/stamp.sh $@ $(BUILD_DIR)/5_4_hold.odb $(FLOW_COMMON) flow/finish.tcl
+$(STAMPS)/eco_fanout.sha: FORCE $(BUILD_DIR)/5_4_hold.odb
+	@flow/stamp.sh $@ $(BUILD_DIR)/5_4_hold.odb $(FLOW_COMMON) flow/eco_fanout.tcl flow/clone.tcl flow/scan.tcl
+
+$(STAMPS)/finish.sha: FORCE $(BUILD_DIR)/5_5_fanout.odb
+	@flow/stamp.sh $@ $(BUILD_DIR)/5_5_fanout.odb $(FLOW_COMMON) flow/finish.tcl
 
 $(STAMPS)/gds.sha: FORCE $(BUILD_DIR)/6_final.odb
 	@flow/stamp.sh $@ $(BUILD_DIR)/6_final.def flow/gds.sh
@@ -118,6 +121,9 @@ $(BUILD_DIR)/5_3_eco.odb: $(STAMPS)/eco_route.sha
 $(BUILD_DIR)/5_4_hold.odb: $(STAMPS)/eco_hold.sha
 	$(call run_stage,5_4_hold,$(OPENROAD) flow/eco_hold.tcl)
 
+$(BUILD_DIR)/5_5_fanout.odb: $(STAMPS)/eco_fanout.sha
+	$(call run_stage,5_5_fanout,$(OPENROAD) flow/eco_fanout.tcl)
+
 $(BUILD_DIR)/6_final.odb: $(STAMPS)/finish.sha
 	$(call run_stage,6_final,$(OPENROAD) flow/finish.tcl)
 
@@ -129,6 +135,7 @@ global_route: $(BUILD_DIR)/5_1_grt.odb
 route: $(BUILD_DIR)/5_route.odb
 eco: $(BUILD_DIR)/5_3_eco.odb
 hold: $(BUILD_DIR)/5_4_hold.odb
+fanout-eco: $(BUILD_DIR)/5_5_fanout.odb
 finish: $(BUILD_DIR)/6_final.odb
 gds: $(BUILD_DIR)/6_final.gds
 

@@ -521,4 +521,8 @@ The routed database can still miss hold and slew by a few picoseconds where the 
 
 Clock-tree cells, clock gates and latches keep their flavour. A net driven by a tie cell has no driver arc, so no swap reaches it.
 
-A hold miss that no swap can mend needs a buffer. The ``5_4_hold`` stage gives every endpoint that still misses hold at either corner after the swaps one BUFx2 of the regular flavour, which adds about 13 ps at FF and 30 ps at SS. It goes at the first pin of the short path, counted back from the endpoint, that has 40 ps of setup slack, or for a memory input at the pin of that path with the most setup slack. Every other cell is locked while the buffers are legalized, and only the split nets are routed again. The stage saves the database before it extracts the new wires, for the reason above. When no endpoint misses it saves the database unchanged. Its detailed route can stop with DRT-1231 at a pin that has lost its access point, on a cell that the ECO did not touch, which the stage does not yet mend. The finish stage fills the rows and extracts the result in a session of its own.
+A hold miss that no swap can mend needs a buffer. The ``5_4_hold`` stage gives every endpoint that still misses hold at either corner after the swaps one BUFx2 of the regular flavour, which adds about 13 ps at FF and 30 ps at SS. It goes at the first pin of the short path, counted back from the endpoint, that has 40 ps of setup slack, or for a memory input at the pin of that path with the most setup slack. Every other cell is locked while the buffers are legalized, and only the split nets are routed again. The stage saves the database before it extracts the new wires, for the reason above. When no endpoint misses it saves the database unchanged. Its detailed route can stop with DRT-1231 at a pin that has lost its access point, on a cell that the ECO did not touch, which the stage does not yet mend.
+
+Synthesis can fold a register term into every bit of a multiplexer, so that each bit's AND-OR gate takes the same product of the register and one other signal, and the register then drives one load for each bit. The ``5_5_fanout`` stage (``flow/eco_fanout.tcl``) takes such products out again for each datapath register over the 24 loads of the fan-out target, counted through buffers and inverters as the own check counts them. Where at least three AND-OR gates of such a register take its product, at one polarity, with the same other signal (followed up through buffers), one AND2x4 forms the product once and each of those gates becomes the gate with one product fewer (AO221 to AO211, AO22 to AO21, AOI221 to AOI211, AOI22 to AOI21), which takes the AND2 at its single input. No gate's function changes. Buffers of the register's tree that are left without loads are removed. Every other cell is locked while the new and rewritten gates are legalized, and only the nets whose pins changed are routed again. A register over the limit without such a group is left to the own fan-out check, and when no register is over the limit the stage saves the database unchanged.
+
+The finish stage fills the rows and extracts the result in a session of its own.

@@ -85,7 +85,7 @@ The test command is `bash .ci/run`, which installs what it needs and runs `make 
 | `make xcheck` | Four-state Icarus simulation: no control output unknown after reset |
 | `make model-test` | Unit tests of the reference model |
 | `python3 model/make_cases.py` | Regenerates `tests/cases/` from the model |
-| `make synth`, `floorplan`, `place`, `cts`, `global_route`, `route`, `eco`, `hold`, `finish`, `gds` | Flow stages; each is redone when the content of its inputs changes |
+| `make synth`, `floorplan`, `place`, `cts`, `global_route`, `route`, `eco`, `hold`, `fanout-eco`, `finish`, `gds` | Flow stages; each is redone when the content of its inputs changes |
 | `make check-floorplan`, `make picture` | Floorplan and scan target check, layout picture |
 | `make bumps` | Bump-pad feed points of the four copies from the final grid |
 | `make own-checks` | The project's own checks on the final database |
