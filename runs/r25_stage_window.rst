@@ -1,5 +1,5 @@
-R25: the stage window, from RTL to the global routes
-====================================================
+R25: the stage window, from RTL to GDS
+======================================
 
 R25 is the flow of f20cea2 from an empty build folder, on the machine of R24 (15 cores, 47 GB), with 8 threads in every stage. Its synthesis is that of the same RTL in a scratch folder (601 s), copied in with its content stamp. R24's build folder did not survive into this session, so no ECO on R24's routed database was possible, and R24's netlist was placed again to find the cause.
 
@@ -62,7 +62,7 @@ The flow's WNS from R25 on counts the stage window as well as the clock's setup 
 
 Setup repair after the tree started from 381 endpoints over their limits (-165.0 ps) and left one, the enable of the beat FIFO's read gate (-39.6 ps), which is not a stage endpoint. Setup repair on the global routes started from 106 endpoints and left none (+0.1 ps); the later hold buffers (943 in four rounds) and slew repair left -17.0 ps.
 
-``scripts/check_stage_balance.tcl`` (ideal clocks, placement parasitics, since the check reads either those or an extraction) on R25's databases. The detailed route started at 03:06 and had not ended when this record was written, so no routed figure exists:
+``scripts/check_stage_balance.tcl`` (ideal clocks, placement parasitics, since the check reads either those or an extraction) on R25's databases up to the global routes; the routed figures follow under Routed database:
 
 .. list-table::
    :header-rows: 1
@@ -136,6 +136,50 @@ Setup repair after the tree started from 381 endpoints over their limits (-165.0
      - 95.2
      - 85.2
      - 75.8
+
+Routed database
+---------------
+
+The detailed route ran from the global-route database that the earlier session had saved, in the next session, with ``make gds NUM_CORES=8``: the content stamps of every earlier stage were unchanged, so no earlier stage ran again. It took 5,343 s (4,394 s in the router, peak 25.3 GB) and seven iterations, from 44,752 violations after the first to 0 after the seventh. The flow's extraction gives +2.7 ps of setup at SS (the stage window counted) and +0.5 ps of hold at FF. The threshold-swap stage swapped one cell, and the hold stage found no endpoint under 0 ps (worst +2.3 ps) and inserted nothing. Wire 926,014 um, 1,592,978 vias.
+
+``make own-checks`` on that database (before the fan-out stage below): stage balance PASS at 78.0 ps (d9 658.8 ps, d8 580.8 ps, d1 607.6 ps), clock tree, latency, cells, floorplan, scan flush and xcheck PASS, and fan-out FAIL (with the clone check that repeats it)::
+
+   36  u_datapath/u_reference.u_store.clearing$_SDFF_PP1_
+   24  u_datapath/u_reference.u_store.clearing_copy[0]$_SDFFE_PP1P_
+   24  u_datapath/u_reference.u_store.clearing_copy[1]$_SDFFE_PP1P_
+   FAIL fanout: 1 datapath flops drive more than 24 loads through buffers and inverters, worst 36
+
+The same count on R25's global placement, placement, tree and global-route databases gives 36 as well, so the miss comes from synthesis. ``make check-global`` does not run the fan-out check, so it was not seen before routing. The coefficient store's clear flag enters each bank's read select (``bank_read``), and ABC folded that product into every address bit: each of the 22 AO221 gates of the two banks' address multiplexers takes ``!clearing`` and the read select as one of its products, through two BUFx2. R24's synthesis of the same store RTL had kept the flag under the limit.
+
+Fan-out stage
+-------------
+
+The fan-out stage (``5_5_fanout``, ``flow/eco_fanout.tcl``, commit 0ece7f3) forms such a shared product once and turns each AO221 into an AO211 that takes it at its single input (doc/plan.rst, Routed ECO). On R25 it found two products, ``!clearing`` with each bank's read select, 11 gates each, and removed the two buffers left without loads::
+
+   fanout eco: fanout_eco_1 = u_datapath/_0205_ & u_datapath/_2385_, 11 gates
+   fanout eco: fanout_eco_2 = u_datapath/_0205_ & u_datapath/_2323_, 11 gates
+   fanout eco: buffer u_datapath/_4310_ drives nothing, removed
+   fanout eco: buffer u_datapath/_4293_ drives nothing, removed
+   fanout eco: u_datapath/u_reference.u_store.clearing$_SDFF_PP1_ 36 -> 16 loads
+
+Legalisation moved the new and rewritten gates by at most 1.1 um. The stage took 3,543 s with 8 threads, of which 31 minutes were the detailed route: its first two iterations visit the whole die even though only the changed nets lost their wires (64 violations after the first, 0 after the fourth, peak 26.9 GB). Its extraction gives +2.7 ps of setup at SS (window counted) and +2.2 ps of hold at FF, and the finish stage's the same.
+
+A whole sign-off run on the database before this stage (``--out build/signoff/whole25``) was stopped after 24 checks had passed, to free memory for the stage's route, and IR drop at copies 0, 1 and 3 passed on it. Those runs are not the ones that the README reports.
+
+Own checks and whole run after the fan-out stage
+------------------------------------------------
+
+``make own-checks`` on the finished database: every check passes. Stage balance 78.0 ps (d9 658.8 ps, d8 580.8 ps), fan-out worst 24 with none over, clones, clock tree (``core_clk`` port skew 35.2 ps at SS, clock-gate pin slew 55.5 ps at TT), latency 13 and 16 cycles, cells (139,986 placed, 152,679 after routing, 7,311 hold and 2,150 repair buffers, SLVT 18.24%), floorplan, scan flush and xcheck.
+
+``signoff run signoff/rajah_fha.toml -j 8 --record --out build/signoff/whole25e`` on the same database, with IR drop at copies 0, 1 and 3 run beside it (``--only power,ir -D copy=N``)::
+
+   SIGNOFF FAIL rajah_fha: 28 passed; failed: rtl; not applicable: frozen, antenna, levels, faults, record
+
+The RTL comparison passed 3 of its 6 items in 4,629 s: ``ingest_tready`` differs among the outputs, 9,473 of 28,924 registers' next states and 232 of 477 memory inputs differ, and 378 RTL and 376 netlist registers have no partner, many of them ``_copy`` registers that both sides hold. ``equiv`` proved the final netlist equal to ``files.synth`` at every point (6 of 6), so the fan-out stage is not the cause; the comparison fails between the RTL and the synthesized netlist. The same figures (3 of 6 items after about 4,650 s, with unpaired registers) were seen in R10, the whole run on R09's database, where the check fell back from the RTL as written to Yosys's optimised reading while the machine was loaded, and the check alone on the same files then passed 7 of 7. This run shared the machine with the three IR-drop runs. The comparison was not repeated on R25, whose build folder did not survive into the next session; R26 runs it again on a quiet machine.
+
+Every other check passed: setup +5.1 ps at SS (``header_hot[18]`` to the beat FIFO's read-gate enable), hold +5.0 ps at FF in both modes, output setup +90.7 ps, electrical 13 of 13, clocks 16 of 16 (clock-pin slew 45.0 ps at TT, ``core_clk`` port skew 19.1 ps at SS), routing with 0 violations, opens and shorts, DRC 3 of 3, LVS 7 of 7, gatesim 22 of 22, structure 6 of 6, crossings 8 of 8, coverage 99.0% of lines and 98.0% of branches, mutants 28 of 30 and 19 of 20, bench 15 of 15, goals 2 of 2 (die 53,649 um2, 4 cycles per PRB), power 96.05 mW at TT, IR drop at copy 2 1.47% on VDD and 1.32% on VSS, and at copies 0, 1 and 3 at most 1.45% and 1.35%. The run record it wrote is not kept, since the run failed.
+
+The layout picture of the finished database is ``r25_final.png``.
 
 Run time
 --------
