@@ -58,7 +58,7 @@ $(STAMPS)/global_place.sha: FORCE $(BUILD_DIR)/2_floorplan.odb
 
 $(STAMPS)/place.sha: FORCE $(BUILD_DIR)/3_1_global.odb
 	@flow/stamp.sh $@ $(BUILD_DIR)/3_1_global.odb flow/settings.tcl flow/physical.tcl flow/setup.tcl \
-	    flow/place.tcl flow/scan.tcl flow/clone.tcl constraints/func.sdc constraints/flow_scan.sdc
+	    flow/place.tcl flow/scan.tcl flow/clone.tcl flow/shared_products.tcl constraints/func.sdc constraints/flow_scan.sdc
 
 $(STAMPS)/cts.sha: FORCE $(BUILD_DIR)/3_place.odb
 	@flow/stamp.sh $@ $(BUILD_DIR)/3_place.odb $(FLOW_COMMON) flow/cts.tcl flow/tree_repair.tcl flow/scan.tcl \
@@ -81,11 +81,14 @@ $(STAMPS)/eco_hold.sha: FORCE $(BUILD_DIR)/5_3_eco.odb
 	@flow/stamp.sh $@ $(BUILD_DIR)/5_3_eco.odb $(BUILD_DIR)/5_route.spef $(FLOW_COMMON) flow/route_repair.tcl \
 	    flow/eco_hold.tcl
 
+# The routed fan-out ECO is not part of the build: the place stage takes the
+# shared products out (flow/shared_products.tcl). make fanout-eco runs it by hand.
 $(STAMPS)/eco_fanout.sha: FORCE $(BUILD_DIR)/5_4_hold.odb
-	@flow/stamp.sh $@ $(BUILD_DIR)/5_4_hold.odb $(FLOW_COMMON) flow/eco_fanout.tcl flow/clone.tcl flow/scan.tcl
+	@flow/stamp.sh $@ $(BUILD_DIR)/5_4_hold.odb $(FLOW_COMMON) flow/eco_fanout.tcl flow/shared_products.tcl \
+	    flow/clone.tcl flow/scan.tcl
 
-$(STAMPS)/finish.sha: FORCE $(BUILD_DIR)/5_5_fanout.odb
-	@flow/stamp.sh $@ $(BUILD_DIR)/5_5_fanout.odb $(FLOW_COMMON) flow/finish.tcl
+$(STAMPS)/finish.sha: FORCE $(BUILD_DIR)/5_4_hold.odb
+	@flow/stamp.sh $@ $(BUILD_DIR)/5_4_hold.odb $(FLOW_COMMON) flow/finish.tcl
 
 $(STAMPS)/gds.sha: FORCE $(BUILD_DIR)/6_final.odb
 	@flow/stamp.sh $@ $(BUILD_DIR)/6_final.def flow/gds.sh

@@ -483,6 +483,8 @@ Every datapath register that R17's fan-out list showed over the limit has copies
 
 The copies are scanned like every other register, and the sign-off comparisons see them in both designs, since they come from the RTL. They are not in the clone report, which lists only the copies that the placement stage makes, so the fan-out check's list is the record of what is left. The d0 tag goes to the reference side as two copies of its decoded fields (``d0_tag_copy``), one for the coefficient store's bank pins and one for the scoreboard and the pattern RAM side of the correlator, which also shortens the path to the bank address. On R21's placement two flops remain over 24, the sign copies of the symbol sums' shifter at 27 loads each (R17: 592, worst 2,086), see the R21 record.
 
+Synthesis can fold a register term into every bit of a multiplexer, so that each bit's AND-OR gate takes the same product of the register and one other signal, and the register then drives one load for each bit. The placement stage takes such products out again before its first repair (``flow/shared_products.tcl``), for each datapath register over the 24 loads of the fan-out target, counted through buffers and inverters as the own check counts them. Where at least three AND-OR gates of such a register take its product, at one polarity, with the same other signal (followed up through buffers), one AND2x4 forms the product once, placed among those gates, and each of them becomes the gate with one product fewer (AO221 to AO211, AO22 to AO21, AOI221 to AOI211, AOI22 to AOI21), which takes the AND2 at its single input. No gate's function changes. Buffers of the register's tree that are left without loads are removed, and the stage's legalization places the new and rewritten gates. A register over the limit without such a group is left to the own fan-out check. ``flow/eco_fanout.tcl`` does the same on a routed database, with every other cell locked and only the changed nets routed again (``make fanout-eco``, from ``5_4_hold.odb`` to ``5_5_fanout.odb``); the build does not run it.
+
 ``make clone-report`` (also part of ``make handoff``) writes the clone report from the final database. It lists each cloned register with its placed fan-out before cloning, its number of copies and the fan-out of the register and of each copy. ``scripts/check_clones.tcl`` fails when any datapath flop drives more than 24 loads through buffers and inverters, when a copy is clocked from another port or fed from another D source than its register, and when a register has fewer copies than the stage made.
 
 Clock tree and hold
@@ -490,7 +492,7 @@ Clock tree and hold
 
 Both trees are built from the placed registers, with wires estimated on M5 and buffers of 4 to 12 drive strengths, clusters of up to 20 sinks within 30 um, and a BUFx12 root. The memories' clock pins are taken off the nets before the tree is built. Afterwards each memory clock pin gets a buffer of its own, a copy of the nearest leaf buffer that clocks registers, driven from the input of the buffer one level above that leaf. The memory is then clocked about one buffer delay ahead of that leaf's registers (18 ps at the slow corner in R18a), which meets part of the 50 ps hold time of the bank inputs with the clock instead of with delay buffers on paths that are also long. No full leaf carries a memory's clock pin as well.
 
-The builder hangs each clock gate on the register tree like a register, so the registers behind a gate tend to be clocked early. Delay buffers in front of a gate's clock pin bring the mean arrival at its registers to within 15 ps of the ungated registers' mean. A gate whose registers are more than 15 ps late moves one level up its tree, onto the input net of the buffer that drives it, unless its enable has less than 50 ps of setup slack, because the enable path pays for every picosecond by which the gate is clocked earlier. The constraints are then read again with the wires estimated, so that port budgets count from a register at the built tree's mean arrival, and once more on the global routes.
+The builder hangs each clock gate on the register tree like a register, so the registers behind a gate tend to be clocked early. Delay buffers in front of a gate's clock pin bring the mean arrival at its registers to within 15 ps of the ungated registers' mean. A gate whose registers are more than 15 ps late moves one level up its tree, onto the input net of the buffer that drives it, unless its enable has less than 50 ps of setup slack, because the enable path pays for every picosecond by which the gate is clocked earlier. The constraints are then read again with the wires estimated, so that port budgets count from a register at the built tree's mean arrival, and once more on the global routes. The stage window (see Fixed-latency path) is taken off while the gates are balanced and while the constraints are read again, and set again after: both read clock arrivals from path tags, and with the window set each ``core_clk`` tag names its 5,629 endpoints, which made the tree stage take 7,881 s in run R25 against 1,094 s without the window. The window constrains no clock arrival and no gate's enable.
 
 Once the gates are balanced, the scan chains are stitched again by leaf (see Scan), and every leaf buffer whose registers see edges slower than 70 ps at the slow corner takes the next larger buffer, to hold the clock pins under 60 ps at the typical corner. Leaves are sized before any hold repair, in the clock tree stage and again on the global routes, because a larger leaf clocks its registers earlier and takes hold margin from the paths that they launch.
 
@@ -522,7 +524,5 @@ The routed database can still miss hold and slew by a few picoseconds where the 
 Clock-tree cells, clock gates and latches keep their flavour. A net driven by a tie cell has no driver arc, so no swap reaches it.
 
 A hold miss that no swap can mend needs a buffer. The ``5_4_hold`` stage gives every endpoint that still misses hold at either corner after the swaps one BUFx2 of the regular flavour, which adds about 13 ps at FF and 30 ps at SS. It goes at the first pin of the short path, counted back from the endpoint, that has 40 ps of setup slack, or for a memory input at the pin of that path with the most setup slack. Every other cell is locked while the buffers are legalized, and only the split nets are routed again. The stage saves the database before it extracts the new wires, for the reason above. When no endpoint misses it saves the database unchanged. Its detailed route can stop with DRT-1231 at a pin that has lost its access point, on a cell that the ECO did not touch, which the stage does not yet mend.
-
-Synthesis can fold a register term into every bit of a multiplexer, so that each bit's AND-OR gate takes the same product of the register and one other signal, and the register then drives one load for each bit. The ``5_5_fanout`` stage (``flow/eco_fanout.tcl``) takes such products out again for each datapath register over the 24 loads of the fan-out target, counted through buffers and inverters as the own check counts them. Where at least three AND-OR gates of such a register take its product, at one polarity, with the same other signal (followed up through buffers), one AND2x4 forms the product once and each of those gates becomes the gate with one product fewer (AO221 to AO211, AO22 to AO21, AOI221 to AOI211, AOI22 to AOI21), which takes the AND2 at its single input. No gate's function changes. Buffers of the register's tree that are left without loads are removed. Every other cell is locked while the new and rewritten gates are legalized, and only the nets whose pins changed are routed again. A register over the limit without such a group is left to the own fan-out check, and when no register is over the limit the stage saves the database unchanged.
 
 The finish stage fills the rows and extracts the result in a session of its own.

@@ -144,7 +144,11 @@ foreach pair $macro_clocks {
 }
 
 # Bring the gated branches to the register tree's arrival
+# The stage window is off while the balance reads clock arrivals from path
+# tags; the hoists are judged on the gates' enable slack, which it does not
+# constrain. read_constraints below sets it again.
 source $::env(FLOW_DIR)/tree_repair.tcl
+unset_stage_window
 balance_gated_branches slow $gate_delay_buffer $gate_balance_tolerance_ps $gate_hoist_setup_guard_ps \
     $gate_balance_rounds placement
 

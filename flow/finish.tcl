@@ -1,7 +1,7 @@
 # Rajah-FHA finishing
 
 source $::env(FLOW_DIR)/setup.tcl
-load_stage $out_dir/5_5_fanout.odb 1
+load_stage $out_dir/5_4_hold.odb 1
 
 # Fill the rows
 # Decap cells are left out, because after routing they can break spacing to wires.

@@ -3,7 +3,12 @@
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/scan.tcl
 source $::env(FLOW_DIR)/clone.tcl
+source $::env(FLOW_DIR)/shared_products.tcl
 load_stage $out_dir/3_1_global.odb
+
+# Take shared register products out of AND-OR gates, before any repair
+# The new and rewritten gates are legalised with the repairs below.
+take_out_shared_products
 
 # Estimate wires from the global placement
 estimate_parasitics -placement

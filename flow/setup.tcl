@@ -40,8 +40,13 @@ proc load_stage {odb {tree_built 0}} {
 }
 
 # Read the mode's constraints, the flow's scan constraints and the stage window
+# A stage that reads them again (after the tree, on the global routes) takes
+# the window off first: the mode's port budgets are read from clock-arrival
+# path tags, and with the window set every core_clk tag names its endpoints,
+# which made each such read take 20 to 35 minutes.
 proc read_constraints {} {
     global sdc_file flow_sdc_file
+    unset_stage_window
     read_sdc $sdc_file
     read_sdc $flow_sdc_file
     set_stage_window
@@ -88,7 +93,18 @@ proc set_stage_window {} {
         error "stage window: no setup uncertainty in $sdc_file"
     }
     set_max_delay [expr {$stage_window_ps + $uncertainty}] -from [get_clocks core_clk] -to $pins
+    set ::stage_window_set $pins
     puts "stage window: [llength $pins] endpoints held to $stage_window_ps ps"
+}
+
+# Take the stage window off, where it is set
+# Steps that read clock arrivals from path tags (the clock-gate balance, the
+# port budgets) run without it; it constrains no clock arrival.
+proc unset_stage_window {} {
+    if {![info exists ::stage_window_set]} return
+    unset_path_exceptions -from [get_clocks core_clk] -to $::stage_window_set
+    unset ::stage_window_set
+    puts "stage window: taken off"
 }
 
 proc save_stage {name} {
