@@ -580,7 +580,7 @@ One row for each run that decided something. Timing is at the slow corner (SS, 0
      - 156,527
    * - R25
      - f20cea2
-     - global routes (WNS and TNS count the stage window); detailed route not finished at landing
+     - global routes (WNS and TNS count the stage window)
      - -17.0
      - -0.161
      - +12.4
@@ -588,6 +588,66 @@ One row for each run that decided something. Timing is at the slow corner (SS, 0
      - 
      - 23,657
      - 157,748
+   * - R25
+     - 0ece7f3
+     - routed, ECO swaps, fan-out stage, filled (flow extraction, window counted)
+     - +2.7
+     - 0
+     - +2.2
+     -
+     -
+     -
+     - 152,679
+   * - R25
+     - 0ece7f3
+     - whole sign-off run (fails the RTL comparison alone)
+     - +5.1
+     - 0
+     - +5.0
+     -
+     - passes
+     -
+     - 152,679
+   * - R26
+     - 315ffdb
+     - placement (WNS and TNS count the stage window)
+     - -4.1
+     - -0.004
+     - -10.0
+     -
+     -
+     - 22,259
+     - 145,055
+   * - R26
+     - 315ffdb
+     - clock tree (WNS and TNS count the stage window)
+     - -35.4
+     - -0.035
+     - +1.9
+     -
+     -
+     - 23,557
+     - 156,527
+   * - R26
+     - 315ffdb
+     - global routes (WNS and TNS count the stage window)
+     - -17.5
+     - -0.273
+     - +11.6
+     - 0
+     -
+     - 23,659
+     - 157,737
+   * - R26
+     - 315ffdb
+     - routed, ECO swaps, filled (flow extraction, window counted)
+     - -0.5
+     - -0.001
+     - +1.9
+     -
+     -
+     -
+     - 152,668
 
 Records
 -------
@@ -617,4 +677,5 @@ Records
 - `R22 <r22_packed_previous.rst>`_: previous-PRB registers as a packed array; the RTL comparison on the floorplan database, and a clock tree far worse than R21's
 - `R23 <r23_gate_balance.rst>`_: placements repeated at 4 threads, the clock-gate balance's hoists found as R22's cause, gates enlarged before they are hoisted, and a whole sign-off run not finished at landing
 - `R24 <r24_parser_and_status.rst>`_: the parser and status mends from RTL to GDS, the routed hold stage, and the whole sign-off runs of the README
-- `R25 <r25_stage_window.rst>`_: the accumulator's read-stage adds kept as modules and the stage window in the flow, from RTL to the global routes
+- `R25 <r25_stage_window.rst>`_: the accumulator's read-stage adds kept as modules and the stage window in the flow, from RTL to GDS, with the routed fan-out stage
+- `R26 <r26_flow_time.rst>`_: the stage window off for tag reads and the shared products taken out at placement, from RTL to GDS, and the whole sign-off run of the README

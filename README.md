@@ -85,7 +85,8 @@ The test command is `bash .ci/run`, which installs what it needs and runs `make 
 | `make xcheck` | Four-state Icarus simulation: no control output unknown after reset |
 | `make model-test` | Unit tests of the reference model |
 | `python3 model/make_cases.py` | Regenerates `tests/cases/` from the model |
-| `make synth`, `floorplan`, `place`, `cts`, `global_route`, `route`, `eco`, `hold`, `fanout-eco`, `finish`, `gds` | Flow stages; each is redone when the content of its inputs changes |
+| `make synth`, `floorplan`, `place`, `cts`, `global_route`, `route`, `eco`, `hold`, `finish`, `gds` | Flow stages; each is redone when the content of its inputs changes |
+| `make fanout-eco` | Routed fan-out ECO (`flow/eco_fanout.tcl`) from `5_4_hold.odb` to `5_5_fanout.odb`; outside the build and CI since 315ffdb, where the place stage takes the same products out; it ran in the build for R25 at 0ece7f3 |
 | `make check-floorplan`, `make picture` | Floorplan and scan target check, layout picture |
 | `make bumps` | Bump-pad feed points of the four copies from the final grid |
 | `make own-checks` | The project's own checks on the final database |
