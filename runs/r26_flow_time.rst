@@ -77,3 +77,18 @@ Own checks
 - latency: 13 cycles from a PRB's last beat, 16 from its first.
 - scan flush: 16 chains shift through with the traced lengths, pass-through in shift mode, 264 s.
 - xcheck: passes.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/rajah_fha.toml -j 8 --record --out build/signoff/whole26`` on the finished database, from 14:25 to 15:25 (a first start stopped at once on ``rebuilt``, because ``make bumps`` had not written the bump files yet), with only the own checks (2 threads) beside it until the RTL comparison had ended::
+
+   PASS  rtl          7 of 7 items passed, 1791 s
+   PASS  routing      6 of 6 items passed, 3565 s
+   SIGNOFF PASS rajah_fha: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Setup +7.6 ps at SS in mode func (``current_data[15]`` of the parser to the beat FIFO's read-gate enable), hold +4.9 ps at FF in both modes (``pass_in_data[155]`` to the pass-through's ``stage1_data[155]``), output setup +80.4 ps, electrical 13 of 13, clocks 16 of 16 (clock-pin slew 42.3 ps at TT, ``core_clk`` port skew 18.6 ps at SS), routing with 0 violations, opens and shorts (925,849 um, 1,591,134 vias), DRC 3 of 3, LVS 7 of 7, gatesim 22 of 22, equiv 6 of 6, RTL comparison 7 of 7 (43 of 88,324 points on random runs), structure 6 of 6, crossings 8 of 8, coverage 99.0% of lines and 98.0% of branches, mutants 28 of 30 and 19 of 20 (the same three survivors), bench 15 of 15, goals 2 of 2 (die 53,649 um2, 4 cycles per PRB), power 96.04 mW at TT, IR drop at copy 2 1.47% on VDD and 1.32% on VSS. ``runs/signoff.csv`` is this run's record.
+
+IR drop at the other copies, ``signoff run signoff/rajah_fha.toml --only power,ir -D copy=N -j 2 --out build/signoff/ir_copyN``, started once the RTL comparison had ended, all three beside each other: copy 0 1.45% on VDD and 1.35% on VSS, copy 1 1.41% and 1.25%, copy 3 1.45% and 1.25%, each ``PASS ir 2 of 2``.
+
+Not run on R26: ``make handoff`` (hand-off views, the abstract read-back and the timing-model comparison) and ``signoff run --release``.

@@ -2,55 +2,54 @@
 
 Rajah-FHA is the fronthaul IQ analyzer block of a split-7.2 radio-access test ASIC. It takes O-RAN U-plane packets over eCPRI from one 50 Gb/s port MAC, keeps up to eight selected eAxC streams of a 273-PRB carrier, decompresses their samples (block floating point, modulation compression or plain 16-bit), correlates the reference symbols into per-PRB equalizer coefficients, and measures the error and received power of every data resource element. The sums for each PRB over a slot leave as slot records, and each symbol's arrival counts and timing-slope and phase-drift sums leave as symbol records. It is one flat ASAP7 block, `rajah_fha`, at 1228.8 MHz with six SRAM macros, placed four times on the chip.
 
-<img src="runs/r24_final.png" width="240" alt="Final layout of Rajah-FHA, run R24">
+<img src="runs/r26_final.png" width="240" alt="Final layout of Rajah-FHA, run R26">
 
-**Status: the design on `main` is not signed off.** A layout is signed off when one `make signoff` run gives SIGNOFF PASS and every own check of the specification's targets passes (`make own-checks`). The RTL and flow on `main` are laid out in run R25, which had reached the global routes at this commit (its detailed route was running), with the fixed-latency stages spread 75.8 ps against 162.8 ps on them (placement parasitics, ideal clocks). No sign-off run has been made on R25. The figures below come from R24, the layout of the RTL of 5d954cb: its whole sign-off run gave `SIGNOFF PASS rajah_fha: 29 passed; not applicable: frozen, antenna, levels, faults, record`, but its stages spread 188.4 ps against 162.8 ps, so R24 is not signed off. Release 1.0 (R17) stays the last release, and it is not signed off either: the sign-off command passed it, but three own checks fail on it (see below). Since R24 the accumulator's read-stage adds are modules of their own and the flow holds every path into a stage of the fixed-latency path to a 680 ps window (doc/plan.rst, Fixed-latency path). The RTL, the model and the bench are complete and pass at both lane settings.
+**Status: the design on `main` is signed off in run R26.** A layout is signed off when one whole sign-off run gives SIGNOFF PASS and every own check of the specification's targets passes (`make own-checks`). R26 is the RTL of f20cea2 with the flow of 315ffdb, built from an empty build folder: its whole run `signoff run signoff/rajah_fha.toml -j 8 --record --out build/signoff/whole26` gave `SIGNOFF PASS rajah_fha: 29 passed; not applicable: frozen, antenna, levels, faults, record`, and `make own-checks` on its final database passes every check, the stage balance at 78.3 ps against 162.8 ps among them. Release 1.0 (R17) stays the last release, and it is not signed off: the sign-off command passed it, but three own checks fail on it (see below). No release has been made from R26. The RTL, the model and the bench are complete and pass at both lane settings.
 
 ## Targets and results
 
-The figures come from run R24: the RTL of 5d954cb and the flow of d10673c from an empty build folder, with 8 threads in every stage, and from its whole sign-off run `signoff run signoff/rajah_fha.toml -j 8 --record --out build/signoff/whole2`, which wrote `runs/signoff.csv`. IR drop at copies 0, 1 and 3 ran as `--only power,ir -D copy=N`, and the own checks as `make own-checks` on R24's final database and extraction. R25's figures are in [runs/r25_stage_window.rst](runs/r25_stage_window.rst). Commits after f20cea2 change documents, the pending rows and the own clock-tree check only, so a rebuild from a later commit repeats R25's stages. Runs are recorded in [runs/](runs/index.rst), R24 in [runs/r24_parser_and_status.rst](runs/r24_parser_and_status.rst), and the layout of release 1.0 in [runs/r17_whole_flow.rst](runs/r17_whole_flow.rst).
+The figures come from run R26: the RTL of f20cea2 and the flow of 315ffdb from an empty build folder, with 8 threads in every stage (`make gds NUM_CORES=8`), and from its whole sign-off run above, which wrote `runs/signoff.csv`. IR drop at copies 0, 1 and 3 ran as `--only power,ir -D copy=N` once the RTL comparison of the whole run had ended, and the own checks as `make own-checks NUM_CORES=2` on R26's final database and extraction, beside the whole run. Commits after 315ffdb change documents only, so a rebuild from a later commit repeats R26's stages. Runs are recorded in [runs/](runs/index.rst), R26 in [runs/r26_flow_time.rst](runs/r26_flow_time.rst), and the layout of release 1.0 in [runs/r17_whole_flow.rst](runs/r17_whole_flow.rst).
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Bench, all runs | pass | 15 of 15 items; also 11 of 11 at LANES 4 (`make bench-lanes4` on 5d954cb) | R24 whole run | met |
+| Bench, all runs | pass | 15 of 15 items; also 11 of 11 at LANES 4 (`make bench-lanes4` on 5d954cb) | R26 whole run | met |
 | Sustained lane rate | at most 4.0 cycles a PRB | 4.00 | bench run `workload` | met |
-| Coverage | 90% of lines and branches | 99.0% of lines, 98.0% of branches | R24 whole run | met |
-| Mutants | the locked bars | 93.3% caught (28 of 30), control 95% (19 of 20); the 3 survivors of R21, argued in [doc/verification.rst](doc/verification.rst) | R24 whole run | met, survivors listed |
-| Gate-level bench on the synthesized and final netlists | pass | 22 of 22 items | R24 whole run | met |
-| Equivalence, structure, crossings | pass | equiv 6 of 6, structure 6 of 6, crossings 8 of 8 | R24 whole run | met |
-| RTL comparison of the final netlist | pass | 7 of 7 items (43 of 88,324 compare points rest on 64 random runs of 20,000 cycles, compared with scan_en = 0) | R24 whole run | met |
-| Fixed latency, decompressor output register to accumulator write | fixed, at most 16 cycles | 13 after a PRB's last beat, 16 after its first at 3 lanes (15 at 4 lanes), through holds and sweeps | `scripts/check_latency.tcl` on R24's netlist; bench at LANES 3 and 4 on 5d954cb | met |
-| Placed cells | about 52,000 (plan corrected to 150,500 from R08) | 139,889 placed (0.93 of the plan), of which 137,481 from synthesis; 152,500 routed, of which 7,421 hold and 2,069 repair buffers | R24, `scripts/check_cells.tcl` | met against the plan |
-| Utilization (cells over core less memories) | 52% at RTL freeze | 55.68% routed before fill | R24, `scripts/check_floorplan.tcl` | met |
-| Core and die | outline of the freeze, die at most 53,650 um2 | core 51,639 um2, die 196.344 x 273.240 um (53,649 um2) | R24 whole run (goals) | met |
-| SLVT share | at most 28% | 17.1% | R24, `scripts/check_cells.tcl` | met |
-| Setup | met at every corner in both modes | +5.5 ps at SS in mode func (`sweep_request` to the decompressor's select gate enable) | R24 whole run | met |
-| Hold | met at every corner in both modes | +5.7 ps at FF in both modes (`control_e2[4]` to `control_e3[4]` of the symbol sums) | R24 whole run | met |
-| Slew, capacitance, fanout | within the limits | 13 of 13 items | R24 whole run | met |
-| Clock tree, sign-off | register clock-pin slew and port skew | clock-pin slew 54.8 ps at TT (limit 60), core_clk port skew 18.7 ps at SS (limit 40.7) | R24 whole run | met |
-| Clock tree, own check | also the clock pins of clock gates, port registers within 30 ps of the mean | every port register within its limit at every corner (core_clk port skew 35.1 ps at SS), worst clock-pin slew 53.3 ps at TT | R24, `scripts/check_clock_tree.tcl` | met |
-| Stage balance (slow corner) | spread at most 162.8 ps | R24: 188.4 ps on the routed database (longest d12, the accumulator bank read, 744.3 ps; shortest d8, 555.9 ps). R25: 95.2 ps placed, 85.2 ps after the tree and 75.8 ps on the global routes (placement parasitics; longest d11, 659.0 ps, shortest d8, 583.1 ps), routed not measured | R24 and R25, `scripts/check_stage_balance.tcl` | open |
-| Datapath register fan-out | at most 24 loads | worst 24 counted through buffers and inverters, no flop above | R24, `scripts/check_fanout.tcl` | met |
-| Scan | 16 chains, one domain each, longest within 5% of an even split | chains of 994 to 1,848 flops (28,701 scan flops); shift and pass-through traced on the final netlist | R24, `scripts/check_floorplan.tcl` and `scripts/scan_flush.sh` | met |
-| Routing | no violation | 0 opens, shorts or rule violations; 932,609 um, 1,585,742 vias | R24 whole run | met |
-| DRC, LVS | pass | drc 3 of 3, lvs 7 of 7 | R24 whole run | met |
-| IR drop | 2% per rail at the worst copy | worst 1.48% on VDD and 1.36% on VSS (copy 0: 1.45% and 1.36%, copy 1: 1.41% and 1.26%, copy 2: 1.48% and 1.33%, copy 3: 1.45% and 1.25%) | R24: copy 2 in the whole run, the others by `--only power,ir -D copy=N` | met |
-| Power | recorded | 95.9 mW at TT on the saturated workload | R24 whole run | recorded |
-| Whole sign-off | SIGNOFF PASS | `SIGNOFF PASS rajah_fha: 29 passed; not applicable: frozen, antenna, levels, faults, record` on R24; no run on R25 | R24 whole run | met on R24 |
+| Coverage | 90% of lines and branches | 99.0% of lines, 98.0% of branches | R26 whole run | met |
+| Mutants | the locked bars | 93.3% caught (28 of 30), control 95% (19 of 20); the 3 survivors of R21, argued in [doc/verification.rst](doc/verification.rst) | R26 whole run | met, survivors listed |
+| Gate-level bench on the synthesized and final netlists | pass | 22 of 22 items | R26 whole run | met |
+| Equivalence, structure, crossings | pass | equiv 6 of 6, structure 6 of 6, crossings 8 of 8 | R26 whole run | met |
+| RTL comparison of the final netlist | pass | 7 of 7 items (43 of 88,324 compare points rest on 64 random runs of 20,000 cycles, compared with scan_en = 0) | R26 whole run | met |
+| Fixed latency, decompressor output register to accumulator write | fixed, at most 16 cycles | 13 after a PRB's last beat, 16 after its first at 3 lanes (15 at 4 lanes), through holds and sweeps | `scripts/check_latency.tcl` on R26's netlist; bench at LANES 3 and 4 on 5d954cb | met |
+| Placed cells | about 52,000 (plan corrected to 150,500 from R08) | 139,986 placed (0.93 of the plan), of which 137,482 from synthesis; 152,668 routed, of which 7,311 hold and 2,154 repair buffers | R26, `scripts/check_cells.tcl` | met against the plan |
+| Utilization (cells over core less memories) | 52% at RTL freeze | 55.70% routed before fill | R26, `scripts/check_floorplan.tcl` | met |
+| Core and die | outline of the freeze, die at most 53,650 um2 | core 51,639 um2, die 196.344 x 273.240 um (53,649 um2) | R26 whole run (goals) | met |
+| SLVT share | at most 28% | 18.24% | R26, `scripts/check_cells.tcl` | met |
+| Setup | met at every corner in both modes | +7.6 ps at SS in mode func (`current_data[15]` of the parser to the beat FIFO's read-gate enable) | R26 whole run | met |
+| Hold | met at every corner in both modes | +4.9 ps at FF in both modes (`pass_in_data[155]` to the pass-through's `stage1_data[155]`) | R26 whole run | met |
+| Slew, capacitance, fanout | within the limits | 13 of 13 items | R26 whole run | met |
+| Clock tree, sign-off | register clock-pin slew and port skew | clock-pin slew 42.3 ps at TT (limit 60), core_clk port skew 18.6 ps at SS (limit 40.7) | R26 whole run | met |
+| Clock tree, own check | also the clock pins of clock gates, port registers within 30 ps of the mean | every port register within its limit at every corner (core_clk port skew 36.4 ps at SS), worst clock-pin slew 54.6 ps at TT | R26, `scripts/check_clock_tree.tcl` | met |
+| Stage balance (slow corner) | spread at most 162.8 ps | 78.3 ps on the routed database (longest d9, 656.9 ps; shortest d8, 578.7 ps) | R26, `scripts/check_stage_balance.tcl` | met |
+| Datapath register fan-out | at most 24 loads | worst 24 counted through buffers and inverters, no flop above | R26, `scripts/check_fanout.tcl` | met |
+| Scan | 16 chains, one domain each, longest within 5% of an even split | chains of 994 to 1,848 flops (28,701 scan flops); shift and pass-through traced on the final netlist | R26, `scripts/check_floorplan.tcl` and `scripts/scan_flush.sh` | met |
+| Routing | no violation | 0 opens, shorts or rule violations; 925,849 um, 1,591,134 vias | R26 whole run | met |
+| DRC, LVS | pass | drc 3 of 3, lvs 7 of 7 | R26 whole run | met |
+| IR drop | 2% per rail at the worst copy | worst 1.47% on VDD and 1.35% on VSS (copy 0: 1.45% and 1.35%, copy 1: 1.41% and 1.25%, copy 2: 1.47% and 1.32%, copy 3: 1.45% and 1.25%) | R26: copy 2 in the whole run, the others by `--only power,ir -D copy=N` | met |
+| Power | recorded | 96.0 mW at TT on the saturated workload | R26 whole run | recorded |
+| Whole sign-off | SIGNOFF PASS | `SIGNOFF PASS rajah_fha: 29 passed; not applicable: frozen, antenna, levels, faults, record` | R26 whole run | met |
 
 ## What is open
 
-- **Stage balance and sign-off of R25**: R24's stages spread 188.4 ps against 162.8 ps (d12, the accumulator bank read, at 744.3 ps, d8 at 555.9 ps). R25 carries the kept adds and the stage window, and spreads 75.8 ps on its global routes, but its routed database has not been measured. The whole sign-off run, IR drop at the other copies, the own checks and the hand-off views of R25 have not been run.
-- **Flow run time**: with the stage window set, every path tag of `core_clk` names the window's 5,629 endpoints. The clock-gate balance and the second read of the constraints (port budgets from the registers' mean arrival) read tags, so the tree stage took 7,881 s on R25 against 1,094 s on R24, and the global-route stage is slower by the same cause. The fix (remove the window before the constraints are read again) changes the stamps of every stage and waits for the next run.
+- **RTL comparison under load**: R25's whole run, with three IR-drop runs beside it, failed the RTL comparison (3 of 6 items in 4,629 s, 9,473 registers' next states and 232 memory inputs differing, registers without partners on both sides) while `equiv` proved its final netlist equal to its synthesized one. R26's synthesis of the same RTL passes the comparison alone on its floorplan database (7 of 7 in 753 s) and in R26's whole run. R25's netlist was gone with its build folder, so the cause is not established; it fits the fallback to Yosys's optimised reading seen once before under load (run R10). Whole runs are therefore made with nothing heavy beside them.
 - **Routed hold stage**: it buffers only endpoints that miss hold. Its detailed route of five buffers for a 5 ps margin on R24 stopped with DRT-1231 at the SE pin of a flop that it had not touched, and no stage that mends a lost access point exists.
-- **Clock-gate balance**: the balance still hoists gates in its late rounds (34 in the fifth on R25), and its latest gate ends 69.3 ps after the ungated mean on R25.
-- **Register fan-out margin**: R24 meets the limit with a worst flop at exactly 24 loads. A change to one unit's RTL moves the loads of flops in units whose RTL did not change, so the next synthesis can fail the check. A rewrite of the symbol sums' shifter fill that passed at 24 on a synthesized floorplan with an equivalence proof of the unit was studied and is not on `main`.
+- **Clock-gate balance**: the balance still hoists gates in its late rounds (34 in the fifth on R26), and its latest gate ends 69.3 ps after the ungated mean on R26.
+- **Register fan-out margin**: R26 meets the limit with a worst flop at exactly 24 loads. A change to one unit's RTL moves the loads of flops in units whose RTL did not change, so the next synthesis can fail the check. The place stage takes out only one kind of excess load (shared register products in AND-OR gates, `flow/shared_products.tcl`), and `make check-global` does not run the fan-out check, so a miss of another kind shows only in the own checks of a placed or later database.
 - **Mutants**: three survive, each argued in [doc/verification.rst](doc/verification.rst). Two need more than a million cycles of tracker restarts and have no short bench run.
 - **Review items**: the side keep-outs of the macros, the pass-through columns and the close command's record pacing have not had a case-by-case review (doc/design_review.rst).
 - **Kit notes**: the kit's fast-corner SIMPLE RVT library file is a link to a newer release whose XOR, XNOR and half-adder arcs differ in structure from the slow corner's (`STA-1111`), so those cells' fast-corner timing rests on the newer tables. The memories have typical-only timing views, so paths through them are estimates.
 - **Sign-off coverage of the abstract**: the sign-off command judges LEF abstracts only in its drawn-layout checks, for cell libraries and analog blocks on sky130 and IHP, so this block's abstract has no sign-off check (asked of version 1.6d). `scripts/check_abstract.tcl` reads it back beside the final database in `make handoff` and stands in (the `abstract` row in `signoff/pending`, reason starting with "tool:").
-- **Hand-off views**: release 1.0's views are the hand-off. R24's views were built by `make handoff` (abstract read-back passes, both timing models within 1% of sign-off timing on 2,376 arcs) and are not committed, and no `signoff run --release` was made on R24 or R25.
-- **ECO scripts**: no ECO or metal patch was written for R24 or R25. The flow's routed stages (threshold swaps, their reroute and the hold stage) run in every build.
+- **Hand-off views**: release 1.0's views are the hand-off. No `make handoff` and no `signoff run --release` was made on R26; R24's views (abstract read-back passes, both timing models within 1% of sign-off timing on 2,376 arcs) were not committed.
+- **ECO scripts**: no ECO or metal patch outside the flow was made on R26. The flow's routed stages (threshold swaps, their reroute and the hold stage) run in every build. The routed fan-out ECO (`flow/eco_fanout.tcl`, `make fanout-eco`) is outside the build and CI since 315ffdb, because the place stage takes the same products out; it ran in the build for R25 at 0ece7f3. Its extraction block repeats the hold stage's (`duplicates`); they were not merged, since a change to `flow/eco_hold.tcl` reruns that stage.
 
 ## Release 1.0
 
