@@ -49,7 +49,7 @@ The figures come from run R26: the RTL of f20cea2 and the flow of 315ffdb from a
 - **Kit notes**: the kit's fast-corner SIMPLE RVT library file is a link to a newer release whose XOR, XNOR and half-adder arcs differ in structure from the slow corner's (`STA-1111`), so those cells' fast-corner timing rests on the newer tables. The memories have typical-only timing views, so paths through them are estimates.
 - **Sign-off coverage of the abstract**: the sign-off command judges LEF abstracts only in its drawn-layout checks, for cell libraries and analog blocks on sky130 and IHP, so this block's abstract has no sign-off check (asked of version 1.6d). `scripts/check_abstract.tcl` reads it back beside the final database in `make handoff` and stands in (the `abstract` row in `signoff/pending`, reason starting with "tool:").
 - **Hand-off views**: release 1.0's views are the hand-off. No `make handoff` and no `signoff run --release` was made on R26; R24's views (abstract read-back passes, both timing models within 1% of sign-off timing on 2,376 arcs) were not committed.
-- **ECO scripts**: no ECO or metal patch outside the flow was made on R26. The flow's routed stages (threshold swaps, their reroute and the hold stage) run in every build. The routed fan-out ECO (`flow/eco_fanout.tcl`, `make fanout-eco`) is outside the build and CI since 315ffdb, because the place stage takes the same products out; it ran in the build for R25 at 0ece7f3. Its extraction block repeats the hold stage's (`duplicates`); they were not merged, since a change to `flow/eco_hold.tcl` reruns that stage.
+- **ECO scripts**: no ECO or metal patch outside the flow was made on R26. The flow's routed stages (threshold swaps, their reroute and the hold stage) run in every build. The routed fan-out ECO (`flow/eco_fanout.tcl`, `make fanout-eco`) is outside the build and CI since 315ffdb, because the place stage takes the same products out; it ran in the build for R25 at 0ece7f3, and its present form, which calls the place stage's `flow/shared_products.tcl`, has not been run on a routed database. Its extraction block repeats the hold stage's (`duplicates`); they were not merged, since a change to `flow/eco_hold.tcl` reruns that stage.
 
 ## Release 1.0
 
