@@ -38,7 +38,7 @@ define run_stage
 	echo "== $(1) done in $$seconds s"
 endef
 
-.PHONY: ci synth floorplan place cts global_route route eco hold fanout-eco finish gds own-checks signoff bumps ci-place check-global check-floorplan early picture clean-flow FORCE
+.PHONY: ci synth floorplan place cts global_route route eco hold fanout-eco finish gds own-checks signoff bumps route-check route-eco ci-place check-global check-floorplan early picture clean-flow FORCE
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -88,7 +88,7 @@ $(STAMPS)/eco_fanout.sha: FORCE $(BUILD_DIR)/5_4_hold.odb
 	    flow/clone.tcl flow/scan.tcl
 
 $(STAMPS)/finish.sha: FORCE $(BUILD_DIR)/5_4_hold.odb
-	@flow/stamp.sh $@ $(BUILD_DIR)/5_4_hold.odb $(FLOW_COMMON) flow/finish.tcl
+	@flow/stamp.sh $@ $(BUILD_DIR)/5_4_hold.odb $(FLOW_COMMON) flow/finish.tcl flow/final_views.tcl
 
 $(STAMPS)/gds.sha: FORCE $(BUILD_DIR)/6_final.odb
 	@flow/stamp.sh $@ $(BUILD_DIR)/6_final.def flow/gds.sh
@@ -187,6 +187,40 @@ own-checks:
 	@cat $(OWN)/summary.txt
 	@! grep -q '^FAIL' $(OWN)/summary.txt
 
+# The sign-off's routing check alone on the finished layout, and the routed
+# ECO for the violations that it lists (flow/route_eco.tcl), then the GDS again
+ROUTE_CHECK = build/signoff/route_check
+route-check: $(BUILD_DIR)/6_final.gds
+	@rm -rf $(ROUTE_CHECK)
+	@if signoff run $(SIGNOFF_CONFIG) --only routing -j $(NUM_CORES) --out $(ROUTE_CHECK); then \
+	    echo "route-check: the sign-off's routing check passes"; \
+	elif [ -s $(ROUTE_CHECK)/routing/violations.txt ]; then \
+	    echo "route-check: routing violations listed, running the routed ECO"; \
+	    $(MAKE) route-eco ROUTE_ECO_VIOLATIONS=$(ROUTE_CHECK)/routing/violations.txt; \
+	else \
+	    echo "route-check: the routing check fails without a list of violations"; exit 1; \
+	fi
+
+# A detailed route on the routed block can stop with DRT-1231 at a pin that
+# the ECO did not touch; each attempt adds that pin's net to the next one.
+ROUTE_ECO_ATTEMPTS = 4
+route-eco:
+	@test -s "$(ROUTE_ECO_VIOLATIONS)" || { echo "route-eco: ROUTE_ECO_VIOLATIONS names no list"; exit 1; }
+	@mkdir -p $(LOGS) $(REPORTS); rm -f $(REPORTS)/6_route_eco_pins.txt; \
+	for attempt in $$(seq 1 $(ROUTE_ECO_ATTEMPTS)); do \
+	    echo "== 6_route_eco attempt $$attempt started at $$(date +%T)"; start=$$(date +%s); \
+	    if ROUTE_ECO_VIOLATIONS=$(ROUTE_ECO_VIOLATIONS) ROUTE_ECO_PINS=$(REPORTS)/6_route_eco_pins.txt \
+	        $(OPENROAD) flow/route_eco.tcl > $(LOGS)/6_route_eco.$$attempt.log 2>&1; then \
+	        echo "6_route_eco $$(( $$(date +%s) - start ))" >> $(REPORTS)/runtime.txt; \
+	        echo "== 6_route_eco done in $$(( $$(date +%s) - start )) s"; \
+	        $(MAKE) gds; exit 0; \
+	    fi; \
+	    pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(LOGS)/6_route_eco.$$attempt.log | head -n 1); \
+	    if [ -z "$$pin" ]; then tail -n 30 $(LOGS)/6_route_eco.$$attempt.log; echo "== 6_route_eco failed"; exit 1; fi; \
+	    echo "== 6_route_eco attempt $$attempt: DRT-1231 at $$pin"; echo "$$pin" >> $(REPORTS)/6_route_eco_pins.txt; \
+	done; \
+	echo "== 6_route_eco failed after $(ROUTE_ECO_ATTEMPTS) attempts"; exit 1
+
 # Bump-pad feed points of the four copies, from the final grid
 $(BUILD_DIR)/bumps/copy0.toml: $(BUILD_DIR)/6_final.odb scripts/bump_sources.py
 	openroad -python -no_init -no_splash -exit scripts/bump_sources.py $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/bumps
@@ -199,7 +233,9 @@ bumps: $(BUILD_DIR)/bumps/copy0.toml
 # IR drop alone, each in a folder of its own.
 IR_COPIES = 0 1 3
 
-signoff: $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/bumps/copy0.toml
+signoff: $(BUILD_DIR)/6_final.gds
+	$(MAKE) route-check
+	$(MAKE) bumps
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	for copy in $(IR_COPIES); do \
