@@ -658,6 +658,36 @@ One row for each run that decided something. Timing is at the slow corner (SS, 0
      - passes
      - 23,511
      - 152,668
+   * - R27
+     - d92a32f
+     - global routes, other machine (WNS and TNS count the stage window)
+     - -16.9
+     - -0.149
+     - +11.6
+     - 0
+     -
+     - 23,657
+     - 157,713
+   * - R27
+     - d92a32f
+     - routed, ECO swaps, filled (flow extraction, window counted)
+     - +1.8
+     - 0
+     - +1.5
+     -
+     -
+     -
+     -
+   * - R27
+     - d92a32f
+     - whole sign-off run (SIGNOFF PASS); own checks not run
+     - +6.4
+     - 0
+     - +4.1
+     -
+     - passes
+     - 23,509
+     - 152,644
 
 Records
 -------
@@ -689,3 +719,4 @@ Records
 - `R24 <r24_parser_and_status.rst>`_: the parser and status mends from RTL to GDS, the routed hold stage, and the whole sign-off runs of the README
 - `R25 <r25_stage_window.rst>`_: the accumulator's read-stage adds kept as modules and the stage window in the flow, from RTL to GDS, with the routed fan-out stage
 - `R26 <r26_flow_time.rst>`_: the stage window off for tag reads and the shared products taken out at placement, from RTL to GDS, and the whole sign-off run of the README
+- `R27 <r27_route_eco.rst>`_: a clean build of d92a32f on another machine, the router's checker over the whole block, and the routed ECO for the sign-off's routing markers on a planted fault

@@ -4,11 +4,11 @@ Rajah-FHA is the fronthaul IQ analyzer block of a split-7.2 radio-access test AS
 
 <img src="runs/r26_final.png" width="240" alt="Final layout of Rajah-FHA, run R26">
 
-**Status: the design on `main` is signed off in run R26.** A layout is signed off when one whole sign-off run gives SIGNOFF PASS and every own check of the specification's targets passes (`make own-checks`). R26 is the RTL of f20cea2 with the flow of 315ffdb, built from an empty build folder: its whole run `signoff run signoff/rajah_fha.toml -j 8 --record --out build/signoff/whole26` gave `SIGNOFF PASS rajah_fha: 29 passed; not applicable: frozen, antenna, levels, faults, record`, and `make own-checks` on its final database passes every check, the stage balance at 78.3 ps against 162.8 ps among them. Release 1.0 (R17) stays the last release, and it is not signed off: the sign-off command passed it, but three own checks fail on it (see below). No release has been made from R26. The RTL, the model and the bench are complete and pass at both lane settings.
+**Status: the layout of run R26 is signed off, and a clean build of d92a32f on this machine (R27) gives SIGNOFF PASS as well (its own checks were not run); clean builds of d92a32f on two other machines failed the sign-off's routing check on one marker, and the routed ECO that `make signoff` now runs for such a marker has been run on a planted fault only.** A layout is signed off when one whole sign-off run gives SIGNOFF PASS and every own check of the specification's targets passes (`make own-checks`). R26 is the RTL of f20cea2 with the flow of 315ffdb, built from an empty build folder: its whole run `signoff run signoff/rajah_fha.toml -j 8 --record --out build/signoff/whole26` gave `SIGNOFF PASS rajah_fha: 29 passed; not applicable: frozen, antenna, levels, faults, record`, and `make own-checks` on its final database passes every check, the stage balance at 78.3 ps against 162.8 ps among them. The flow's layouts differ between machines of the same kind from the global routes on (R27 repeats R26's placement and clock tree to the picosecond, not its routes), so a clean build is not one fixed layout, and a marker that the detailed router leaves in one build need not appear in another. `make signoff` therefore runs the sign-off's routing check alone first and, where it lists violations, the routed ECO stage `flow/route_eco.tcl`, which routes the marked nets again ([runs/r27_route_eco.rst](runs/r27_route_eco.rst)). Release 1.0 (R17) stays the last release, and it is not signed off: the sign-off command passed it, but three own checks fail on it (see below). No release has been made from R26 or R27. The RTL, the model and the bench are complete and pass at both lane settings.
 
 ## Targets and results
 
-The figures come from run R26: the RTL of f20cea2 and the flow of 315ffdb from an empty build folder, with 8 threads in every stage (`make gds NUM_CORES=8`), and from its whole sign-off run above, which wrote `runs/signoff.csv`. IR drop at copies 0, 1 and 3 ran as `--only power,ir -D copy=N` once the RTL comparison of the whole run had ended, and the own checks as `make own-checks NUM_CORES=2` on R26's final database and extraction, beside the whole run. Commits after 315ffdb change documents only, so a rebuild from a later commit repeats R26's stages. Runs are recorded in [runs/](runs/index.rst), R26 in [runs/r26_flow_time.rst](runs/r26_flow_time.rst), and the layout of release 1.0 in [runs/r17_whole_flow.rst](runs/r17_whole_flow.rst).
+The figures come from run R26: the RTL of f20cea2 and the flow of 315ffdb from an empty build folder, with 8 threads in every stage (`make gds NUM_CORES=8`), and from its whole sign-off run above, which wrote `runs/signoff.csv`. IR drop at copies 0, 1 and 3 ran as `--only power,ir -D copy=N` once the RTL comparison of the whole run had ended, and the own checks as `make own-checks NUM_CORES=2` on R26's final database and extraction, beside the whole run. The flow's stages to the finished database are still those of 315ffdb: a64ff6a (the routed ECO) changes only how the finish stage writes its views (R27's DEF was the same by its content stamp) and adds the routing check and the ECO to `make signoff`. Runs are recorded in [runs/](runs/index.rst), R26 in [runs/r26_flow_time.rst](runs/r26_flow_time.rst), and the layout of release 1.0 in [runs/r17_whole_flow.rst](runs/r17_whole_flow.rst).
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -40,6 +40,7 @@ The figures come from run R26: the RTL of f20cea2 and the flow of 315ffdb from a
 
 ## What is open
 
+- **Routing markers of other machines' builds**: clean builds of d92a32f on two other machines failed `rajah_fha:routing` with one marker, `rules/Corner_Spacing/M4` between `net2610` and `u_control/access_address[1]` at 52.422, 262.788 um, which the detailed router's own count had not given. Those builds were not available here, and R27's routes have no such marker (its whole run passes routing). The routed ECO that `make signoff` now runs on the sign-off's list has mended a planted fault (a routed cell moved by one site: two rule markers of each of two kinds and two opens, all gone after the ECO by the sign-off's routing check), but has not met the reported marker. The `make route-eco` loop as a whole, with its restart after DRT-1231, has not been run; its two attempts were run by hand. A routing failure with nothing in the sign-off's `violations.txt` (opens are listed in the check's report, not there) stops `make route-check` instead of being mended.
 - **RTL comparison under load**: R25's whole run, with three IR-drop runs beside it, failed the RTL comparison (3 of 6 items in 4,629 s, 9,473 registers' next states and 232 memory inputs differing, registers without partners on both sides) while `equiv` proved its final netlist equal to its synthesized one. R26's synthesis of the same RTL passes the comparison alone on its floorplan database (7 of 7 in 753 s) and in R26's whole run. R25's netlist was gone with its build folder, so the cause is not established; it fits the fallback to Yosys's optimised reading seen once before under load (run R10). Whole runs are therefore made with nothing heavy beside them.
 - **Routed hold stage**: it buffers only endpoints that miss hold. Its detailed route of five buffers for a 5 ps margin on R24 stopped with DRT-1231 at the SE pin of a flop that it had not touched, and no stage that mends a lost access point exists.
 - **Clock-gate balance**: the balance still hoists gates in its late rounds (34 in the fifth on R26), and its latest gate ends 69.3 ps after the ungated mean on R26.
@@ -90,7 +91,9 @@ The test command is `bash .ci/run`, which installs what it needs and runs `make 
 | `make bumps` | Bump-pad feed points of the four copies from the final grid |
 | `make own-checks` | The project's own checks on the final database |
 | `make handoff` | Hand-off views: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and SDC |
-| `make signoff` | The flow to GDS, then `signoff run` whole (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), IR drop at the other three copies, the hand-off views and the own checks |
+| `make route-check` | The sign-off's routing check alone on the finished layout (`build/signoff/route_check`); where it lists violations, `make route-eco` on them |
+| `make route-eco ROUTE_ECO_VIOLATIONS=FILE` | Routed ECO (`flow/route_eco.tcl`): routes the signal nets at each listed place again on `6_final.odb`, writes the final views again, then `make gds` |
+| `make signoff` | The flow to GDS, `make route-check`, then `signoff run` whole (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), IR drop at the other three copies, the hand-off views and the own checks |
 | `signoff run signoff/rajah_fha.toml -D copy=N` | Sign-off with the IR drop fed at copy N's bump offset (0 to 3, default 2) |
 
 Keep `build/` as a link to a folder under `/var/cache`; nothing under it is committed. Run the flow from a checkout whose RTL nobody edits meanwhile, because every stage follows the content of its inputs.
