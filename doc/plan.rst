@@ -530,4 +530,4 @@ The finish stage fills the rows and extracts the result in a session of its own.
 Routing markers
 ~~~~~~~~~~~~~~~
 
-The detailed router counts the markers of its own iterations, while the sign-off's routing check runs the router's checker afresh over the finished layout, so it can mark a broken rule that the router's last iteration did not count. The flow's results also differ between machines of the same kind from the global routes on, so such a marker can appear in one build and not in another. ``make signoff`` therefore runs the sign-off's routing check alone on the finished layout first (``make route-check``). Where it lists violations, the routed ECO stage (``flow/route_eco.tcl``) takes each listed place, runs the router's checker in a box that reaches 2 um beyond it, and routes the signal nets of its markers there, and the nets that the list names, again: their wires are destroyed, their guides kept, and the detailed router routes them beside the untouched nets. The stage stops if a place gives no signal net or if the router ends with a violation; otherwise it saves the final database, writes the DEF, netlist and extraction again, and the GDS and bump files are made again before the whole run. The detailed route on the routed block can stop with DRT-1231 at a pin that the ECO did not touch, because the routed wires around it leave the pin no access point; ``make route-eco`` then starts the stage again with that pin's net routed again as well, for up to four attempts. The router's checker run bare over the whole block is not used to find such markers: on run R27's routes it gave 648 markers, every one within 0.05 um of lines about 4 um apart, of which the sign-off's routing check counts none.
+The detailed router counts the markers of its own iterations, while the sign-off's routing check runs the router's checker afresh over the finished layout, so it can mark a broken rule that the router's last iteration did not count. The flow's results also differ between machines of the same kind from the global routes on, so such a marker can appear in one build and not in another. ``make signoff`` therefore runs the sign-off's routing check alone on the finished layout first (``make route-check``). Where it lists violations, the routed ECO stage (``flow/route_eco.tcl``) takes each listed place, runs the router's checker in a box that reaches 2 um beyond it, and routes the signal nets of its markers there, and the nets that the list names, again: their wires are destroyed, their guides kept, and the detailed router routes them beside the untouched nets. The stage stops if a place gives no signal net or if the router ends with a violation; otherwise it saves the final database, writes the DEF, netlist and extraction again, and the GDS and bump files are made again before the whole run. The detailed route on the routed block can stop with DRT-1231 at a pin that the ECO did not touch, because the routed wires around it leave the pin no access point; ``make route-eco`` then starts the stage again with that pin's net routed again as well, for up to four attempts. The router's checker run bare over the whole block is not used to find such markers, because there it also marks places that the sign-off's routing check does not count. A routing failure that the sign-off does not list in its violations (an open, which its report names) is not mended by this stage and stops ``make route-check``.

@@ -688,6 +688,16 @@ One row for each run that decided something. Timing is at the slow corner (SS, 0
      - passes
      - 23,509
      - 152,644
+   * - R28
+     - 809ab0c
+     - R27 with a planted M4 corner marker: make signoff (routing check, routed ECO, GDS, bumps, whole run SIGNOFF PASS, IR at copies 0, 1 and 3, hand-off views, own checks)
+     - +6.4
+     - 0
+     - +4.1
+     -
+     - passes
+     - 23,509
+     - 152,644
 
 Records
 -------
@@ -720,3 +730,4 @@ Records
 - `R25 <r25_stage_window.rst>`_: the accumulator's read-stage adds kept as modules and the stage window in the flow, from RTL to GDS, with the routed fan-out stage
 - `R26 <r26_flow_time.rst>`_: the stage window off for tag reads and the shared products taken out at placement, from RTL to GDS, and the whole sign-off run of the README
 - `R27 <r27_route_eco.rst>`_: a clean build of d92a32f on another machine, the router's checker over the whole block, and the routed ECO for the sign-off's routing markers on a planted fault
+- `R28 <r28_planted_corner.rst>`_: ``make signoff`` on R27's finished layout with a planted M4 corner-spacing marker, mended by the routed ECO

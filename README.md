@@ -4,7 +4,7 @@ Rajah-FHA is the fronthaul IQ analyzer block of a split-7.2 radio-access test AS
 
 <img src="runs/r26_final.png" width="240" alt="Final layout of Rajah-FHA, run R26">
 
-**Status: the layout of run R26 is signed off, and a clean build of d92a32f on this machine (R27) gives SIGNOFF PASS as well (its own checks were not run); clean builds of d92a32f on two other machines failed the sign-off's routing check on one marker, and the routed ECO that `make signoff` now runs for such a marker has been run on a planted fault only.** A layout is signed off when one whole sign-off run gives SIGNOFF PASS and every own check of the specification's targets passes (`make own-checks`). R26 is the RTL of f20cea2 with the flow of 315ffdb, built from an empty build folder: its whole run `signoff run signoff/rajah_fha.toml -j 8 --record --out build/signoff/whole26` gave `SIGNOFF PASS rajah_fha: 29 passed; not applicable: frozen, antenna, levels, faults, record`, and `make own-checks` on its final database passes every check, the stage balance at 78.3 ps against 162.8 ps among them. The flow's layouts differ between machines of the same kind from the global routes on (R27 repeats R26's placement and clock tree to the picosecond, not its routes), so a clean build is not one fixed layout, and a marker that the detailed router leaves in one build need not appear in another. `make signoff` therefore runs the sign-off's routing check alone first and, where it lists violations, the routed ECO stage `flow/route_eco.tcl`, which routes the marked nets again ([runs/r27_route_eco.rst](runs/r27_route_eco.rst)). Release 1.0 (R17) stays the last release, and it is not signed off: the sign-off command passed it, but three own checks fail on it (see below). No release has been made from R26 or R27. The RTL, the model and the bench are complete and pass at both lane settings.
+**Status: the layout of run R26 is signed off. `make signoff` mends a routing marker of the kind that clean builds of d92a32f on two other machines reported (run R28, a planted M4 corner-spacing marker, ended in SIGNOFF PASS with every own check passing), but the reported marker itself was not reproduced here, so a passing `make signoff` from a clean checkout on those machines is not yet shown.** A layout is signed off when one whole sign-off run gives SIGNOFF PASS and every own check of the specification's targets passes (`make own-checks`). R26 is the RTL of f20cea2 with the flow of 315ffdb, built from an empty build folder: its whole run `signoff run signoff/rajah_fha.toml -j 8 --record --out build/signoff/whole26` gave `SIGNOFF PASS rajah_fha: 29 passed; not applicable: frozen, antenna, levels, faults, record`, and `make own-checks` on its final database passes every check, the stage balance at 78.3 ps against 162.8 ps among them. The flow's layouts differ between machines of the same kind from the global routes on, so a clean build is not one fixed layout, and `make signoff` runs the sign-off's routing check alone first and, where it lists violations, the routed ECO stage `flow/route_eco.tcl` ([doc/plan.rst](doc/plan.rst), Routing markers; runs [R27](runs/r27_route_eco.rst) and [R28](runs/r28_planted_corner.rst)). Release 1.0 (R17) stays the last release, and it is not signed off: the sign-off command passed it, but three own checks fail on it (see below). No release has been made from R26, R27 or R28. The RTL, the model and the bench are complete and pass at both lane settings.
 
 ## Targets and results
 
@@ -40,16 +40,16 @@ The figures come from run R26: the RTL of f20cea2 and the flow of 315ffdb from a
 
 ## What is open
 
-- **Routing markers of other machines' builds**: clean builds of d92a32f on two other machines failed `rajah_fha:routing` with one marker, `rules/Corner_Spacing/M4` between `net2610` and `u_control/access_address[1]` at 52.422, 262.788 um, which the detailed router's own count had not given. Those builds were not available here, and R27's routes have no such marker (its whole run passes routing). The routed ECO that `make signoff` now runs on the sign-off's list has mended a planted fault (a routed cell moved by one site: two rule markers of each of two kinds and two opens, all gone after the ECO by the sign-off's routing check), but has not met the reported marker. The `make route-eco` loop as a whole, with its restart after DRT-1231, has not been run; its two attempts were run by hand. A routing failure with nothing in the sign-off's `violations.txt` (opens are listed in the check's report, not there) stops `make route-check` instead of being mended.
+- **Routing marker of other machines' builds**: clean builds of d92a32f on two other machines failed `rajah_fha:routing` with `rules/Corner_Spacing/M4: 1 ... net2610 and u_control/access_address[1] at 52.422 262.788 um`, which the detailed router's own count had not given. Those builds were not available here and this machine's clean build of d92a32f (R27) has no such marker, so whether `make signoff` mends it on those machines is not shown. A marker of the same kind planted in R27's finished layout, beside the same net, was listed by the routing check, mended by `make route-eco` in its second attempt (after DRT-1231 at a scan-enable pin, whose net it then routed again too) and passed by the whole run (R28). A routing failure with nothing in the sign-off's `violations.txt` (an open, named only in the check's report) stops `make route-check` instead of being mended.
 - **RTL comparison under load**: R25's whole run, with three IR-drop runs beside it, failed the RTL comparison (3 of 6 items in 4,629 s, 9,473 registers' next states and 232 memory inputs differing, registers without partners on both sides) while `equiv` proved its final netlist equal to its synthesized one. R26's synthesis of the same RTL passes the comparison alone on its floorplan database (7 of 7 in 753 s) and in R26's whole run. R25's netlist was gone with its build folder, so the cause is not established; it fits the fallback to Yosys's optimised reading seen once before under load (run R10). Whole runs are therefore made with nothing heavy beside them.
-- **Routed hold stage**: it buffers only endpoints that miss hold. Its detailed route of five buffers for a 5 ps margin on R24 stopped with DRT-1231 at the SE pin of a flop that it had not touched, and no stage that mends a lost access point exists.
+- **Routed hold stage**: it buffers only endpoints that miss hold. Its detailed route of five buffers for a 5 ps margin on R24 stopped with DRT-1231 at the SE pin of a flop that it had not touched; the routed ECO for routing markers starts again with such a pin's net routed too, the hold stage does not.
 - **Clock-gate balance**: the balance still hoists gates in its late rounds (34 in the fifth on R26), and its latest gate ends 69.3 ps after the ungated mean on R26.
 - **Register fan-out margin**: R26 meets the limit with a worst flop at exactly 24 loads. A change to one unit's RTL moves the loads of flops in units whose RTL did not change, so the next synthesis can fail the check. The place stage takes out only one kind of excess load (shared register products in AND-OR gates, `flow/shared_products.tcl`), and `make check-global` does not run the fan-out check, so a miss of another kind shows only in the own checks of a placed or later database.
 - **Mutants**: three survive, each argued in [doc/verification.rst](doc/verification.rst). Two need more than a million cycles of tracker restarts and have no short bench run.
 - **Review items**: the side keep-outs of the macros, the pass-through columns and the close command's record pacing have not had a case-by-case review (doc/design_review.rst).
 - **Kit notes**: the kit's fast-corner SIMPLE RVT library file is a link to a newer release whose XOR, XNOR and half-adder arcs differ in structure from the slow corner's (`STA-1111`), so those cells' fast-corner timing rests on the newer tables. The memories have typical-only timing views, so paths through them are estimates.
 - **Sign-off coverage of the abstract**: the sign-off command judges LEF abstracts only in its drawn-layout checks, for cell libraries and analog blocks on sky130 and IHP, so this block's abstract has no sign-off check (asked of version 1.6d). `scripts/check_abstract.tcl` reads it back beside the final database in `make handoff` and stands in (the `abstract` row in `signoff/pending`, reason starting with "tool:").
-- **Hand-off views**: release 1.0's views are the hand-off. No `make handoff` and no `signoff run --release` was made on R26; R24's views (abstract read-back passes, both timing models within 1% of sign-off timing on 2,376 arcs) were not committed.
+- **Hand-off views**: release 1.0's views are the hand-off. `make handoff` in R28's `make signoff` built every view from that layout (R27 with a planted marker mended), and its checks pass (abstract read-back; SS and FF models within 1% of sign-off timing on 2,376 arcs), but those views were not committed, and no `signoff run --release` was made on R26, R27 or R28.
 - **ECO scripts**: no ECO or metal patch outside the flow was made on R26. The flow's routed stages (threshold swaps, their reroute and the hold stage) run in every build. The routed fan-out ECO (`flow/eco_fanout.tcl`, `make fanout-eco`) is outside the build and CI since 315ffdb, because the place stage takes the same products out; it ran in the build for R25 at 0ece7f3, and its present form, which calls the place stage's `flow/shared_products.tcl`, has not been run on a routed database. Its extraction block repeats the hold stage's (`duplicates`); they were not merged, since a change to `flow/eco_hold.tcl` reruns that stage.
 
 ## Release 1.0
